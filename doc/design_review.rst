@@ -1,0 +1,221 @@
+=============
+Design review
+=============
+
+The plan of the stream load unit, the Stream load unit architecture, was reviewed
+before design work by reviewers who had only the requirements and the plan. They
+worked concrete cases through it and reported each fault with its failing case.
+The first table keeps the fourteen findings of the Design review of the
+architecture plan. A second review of the plan worked four more cases, kept in the
+second table. The tests are testbench runs, selected with ``+test=NAME``.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A read that loses at one bank is served a cycle late. Through the read
+       register and the output register its data would leave five cycles after
+       acceptance, against the limit of four.
+     - serious
+     - The retried bank's macro output bypasses its read register into the
+       rotation and the output register, and the other banks hold their read
+       registers for one cycle. The latency is four cycles in all cases.
+     - ``+test=kernel`` (collisions on every bank in both shapes, response
+       checked at four cycles). The bypass path in the lane's placed timing
+       reports (runs/).
+   * - 2
+     - A gather of 13-word records, or of 3-word records at byte 48, needs two
+       lines per record but sends one request per index. The rest of the record
+       is not read and the lane does not finish its fill.
+     - serious
+     - Gathered records are 1, 2, 4 or 8 words at a 64-byte aligned base plus the
+       index times the record size, so each lies in one line. Other lengths are
+       rejected with code 4 and the unit stays usable.
+     - ``+test=gather`` (every allowed length, and a rejected length followed by
+       a good descriptor).
+   * - 3
+     - One-word records at an 8-byte stride. Walking one group of four records per
+       cycle asks for a new line only every other cycle, half the required rate.
+     - serious
+     - The address generator requests one line per cycle, and the line serves all
+       record words in it. The realigner emits up to eight words in one beat.
+     - ``+test=workload`` (``strided_beats_per_cycle`` at least 0.99 on dense
+       1-, 8- and 13-word streams).
+   * - 4
+     - Eight-word records at stride 64 from byte 8 read lines 0, 1, 2, 3, 1, 2,
+       3, 4, which is 1.75 times the reads. Overlapping records (8 words at
+       stride 8) need more words from one line than one beat carries.
+     - moderate
+     - Strided streams are walked record by record, and adjacent segments on one
+       line are merged when records do not overlap, so every line is read once,
+       in address order. Overlapping records are served one segment per token.
+       Overlapping streams therefore fill at fewer than eight words per cycle,
+       which is a known limit. The throughput figure is defined on dense streams.
+     - ``+test=strided`` (AXI read count against the expected count for lines
+       that two records use, and the data of overlapping records).
+   * - 5
+     - With one-word records and macro ``r mod 2``, each bank uses one macro, a
+       half holds 256 records, and record 256 aliases record 0.
+     - moderate
+     - A macro and row mapping for each record length uses all eight macros and
+       all 1,024 words of a half when the length is a power of two. The record
+       field spans exactly the half's records.
+     - ``+test=strided`` (full halves at lengths 1, 2, 3, 4, 8, 13 and 64, read
+       back). ``+test=kernel``.
+   * - 6
+     - The kernel ready, driven through the collision logic from a request
+       register 155 um away, takes about 355 ps of a 374 ps budget before the
+       late change adds its compare.
+     - serious
+     - The loss at each bank is computed in the accept cycle from the port inputs
+       and the bank's registered claim, and registered at the south edge. Ready
+       comes from those flops alone. The late change alters only the claim,
+       beside the macros. With 40 ps for the top's port buffer, the lane's
+       budget is 360.7 ps.
+     - Placed timing reports (runs/) of the ready and loss paths, for the late
+       change once it is built.
+   * - 7
+     - Area at 0.11 um\ :sup:`2` per cell ignores the scan flops at 0.36
+       um\ :sup:`2`. A 93 x 185 um lane lands at 64 to 67% instead of 62%.
+     - moderate
+     - Area is estimated by cell type. The first floorplan is 96.5 x 193 um for a
+       lane and about 420 x 280 um for the top, recomputed from the first
+       synthesis before the outline is frozen.
+     - First synthesis and placement records (runs/), and the floorplan check of
+       utilization.
+   * - 8
+     - The locked cell limits (90,000, 110,000 and 60,000) are twice the planned
+       sizes, so the size check would pass a lane too large for sign-off on this
+       machine.
+     - moderate
+     - None. The locked figure is a ceiling, because synthesis settings alone move
+       the count by half. The planned sizes stay, and ``STAGE_DEPTH`` is set from
+       the first count.
+     - First synthesis counts (runs/).
+   * - 9
+     - One reserved M6 band 62 um tall leaves bank 0 fed through M5 alone, about
+       48 mV (6.8%) against the lane's 1.0%.
+     - moderate
+     - Reserved M6 bands are at most 15 um tall, with M6 supply straps and pins
+       between them.
+     - The lane's static IR drop (runs/), and the floorplan check of the bands.
+   * - 10
+     - The sequencer starts a stream to half 1 from a stale copy of lane 2's
+       half while lane 2 swaps to half 1 in the same cycle, and the stream
+       overwrites the kernel's half. Waiting for the stream instead deadlocks.
+     - serious
+     - Half ownership lives only in the sequencer, which decides swaps and stream
+       starts in the same cycle, swaps first. The specification states the order
+       that the stream controller must keep and what happens otherwise.
+     - ``+test=swap`` (a swap request in every cycle around a start, and
+       descriptors out of order).
+   * - 11
+     - A core reset alone with 128 reads outstanding. The restarted stream reuses
+       ID 0, a stale beat is taken as its first line, and the per-ID toggles go
+       out of step.
+     - serious
+     - ``rst_core_n`` is the AXI port's ARESETn, so the fabric drops outstanding
+       reads with it. ``m_axi_arvalid`` and ``m_axi_rready`` are low in reset,
+       and the testbench's memory model drops its reads too.
+     - ``+test=reset_core``. The model checks (a core reset with reads
+       outstanding).
+   * - 12
+     - Each reset clears only its own side of a toggle crossing. A core reset
+       after an odd number of APB writes replays the last one, a write just after
+       the reset is lost, and readies stay high during a core reset.
+     - serious
+     - Each reset is synchronized into both domains, and both sides of each
+       crossing clear when either is active. Core-register accesses during a core
+       reset complete with PSLVERR. Each ready and valid is held low by an
+       out-of-reset flag. The minimum lengths cover the other domain.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (at the
+       minimum length, from a random state, in each cycle of a crossing transfer,
+       and an access in the first cycle after).
+   * - 13
+     - In the late change, priority at two words from full counts only staged
+       words while three pairs are in flight. The input stops before the write
+       gets priority, and the strided rate falls to about 0.6. A 2-bit counter
+       cannot count four refusals and then a win.
+     - serious
+     - The claim counts credits (staged words plus words in flight), the count
+       that also drops the lane's ready. The refusal counter counts consecutive
+       refused writes, saturates at 3 and clears on a write, so a refused write
+       wins on the fourth contended cycle.
+     - The late change is not built yet. Its runs will report fill rate and
+       stalls at ``STAGE_DEPTH`` 4 and 31 and test the counter's boundary.
+       ``+test=workload`` reports the base revision's figures now.
+   * - 14
+     - With 64-word records, a retry that always wins could leave a backlog, and
+       a read could then lose twice in the base revision.
+     - moderate
+     - Partly rejected. In the base revision writes are never held back, words
+       for one macro arrive at least two cycles apart, and with the pairing rule
+       no bank receives two words in one cycle. No backlog forms, so a retry
+       never meets a write to its macro.
+     - The lane assertions (no retry meets a staging write to its macro, no bank
+       receives two words in one cycle), which the reference model follows.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Dense 13-word records from word 0. The plan's group walk requests lines 0,
+       1, 3, 4, then 2. If line 3 serves both its records on arrival, lane 1
+       gets record 1's words 11 and 12 before words 3 to 10, and beats carry no
+       word index. If it waits instead, lines are requested twice and the fill
+       falls below one beat per cycle.
+     - serious
+     - Strided streams are walked record by record, and adjacent segments are
+       merged when records do not overlap, so every line is requested once, in
+       address order. The lane FIFOs hold 64 words, enough for the longest
+       record's burst of eight words in and two out per cycle.
+     - ``+test=strided`` (dense 13-word records, word order checked).
+       ``+test=workload`` (the rate).
+   * - 2
+     - Dense 6-word records from word 1. A lane FIFO sends record 0's word 5
+       with record 1's word 0, both for bank 1, so one waits in staging. Two
+       writes to one macro then fall in consecutive cycles, a retry meets the
+       second, and the fixed-latency response carries wrong data.
+     - serious
+     - The pairing rule. A lane FIFO sends a single word only when it is the last
+       of its record, so even-length records stay paired and no bank receives two
+       words in one cycle.
+     - ``+test=review`` (this stream with colliding reads). The lane assertions.
+   * - 3
+     - In the late change, refused writes queue and the fill loses its spacing.
+       With 8-word records, words 0 and 4 of a record stand together in bank 0's
+       staging FIFO at full credit. A read loses to word 0, and its retry meets
+       word 4's claim on the same macro. If the write wins, the response carries
+       wrong data.
+     - serious
+     - A retry always wins its macro and the staging head waits one cycle. The
+       next cycle's claim and loss prediction treat that head as still pending.
+     - The test belongs to the late change, which is not built yet. The case is
+       in its test plan, and the reference model follows the rule.
+   * - 4
+     - Descriptor A loads a buffer, the lanes swap, a producer rewrites the
+       buffer, and descriptor B loads it again. Lines still among the last four
+       requested are not read again, so B receives A's old data.
+     - serious
+     - No line is reused across descriptors. The unit keeps no list of recently
+       requested lines at all.
+     - ``+test=review`` (memory changed between two descriptors that read the
+       same lines).

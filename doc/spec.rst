@@ -1,0 +1,1148 @@
+==============================
+Stream load unit specification
+==============================
+
+The stream load unit (``slu``) fetches streams of records from memory and writes
+them into four stream register file lanes, one for each ALU cluster. A stream
+controller sends it one descriptor at a time. The unit reads the records over an
+AXI4 read manager, puts the returned lines back in request order, and splits the
+words among the four lanes. Each lane holds two halves. The kernel reads one half
+while the unit fills the other, and a swap handshake passes the halves over.
+
+The unit is built in ASAP7 for 1.35 GHz as three hardened levels with 41 SRAM
+macros. This document is the specification that the RTL, the reference model and
+the testbench follow. The signals and registers as seen at the ports are specified
+in the Stream load unit interface.
+
+Words are 64 bits and lines are 64 bytes (eight words). Byte addresses are 40 bits
+wide. Everything is little-endian, so word ``k`` of a line holds bytes ``8k`` to
+``8k+7`` and arrives on ``m_axi_rdata[64k+63:64k]``.
+
+Levels and memories
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 44 28
+
+   * - Level
+     - Instances
+     - Units
+     - Macros
+   * - ``slu_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - distribution input, fill cursor, four banks (staging FIFO, grant, macro
+       interface), kernel request and read pipeline, swap control
+     - 8 x ``fakeram_256x64``, two per bank
+   * - ``slu_gather``
+     - ``u_gather``
+     - command register, address generator, index buffer control, AXI read
+       manager, reorder buffer control, realigner
+     - 1 x ``fakeram7_128x64`` (index buffer), 8 x ``fakeregfile_128x64``
+       (reorder buffer)
+   * - ``slu``
+     - top
+     - descriptor intake and sequencer, APB4 registers and clock-domain crossing,
+       distribution bus with lane FIFOs, reset synchronizers
+     - none of its own
+
+Macros, clock gates and synchronizers sit behind wrappers:
+``slu_sram_1p_256x64``, ``slu_sram_1p_128x64``, ``slu_sram_2p_128x64``,
+``slu_clock_gate`` (on ``ICGx1_ASAP7_75t_R``) and ``slu_sync`` (two flops without
+reset, of parameter width). A wrapper holds its macro's enables (``ce_in``, or
+``wen_in`` and ``ren_in``) low while ``scan_en`` is high. The simulator uses the
+project's behavioural macro models in ``sim/``, which carry the LEF pin names.
+A single-port macro read has one cycle of latency, and a write leaves ``rd_out``
+unchanged. A read of the two-port macro in the cycle that writes the same row
+returns the old word.
+
+Normal operation
+================
+
+Descriptors and the sequencer
+-----------------------------
+
+A descriptor names a strided stream or an indexed gather, a record length of 1 to
+64 words, a record count and a destination half. The field layout and the checks
+are given under Descriptor checks below. Record ``i`` of a stream goes to lane
+``i mod 4`` as that lane's record ``r = i div 4``, so lane ``l`` receives
+``ceil((count - l) / 4)`` records.
+
+The sequencer at the top holds at most one accepted descriptor, and
+``desc_ready`` is low while it holds one. For each lane it keeps ``kernel_half``
+(reset 0) and ``filled`` (reset 0). A held descriptor for half ``h`` starts when
+no stream is active and ``h`` differs from ``kernel_half`` of all four lanes. At
+the start, the sequencer sends the command to the gather partition and
+``fill_start`` with the record length, the half and the lane's record count to
+each lane in the same cycle, and clears all four ``filled`` flags. The stream
+stays active until all four lanes have pulsed ``fill_done`` and the gather partition is
+idle again (``cmd_ready`` high). A lane with no records pulses ``fill_done`` right
+after ``fill_start``. When the stream ends, ``filled`` is set for all four lanes
+and ``DESC_COUNT`` counts one.
+
+Line walk
+---------
+
+The address generator turns a stream into tokens. A token is one AXI request of
+one 64-byte line, one reorder buffer slot and one beat out of the realigner. It
+sends at most one token per cycle.
+
+A segment is the part of one record that lies in one line. A strided stream is
+walked record by record: record 0's segments in address order, then record 1's,
+and so on. Record ``i`` starts at byte ``base + i * stride`` (modulo 2\ :sup:`40`)
+and word ``w`` of it lies at ``+8w``. When the records do not overlap
+(``stride >= 8 * length``), adjacent segments on the same line are merged into one
+token. Every line is then requested exactly once and in address order, and a line
+that holds the tail of record ``i`` and the head of record ``i+1`` is one token
+that serves both. Lines that hold no word of any record are not requested.
+
+As an example, take dense 13-word records starting at byte 0 (stride 104). The
+tokens are line 0 (record 0, words 0 to 7), line 1 (record 0, words 8 to 12, and
+record 1, words 0 to 2), line 2 (record 1, words 3 to 10) and line 3 (record 1,
+words 11 and 12, and record 2, words 0 to 5). Each line carries eight words, so
+the stream uses the full width of each beat.
+
+A gather first reads its index stream. The index stream holds ``count`` unsigned
+32-bit indices, index ``k`` at byte ``stride + 4k``, so the index phase sends
+``ceil(count / 16)`` index-line tokens. Their lines go to the index buffer (row
+``8 * line + word``, index ``2n`` in bits 31:0 of row ``n``) and not to the
+lanes. The data phase starts once all index lines have been written. It reads the
+index buffer row by row and sends one token per record, in record order, for the
+line at ``base + index * length * 8`` (modulo 2\ :sup:`40`).
+
+No list of recently requested lines exists. A line is never reused across
+descriptors, so a descriptor always reads the memory as it is when its requests
+are sent.
+
+AXI reads and the reorder buffer
+--------------------------------
+
+Each request is a single beat: ``ARLEN`` 0, ``ARSIZE`` 6 (64 bytes), ``ARBURST``
+INCR, and ``ARADDR`` the line address with bits 5:0 zero. ``ARCACHE`` and
+``ARPROT`` come from ``CONFIG`` as it was when the stream started.
+
+The reorder buffer has 128 slots of 512 bits. Macro ``k`` of the eight two-port
+macros holds word ``k`` of all slots. Slots are allocated in order, 0 to 127 and
+round again, and a token is sent only when a slot is free, so at most 128 reads are
+outstanding or unread. Slot ``s`` uses ``ARID = s mod 64``. Because allocation is
+in order, the requests on one ID alternate between slots ``k`` and ``k+64``, and
+the AXI rule that one ID returns in order tells which slot a beat fills. A 1-bit
+toggle per ID, cleared by core reset, points at the slot that the next beat with
+that ID fills. The first beat with ID ``k`` after reset fills slot ``k``.
+
+The R channel writes the beat into its slot and sets the slot's valid bit.
+``m_axi_rready`` is high whenever the core is out of reset, because each
+outstanding read already owns its slot. The head pointer reads slots in request
+order, at the earliest in the cycle after their write, and frees each slot as it
+reads it. A flop array beside the reorder buffer keeps each slot's 33-bit token
+tag: the kind (index or data line), ``served[7:0]`` (the line's word positions that
+are emitted), ``last[7:0]`` (the word at that position ends its record) and the
+lane of each served position (two bits each).
+
+Realigner and beat format
+-------------------------
+
+The realigner takes one slot per cycle at most. It packs the served words in
+position order, which is record order, into beat words 0 to ``n-1``, and tags each
+word with its lane and its last flag. ``beat_word_valid`` is therefore contiguous
+from bit 0. A token serves at most eight words, so one beat always
+carries a whole token.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Beat field
+     - Width
+     - Contents
+   * - ``beat_data``
+     - 512
+     - word ``j`` in bits ``64j+63:64j``
+   * - ``beat_word_valid``
+     - 8
+     - words present, contiguous from bit 0
+   * - ``beat_lane``
+     - 16
+     - lane of word ``j`` in bits ``2j+1:2j``
+   * - ``beat_last``
+     - 8
+     - word ``j`` is the last of its record
+
+Distribution bus and lane FIFOs
+-------------------------------
+
+The top splits each beat by lane tag into four lane FIFOs of 64 words, each entry
+a word and its last flag. ``beat_ready`` is high when each lane FIFO has room for
+eight more words, counting the words in flight. Each lane FIFO sends at most two
+words per cycle, in order, through a pipeline register in the channel above its
+lane, to the lane's ``dist_*`` port.
+
+The pairing rule decides what a lane FIFO sends. It sends two words whenever two
+are available. It sends a single word only when that word is the last of its
+record, and otherwise waits for the second word. Records of even length therefore
+always travel as aligned pairs, and a pair that spans two records of odd length
+lands in two different banks. No bank ever receives two words in one cycle.
+
+A lane FIFO must hold one lane's share of the fastest burst. A 64-word record
+arrives at eight words per cycle for eight cycles while the lane drains two per
+cycle, which leaves a backlog of 48 words. The next beat needs room for eight more
+words, and the ready loop needs room for the words already in flight, so 64 words
+cover the worst case. In the steady state each lane receives two words per cycle,
+which is exactly its drain rate.
+
+The lane's north edge carries the distribution and fill ports. Both sides register
+them within a few microns of the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Lane port
+     - Dir
+     - Width
+     - Function
+   * - ``dist_valid``
+     - in
+     - 2
+     - bit 0 for word 0, bit 1 for word 1 (only with bit 0)
+   * - ``dist_data``
+     - in
+     - 128
+     - word 0 in bits 63:0, word 1 in bits 127:64
+   * - ``dist_last``
+     - in
+     - 2
+     - last-of-record flag of each word
+   * - ``dist_ready``
+     - out
+     - 1
+     - registered. While it is high the top may send, and the lane keeps room for
+       the words that the top sends in the cycle after it falls.
+   * - ``fill_start``
+     - in
+     - 1
+     - pulse that starts a stream, with ``fill_length`` (7 bits, 1 to 64),
+       ``fill_half`` and ``fill_count`` (11 bits, 0 to 1024 records)
+   * - ``fill_done``
+     - out
+     - 1
+     - pulse when the stream's last word is in its macro
+   * - ``fill_idle``
+     - out
+     - 1
+     - no word in the lane's input, cursor, staging FIFOs or macro write path
+   * - ``fill_swap_request``
+     - out
+     - 1
+     - registered copy of ``krd_swap_valid``, low while a swap completes
+   * - ``fill_swap_grant``
+     - in
+     - 1
+     - pulse that applies ``fill_kernel_half`` as the kernel half
+
+Lane fill and word placement
+----------------------------
+
+A lane's fill cursor places each arriving word at the next record and word
+position of the half being filled. Words arrive in fill order, so a beat needs no
+word index. The cursor passes each word to its bank's staging FIFO, and the
+staging head writes it to its macro. ``fill_done`` pulses when the last record's
+last word has been written into its macro. The lane keeps the record length of
+each half, stored at ``fill_start`` for the half being filled, and kernel reads use
+the length of the kernel half.
+
+Word ``w`` of lane record ``r`` goes to bank ``(w + r) mod 4`` for all record
+lengths. Let ``P`` be the length rounded up to a power of two. The macro and row
+follow from ``P`` as in the table below, and the macro address is ``{half, row}``.
+The row is a concatenation of record and word bits, so no adder lies between the
+request register and the macros. A half holds ``1024 / P`` records per lane, which
+is why a descriptor may carry at most ``4096 / P`` records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 18 12 12 10 30
+
+   * - Length
+     - P
+     - Records per lane and half
+     - Record bits
+     - Word bits
+     - Macro
+     - Row (7 bits)
+   * - 1
+     - 1
+     - 1024
+     - ``r[9:0]``
+     - none
+     - ``r[2]``
+     - ``r[9:3]``
+   * - 2
+     - 2
+     - 512
+     - ``r[8:0]``
+     - ``w[0]``
+     - ``r[0]``
+     - ``r[8:2]``
+   * - 3, 4
+     - 4
+     - 256
+     - ``r[7:0]``
+     - ``w[1:0]``
+     - ``r[0]``
+     - ``r[7:1]``
+   * - 5 to 8
+     - 8
+     - 128
+     - ``r[6:0]``
+     - ``w[2:0]``
+     - ``r[0]``
+     - ``{r[6:1], w[2]}``
+   * - 9 to 16
+     - 16
+     - 64
+     - ``r[5:0]``
+     - ``w[3:0]``
+     - ``r[0]``
+     - ``{r[5:1], w[3:2]}``
+   * - 17 to 32
+     - 32
+     - 32
+     - ``r[4:0]``
+     - ``w[4:0]``
+     - ``r[0]``
+     - ``{r[4:1], w[4:2]}``
+   * - 33 to 64
+     - 64
+     - 16
+     - ``r[3:0]``
+     - ``w[5:0]``
+     - ``r[0]``
+     - ``{r[3:1], w[5:2]}``
+
+When the length equals ``P``, the half's records fill all eight macros and all
+128 rows of the half. The records that reach one bank alternate between its two macros.
+Words that reach one macro are at least four words apart in the lane's fill order,
+so at least two cycles apart at two words per cycle. This holds for all lengths
+from 1 to 64.
+
+The worked examples below give the placement in half 0. In half 1 the macro
+address is the row plus 128.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 14 12 10 10 10
+
+   * - Length
+     - P
+     - Lane record
+     - Word
+     - Bank
+     - Macro
+     - Row
+   * - 1
+     - 1
+     - 13
+     - 0
+     - 1
+     - 1
+     - 1
+   * - 1
+     - 1
+     - 1023
+     - 0
+     - 3
+     - 1
+     - 127
+   * - 2
+     - 2
+     - 6
+     - 1
+     - 3
+     - 0
+     - 1
+   * - 2
+     - 2
+     - 511
+     - 1
+     - 0
+     - 1
+     - 127
+   * - 3
+     - 4
+     - 7
+     - 2
+     - 1
+     - 1
+     - 3
+   * - 3
+     - 4
+     - 255
+     - 2
+     - 1
+     - 1
+     - 127
+   * - 13
+     - 16
+     - 5
+     - 12
+     - 1
+     - 1
+     - 11
+   * - 13
+     - 16
+     - 63
+     - 12
+     - 3
+     - 1
+     - 127
+   * - 64
+     - 64
+     - 2
+     - 37
+     - 3
+     - 0
+     - 25
+   * - 64
+     - 64
+     - 15
+     - 63
+     - 2
+     - 1
+     - 127
+
+For example, stream record 21 of a 13-word stream goes to lane 1 as lane record
+5. Its word 12 lands in bank ``(12 + 5) mod 4 = 1``, macro ``r[0] = 1``, row
+``{r[5:1], w[3:2]} = {2, 3} = 11``.
+
+Kernel reads
+------------
+
+A kernel read returns four words in one of two shapes. Shape 0 returns words
+``w`` to ``w+3`` of record ``r``, with ``w[1:0]`` taken as 0. Shape 1 returns word
+``w`` of records ``r`` to ``r+3``, with ``r[1:0]`` taken as 0. Response word ``j``
+comes from bank ``(w + r + j) mod 4`` in both shapes, so one rotation by
+``(w + r) mod 4`` orders the banks' words. Shape 0 reads one row of one macro in
+each bank. Shape 1 reads macro ``j[0]`` in the bank of word ``j`` (macro ``r[2]``
+for one-word records), and because ``r[1:0]`` is 0 the row of record ``r+j`` is
+still a concatenation. A read therefore touches exactly one macro in each bank
+and cannot collide with itself.
+
+For length 13, a shape 0 read of record 5 at word 4 reads row 9 of macro 1 in
+banks 1, 2, 3 and 0 for response words 0 to 3. A shape 1 read of word 4 at
+record 4 reads row 9 in bank 0 (macro 0) and bank 1 (macro 1), and row 13 in bank
+2 (macro 0) and bank 3 (macro 1).
+
+The read pipeline takes exactly four cycles from acceptance to response, whether
+or not a bank collides with a staging write. The table follows a read accepted in
+cycle ``t``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Bank without a collision
+     - Bank that lost to its staging head
+   * - ``t``
+     - The request is registered at the south edge. The loss logic compares the
+       request's macro in each bank with the bank's registered claim for
+       ``t+1`` and registers one loss bit per bank.
+     - Same.
+   * - ``t+1``
+     - The grant gives the macro to the read and drives its enable in the same
+       cycle. The macro samples the address at the end of the cycle.
+       ``krd_req_ready`` is low if any loss bit is set.
+     - The staging head writes the macro.
+   * - ``t+2``
+     - The macro output loads the bank's read register at the end of the
+       cycle.
+     - Retry. The read takes the macro and the macro samples at the end of the
+       cycle.
+   * - ``t+3``
+     - The read register holds. The rotation loads the output register at the
+       end of the cycle.
+     - The macro output bypasses the read register into the rotation and the
+       output register.
+   * - ``t+4``
+     - ``krd_rsp_valid`` and ``krd_rsp_data`` are driven.
+     - Same.
+
+Ready comes from the registered loss bits alone, so no port input reaches it.
+Because ready is low in the grant cycle of a losing read, no read has its grant
+cycle in a retry cycle.
+
+Half swap
+---------
+
+The kernel asks for a swap on ``krd_swap_valid``. The lane forwards a registered
+copy to the sequencer on ``fill_swap_request``, which it holds low while a swap
+completes. The sequencer grants the swap of lane ``l`` in a cycle in which
+``filled[l]`` is 1, no stream is active and the lane reports ``fill_idle``. The
+grant flips ``kernel_half[l]``, clears ``filled[l]`` and pulses
+``fill_swap_grant`` with the new half on ``fill_kernel_half``. The lane applies
+the half and pulses ``krd_swap_ready`` for one cycle, in the first cycle in which
+``krd_half`` shows the new half. Reads accepted in that cycle and later use the
+new half.
+
+Swaps and stream starts are decided in the same cycle, and swaps are decided
+first. A descriptor sees the halves as they are after that cycle's swaps, so a
+swap and a stream start never race.
+
+Configuration and status
+------------------------
+
+The APB4 slave runs on ``pclk``. ``ID`` and ``CONFIG`` live in the ``pclk`` domain
+and answer without wait states. The core copy of ``CONFIG`` follows each write by
+a toggle handshake with held data, within 4 ``pclk`` and 4 ``clk_core`` cycles. If
+a write arrives while the previous copy is in flight, it is sent when that
+handshake completes, so the last value always reaches the core. The status and
+error registers live in the core domain. An access to them sends a request toggle
+with the address, write data and strobes, and the slave holds ``apb_pready`` low
+until the acknowledge toggle returns with the read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - Offset
+     - Register
+     - Domain
+     - Contents
+   * - 0x000
+     - ``ID``
+     - ``pclk``
+     - constant 0x534C5501
+   * - 0x004
+     - ``CONFIG``
+     - ``pclk``, copied
+     - AXI cache and protection attributes
+   * - 0x008
+     - ``STATUS``
+     - core
+     - active, held, waiting, ``filled``, ``kernel_half``
+   * - 0x00C
+     - ``ERROR``
+     - core
+     - sticky reject and AXI error bits, first reject code
+   * - 0x010
+     - ``DESC_COUNT``
+     - core
+     - descriptors completed
+   * - 0x014
+     - ``REJECT_COUNT``
+     - core
+     - descriptors rejected
+   * - 0x018
+     - ``AXI_ERROR_COUNT``
+     - core
+     - R beats with an error response
+
+The fields and access rules are in the Stream load unit interface, section
+Registers.
+
+Throughput
+----------
+
+The unit fills at one 512-bit beat per cycle for dense strided streams, sends one
+gather request per cycle, and serves one kernel read per cycle in each lane. The
+workload run measures these rates and prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Figure
+     - Measured over
+     - Goal
+   * - ``strided_beats_per_cycle``
+     - AXI beats accepted per cycle from the first to the last beat of each
+       dense strided descriptor of 1-, 8- and 13-word records, with a beat
+       offered every cycle and no colliding kernel read. The lowest descriptor
+       counts.
+     - at least 0.99
+   * - ``gather_requests_per_cycle``
+     - data requests accepted per cycle from the first to the last data request
+       of each gather descriptor, with ``m_axi_arready`` high. The lowest counts.
+     - at least 0.99
+   * - ``kernel_reads_per_cycle``
+     - reads accepted per cycle in each lane while the kernel holds a request
+       and no fill writes that lane. The lowest lane counts.
+     - at least 0.99
+
+The workload also prints the fill rate and the kernel's stall cycles under
+colliding reads, in both revisions, since those decide whether the late change is
+taken.
+
+Special cases
+=============
+
+Descriptor checks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 39:0
+     - base
+     - For a strided stream, the byte address of record 0, a multiple of 8. For
+       a gather, the byte address of the data region, a multiple of 64.
+   * - 79:40
+     - stride
+     - For a strided stream, the distance in bytes between record starts, a
+       multiple of 8 (0 is allowed). For a gather, the byte address of the index
+       stream, a multiple of 64.
+   * - 86:80
+     - length
+     - record length in words, 1 to 64 (gather: 1, 2, 4 or 8)
+   * - 99:87
+     - count
+     - number of records, 1 to ``4096 / P`` (strided) or 1 to 256 (gather)
+   * - 100
+     - half
+     - destination half
+   * - 101
+     - gather
+     - 0 for a strided stream, 1 for an indexed gather
+   * - 127:102
+     - reserved
+     - ignored
+
+A descriptor that fails a check is accepted on the port and dropped. It causes no
+memory traffic, sets ``ERROR.reject`` with its code, and counts in
+``REJECT_COUNT``. The checks run in the order of their codes, and the first that
+fails gives the code. The unit stays usable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Code
+     - Failing check
+   * - 1
+     - length is 0 or above 64
+   * - 2
+     - count is 0 or above its limit
+   * - 3
+     - base or stride (the index address for a gather) is misaligned
+   * - 4
+     - a gather's length is not 1, 2, 4 or 8
+
+Gather records
+--------------
+
+A gathered record must lie in one line, because a gather sends one request per
+record. The base is 64-byte aligned and the length is a power of two of at most
+eight words, so the record at ``base + index * length * 8`` is aligned to its
+size and always fits. Other lengths are rejected with code 4. At most 256 indices
+fit the index buffer (128 rows of two), which sets the gather's count limit.
+
+Overlapping records
+-------------------
+
+Records overlap when ``stride < 8 * length``, which includes a stride of 0. Their
+segments are not merged, so each segment is a separate token and a line can be
+requested several times. No token carries more than eight words, but most carry
+fewer. An overlapping stream therefore fills at fewer than eight words per cycle.
+This is a known limit of the design, and the strided throughput figure is defined
+on dense streams without overlap.
+
+Bank collisions in the base revision
+------------------------------------
+
+A bank claims its macro for the next cycle whenever its staging head for that
+cycle targets that macro, so the staging head wins all collisions. Writes are
+never held back except by a retry. Each bank keeps its credit count (words staged
+plus words in flight to the bank) in a register beside its grant. The count drops
+``dist_ready``, and the late change uses it as well.
+
+In the base revision a retry never meets a staging write to its macro. Words for
+one macro are at least four words apart in fill order, no bank receives two words
+in one cycle, and writes are not delayed. The next write to the macro that a read
+lost therefore comes at least two cycles after the lost cycle. Two lane assertions
+check this: no retry meets a staging write to its macro, and no bank receives two
+words in one cycle.
+
+Bank collisions in the late change
+----------------------------------
+
+The late change is an ECO on the frozen design and is not built yet. It narrows
+the claim so that kernel reads win most collisions. The staging head claims its
+macro only when the bank's credit count is at least ``STAGE_DEPTH - 2`` or the
+bank's 2-bit refusal counter is saturated at 3. Otherwise the read wins and the
+write waits.
+
+The refusal counter counts consecutive refused writes and clears on a write. A
+write is refused in every cycle in which the head is pending for its macro and is
+not written, whether a read or a retry took the macro. After three refusals the
+counter reads 3 and the head claims, so a refused write wins on the fourth
+contended cycle. The claim for the next cycle is computed at the end of each
+cycle from the head that will be pending then, its credit count and the counter
+including this cycle's outcome.
+
+Without the spacing of the base revision, refused writes can queue, and two words
+for one macro can stand next to each other in a staging FIFO. A retry therefore
+always wins its macro, and the staging head waits one cycle. The next cycle's
+claim and loss prediction treat that head as still pending. The four-cycle
+latency and the one cycle of lost ready per collision stay as in the base
+revision. The change fits in at most 300 added or moved cells per lane, and all four
+lanes take it.
+
+Swap order and misuse
+---------------------
+
+The stream controller must send each descriptor to the half that the kernel is not
+reading. For each lane it must alternate: fill half ``h``, let the kernel swap to
+``h``, then send the next descriptor to the other half. When it does not, the unit
+behaves as follows.
+
+* A descriptor that names the kernel half of any lane waits in the sequencer
+  (``desc_ready`` low, ``STATUS.waiting`` 1) until that lane swaps away.
+* If that lane's other half is not filled, the swap cannot happen and the unit
+  waits until a core reset. ``STATUS`` shows the descriptor as held and waiting.
+* A second descriptor to the same fill half before a swap overwrites the first,
+  starting again from record 0.
+* A lane that received no records of the last stream still counts as filled. A
+  swap then gives the kernel a half that holds older data.
+
+After a core reset all kernel halves are 0, so the first descriptor must
+name half 1.
+
+AXI error responses
+-------------------
+
+A beat with ``RRESP`` other than OKAY is written to its slot as returned and
+delivered like any other. It pulses ``cmd_axi_error``, which sets ``ERROR.axi``
+and counts in ``AXI_ERROR_COUNT``. The stream completes normally. ``RLAST`` is
+ignored, since each burst is one beat. The fabric must return the beats of one ID
+in request order and must not return a beat for an ID without an outstanding
+read, because either would put the per-ID toggle out of step.
+
+Resets
+------
+
+``rst_core_n`` and ``presetn`` are asynchronous, active-low inputs of the top. Each
+passes through a two-flop synchronizer in its own domain and another into the
+other domain. All other registers have a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. The top drives each partition's ``rst_core_n`` from
+its synchronized core reset, and each partition registers it once at its edge.
+Both sides of each crossing clear when either reset is active, each side using
+its local synchronized copies of both resets. Each ready and valid output is
+gated by a registered out-of-reset flag of its domain, so it is low during the
+reset and in the first cycle after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - All ``clk_core`` state returns to reset. The held descriptor is dropped,
+       all kernel halves return to 0, the filled flags clear, the lane and
+       gather pipelines and FIFOs empty, and the status counters and sticky error
+       bits clear. Outstanding AXI reads are forgotten, because ``rst_core_n`` is
+       also the port's ARESETn and the fabric drops them too. Macro contents are
+       kept but count as undefined. On the ``pclk`` side, ``CONFIG`` is held at
+       its reset value, and an access to a core register that is waiting, or that
+       arrives while the ``pclk`` side sees the core in reset, completes with
+       PSLVERR. ``ID`` stays readable.
+   * - ``presetn`` alone
+     - The APB slave and all ``pclk`` state reset, ``apb_pready`` is low, and
+       ``CONFIG`` returns to its reset value on both sides. Streams and kernel
+       reads go on unaffected, and streams already started keep their
+       attributes.
+   * - both
+     - Both of the above.
+
+Both resets have the same minimum length: 40 ns, and at least four cycles of
+every running clock. The length must let both sides of each crossing clear
+before either side leaves reset. Take ``rst_core_n`` alone, which the ``pclk``
+side sees late. The ``pclk`` synchronizer can miss the first edge and then needs
+two stages, so the ``pclk`` side clears its toggles at most three ``pclk``
+cycles after the reset falls. The cleared toggle then needs up to four
+``clk_core`` edges to pass the core synchronizer and reach the register that
+compares it, and the core side must still be in reset then. The core side leaves
+reset no earlier than two ``clk_core`` cycles after the reset rises. The pulse
+must therefore last at least ``3 T_pclk + 2 T_core``, which is 31.5 ns in
+functional mode, and the specification rounds it up to four ``pclk`` cycles. The
+same sum holds for ``presetn`` alone and for both resets together. When
+``clk_core`` also runs at 10 ns (scan shift), the sum is 50 ns, so a reset applied
+in that mode must last at least 50 ns. Shorter pulses are not supported.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The first floorplan estimates area by cell type: 0.36 um\ :sup:`2` for each scan
+flop and 0.075 um\ :sup:`2` for each other cell. Utilization counts standard
+cells (with scan flops, before the clock tree and repair) plus macros, over the
+core area. All figures in this section are estimates, and the first synthesis
+replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Estimate
+     - ``slu_lane``
+     - ``slu_gather``
+     - ``slu`` own logic
+   * - cells
+     - 45,000
+     - 55,000
+     - 45,500
+   * - scan flops
+     - 9,000
+     - 7,000
+     - 18,500
+   * - scan flop area
+     - 3,240 um\ :sup:`2`
+     - 2,520 um\ :sup:`2`
+     - 6,660 um\ :sup:`2`
+   * - other cell area
+     - 2,700 um\ :sup:`2`
+     - 3,600 um\ :sup:`2`
+     - 2,025 um\ :sup:`2`
+   * - macro area
+     - 5,618 um\ :sup:`2` (8 x 702.2)
+     - 2,608 um\ :sup:`2` (361.2 + 8 x 280.9)
+     - none
+   * - total
+     - 11,558 um\ :sup:`2`
+     - 8,728 um\ :sup:`2`
+     - 8,685 um\ :sup:`2`
+   * - utilization
+     - 62%
+     - 64%
+     - about 64% of its region
+   * - core
+     - 96.5 x 193.1 um (2:1)
+     - 203.1 x 67.2 um
+     - 203.1 x 67.2 um region
+
+The lane's flops are mostly its staging FIFOs. Four banks of 28 entries of 73 bits
+(data, macro, row and half) hold 8,176 flops, so each step of ``STAGE_DEPTH``
+moves 292 flops per lane. The gather's largest flop group is the tag store (128 x
+33 = 4,224). The top estimate is above the 30,000 cells in the requirements,
+because the 64-word lane FIFOs alone hold 4 x 64 x 65 = 16,640 flops, with their
+write selection and two-word read ports (about 6,000 cells per lane). The four
+lanes, the gather and the top then add up to about 280,000 cells against the
+planned 265,000. ``STAGE_DEPTH`` is chosen from the first synthesis to come
+nearest the planned total, within 4 to 31.
+
+Lane
+----
+
+Each lane is a 2:1 rectangle of about 96.5 x 193 um, long side north to south,
+snapped to the placement grid (0.054 um sites, 0.27 um rows). Its eight macros
+stand in two columns of four along the west and east edges. The macro's signal
+pins lie on its west edge on M4, so the east column is placed R0 and the west
+column MY, and all pins face the centre channel of about 59 um (after 2.16 um
+halos). Bank ``b`` is the pair of macros in row ``b``, counted from the south. The
+stack of four macros with 0.96 um gaps is 170.9 um tall, and the remaining 22 um
+is split 55% south (read rotation, output register and kernel port) and 45% north
+(distribution input). Each bank's staging FIFO, grant and read register sit in
+the channel between its macros, so write data flows down the channel and read
+data flows out to the south. The floorplan caps placement density beside each
+macro's control pins to leave room for the late change.
+
+The kernel pins (279) are on the south edge and the distribution, fill, clock,
+reset and scan pins are on the north edge, all over the channel, on M4 and M5.
+One third of the lane's M6 tracks is kept free for the top's distribution bus and
+feedthroughs. At a 0.064 um pitch, the lane has about 3,030 M6 tracks, and the
+reserved 1,010 (64.6 um) lie in five bands of about 12.9 um, within the limit of
+15 um, with the M6 supply straps between them. The lane's abstract leaves those
+bands open.
+
+Gather partition
+----------------
+
+The gather partition is about 203.1 x 67.2 um at 64%, as wide as lanes 2 and 3
+and the channel between them. Its AXI pins are on its north edge and its command
+and beat pins on its west edge. The eight reorder buffer macros (8.36 x 33.6 um)
+stand in a row along the north edge, under the AXI pins, in four facing pairs with
+a channel for each pair's pins. The index buffer (16.72 x 21.6 um) sits at the west
+end beside the address generator.
+
+Top
+---
+
+The top is about 420 x 280 um. The lanes stand in a row along the south edge,
+``u_lane0`` at the west, with 10 um channels between them. Four lanes of 96.5 um
+and three channels make 416.2 um. Above them, after a 10 um channel, lies a band
+as tall as the gather partition. The gather partition sits at its east end over
+lanes 2 and 3, and the top's own logic fills the west end over lanes 0 and 1,
+next to the descriptor and APB pins. A 5 um row of port buffers lies below the
+lanes, so the height is 5 + 193.1 + 10 + 67.2 plus a margin. No channel is wider than
+10 um.
+
+The lane FIFOs sit at the east end of the top's region. A pipeline register above
+each lane, in the channel, drives that lane's north pins. The bus to lanes 2 and 3
+runs east in the channel and on the lanes' reserved M6 tracks. Lane 3's share (128
+data bits, valids, last flags, ready and the fill signals, about 160 wires)
+crosses lane 2 on about 1,000 reserved tracks, which leaves room for the
+feedthroughs and the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Top edge
+     - Ports
+     - Pin count
+   * - south
+     - ``krd0_*`` to ``krd3_*``, each below its lane
+     - 4 x 279
+   * - north
+     - ``m_axi_*``, over the gather partition
+     - 591
+   * - west
+     - ``desc_*``, ``apb_*``, ``clk_core``, ``rst_core_n``, ``pclk``,
+       ``presetn``
+     - 222
+   * - east
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 97
+
+Partitions route on M1 to M6 and the top on M1 to M7. The requirements place only
+the kernel, AXI, descriptor and APB ports, so the clock, reset and scan pins are
+placed where the table shows.
+
+Clocks and timing budgets
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 44
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Reaches
+   * - ``clk_core``
+     - 740.7 ps (1.35 GHz)
+     - 10 ns
+     - all levels
+   * - ``pclk``
+     - 10 ns, asynchronous
+     - 10 ns
+     - the top only
+
+The modes are ``func`` (``scan_en`` 0) and ``shift`` (``scan_en`` 1). Setup is
+signed off at SS (0.63 V, 100 C) and hold at SS and FF. Uncertainty is 22 ps for
+setup and 8 ps for hold in both modes, and on-chip variation is covered by a 5%
+derate (1.05 late, 0.95 early). The top's clock tree balances the five
+partition clock pins against the top's port registers. Macro clock pins sit on the
+register tree. A macro is idled by its enable, not by a clock gate.
+
+Each budget below is the time from the launching clock edge to the capturing
+register, including its setup time, that the path may take before the late
+derate. Port delays count from the clock at the port. The kernel and AXI pins
+pass through the top with one port buffer and about 20 um of wire, which takes
+40 ps at SS (37 ps for a ``BUFx4`` into 4 fF, and 2 ps of wire), so the
+partitions see the top's port delay plus 40 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Path
+     - Derivation
+     - Budget
+   * - kernel port at the top
+     - (740.7 - 300 - 22) / 1.05
+     - 398.8 ps
+   * - kernel port inside the lane
+     - (740.7 - 340 - 22) / 1.05
+     - 360.7 ps
+   * - descriptor port
+     - (740.7 - 280 - 22) / 1.05
+     - 417.8 ps
+   * - AXI port at the top
+     - (740.7 - 400 - 22) / 1.05
+     - 303.5 ps
+   * - AXI port inside the gather partition
+     - (740.7 - 440 - 22) / 1.05
+     - 265.4 ps
+   * - APB port
+     - (10,000 - 4,000 - 22) / 1.05
+     - 5,693 ps
+   * - registered partition pin, inside
+     - (740.7 - 200 - 22) / 1.05
+     - 494.0 ps
+   * - register into a macro input
+     - (740.7 - 22 - 50) / 1.05
+     - 636.9 ps
+   * - macro output into a register
+     - (740.7 - 22) / 1.05 - 218
+     - 466.5 ps after the macro's output
+
+The lane's kernel input budget of 360.7 ps covers the loss prediction from the
+port inputs, which decodes the request's macro in each bank, compares it with the
+bank's registered claim and loads the loss bit at the south edge. It also covers
+the request register and ``krd_req_ready``, which leaves a loss flop through one
+gate.
+
+The retry bypass path starts at the retried macro's clock pin. After the macro's
+218 ps clock-to-output it has 466.5 ps for the bypass multiplexer, the rotation
+and the wire to the output register at the south edge. The longest case is bank
+3, whose macros are about 155 um from the output register. With an estimated
+230 ps for the multiplexers and the buffered wire, the whole path takes about
+450 ps of its 684.5 ps. This estimate is replaced by the lane's placed timing
+report.
+
+The grant path runs from the loss bits and the staging head's registers through
+the grant into each macro's enable, address and write data, with the macro's
+50 ps setup. For bank 3 it carries the request's row about 170 um north from the
+south edge, which is why the request register sits at the south edge and the
+grant beside the macros.
+
+Inputs carry a minimum delay of 0, so the first register behind an input needs an
+early data path at least as long as its clock insertion delay plus 8 ps, and hold
+repair adds the buffers. The reset inputs feed only synchronizers and are bounded
+to one functional core cycle. Each APB and core crossing passes a two-flop
+synchronizer with its data held, and each crossing path is bounded to one core
+cycle, so the held data settles before the toggle is seen.
+
+Power and IR drop
+=================
+
+Partitions build their grid on M1 to M6, with supply pins on the M6 straps outside
+the reserved bands. The top adds M7 to M9, joins the partitions' M6 straps from
+M7, and is fed at its bumps on M9. The static drop of 2.5% per rail is divided
+as 1.0% inside each partition and 1.5% at the top, because the drops of the two
+levels add. At the nominal 0.7 V these are 7.0 mV and 10.5 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - Macro power
+     - Macro current at 0.7 V
+   * - ``slu_lane``
+     - 8 x 1.5 mW = 12 mW
+     - 17.1 mA
+   * - ``slu_gather``
+     - 1.0 + 8 x 1.5 mW = 13 mW
+     - 18.6 mA
+   * - ``slu``
+     - 4 x 12 + 13 mW = 61 mW through the top's grid
+     - 87.1 mA
+
+Logic power comes from the workload run's activity and is added at the first power
+analysis. A reserved M6 band is at most 15 um tall because a wider band would feed
+the macros and logic under it through M5 alone.
+
+Clock gating and scan
+=====================
+
+Registers that load as a group under one enable, such as FIFO entries, the tag
+store and wide data registers, are clock gated through ``slu_clock_gate`` in the
+RTL. The gate's test enable is ``scan_en``, so all gated flops shift in scan
+mode. A gate, its enable logic and its flops stay in one level and one clock.
+
+All flops are scan flops. The ``SDFH`` flops of the kit have only a ``QN``
+output, so a chain inverts at each flop. A bit leaves a chain inverted when
+the chain has an odd number of flops, and the scan shift simulation expects that.
+Chains stay inside one level and one clock. None ends on a synchronizer's first
+stage, because that stage can go metastable and would then drive a chain output
+directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Top chains
+     - Level
+     - Estimated length
+   * - 0 to 7
+     - ``u_lane0``
+     - about 1,125 flops each
+   * - 8 to 15
+     - ``u_lane1``
+     - about 1,125 flops each
+   * - 16 to 23
+     - ``u_lane2``
+     - about 1,125 flops each
+   * - 24 to 31
+     - ``u_lane3``
+     - about 1,125 flops each
+   * - 32 to 39
+     - ``u_gather``
+     - about 875 flops each
+   * - 40 to 46
+     - top, ``clk_core``
+     - about 2,600 flops each
+   * - 47
+     - top, ``pclk``
+     - a few hundred flops
+
+Each partition has ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``. In the
+RTL, ``scan_in`` is unused and ``scan_out`` is tied low, and the chains are
+stitched by location after placement. ``scan_en`` is used in the RTL only to hold
+the macro enables low and as the clock gates' test enable. At 100 MHz the
+longest chain shifts in about 26 us.
+
+Protocol model checks
+=====================
+
+The reorder buffer's ordering rules were model-checked in Murphi before the
+gather partition's RTL was written, and ``make model`` runs the models outside
+CI. One model covers the AXI messages, with two requests per ID, a
+fabric that reorders across IDs, in-order slot allocation, the per-ID toggle, and
+a core reset with reads outstanding. The other follows the reorder buffer pipeline
+cycle by cycle with its tables and only the stalls and bypasses stated here. They
+check slot ownership, data, order and freedom from deadlock at the smallest size
+at which requests collide. The README in the model directory gives the sizes,
+what each model leaves out, and the choices and counterexamples that came from
+them.
+
+Measured at first synthesis
+===========================
+
+The first synthesis replaces the estimates above. This table is filled from its
+reports and from the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``slu_lane``
+     - ``slu_gather``
+     - ``slu``
+   * - cells
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - scan flops
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - standard-cell area
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - core outline
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - utilization
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - worst setup slack, placed
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - static IR drop
+     - not yet measured
+     - not yet measured
+     - not yet measured
