@@ -278,16 +278,16 @@ module slu_lane_bank #(
   );
 
   // Check the staging rules
-  retry_meets_write: assert property (@(posedge clk) disable iff (!reset_n)
+  retry_meets_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(read_valid && read_retry && head_valid_q && (read_macro == head_macro)));
 
-  two_words_in_cycle: assert property (@(posedge clk) disable iff (!reset_n)
+  two_words_in_cycle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(hit[0] && hit[1]));
 
-  claim_matches_head: assert property (@(posedge clk) disable iff (!reset_n)
+  claim_matches_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     (claim_valid_q == head_valid_next) && (!head_valid_next || (claim_macro_q == head_macro_next)));
 
-  staging_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  staging_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(buffer_push && !buffer_pop && (count_q == FULL_COUNT)));
 
 endmodule
