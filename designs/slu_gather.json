@@ -1,0 +1,92 @@
+{
+ "top": "slu_gather",
+ "files": [
+  "rtl/common/slu_clock_gate.sv",
+  "rtl/common/slu_sram_1p_128x64.sv",
+  "rtl/common/slu_sram_2p_128x64.sv",
+  "rtl/common/slu_sync.sv",
+  "rtl/gather/slu_gather.sv",
+  "rtl/gather/slu_gather_addrgen.sv",
+  "rtl/gather/slu_gather_axi.sv",
+  "rtl/gather/slu_gather_index.sv",
+  "rtl/gather/slu_gather_realign.sv",
+  "rtl/gather/slu_gather_rob.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 0.7407,
+   "target_ns": 0.7407
+  }
+ ],
+ "reset": {
+  "port": "rst_core_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "slu_tb",
+  "files": [
+   "rtl/common/slu_sram_1p_256x64.sv",
+   "rtl/lane/slu_lane.sv",
+   "rtl/lane/slu_lane_bank.sv",
+   "rtl/lane/slu_lane_distribution.sv",
+   "rtl/lane/slu_lane_fill_control.sv",
+   "rtl/lane/slu_lane_placement.sv",
+   "rtl/lane/slu_lane_read.sv",
+   "rtl/lane/slu_lane_request.sv",
+   "rtl/lane/slu_lane_swap.sv",
+   "rtl/top/slu.sv",
+   "rtl/top/slu_apb.sv",
+   "rtl/top/slu_core_registers.sv",
+   "rtl/top/slu_distribution.sv",
+   "rtl/top/slu_lane_fifo.sv",
+   "rtl/top/slu_sequencer.sv",
+   "tb/slu_tb_pkg.sv",
+   "tb/slu_tb_apb.sv",
+   "tb/slu_tb_axi_memory.sv",
+   "tb/slu_tb_kernel.sv",
+   "tb/slu_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=strided +seed=1",
+   "+test=gather +seed=2",
+   "+test=kernel +seed=3",
+   "+test=swap +seed=4",
+   "+test=apb +seed=5",
+   "+test=axi +seed=6",
+   "+test=reset_core +seed=7",
+   "+test=reset_apb +seed=8",
+   "+test=reset_both +seed=9",
+   "+test=review +seed=10",
+   "+test=random +seed=11"
+  ],
+  "instance": "dut.u_gather"
+ },
+ "spec": "doc/spec.rst",
+ "model": "tb/slu_tb_pkg.sv",
+ "macros": [
+  "fakeram7_128x64",
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/slu_gather.cfg.tcl",
+  "sdc": [
+   "constraints/slu_gather.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "area",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
