@@ -46,8 +46,10 @@ Review of the plan
      - One-word records at an 8-byte stride. Walking one group of four records per
        cycle asks for a new line only every other cycle, half the required rate.
      - serious
-     - The address generator requests one line per cycle, and the line serves all
-       record words in it. The realigner emits up to eight words in one beat.
+     - Streams with a stride of 1 to 7 words and at least the record length use
+       the dense line walk. It requests one line per cycle, and the line serves
+       all record words in it, up to eight records. The realigner emits up to
+       eight words in one beat.
      - ``+test=workload`` (``strided_beats_per_cycle`` at least 0.99 on dense
        1-, 8- and 13-word streams).
    * - 4
@@ -55,11 +57,13 @@ Review of the plan
        3, 4, which is 1.75 times the reads. Overlapping records (8 words at
        stride 8) need more words from one line than one beat carries.
      - moderate
-     - Strided streams are walked record by record, and adjacent segments on one
-       line are merged when records do not overlap, so every line is read once,
-       in address order. Overlapping records are served one segment per token.
-       Overlapping streams therefore fill at fewer than eight words per cycle,
-       which is a known limit. The throughput figure is defined on dense streams.
+     - Strided streams are walked record by record. The first segment of the
+       next record is merged into the last token of the current one when it
+       starts on that record's last line, after its last word, so every line of
+       a forward stream without overlap is read once, in address order. Strides
+       that step backwards never merge. Overlapping records are served one
+       segment per token, which is a known limit of the fill rate. The
+       throughput figure is defined on dense streams.
      - ``+test=strided`` (AXI read count against the expected count for lines
        that two records use, and the data of overlapping records).
    * - 5
@@ -99,7 +103,7 @@ Review of the plan
      - moderate
      - None. The locked figure is a ceiling, because synthesis settings alone move
        the count by half. The planned sizes stay, and ``STAGE_DEPTH`` is set from
-       the first count.
+       the first count. It is 31.
      - First synthesis counts (runs/).
    * - 9
      - One reserved M6 band 62 um tall leaves bank 0 fed through M5 alone, about
@@ -113,9 +117,10 @@ Review of the plan
        half while lane 2 swaps to half 1 in the same cycle, and the stream
        overwrites the kernel's half. Waiting for the stream instead deadlocks.
      - serious
-     - Half ownership lives only in the sequencer, which decides swaps and stream
-       starts in the same cycle, swaps first. The specification states the order
-       that the stream controller must keep and what happens otherwise.
+     - Half ownership lives only in the sequencer, which grants swaps first and
+       starts no stream in a cycle with a grant. A held descriptor starts in the
+       next cycle with the new halves. The specification states the order that
+       the stream controller must keep and what happens otherwise.
      - ``+test=swap`` (a swap request in every cycle around a start, and
        descriptors out of order).
    * - 11
@@ -135,8 +140,10 @@ Review of the plan
      - serious
      - Each reset is synchronized into both domains, and both sides of each
        crossing clear when either is active. Core-register accesses during a core
-       reset complete with PSLVERR. Each ready and valid is held low by an
-       out-of-reset flag. The minimum lengths cover the other domain.
+       reset complete with PSLVERR. The ``pclk`` side checks the synchronized
+       core reset before the acknowledge, and after a reset the core side serves
+       nothing until it has seen both toggles at 0. Each ready and valid is held
+       low by an out-of-reset flag. The minimum lengths cover the other domain.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (at the
        minimum length, from a random state, in each cycle of a crossing transfer,
        and an access in the first cycle after).
@@ -149,7 +156,9 @@ Review of the plan
      - The claim counts credits (staged words plus words in flight), the count
        that also drops the lane's ready. The refusal counter counts consecutive
        refused writes, saturates at 3 and clears on a write, so a refused write
-       wins on the fourth contended cycle.
+       wins on the fourth contended cycle. Because a read can then beat a head
+       that does not claim, the claim look-ahead also chooses between two heads
+       by the registered loss bits.
      - The late change is not built yet. Its runs will report fill rate and
        stalls at ``STAGE_DEPTH`` 4 and 31 and test the counter's boundary.
        ``+test=workload`` reports the base revision's figures now.
@@ -183,10 +192,13 @@ Second review
        word index. If it waits instead, lines are requested twice and the fill
        falls below one beat per cycle.
      - serious
-     - Strided streams are walked record by record, and adjacent segments are
-       merged when records do not overlap, so every line is requested once, in
-       address order. The lane FIFOs hold 64 words, enough for the longest
-       record's burst of eight words in and two out per cycle.
+     - Strided streams are walked record by record, and the first segment of the
+       next record is merged into the current record's last token when it starts
+       on that line after the record's last word, so every line of a forward
+       stream is requested once, in address order. The lane FIFOs hold 64 words,
+       enough for the longest record's burst of eight words in and two out per
+       cycle, and ``beat_ready`` counts each beat's real words per lane, so lane
+       changes cost no cycle.
      - ``+test=strided`` (dense 13-word records, word order checked).
        ``+test=workload`` (the rate).
    * - 2

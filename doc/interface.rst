@@ -421,12 +421,15 @@ AXI reads
 
 Each read is one 64-byte beat of an aligned line. The unit sends at most one
 read per cycle and has at most 128 reads outstanding or not yet consumed. For a
-strided stream without overlap (``stride >= 8 * length``) it reads each line that
-holds a word of the stream exactly once, in address order. Overlapping records
-read each of their segments separately, so a line can be read several times. A
-gather first reads ``ceil(count / 16)`` index lines from address ``stride``, then
-one line per record in record order. No line is reused from an earlier
-descriptor, so each descriptor reads memory afresh.
+strided stream whose records do not overlap (``stride >= 8 * length``) and whose
+stride steps forward, it reads each line that holds a word of the stream exactly
+once, in address order. A stride of 2\ :sup:`40` minus ``d`` bytes places each
+record ``d`` bytes below the one before. Such a stream reads each record's lines
+separately, in record order, so a line that two records use is read twice.
+Overlapping records read each of their segments separately, so a line can be
+read several times. A gather first reads ``ceil(count / 16)`` index lines from
+address ``stride``, then one line per record in record order. No line is reused
+from an earlier descriptor, so each descriptor reads memory afresh.
 
 Reads use IDs 0 to 63, and at most two reads are outstanding on one ID. The unit
 relies on the AXI rule that the beats of one ID return in request order. Beats of
@@ -586,8 +589,9 @@ usual time.
      - 0
      - new half
 
-The wait from ``s`` to ``g`` has no upper bound, since the swap waits for the other
-half to be filled. You must send each descriptor to the half that the kernel is
+The wait from ``s`` to ``g`` is five cycles when the swap can be granted at once.
+It has no upper bound, since the swap waits for the other half to be filled. You
+must send each descriptor to the half that the kernel is
 not reading, and for each lane alternate: fill half ``h``, swap to ``h``, then fill
 the other half. A lane that received no records of the last stream still counts as
 filled, so its swap gives the kernel a half with older data.
@@ -622,8 +626,9 @@ fields read 0.
      - RO
      - 0
      - [0] ``active``, a stream is in progress. [1] ``held``, a descriptor is
-       held. [2] ``waiting``, the held descriptor names a kernel half. [7:4]
-       ``filled``, one bit per lane. [11:8] ``kernel_half``, one bit per lane.
+       held. [2] ``waiting``, the held descriptor names a kernel half. [3]
+       reads 0. [7:4] ``filled``, one bit per lane. [11:8] ``kernel_half``, one
+       bit per lane.
    * - 0x00C
      - ``ERROR``
      - RO, W1C
@@ -649,15 +654,19 @@ fields read 0.
 The three counts are 16 bits wide and wrap. Access follows these rules.
 
 * ``ID`` and ``CONFIG`` complete in the first cycle of the access phase, without
-  wait states.
+  wait states. So do unmapped offsets, and the core registers while the ``pclk``
+  side sees the core in reset.
+* A ``CONFIG`` write takes effect at the clock edge that ends the setup phase.
 * The core registers (0x008 to 0x018) hold ``apb_pready`` low until the core has
-  answered. The number of wait states varies, so your testbench must accept any
-  number. A read returns the value at the time the request reached the core.
+  answered. With both clocks at their functional periods an access takes three
+  wait states, or four when a synchronizer resolves late. Your testbench should
+  still accept any number. A read returns the value at the time the request
+  reached the core.
 * A write changes only the bytes whose ``apb_pstrb`` bit is set. ``apb_pprot`` is
   ignored.
 * Writing 1 to ``ERROR`` bit 0 clears ``reject`` and ``code``. Writing 1 to bit
-  1 clears ``axi``. An error that arrives in the same core cycle as the clear stays
-  recorded.
+  1 clears ``axi``. A new reject or AXI error in the same core cycle as the clear
+  wins, so its bit stays set, and a new reject records its code.
 * Writes to read-only registers and bits are ignored without an error.
 * An access to an offset of 0x01C or above, or to one that is not a multiple of
   4, completes at once with ``apb_pslverr`` high and ``apb_prdata`` 0, and has no
@@ -681,10 +690,11 @@ Resets
        dropped, and the fabric must drop its outstanding reads too. Afterwards
        all ``krdN_half`` outputs are 0, ``STATUS``, ``ERROR`` and the counts are 0, and
        ``CONFIG`` reads its reset value. The lane contents are undefined. An
-       access to a core register while the ``pclk`` side sees the core in reset,
-       or one that is waiting when the reset arrives, completes with
-       ``apb_pslverr`` high and ``apb_prdata`` 0. ``ID`` stays readable, and a
-       ``CONFIG`` write completes without error but leaves the reset value.
+       access to a core register while the ``pclk`` side sees the core in reset
+       completes at once with ``apb_pslverr`` high and ``apb_prdata`` 0. One that
+       is waiting when the reset arrives completes the same way once the ``pclk``
+       side sees the reset. ``ID`` stays readable, and a ``CONFIG`` write
+       completes without error but leaves the reset value.
    * - ``presetn``
      - ``apb_pready`` is low. ``CONFIG`` returns to its reset value, and streams
        that start later use it. Streams in progress, kernel reads and swaps go on
@@ -714,9 +724,10 @@ Requests that meet
      - The read may lose one cycle of ``krdN_req_ready``. Its data is never
        affected, and its latency stays four cycles.
    * - A swap request and a stream start in the same cycle
-     - Swaps are decided first. The descriptor sees the halves as they are after
+     - Swaps are granted first, and no stream starts in a cycle with a grant. The
+       descriptor starts one cycle later and sees the halves as they are after
        the swap, so a descriptor for the half that the lane just left may start
-       in that same cycle.
+       then. The stream can start before ``krdN_half`` shows the new half.
    * - A kernel read accepted before a swap, and a new stream into the half it
        read
      - The read returns the old data. Its last macro access comes at most two

@@ -70,31 +70,57 @@ are given under Descriptor checks below. Record ``i`` of a stream goes to lane
 
 The sequencer at the top holds at most one accepted descriptor, and
 ``desc_ready`` is low while it holds one. For each lane it keeps ``kernel_half``
-(reset 0) and ``filled`` (reset 0). A held descriptor for half ``h`` starts when
-no stream is active and ``h`` differs from ``kernel_half`` of all four lanes. At
-the start, the sequencer sends the command to the gather partition and
-``fill_start`` with the record length, the half and the lane's record count to
-each lane in the same cycle, and clears all four ``filled`` flags. The stream
-stays active until all four lanes have pulsed ``fill_done`` and the gather partition is
-idle again (``cmd_ready`` high). A lane with no records pulses ``fill_done`` right
-after ``fill_start``. When the stream ends, ``filled`` is set for all four lanes
-and ``DESC_COUNT`` counts one.
+(reset 0) and ``filled`` (reset 0). A held descriptor for half ``h`` starts in a
+cycle in which no stream is active, ``h`` differs from ``kernel_half`` of all four
+lanes, no swap is granted and the gather partition is ready for a command
+(``cmd_ready`` high). The gather partition holds ``cmd_ready`` low for two cycles
+after a core reset. At the start, the sequencer sends the command to the gather
+partition and ``fill_start`` with the record length, the half and the lane's
+record count to each lane in the same cycle, and clears all four ``filled`` flags.
+The stream stays active until all four lanes have pulsed ``fill_done`` and the
+gather partition is idle again (``cmd_ready`` high). A lane with no records has
+``fill_done`` on its port three cycles after the cycle of ``fill_start``. When the
+stream ends, ``filled`` is set for all four lanes and ``DESC_COUNT`` counts one.
 
 Line walk
 ---------
 
 The address generator turns a stream into tokens. A token is one AXI request of
 one 64-byte line, one reorder buffer slot and one beat out of the realigner. It
-sends at most one token per cycle.
+sends at most one token per cycle. It walks each stream in one of three modes.
 
-A segment is the part of one record that lies in one line. A strided stream is
-walked record by record: record 0's segments in address order, then record 1's,
-and so on. Record ``i`` starts at byte ``base + i * stride`` (modulo 2\ :sup:`40`)
-and word ``w`` of it lies at ``+8w``. When the records do not overlap
-(``stride >= 8 * length``), adjacent segments on the same line are merged into one
-token. Every line is then requested exactly once and in address order, and a line
-that holds the tail of record ``i`` and the head of record ``i+1`` is one token
-that serves both. Lines that hold no word of any record are not requested.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mode
+     - Streams
+     - Tokens
+   * - segment walk
+     - strided streams with a stride of 8 words or more as an unsigned 40-bit
+       value, which includes every stride that steps backwards, and strided
+       streams with overlapping records
+     - one for each segment, record by record, with the merge described below
+   * - dense line walk
+     - strided streams with a stride of 1 to 7 words and at least the record
+       length
+     - one for each line, in address order, each serving up to eight records
+   * - gather
+     - gather descriptors
+     - one for each index line, then one for each record
+
+A segment is the part of one record that lies in one line. Record ``i`` starts at
+byte ``base + i * stride`` (modulo 2\ :sup:`40`) and word ``w`` of it lies at
+``+8w``. The segment walk takes record 0's segments in address order, then record
+1's, and so on. It merges the first segment of record ``i+1`` into the last token
+of record ``i`` when record ``i+1`` starts on record ``i``'s last line, after
+record ``i``'s last word. This needs a stride of at least ``8 * length`` bytes. A
+stride of 2\ :sup:`40` minus ``d`` bytes places each record ``d`` bytes below the
+one before, so such a stride never merges, and a line that several of its records
+use is requested once for each of them, in record order. For a forward stride
+without overlap, every line is requested exactly once and in address order, and a
+line that holds the tail of record ``i`` and the head of record ``i+1`` is one
+token that serves both. Lines that hold no word of any record are not requested.
 
 As an example, take dense 13-word records starting at byte 0 (stride 104). The
 tokens are line 0 (record 0, words 0 to 7), line 1 (record 0, words 8 to 12, and
@@ -102,12 +128,20 @@ record 1, words 0 to 2), line 2 (record 1, words 3 to 10) and line 3 (record 1,
 words 11 and 12, and record 2, words 0 to 5). Each line carries eight words, so
 the stream uses the full width of each beat.
 
+The dense line walk requests one line per cycle, from the line that holds record
+0's first word to the line that holds the last record's last word. Because the
+stride is below eight words, each of these lines holds a word of the stream. Each
+token serves all record words in its line, which is up to eight one-word records
+at a stride of one word.
+
 A gather first reads its index stream. The index stream holds ``count`` unsigned
 32-bit indices, index ``k`` at byte ``stride + 4k``, so the index phase sends
 ``ceil(count / 16)`` index-line tokens. Their lines go to the index buffer (row
 ``8 * line + word``, index ``2n`` in bits 31:0 of row ``n``) and not to the
-lanes. The data phase starts once all index lines have been written. It reads the
-index buffer row by row and sends one token per record, in record order, for the
+lanes. The index buffer control copies one word per cycle from the line held at
+the reorder buffer's output, so each index line takes eight cycles. The data
+phase starts once all index lines have been written. It reads the index buffer
+row by row and sends one token per record, in record order, for the
 line at ``base + index * length * 8`` (modulo 2\ :sup:`40`).
 
 No list of recently requested lines exists. A line is never reused across
@@ -137,7 +171,8 @@ order, at the earliest in the cycle after their write, and frees each slot as it
 reads it. A flop array beside the reorder buffer keeps each slot's 33-bit token
 tag: the kind (index or data line), ``served[7:0]`` (the line's word positions that
 are emitted), ``last[7:0]`` (the word at that position ends its record) and the
-lane of each served position (two bits each).
+lane of each served position (two bits each). An index token's tag has
+``served`` 0xFF and ``last`` 0, and its lane fields have no meaning.
 
 Realigner and beat format
 -------------------------
@@ -146,7 +181,14 @@ The realigner takes one slot per cycle at most. It packs the served words in
 position order, which is record order, into beat words 0 to ``n-1``, and tags each
 word with its lane and its last flag. ``beat_word_valid`` is therefore contiguous
 from bit 0. A token serves at most eight words, so one beat always
-carries a whole token.
+carries a whole token. The bits of ``beat_lane`` and ``beat_last`` for words above
+those in ``beat_word_valid`` are unspecified.
+
+``beat_valid`` and ``beat_ready`` form a standard valid and ready pair. The top
+drives ``beat_ready`` from a register, and the gather partition uses it without a
+register of its own, so it reaches the enable of the beat register in the same
+cycle. A registered ready inside the gather partition would need a second
+512-bit beat buffer.
 
 .. list-table::
    :header-rows: 1
@@ -172,10 +214,17 @@ Distribution bus and lane FIFOs
 -------------------------------
 
 The top splits each beat by lane tag into four lane FIFOs of 64 words, each entry
-a word and its last flag. ``beat_ready`` is high when each lane FIFO has room for
-eight more words, counting the words in flight. Each lane FIFO sends at most two
-words per cycle, in order, through a pipeline register in the channel above its
-lane, to the lane's ``dist_*`` port.
+a word and its last flag. A lane FIFO is built of eight banks of one word by eight
+rows, and each row sits behind its own clock gate. ``beat_ready`` is high when
+every lane FIFO has room for a full beat of eight more words after all the words
+already on their way to it. An accepted beat counts only the words that it
+carries for each lane. Counting eight words for each lane would stall a cycle at
+every change of lane and hold 64-word records to 0.889 beats per cycle.
+
+Each lane FIFO sends at most two words per cycle, in order, through a pipeline
+register in the channel above its lane, to the lane's ``dist_*`` port. It loads
+that register only in a cycle in which the lane's ``dist_ready`` is high, so words
+are on ``dist_*`` in cycle ``p`` only if ``dist_ready`` was high in cycle ``p-1``.
 
 The pairing rule decides what a lane FIFO sends. It sends two words whenever two
 are available. It sends a single word only when that word is the last of its
@@ -216,8 +265,8 @@ them within a few microns of the pins.
    * - ``dist_ready``
      - out
      - 1
-     - registered. While it is high the top may send, and the lane keeps room for
-       the words that the top sends in the cycle after it falls.
+     - registered. Words may be on ``dist_*`` in cycle ``p`` only if
+       ``dist_ready`` was high in cycle ``p-1``.
    * - ``fill_start``
      - in
      - 1
@@ -226,19 +275,23 @@ them within a few microns of the pins.
    * - ``fill_done``
      - out
      - 1
-     - pulse when the stream's last word is in its macro
+     - registered pulse, one cycle after the cursor has passed every record and
+       the lane's fill pipeline is empty
    * - ``fill_idle``
      - out
      - 1
-     - no word in the lane's input, cursor, staging FIFOs or macro write path
+     - registered. High when, in the cycle before, no word was on ``dist_*`` and
+       the lane's fill pipeline was empty.
    * - ``fill_swap_request``
      - out
      - 1
-     - registered copy of ``krd_swap_valid``, low while a swap completes
+     - registered copy of ``krd_swap_valid``, low from the cycle after a grant
+       through the cycle after ``krd_swap_ready``
    * - ``fill_swap_grant``
      - in
      - 1
-     - pulse that applies ``fill_kernel_half`` as the kernel half
+     - pulse that applies ``fill_kernel_half`` as the kernel half, which
+       ``krd_half`` shows two cycles later
 
 Lane fill and word placement
 ----------------------------
@@ -246,10 +299,53 @@ Lane fill and word placement
 A lane's fill cursor places each arriving word at the next record and word
 position of the half being filled. Words arrive in fill order, so a beat needs no
 word index. The cursor passes each word to its bank's staging FIFO, and the
-staging head writes it to its macro. ``fill_done`` pulses when the last record's
-last word has been written into its macro. The lane keeps the record length of
-each half, stored at ``fill_start`` for the half being filled, and kernel reads use
-the length of the kernel half.
+staging head writes it to its macro. The lane keeps the record length of each
+half, stored at ``fill_start`` for the half being filled, and kernel reads use the
+length of the kernel half. The lane does not check that a stream is active. A word
+that arrives while no stream is active is placed at the cursor like any other,
+and the top never sends one.
+
+The table follows a word that is on ``dist_*`` in cycle ``p`` and finds its bank's
+staging FIFO empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Word
+   * - ``p``
+     - on the lane's ``dist_*`` port
+   * - ``p+1``
+     - in the port register. The cursor gives it its record and word, and the
+       placement logic finds its bank, macro and row.
+   * - ``p+2``
+     - in the placement register, which all four banks see
+   * - ``p+3``
+     - in its bank's input register, from which it moves to the staging head, or
+       to the staging slots behind the head when the head is taken
+   * - ``p+4``
+     - in the staging head, which writes it to its macro
+
+A bank's claim for cycle ``X``, which the loss logic of kernel reads uses, is
+computed in cycle ``X-2`` and registered. It follows from the staging head, the
+first two staging slots, the bank's input register and the placement register.
+
+Each bank keeps a credit count of the words in its input register, its staging
+slots and its head. ``dist_ready`` is high in a cycle when that cycle's credit
+count is at most ``STAGE_DEPTH - 4`` in every bank. While ``dist_ready`` is high,
+at most four words per bank are on their way that the count does not yet include.
+One is in the placement register, one in the port register, one on ``dist_*`` and
+one may follow on ``dist_*`` in the next cycle. The staging FIFO keeps room for
+them. The lane fills at its full rate only when ``STAGE_DEPTH`` is 6 or more, as
+section Known limits explains.
+
+``fill_done`` is a registered pulse. It is high one cycle after the cycle in which
+the cursor has passed every record of the stream and the lane's fill pipeline is
+empty, which is two cycles after the stream's last macro write. ``fill_idle`` is
+also registered, so it lags by one cycle. It is high when, in the
+cycle before, the port register, the placement register, the banks and the macro
+write path held no word and no word was on ``dist_*``.
 
 Word ``w`` of lane record ``r`` goes to bank ``(w + r) mod 4`` for all record
 lengths. Let ``P`` be the length rounded up to a power of two. The macro and row
@@ -444,20 +540,22 @@ cycle ``t``.
      - Bank without a collision
      - Bank that lost to its staging head
    * - ``t``
-     - The request is registered at the south edge. The loss logic compares the
-       request's macro in each bank with the bank's registered claim for
-       ``t+1`` and registers one loss bit per bank.
+     - The lane accepts the read and registers each bank's read command (macro
+       and row) at the south edge. The loss logic compares the request's macro
+       in each bank with the bank's registered claim for ``t+1`` and registers
+       one loss bit per bank.
      - Same.
    * - ``t+1``
-     - The grant gives the macro to the read and drives its enable in the same
-       cycle. The macro samples the address at the end of the cycle.
+     - The grant drives the macro's enable and address from the read command.
+       The macro samples the address at the end of the cycle.
        ``krd_req_ready`` is low if any loss bit is set.
-     - The staging head writes the macro.
+     - The staging head writes the macro. In the base revision the head always
+       claims its macro and wins.
    * - ``t+2``
-     - The macro output loads the bank's read register at the end of the
-       cycle.
-     - Retry. The read takes the macro and the macro samples at the end of the
-       cycle.
+     - The macro output loads the bank's clock-gated read register at the end of
+       the cycle.
+     - Retry. The read takes the macro with the same command, and the macro
+       samples at the end of the cycle.
    * - ``t+3``
      - The read register holds. The rotation loads the output register at the
        end of the cycle.
@@ -475,30 +573,51 @@ Half swap
 ---------
 
 The kernel asks for a swap on ``krd_swap_valid``. The lane forwards a registered
-copy to the sequencer on ``fill_swap_request``, which it holds low while a swap
-completes. The sequencer grants the swap of lane ``l`` in a cycle in which
+copy to the sequencer on ``fill_swap_request``. The copy is low from the cycle
+after a grant through the cycle after ``krd_swap_ready``, so one request brings
+one grant. The sequencer grants the swap of lane ``l`` in a cycle in which
 ``filled[l]`` is 1, no stream is active and the lane reports ``fill_idle``. The
 grant flips ``kernel_half[l]``, clears ``filled[l]`` and pulses
-``fill_swap_grant`` with the new half on ``fill_kernel_half``. The lane applies
-the half and pulses ``krd_swap_ready`` for one cycle, in the first cycle in which
-``krd_half`` shows the new half. Reads accepted in that cycle and later use the
-new half.
+``fill_swap_grant`` with the new half on ``fill_kernel_half``. Two cycles after
+that pulse, the lane applies the half and pulses ``krd_swap_ready`` for one
+cycle, the first cycle in which ``krd_half`` shows the new half. Reads accepted in
+that cycle and later use the new half. At the earliest, ``krd_swap_ready`` comes
+five cycles after ``krd_swap_valid`` rises.
 
-Swaps and stream starts are decided in the same cycle, and swaps are decided
-first. A descriptor sees the halves as they are after that cycle's swaps, so a
-swap and a stream start never race.
+Swaps are granted first. The sequencer starts no stream in a cycle in which it
+grants a swap, and a held descriptor starts in the next cycle with the halves as
+they are after the swap. One cycle is lost only when the two coincide, and a swap
+and a stream start never race. Because ``krd_half`` changes two cycles after the
+grant, ``fill_start`` can reach a lane while its swap completes. This is legal,
+because the stream fills the half that the kernel is leaving, and the reads that
+still use that half make their last macro access long before the stream's first
+write.
 
 Configuration and status
 ------------------------
 
 The APB4 slave runs on ``pclk``. ``ID`` and ``CONFIG`` live in the ``pclk`` domain
-and answer without wait states. The core copy of ``CONFIG`` follows each write by
-a toggle handshake with held data, within 4 ``pclk`` and 4 ``clk_core`` cycles. If
+and answer without wait states. A ``CONFIG`` write takes effect at the clock edge
+that ends the setup phase. The core copy of ``CONFIG`` follows each write by a
+toggle handshake with held data, within 4 ``pclk`` and 4 ``clk_core`` cycles. If
 a write arrives while the previous copy is in flight, it is sent when that
 handshake completes, so the last value always reaches the core. The status and
 error registers live in the core domain. An access to them sends a request toggle
 with the address, write data and strobes, and the slave holds ``apb_pready`` low
-until the acknowledge toggle returns with the read data.
+until the acknowledge toggle returns with the read data. The Stream load unit
+interface, section Registers, gives the number of wait states.
+
+A core reset clears the acknowledge toggle, and a cleared toggle would look like
+an answer. While it waits, the ``pclk`` side therefore checks the synchronized
+core reset before the acknowledge. An access to a core register while the
+``pclk`` side sees the core in reset completes with PSLVERR and no wait states,
+as section Resets describes. After a reset, the core side serves no request and
+takes no ``CONFIG`` copy until it has seen both toggles at 0, so a toggle that the
+``pclk`` side has not yet cleared is never served.
+
+A new reject or AXI error in the same core cycle as a write of 1 to its ``ERROR``
+bit wins, so the bit stays set and the new event is counted. A new reject then also
+records its code. ``STATUS`` bit 3 reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -631,6 +750,10 @@ fails gives the code. The unit stays usable.
    * - 4
      - a gather's length is not 1, 2, 4 or 8
 
+The gather partition relies on these checks. It does not store bits 2:0 of
+``base`` and ``stride``, which are zero in every descriptor that passes, and only
+code 2 keeps a gather's count at 256 or below.
+
 Gather records
 --------------
 
@@ -646,18 +769,20 @@ Overlapping records
 Records overlap when ``stride < 8 * length``, which includes a stride of 0. Their
 segments are not merged, so each segment is a separate token and a line can be
 requested several times. No token carries more than eight words, but most carry
-fewer. An overlapping stream therefore fills at fewer than eight words per cycle.
-This is a known limit of the design, and the strided throughput figure is defined
-on dense streams without overlap.
+fewer. This limits the fill rate of overlapping streams, as section Known limits
+states, and the strided throughput figure is defined on dense streams without
+overlap.
 
 Bank collisions in the base revision
 ------------------------------------
 
 A bank claims its macro for the next cycle whenever its staging head for that
 cycle targets that macro, so the staging head wins all collisions. Writes are
-never held back except by a retry. Each bank keeps its credit count (words staged
-plus words in flight to the bank) in a register beside its grant. The count drops
-``dist_ready``, and the late change uses it as well.
+never held back except by a retry. Every word is therefore written in its first
+cycle in the staging head, and the staging slots behind the head stay empty. They
+serve the late change. Each bank keeps its credit count in a register beside its
+grant. The count drops ``dist_ready``, as section Lane fill and word placement
+describes, and the late change uses it as well.
 
 In the base revision a retry never meets a staging write to its macro. Words for
 one macro are at least four words apart in fill order, no bank receives two words
@@ -682,6 +807,11 @@ counter reads 3 and the head claims, so a refused write wins on the fourth
 contended cycle. The claim for the next cycle is computed at the end of each
 cycle from the head that will be pending then, its credit count and the counter
 including this cycle's outcome.
+
+Once reads can beat a head that does not claim, whether the head of a grant cycle
+is written depends on the read accepted in that same cycle. The claim look-ahead
+must therefore choose between two candidate heads, the present one and the one
+behind it, by the registered loss bits. A new claim rule alone is not enough.
 
 Without the spacing of the base revision, refused writes can queue, and two words
 for one macro can stand next to each other in a staging FIFO. A retry therefore
@@ -726,13 +856,14 @@ Resets
 
 ``rst_core_n`` and ``presetn`` are asynchronous, active-low inputs of the top. Each
 passes through a two-flop synchronizer in its own domain and another into the
-other domain. All other registers have a synchronous reset, because no ASAP7 scan
-flop has an asynchronous one. The top drives each partition's ``rst_core_n`` from
-its synchronized core reset, and each partition registers it once at its edge.
-Both sides of each crossing clear when either reset is active, each side using
-its local synchronized copies of both resets. Each ready and valid output is
-gated by a registered out-of-reset flag of its domain, so it is low during the
-reset and in the first cycle after it.
+other domain. Control registers have a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. Wide data registers, and address registers whose
+contents count only while a valid bit is set, have no reset. The top drives each
+partition's ``rst_core_n`` from its synchronized core reset, and each partition
+registers it once at its edge. Both sides of each crossing clear when either
+reset is active, each side using its local synchronized copies of both resets.
+Each ready and valid output is gated by a registered out-of-reset flag of its
+domain, so it is low during the reset and in the first cycle after it.
 
 .. list-table::
    :header-rows: 1
@@ -772,6 +903,33 @@ functional mode, and the specification rounds it up to four ``pclk`` cycles. The
 same sum holds for ``presetn`` alone and for both resets together. When
 ``clk_core`` also runs at 10 ns (scan shift), the sum is 50 ns, so a reset applied
 in that mode must last at least 50 ns. Shorter pulses are not supported.
+
+Known limits
+============
+
+The design has two known limits. The first is an open item.
+
+* The requirements ask that the rates hold at any ``STAGE_DEPTH`` from 4 to 31.
+  The lane fills at its full rate of two words per cycle only when
+  ``STAGE_DEPTH`` is 6 or more, because ``dist_ready`` keeps room for four words
+  per bank and falls once a bank's credit count exceeds ``STAGE_DEPTH - 4``
+  (section Lane fill and word placement). The table gives the measured fill
+  rates. The chosen ``STAGE_DEPTH`` is 31, where the rate holds.
+* Overlapping records fill at fewer than eight words per cycle, because each of
+  their segments is a separate token (section Overlapping records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ``STAGE_DEPTH``
+     - Measured fill rate of one lane
+   * - 4
+     - 0.89 words per cycle
+   * - 5
+     - 1.92 to 1.97 words per cycle
+   * - 6 and more
+     - about 1.97 words per cycle
 
 Floorplan
 =========
@@ -826,15 +984,18 @@ replaces them.
      - 203.1 x 67.2 um
      - 203.1 x 67.2 um region
 
-The lane's flops are mostly its staging FIFOs. Four banks of 28 entries of 73 bits
-(data, macro, row and half) hold 8,176 flops, so each step of ``STAGE_DEPTH``
-moves 292 flops per lane. The gather's largest flop group is the tag store (128 x
+The lane's flops are mostly its staging FIFOs. Each bank holds ``STAGE_DEPTH - 1``
+staging slots behind its head, and the head and the bank's input register add two
+more entries. Each entry has 73 bits (data, macro, row and half), so each step of
+``STAGE_DEPTH`` moves 292 flops per lane, and at ``STAGE_DEPTH`` 31 the four banks
+hold 9,344 flops. The gather's largest flop group is the tag store (128 x
 33 = 4,224). The top estimate is above the 30,000 cells in the requirements,
 because the 64-word lane FIFOs alone hold 4 x 64 x 65 = 16,640 flops, with their
 write selection and two-word read ports (about 6,000 cells per lane). The four
 lanes, the gather and the top then add up to about 280,000 cells against the
-planned 265,000. ``STAGE_DEPTH`` is chosen from the first synthesis to come
-nearest the planned total, within 4 to 31.
+planned 265,000. ``STAGE_DEPTH`` is chosen to come nearest the planned total,
+within 4 to 31. The trial synthesis in section Measured at first synthesis counts
+far fewer cells than planned, and ``STAGE_DEPTH`` is 31, the top of its range.
 
 Lane
 ----
@@ -1108,7 +1269,10 @@ Measured at first synthesis
 ===========================
 
 The first synthesis replaces the estimates above. This table is filled from its
-reports and from the first placement.
+reports and from the first placement. The figures given so far come from a trial
+synthesis before placement, optimized for area, with the lane at a
+``STAGE_DEPTH`` of 28. The sizing record in ``runs/`` will give the final
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -1117,9 +1281,17 @@ reports and from the first placement.
    * - Figure
      - ``slu_lane``
      - ``slu_gather``
-     - ``slu``
-   * - cells
-     - not yet measured
+     - ``slu`` own logic
+   * - cells, trial synthesis
+     - 17,884
+     - 17,880
+     - 47,962
+   * - flops, trial synthesis
+     - 9,675
+     - 7,425
+     - 19,505, of which the lane FIFOs hold 16,640
+   * - clock gates, trial synthesis
+     - 124
      - not yet measured
      - not yet measured
    * - scan flops
