@@ -1,0 +1,97 @@
+# Stream load unit top constraints
+
+# Select the mode
+set sdc_mode func
+foreach name {SIGNOFF_MODE SDC_MODE} {
+  if {[info exists ::env($name)]} {
+    set sdc_mode $::env($name)
+  }
+}
+set core_period [dict get {func 740.7 shift 10000} $sdc_mode]
+
+# Core clock
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 22 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# APB clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 22 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Hold scan_en low in functional mode and high in shift. It only opens the clock gates and holds the macro
+# enables low, so no functional path passes through it.
+set_case_analysis [dict get {func 0 shift 1} $sdc_mode] [get_ports scan_en]
+
+# Drive and load the pins
+# Set SDC_WITHOUT_DRIVERS when you write timing views, so that the driver's delay stays out of every arc.
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Budget the ports from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk_core]
+set apb_arrival [at_mean_arrival pclk]
+
+proc budget_ports {arrival patterns delay} {
+  set inputs [get_ports -filter "direction == input" $patterns]
+  set outputs [get_ports -filter "direction == output" $patterns]
+  set_input_delay {*}$arrival -max $delay $inputs
+  set_input_delay {*}$arrival -min 0 $inputs
+  set_output_delay {*}$arrival -max $delay $outputs
+  set_output_delay {*}$arrival -min 0 $outputs
+}
+
+if {$sdc_mode eq "func"} {
+  # Descriptor port
+  budget_ports $core_arrival desc_* 280
+
+  # AXI4 read manager
+  budget_ports $core_arrival m_axi_* 400
+
+  # Kernel read ports
+  budget_ports $core_arrival krd* 300
+
+  # APB4 port
+  budget_ports $apb_arrival apb_* 4000
+
+  # Scan data
+  # The chains carry nothing in functional mode. Their pins get the budget of a registered partition pin, so
+  # that every endpoint stays timed without an exception.
+  budget_ports $core_arrival {scan_in* scan_out*} 200
+} else {
+  # Tester pins
+  budget_ports $core_arrival {desc_* m_axi_* krd* scan_*} 4000
+  budget_ports $apb_arrival apb_* 4000
+}
+
+# Asynchronous resets
+# rst_core_n and presetn feed only the two-flop synchronizers of both domains. Each gets an arrival in its own
+# domain, so that the timer starts paths there, and the bound below takes the place of a budget.
+set_input_delay {*}$core_arrival 0 [get_ports rst_core_n]
+set_input_delay {*}$apb_arrival 0 [get_ports presetn]
+# Bound the raw resets to one functional core cycle, so that both domains see a reset edge within a cycle of each
+# other.
+set_max_delay -ignore_clock_latency 740.7 -from [get_ports {rst_core_n presetn}]
+# A synchronizer's first stage may sample the raw reset late, so it has no hold requirement.
+set_false_path -hold -from [get_ports {rst_core_n presetn}]
+
+# APB to core crossing
+# Requests cross by a toggle through a two-flop synchronizer, with their address and data held. Bound the path to
+# one core cycle, so that the held data settles before the toggle is seen two core cycles later.
+set_max_delay -ignore_clock_latency 740.7 -from [get_clocks pclk] -to [get_clocks clk_core]
+# The clocks are asynchronous, so no hold relation exists between them.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+
+# Core to APB crossing
+# Acknowledge toggles, read data and the synchronized core reset come back the same way. Bound them like the
+# requests.
+set_max_delay -ignore_clock_latency 740.7 -from [get_clocks clk_core] -to [get_clocks pclk]
+# The clocks are asynchronous, so no hold relation exists between them.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

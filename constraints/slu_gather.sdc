@@ -1,0 +1,64 @@
+# Gather partition constraints
+
+# Select the mode
+set sdc_mode func
+foreach name {SIGNOFF_MODE SDC_MODE} {
+  if {[info exists ::env($name)]} {
+    set sdc_mode $::env($name)
+  }
+}
+set core_period [dict get {func 740.7 shift 10000} $sdc_mode]
+
+# Core clock
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 22 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The macros have a typical view only, so they get 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64}]
+
+# Hold scan_en low in functional mode and high in shift. It only opens the clock gates and holds the macro
+# enables low, so no functional path passes through it.
+set_case_analysis [dict get {func 0 shift 1} $sdc_mode] [get_ports scan_en]
+
+# Drive and load the pins
+# Set SDC_WITHOUT_DRIVERS when you write timing views, so that the driver's delay stays out of every arc.
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Budget the ports from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk_core]
+
+proc budget_ports {arrival patterns delay} {
+  set inputs [get_ports -filter "direction == input" $patterns]
+  set outputs [get_ports -filter "direction == output" $patterns]
+  set_input_delay {*}$arrival -max $delay $inputs
+  set_input_delay {*}$arrival -min 0 $inputs
+  set_output_delay {*}$arrival -max $delay $outputs
+  set_output_delay {*}$arrival -min 0 $outputs
+}
+
+if {$sdc_mode eq "func"} {
+  # AXI4 read manager
+  # The top has no AXI register of its own. It passes these pins to its north edge through one port buffer and
+  # about 20 um of wire (37 ps for a BUFx4 at SS into 4 fF, and 2 ps of wire), so the gather partition gets the
+  # top's 400 ps plus 40 ps.
+  budget_ports $core_arrival m_axi_* 440
+
+  # Command, beat, reset and scan data
+  # These pins meet a register within a few microns on both sides. Outside lies the neighbour's clock-to-output
+  # (95 ps at SS), a port buffer (40 ps), a short wire to the top's logic and up to 30 ps of skew between the
+  # two port registers, about 170 ps. With 200 ps outside, 519 ps stay inside, so a register that is placed
+  # away from its pin still closes. Flat timing of the top checks the sum.
+  budget_ports $core_arrival {cmd_* beat_* rst_core_n scan_in* scan_out*} 200
+} else {
+  # Tester pins
+  budget_ports $core_arrival {cmd_* beat_* m_axi_* rst_core_n scan_*} 4000
+}
