@@ -1,0 +1,52 @@
+# Equivalence targets
+
+EQCHECK ?= eqcheck
+EQCHECK_WALL ?= 3600
+
+CLOCKS_slu_lane = 'clk_core'
+CLOCKS_slu_gather = 'clk_core'
+CLOCKS_slu = 'clk_core', 'pclk'
+
+# Two clocks leave the guard against pulses to the crossing check of sign-off
+CONTROL_RULE_slu_lane = on
+CONTROL_RULE_slu_gather = on
+CONTROL_RULE_slu = off
+
+BOXES_slu = --blackbox slu_lane --blackbox slu_gather
+
+.PHONY: eqcheck eqcheck-slu_lane eqcheck-slu_gather eqcheck-slu
+
+eqcheck: eqcheck-slu_lane eqcheck-slu_gather eqcheck-slu
+
+# Prove one level's netlist equal to its RTL (another netlist by EQCHECK_NETLIST)
+# The checker refuses links and inputs in its own folder, so it runs in the resolved folder with its inputs in
+# in/. Scan outputs are taken off both sides and scan_en is held low. Where the reference holds x or undriven
+# values, they may take any value that serves, as the reference's findings ask.
+eqcheck-slu_lane eqcheck-slu_gather eqcheck-slu: eqcheck-%: build/%/synth/synth.v
+	@set -e; \
+	netlist=$(or $(EQCHECK_NETLIST),$<); \
+	echo "equivalence: $* against $$netlist"; \
+	work=$$(realpath -m build/$*/eqcheck); \
+	rm -rf $$work; \
+	mkdir -p $$work/in; \
+	libs=$$(cat build/$*/synth/liberty.txt); \
+	$(GATESYN) ref --top $* $$(for lib in $$libs; do echo --lib $$lib; done) $(BOXES_$*) --ignore-assertions \
+	  --threads 4 --remove-port scan_out --findings $$work/in/ref.found -o $$work/in/ref.v $(SOURCES_$*) \
+	  > $$work/ref.log 2>&1 || { tail -n 20 $$work/ref.log; exit 1; }; \
+	golden_x=free; \
+	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.found; then golden_x=dont_care; fi; \
+	echo "equivalence: golden_x $$golden_x"; \
+	sed -e '1,/;/ s/ scan_out,//' -e 's/^\( *\)output \(\[[0-9:]*\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
+	  $$netlist > $$work/in/net.v; \
+	cp -r build/$*/synth/stages $$work/in/stages; \
+	liberty=$$(for lib in $$libs; do printf "'%s', " $$lib; done); \
+	sed -e 's|@TOP@|$*|' -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	  -e "s|@CLOCKS@|$(CLOCKS_$*)|" -e 's|@CONTROL_RULE@|$(CONTROL_RULE_$*)|' -e 's|@WALL@|$(EQCHECK_WALL)|' \
+	  tools/eqcheck.job > $$work/job.yaml; \
+	cd $$work; \
+	start=$$(date +%s); \
+	status=0; \
+	$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	grep -h 'Verdict' eqcheck.log || tail -n 5 eqcheck.log; \
+	echo "equivalence: $* exit $$status after $$(( $$(date +%s) - start )) s"; \
+	exit $$status

@@ -1,0 +1,54 @@
+# Synthesis targets
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+GATESYN ?= gatesyn
+SLVT_LIMIT ?= 0.28
+
+# Sources by level, packages first
+packages_first = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+SOURCES_slu_lane = $(call packages_first,$(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv)))
+SOURCES_slu_gather = $(call packages_first,$(sort $(wildcard rtl/common/*.sv rtl/gather/*.sv)))
+SOURCES_slu = $(call packages_first,$(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/gather/*.sv rtl/top/*.sv)))
+
+# Synthesize one level: level, output folder, parameters
+# The SLVT share is checked from the cell report, so a run without that report fails too.
+define synthesize
+	@echo "synthesis: $(1) into $(2) $(3)"
+	@mkdir -p $(2)
+	@$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(SOURCES_$(1)) > $(2)/synth.log 2>&1 \
+	  || { tail -n 30 $(2)/synth.log; rm -f $(2)/synth.v; exit 1; }
+	@grep -h 'FLOW-040' $(2)/synth.log
+	@awk -v limit=$(SLVT_LIMIT) ' \
+	  $$1 == "slvt_share" { found = 1; share = $$2 } \
+	  { print "  " $$0 } \
+	  END { \
+	    if (!found) { print "synthesis: no SLVT share in the cell report"; exit 1 } \
+	    if (share > limit) { printf "synthesis: SLVT share %.1f%% is over %.0f%%\n", 100 * share, 100 * limit; exit 1 } \
+	  }' $(2)/cells.rpt || { rm -f $(2)/synth.v; exit 1; }
+endef
+
+.PHONY: synth synth-slu_lane synth-slu_gather synth-slu
+
+synth: synth-slu_lane synth-slu_gather synth-slu
+
+synth-slu_lane: build/slu_lane/synth/synth.v
+synth-slu_gather: build/slu_gather/synth/synth.v
+synth-slu: build/slu/synth/synth.v
+
+build/slu_lane/synth/synth.v: $(SOURCES_slu_lane) constraints/slu_lane.sdc tools/synth.tcl
+	$(call synthesize,slu_lane,$(@D))
+
+build/slu_gather/synth/synth.v: $(SOURCES_slu_gather) constraints/slu_gather.sdc tools/synth.tcl
+	$(call synthesize,slu_gather,$(@D))
+
+# The top keeps the partitions as boxes
+build/slu/synth/synth.v: $(SOURCES_slu) constraints/slu.sdc tools/synth.tcl
+	$(call synthesize,slu,$(@D))
+
+# Lane at another staging depth, for sizing (make synth-slu_lane-depth-20)
+synth-slu_lane-depth-%: build/slu_lane/synth/depth_%/synth.v
+	@true
+
+build/slu_lane/synth/depth_%/synth.v: $(SOURCES_slu_lane) constraints/slu_lane.sdc tools/synth.tcl
+	$(call synthesize,slu_lane,$(@D),STAGE_DEPTH=$*)
