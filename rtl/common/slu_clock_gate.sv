@@ -8,7 +8,7 @@ module slu_clock_gate (
 );
 
   // Gate with the kit's latch cell, which scan shift opens
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx1_ASAP7_75t_L u_cell (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (scan_en),

@@ -1,7 +1,7 @@
 // Stream register file lane
 
 module slu_lane #(
-  parameter int STAGE_DEPTH = 28
+  parameter int STAGE_DEPTH = 31
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
