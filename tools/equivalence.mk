@@ -50,3 +50,7 @@ eqcheck-slu_lane eqcheck-slu_gather eqcheck-slu: eqcheck-%: build/%/synth/synth.
 	grep -h 'Verdict' eqcheck.log || tail -n 5 eqcheck.log; \
 	echo "equivalence: $* exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# Tool-neutral names for the top Makefile
+.PHONY: equivalence
+equivalence: eqcheck
