@@ -1,0 +1,33 @@
+# Gather partition settings
+
+# Macros
+set macro_lefs [list $platform/lef/fakeram7_128x64.lef $platform/lef/fakeregfile_128x64.lef]
+proc macro_libraries {corner} {
+  global platform
+  return [list $platform/lib/NLDM/fakeram7_128x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib]
+}
+set reorder_master fakeregfile_128x64
+set index_master fakeram7_128x64
+
+# Outline, within the span of lanes 2 and 3 and their channel
+set utilization 64.0
+set gather_width 190.0
+set core_margin 0.54
+
+# Macro row and halos
+set macro_channel 8.0
+set macro_halo {1.08 0.54}
+set min_channel 10.0
+
+# Pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5}
+
+# Power grid
+set pdn_m5_pitch 5.4
+set pdn_m6_pitch 5.4
+
+# Placement, with signal wires from M2 up as in the lanes
+set place_density 0.72
+set signal_layers M2-M6
+set clock_layers M4-M6

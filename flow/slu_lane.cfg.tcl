@@ -1,0 +1,43 @@
+# Lane partition settings
+
+# Macros
+set macro_lefs [list $platform/lef/fakeram_256x64.lef]
+proc macro_libraries {corner} {
+  global platform
+  return [list $platform/lib/NLDM/fakeram_256x64.lib]
+}
+set macro_master fakeram_256x64
+
+# Outline
+set utilization 62.0
+set aspect_ratio 2.0
+set core_margin 0.54
+
+# Macro columns and halos
+set macro_row_gap 0.96
+set macro_stack_south_share 0.55
+set macro_halo {2.16 0.54}
+set min_channel 30.0
+
+# Reserved M6 bands for the top
+set m6_reserved_share [expr {1.0 / 3.0}]
+set m6_band_max 15.0
+
+# Room for the late change beside each macro's enable pins. The change adds
+# or moves at most 300 cells a lane, some 45 um2, so each of the eight rooms
+# needs about 6 um2 and gets three times that.
+set grant_room {4.32 4.32}
+
+# Pins
+set pin_hor_layers {M4}
+set pin_ver_layers {M5}
+
+# Power grid
+set pdn_m5_pitch 5.4
+set pdn_m6_pitch 5.4
+
+# Placement, with signal wires from M2 up, since M1 holds the cells' pins
+# and rails
+set place_density 0.70
+set signal_layers M2-M6
+set clock_layers M4-M6
