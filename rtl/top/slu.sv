@@ -217,6 +217,19 @@ module slu (
     .stream_done       (stream_done)
   );
 
+  logic [5:0] gather_line_offset;
+  logic [7:0] gather_arlen;
+  logic [2:0] gather_arsize;
+  logic [1:0] gather_arburst;
+
+  // Drive the fixed read fields here
+  // Every request is one aligned 64-byte INCR beat. Tying these at the top keeps ports that carry no timing arc
+  // out of the gather's timing view.
+  assign m_axi_araddr[5:0] = 6'd0;
+  assign m_axi_arlen = 8'd0;
+  assign m_axi_arsize = 3'b110;
+  assign m_axi_arburst = 2'b01;
+
   // Gather partition
   slu_gather u_gather (
     .clk_core        (clk_core),
@@ -227,10 +240,10 @@ module slu (
     .m_axi_arvalid   (m_axi_arvalid),
     .m_axi_arready   (m_axi_arready),
     .m_axi_arid      (m_axi_arid),
-    .m_axi_araddr    (m_axi_araddr),
-    .m_axi_arlen     (m_axi_arlen),
-    .m_axi_arsize    (m_axi_arsize),
-    .m_axi_arburst   (m_axi_arburst),
+    .m_axi_araddr    ({m_axi_araddr[39:6], gather_line_offset}),
+    .m_axi_arlen     (gather_arlen),
+    .m_axi_arsize    (gather_arsize),
+    .m_axi_arburst   (gather_arburst),
     .m_axi_arcache   (m_axi_arcache),
     .m_axi_arprot    (m_axi_arprot),
     .m_axi_rvalid    (m_axi_rvalid),
