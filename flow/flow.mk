@@ -13,7 +13,7 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(FLOW_BUILD)/$(level)/synth/synth.v))
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).sdc))
 FLOW_COMMON = flow/platform.tcl
-ABSTRACTS = $(foreach level,$(PARTITIONS),$(addprefix $(FLOW_BUILD)/$(level)/abstract/,$(level).lef $(level)_slow.lib $(level)_fast.lib))
+ABSTRACTS = $(foreach level,$(PARTITIONS),$(addprefix $(FLOW_BUILD)/$(level)/abstract/,$(level).lef $(level)_slow.lib $(level)_fast.lib $(level)_typical.lib))
 
 stage_inputs_floorplan = flow/floorplan.tcl $(NETLIST_$(1)) $(SDC_$(1)) $(if $(filter slu,$(1)),$(ABSTRACTS))
 stage_inputs_scan_swap = flow/scan_swap.tcl $(FLOW_BUILD)/$(1)/floorplan/$(1).odb
@@ -52,6 +52,9 @@ $(FLOW_BUILD)/$(1)/abstract/$(1).lef $(FLOW_BUILD)/$(1)/abstract/$(1)_slow.lib &
 
 $(FLOW_BUILD)/$(1)/abstract/$(1)_fast.lib: $(FLOW_BUILD)/$(1)/abstract/inputs.sha256
 	$$(call pnr_stage,abstract,$(1),$(FLOW_BUILD)/$(1)/place/$(1).odb,$$(@D),fast)
+
+$(FLOW_BUILD)/$(1)/abstract/$(1)_typical.lib: $(FLOW_BUILD)/$(1)/abstract/inputs.sha256
+	$$(call pnr_stage,abstract,$(1),$(FLOW_BUILD)/$(1)/place/$(1).odb,$$(@D),typical)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rule,$(level))))
 

@@ -9,7 +9,7 @@ source flow/$level.cfg.tcl
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
 # Read libraries by corner
-set corner_tag {slow SS fast FF}
+set corner_tag {slow SS fast FF typical TT}
 define_corners {*}$corners
 foreach corner $corners {
   set tag [dict get $corner_tag $corner]
