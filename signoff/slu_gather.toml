@@ -1,0 +1,63 @@
+# Gather partition sign-off
+include = "signoff/slu_gather.limits.toml"
+design = "designs/slu_gather.json"
+
+[files]
+synth = "build/slu_gather/synth/synth.v"
+def = "build/slu_gather/place/slu_gather.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slu_gather.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slu_gather.sdc"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# AXI read port: the top's 400 ps plus its port buffer and wire
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Registered partition ports, with a register beside the pin on both sides
+[[timing.port]]
+name = ["cmd_*", "beat_*", "rst_core_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Clock and scan enable in functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

@@ -1,0 +1,59 @@
+# Lane partition sign-off
+include = "signoff/slu_lane.limits.toml"
+design = "designs/slu_lane.json"
+
+[files]
+synth = "build/slu_lane/synth/synth.v"
+def = "build/slu_lane/place/slu_lane.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slu_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slu_lane.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# Kernel read port: the top's 300 ps plus its port buffer and wire
+[[timing.port]]
+name = ["krd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Registered partition ports, with a register beside the pin on both sides
+[[timing.port]]
+name = ["dist_*", "fill_*", "rst_core_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Clock and scan enable in functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
