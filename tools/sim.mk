@@ -1,0 +1,54 @@
+# Testbench runs in Poppy
+
+POPPY ?= poppy
+BENCH_DIR := build/bench
+BENCH_SEED ?= 1
+BENCH_THREADS ?= 3
+BENCH_PERIOD_NS := 0.7407
+
+# One entry a run; commas separate the plusargs of a run
+BENCH_RUNS := \
+  test=workload \
+  test=strided \
+  test=gather \
+  test=kernel \
+  test=swap \
+  test=apb \
+  test=axi \
+  test=reset \
+  test=crossing \
+  test=random,seed=1 \
+  test=random,seed=2
+
+BENCH_RTL = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/gather/*.sv rtl/top/*.sv sim/*.sv))
+BENCH_FILES = $(BENCH_RTL) tb/slu_tb_cells.sv tb/slu_tb_pkg.sv tb/slu_tb_axi_memory.sv tb/slu_tb_kernel.sv \
+  tb/slu_tb_apb.sv tb/slu_tb.sv
+
+.PHONY: bench-sim
+
+$(BENCH_DIR)/slu_tb.f: $(BENCH_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' --timescale 1ns/1ps $(BENCH_FILES) > $@
+
+# Run every entry and fail unless each log ends with BENCH PASS
+bench-sim: $(BENCH_DIR)/slu_tb.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
+	  echo "bench: $$plusargs"; \
+	  start=$$(date +%s); \
+	  $(POPPY) sim -f $(BENCH_DIR)/slu_tb.f --top slu_tb --seed $(BENCH_SEED) \
+	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $$plusargs > $$log 2>&1; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  grep -h '^FIGURE' $$log | sed 's/^/  /'; \
+	  if [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "  passed in $$seconds s"; \
+	  else \
+	    echo "  failed in $$seconds s, log $$log:"; \
+	    grep -m 10 'BENCH ERROR' $$log | sed 's/^/  /'; \
+	    tail -n 3 $$log | sed 's/^/  /'; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
