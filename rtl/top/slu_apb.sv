@@ -74,8 +74,10 @@ module slu_apb (
     .q   (config_acknowledge_seen)
   );
 
-  // Decode in the setup phase
-  assign setup = apb_psel && !apb_penable && !ready && !waiting;
+  // Decode a new transfer
+  // A setup phase that falls in the cycles before the slave reset register rises is missed, so a transfer is
+  // decoded in its first cycle with the slave running, setup or access phase, and completes with a wait state.
+  assign setup = slave_reset_n && apb_psel && !ready && !waiting;
   assign aligned = (apb_paddr[1:0] == 2'd0) && (apb_paddr[11:5] == 7'd0);
   assign select_id = aligned && (apb_paddr[4:2] == 3'd0);
   assign select_config = aligned && (apb_paddr[4:2] == 3'd1);
