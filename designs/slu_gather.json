@@ -54,17 +54,16 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=strided +seed=1",
-   "+test=gather +seed=2",
-   "+test=kernel +seed=3",
-   "+test=swap +seed=4",
-   "+test=apb +seed=5",
-   "+test=axi +seed=6",
-   "+test=reset_core +seed=7",
-   "+test=reset_apb +seed=8",
-   "+test=reset_both +seed=9",
-   "+test=review +seed=10",
-   "+test=random +seed=11"
+   "+test=strided",
+   "+test=gather",
+   "+test=kernel",
+   "+test=swap",
+   "+test=apb",
+   "+test=axi",
+   "+test=reset",
+   "+test=crossing",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ],
   "instance": "dut.u_gather"
  },
