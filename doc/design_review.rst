@@ -131,8 +131,8 @@ Review of the plan
      - ``rst_core_n`` is the AXI port's ARESETn, so the fabric drops outstanding
        reads with it. ``m_axi_arvalid`` and ``m_axi_rready`` are low in reset,
        and the testbench's memory model drops its reads too.
-     - ``+test=reset_core``. The model checks (a core reset with reads
-       outstanding).
+     - ``+test=reset`` (core reset with over 100 reads outstanding, then a
+       checked stream). The model checks (a core reset with reads outstanding).
    * - 12
      - Each reset clears only its own side of a toggle crossing. A core reset
        after an odd number of APB writes replays the last one, a write just after
@@ -144,9 +144,10 @@ Review of the plan
        core reset before the acknowledge, and after a reset the core side serves
        nothing until it has seen both toggles at 0. Each ready and valid is held
        low by an out-of-reset flag. The minimum lengths cover the other domain.
-     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (at the
-       minimum length, from a random state, in each cycle of a crossing transfer,
-       and an access in the first cycle after).
+     - ``+test=reset`` (each reset alone and both together in mid-traffic, at
+       the minimum length, from random start states, and an access in the first
+       cycle after) and ``+test=crossing`` (each reset in each core cycle of a
+       register crossing).
    * - 13
      - In the late change, priority at two words from full counts only staged
        words while three pairs are in flight. The input stops before the write
@@ -210,7 +211,7 @@ Second review
      - The pairing rule. A lane FIFO sends a single word only when it is the last
        of its record, so even-length records stay paired and no bank receives two
        words in one cycle.
-     - ``+test=review`` (this stream with colliding reads). The lane assertions.
+     - ``+test=kernel`` (this stream with colliding reads). The lane assertions.
    * - 3
      - In the late change, refused writes queue and the fill loses its spacing.
        With 8-word records, words 0 and 4 of a record stand together in bank 0's
@@ -229,5 +230,5 @@ Second review
      - serious
      - No line is reused across descriptors. The unit keeps no list of recently
        requested lines at all.
-     - ``+test=review`` (memory changed between two descriptors that read the
+     - ``+test=strided`` (memory changed between two descriptors that read the
        same lines).
