@@ -12,6 +12,7 @@ include tools/flow.mk
 include flow/flow.mk
 include tools/equivalence.mk
 -include tools/sim.mk
+-include tools/xprop.mk
 
 .PHONY: help docs model bench mutants coverage early ci signoff
 
