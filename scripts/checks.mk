@@ -1,0 +1,125 @@
+# Own checks of the targets
+
+# These checks read the layouts of CHECK_STAGE as they stand and build none,
+# so that they can run beside a flow run. Each script fails on a missing file.
+CHECK_STAGE ?= finish
+CHECK_DIR = $(FLOW_BUILD)/checks
+SIGNOFF_RUN ?= $(FLOW_BUILD)/signoff/%s
+IR_REPORTS ?= $(FLOW_BUILD)/signoff/{level}/report.json
+CLOCK_MODES = func shift
+CHECK_PHYSICAL = TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+quiet = grep -v -E '^\[(INFO|WARNING)|^Warning'
+
+.PHONY: check-targets check-targets-bad clock-report clock-report-bad ir-sum ir-sum-bad flat-timing flat-timing-bad
+
+# Check the targets on each level's layout
+check_targets = CHECK_LEVEL=$(1) CHECK_STAGE=$(CHECK_STAGE) CHECK_BUILD=$(FLOW_BUILD) $(2) \
+  openroad -no_splash -threads 1 -exit scripts/check_targets.tcl
+
+check-targets:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  mkdir -p $(CHECK_DIR)/$$level/$(CHECK_STAGE); \
+	  $(call check_targets,$$level) 2>&1 | $(quiet) | tee $(CHECK_DIR)/$$level/$(CHECK_STAGE)/check_targets.log || failed=1; \
+	done; \
+	exit $$failed
+
+# Turn every lane cell into SLVT and drop the rooms beside the grants, and
+# expect the check to fail on exactly those two items
+check-targets-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@layout=$(FLOW_BUILD)/slu_lane/$(CHECK_STAGE)/slu_lane.def; \
+	test -f $$layout || { echo "check_targets: no $$layout"; exit 1; }; \
+	hard=$$(awk '/^BLOCKAGES/ { inside = 1; next } /^END BLOCKAGES/ { inside = 0 } inside && /^ *- / && !/SOFT/ { count++ } END { print count + 0 }' $$layout); \
+	sed -e '/^ *- [^ ]* \(TAPCELL\|FILLER\)/!s/^\( *- [^ ]* [A-Za-z0-9]*_ASAP7_75t_\)[LR] /\1SL /' \
+	  -e '/PLACEMENT + SOFT/d' -e "s/^BLOCKAGES [0-9]* ;/BLOCKAGES $$hard ;/" $$layout > $(CHECK_DIR)/bad/slu_lane.def
+	@if $(call check_targets,slu_lane,CHECK_DEF=$(CHECK_DIR)/bad/slu_lane.def) > $(CHECK_DIR)/bad/check_targets.log 2>&1; then \
+	  $(quiet) $(CHECK_DIR)/bad/check_targets.log; echo "check_targets: passed a bad layout"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(CHECK_DIR)/bad/check_targets.log || true
+	@test "$$(grep -c '^FAIL' $(CHECK_DIR)/bad/check_targets.log)" = 2 \
+	  && grep -q '^FAIL slvt_slu_lane' $(CHECK_DIR)/bad/check_targets.log && grep -q '^FAIL eco_room' $(CHECK_DIR)/bad/check_targets.log \
+	  || { echo "check_targets: the bad layout failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/check_targets.log; exit 1; }
+	@echo "check_targets: failed on the bad layout, as it must"
+
+# Report the clock tree of each level, then across the levels. The
+# partitions run before the top, which adds their insertion delay to its own.
+clock_report = CLOCK_LEVEL=$(1) CLOCK_STAGE=$(CHECK_STAGE) CLOCK_MODE=$(2) CLOCK_BUILD=$(FLOW_BUILD) $(3) \
+  openroad -no_splash -threads 1 -exit scripts/clock_report.tcl
+
+define clock_rule
+.PHONY: clock-report-$(1)-$(2)
+clock-report-$(1)-$(2): $(if $(filter slu,$(1)),$(foreach partition,$(PARTITIONS),clock-report-$(partition)-$(2)))
+	@mkdir -p $(CHECK_DIR)/$(1)/$(CHECK_STAGE)
+	@$(call clock_report,$(1),$(2)) 2>&1 | $(quiet) | tee $(CHECK_DIR)/$(1)/$(CHECK_STAGE)/clock_$(2).log
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_rule,$(level),$(mode)))))
+
+clock-report: $(foreach level,$(LEVELS),$(foreach mode,$(CLOCK_MODES),clock-report-$(level)-$(mode)))
+	@echo "clock_report: every level passed in every mode"
+
+# Put the lane's clock tree on weak buffers, and expect the clock pin slew
+# to fail
+clock-report-bad:
+	@mkdir -p $(CHECK_DIR)/bad/clock
+	@layout=$(FLOW_BUILD)/slu_lane/$(CHECK_STAGE)/slu_lane.def; \
+	test -f $$layout || { echo "clock_report: no $$layout"; exit 1; }; \
+	sed -e 's/^\( *- clkbuf_[^ ]* \)BUF[A-Za-z0-9]*_ASAP7_75t_L /\1BUFx2_ASAP7_75t_L /' $$layout > $(CHECK_DIR)/bad/clock/slu_lane.def
+	@if $(call clock_report,slu_lane,func,CLOCK_DEF=$(CHECK_DIR)/bad/clock/slu_lane.def CLOCK_OUT=$(CHECK_DIR)/bad/clock) \
+	    > $(CHECK_DIR)/bad/clock/clock_report.log 2>&1; then \
+	  $(quiet) $(CHECK_DIR)/bad/clock/clock_report.log; echo "clock_report: passed a bad tree"; exit 1; \
+	fi
+	@$(quiet) $(CHECK_DIR)/bad/clock/clock_report.log | grep -E -A5 '^Worst slew|^FAIL' || true
+	@grep -q '^FAIL clock_pin_slew' $(CHECK_DIR)/bad/clock/clock_report.log \
+	  || { echo "clock_report: the bad tree failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/clock/clock_report.log; exit 1; }
+	@echo "clock_report: failed on the bad tree, as it must"
+
+# Add the top's static IR drop to each partition's
+ir-sum:
+	@python3 scripts/ir_sum.py --reports '$(IR_REPORTS)'
+
+# Give the lane and the top drops within their own shares whose sum is over
+# the limit, and expect the sum to fail
+ir_report = '{"top": "$(1)", "figures": {"ir_drop_pct": $(2)}, "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "text": "$(2) % (at most 5)"}, {"name": "drop/VSS", "text": "$(3) % (at most 5)"}]}}}'
+
+ir-sum-bad:
+	@for level in $(LEVELS); do mkdir -p $(CHECK_DIR)/bad/ir/$$level; done
+	@echo $(call ir_report,slu_lane,1.2,0.8) > $(CHECK_DIR)/bad/ir/slu_lane/report.json
+	@echo $(call ir_report,slu_gather,0.9,0.7) > $(CHECK_DIR)/bad/ir/slu_gather/report.json
+	@echo $(call ir_report,slu,1.4,1.1) > $(CHECK_DIR)/bad/ir/slu/report.json
+	@if python3 scripts/ir_sum.py --reports '$(CHECK_DIR)/bad/ir/{level}/report.json' | tee $(CHECK_DIR)/bad/ir/ir_sum.log; then \
+	  echo "ir_sum: passed drops over the limit"; exit 1; \
+	fi
+	@grep -q '^slu_lane *VDD .* FAIL$$' $(CHECK_DIR)/bad/ir/ir_sum.log && test "$$(grep -c 'FAIL$$' $(CHECK_DIR)/bad/ir/ir_sum.log)" = 1 \
+	  || { echo "ir_sum: the bad drops failed for another reason"; exit 1; }
+	@echo "ir_sum: failed on the lane's VDD, as it must"
+
+# Time the levels flat. A level without the sign-off run's parasitics is
+# timed on the flow's extraction, with a netlist written from the same layout.
+define write_netlist
+	@layout=$(FLOW_BUILD)/$(1)/$(CHECK_STAGE)/$(1).def; \
+	netlist=$(CHECK_DIR)/$(1)/$(CHECK_STAGE)/$(1).v; \
+	if [ -f $$layout ] && { [ ! -f $$netlist ] || [ $$layout -nt $$netlist ]; }; then \
+	  echo "flat_timing: writing $$netlist"; \
+	  mkdir -p $$(dirname $$netlist); \
+	  printf '%s\n' $(foreach lef,$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEFS) $(MACRO_LEFS_$(1)),"read_lef $(lef)") \
+	    "read_def $$layout" "write_verilog -remove_cells {$(CHECK_PHYSICAL)} $$netlist" \
+	    | openroad -no_splash -threads 1 > $$netlist.log 2>&1 || { tail -n 20 $$netlist.log; exit 1; }; \
+	fi
+
+endef
+
+flat-timing:
+	$(foreach level,$(LEVELS),$(call write_netlist,$(level)))
+	@FLAT_STAGE=$(CHECK_STAGE) FLAT_BUILD=$(FLOW_BUILD) FLAT_SIGNOFF='$(SIGNOFF_RUN)' sta -no_splash -exit scripts/flat_timing.tcl
+
+# Time a stage that has no parasitics, and expect the check to say so
+flat-timing-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	@if FLAT_STAGE=cts FLAT_BUILD=$(FLOW_BUILD) FLAT_SIGNOFF='$(SIGNOFF_RUN)' sta -no_splash -exit scripts/flat_timing.tcl \
+	    | tee $(CHECK_DIR)/bad/flat_timing.log; then \
+	  echo "flat_timing: passed without parasitics"; exit 1; \
+	fi
+	@grep -q '^FAIL sources: no SPEF for' $(CHECK_DIR)/bad/flat_timing.log \
+	  || { echo "flat_timing: failed for another reason"; exit 1; }
+	@echo "flat_timing: failed without parasitics, as it must"
