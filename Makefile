@@ -10,6 +10,7 @@ SIGNOFF_JOBS ?= 8
 
 include tools/flow.mk
 include flow/flow.mk
+include scripts/checks.mk
 include tools/equivalence.mk
 -include tools/sim.mk
 -include tools/xprop.mk
