@@ -48,6 +48,14 @@ proc budget_ports {arrival patterns delay} {
   set_output_delay {*}$arrival -min 0 $outputs
 }
 
+# Split the scan pins by clock
+# Chain 47 holds the pclk flops, so its pins count from pclk.
+set core_scan_pins {}
+for {set chain 0} {$chain < 47} {incr chain} {
+  lappend core_scan_pins scan_in\[$chain\] scan_out\[$chain\]
+}
+set apb_scan_pins {scan_in[47] scan_out[47]}
+
 if {$sdc_mode eq "func"} {
   # Descriptor port
   budget_ports $core_arrival desc_* 280
@@ -64,11 +72,12 @@ if {$sdc_mode eq "func"} {
   # Scan data
   # The chains carry nothing in functional mode. Their pins get the budget of a registered partition pin, so
   # that every endpoint stays timed without an exception.
-  budget_ports $core_arrival {scan_in* scan_out*} 200
+  budget_ports $core_arrival $core_scan_pins 200
+  budget_ports $apb_arrival $apb_scan_pins 200
 } else {
   # Tester pins
-  budget_ports $core_arrival {desc_* m_axi_* krd* scan_*} 4000
-  budget_ports $apb_arrival apb_* 4000
+  budget_ports $core_arrival [concat {desc_* m_axi_* krd* scan_en} $core_scan_pins] 4000
+  budget_ports $apb_arrival [concat {apb_*} $apb_scan_pins] 4000
 }
 
 # Asynchronous resets
