@@ -775,16 +775,22 @@ module slu_tb;
 
   // Workload: throughput figures and a realistic mix for power
 
+  // Allow 32 cycles for a full lane FIFO to drain at two words a cycle and 32 for the path from the R port to
+  // krdN_swap_ready, which measures 21 to 24 cycles.
+  localparam int FINISH_CYCLES = 64;
+
   task automatic test_workload();
     descriptor d;
     real lowest;
     real rate;
     int lengths[3];
     int gather_lengths[4];
+    int pace_lengths[2];
     longint stalls;
     longint offered;
     lengths = '{1, 8, 13};
     gather_lengths = '{1, 2, 4, 8};
+    pace_lengths = '{2, 8};
 
     // Measure strided streams with a beat offered in every cycle
     progress("strided streams of 1-, 8- and 13-word records, no kernel reads");
@@ -823,6 +829,27 @@ module slu_tb;
     $display("FIGURE gather_requests_per_cycle %0.4f", lowest);
     swap_lanes(4'hF, 10000);
     sweep(1);
+
+    // Ask for the swap with the descriptor, so that it is granted as soon as the last lane has written its share
+    progress("lanes finishing after the last beat of 2- and 8-word records");
+    memory_setting(20, 20, 0, 100, 100);
+    foreach (pace_lengths[n]) begin
+      longint finish;
+      d = strided(random_line(), 40'(8 * pace_lengths[n]), pace_lengths[n], 4096 / round_up_power(pace_lengths[n]),
+                  fill_half());
+      send(d);
+      swap_lanes(4'hF, 10000);
+      finish = 0;
+      for (int l = 0; l < 4; l++)
+        if (swap_cycle[l] > finish)
+          finish = swap_cycle[l];
+      progress($sformatf("%0d-word records: last swap %0d cycles after the last of %0d beats", pace_lengths[n],
+                         finish - d.last_r_cycle, d.r_beats));
+      if (finish - d.last_r_cycle > FINISH_CYCLES)
+        fail($sformatf("%0d-word records: lanes finished %0d cycles after the last beat, at most %0d expected",
+                       pace_lengths[n], finish - d.last_r_cycle, FINISH_CYCLES));
+    end
+    sweep(0);
 
     // Measure kernel reads with no fill running
     progress("kernel reads in every cycle, no fill");
@@ -958,6 +985,16 @@ module slu_tb;
     // Records that wrap past the top of the address space
     progress("records wrapping past the top address");
     load(strided(40'hFF_FFFF_FE08, 40'd72, 9, 24, fill_half()), 0);
+
+    // Walk dense streams from every start word, so that every entry of the walk's division tables is used
+    progress("dense walks at strides of 1 to 7 words from every start word");
+    memory_setting(4, 24, 1, 90, 95);
+    for (int step = 1; step <= 7; step++) begin
+      for (int position = 0; position < 8; position++)
+        load(strided(random_line() + 40'(8 * position), 40'(8 * step), 1 + position % step,
+                     (40 + step - 1) / step + position, fill_half()), (position + step) % 2);
+      progress($sformatf("%0d-word stride done", step));
+    end
     check_registers();
   endtask
 
@@ -1039,7 +1076,16 @@ module slu_tb;
 
   // Kernel reads
 
-  task automatic collision_pass(int shape, int word);
+  // Macro that a kernel read uses in one bank, from the placement rules
+  function automatic bit read_macro(int power, int shape, int record, int word, int bank);
+    int low;
+    int bank_record;
+    low = (power >= 4) ? (word & 3) : (power == 2) ? (word & 1) : 0;
+    bank_record = (shape == 1) ? ((record & ~3) | ((bank - low) & 3)) : record;
+    return (power == 1) ? bank_record[2] : bank_record[0];
+  endfunction
+
+  task automatic collision_pass(int shape, int record, int word);
     descriptor d;
     int gap;
     int outside;
@@ -1049,15 +1095,15 @@ module slu_tb;
     memory_gap = gap;
     for (int l = 0; l < 4; l++) begin
       kernel_shape[l] = shape;
-      kernel_pattern_record[l] = 0;
+      kernel_pattern_record[l] = record;
       kernel_pattern_word[l] = word;
     end
     clear_kernel_counters();
     stall_logging = 1;
     kernel_all(KERNEL_PATTERN);
 
-    // One-word records a line apart: lane record r lands alone in bank r, macro 0
-    d = strided(random_line(), 40'd64, 1, 16, fill_half());
+    // One-word records a line apart: lane record r lands alone in bank r mod 4, macro r[2]
+    d = strided(random_line(), 40'd64, 1, 32, fill_half());
     send(d);
     wait_fetched(d, 5000);
     cycles(gap);
@@ -1069,8 +1115,10 @@ module slu_tb;
     outside = 0;
     for (int l = 0; l < 4; l++) begin
       int in_windows;
+      int power;
       in_windows = 0;
-      for (int r = 0; r < 4; r++) begin
+      power = round_up_power(model.lane_length[l][model.kernel_half[l]]);
+      for (int r = 0; r < 8; r++) begin
         longint beat;
         int seen;
         bit collides;
@@ -1080,18 +1128,20 @@ module slu_tb;
           if (stall_log[l][k] >= beat && stall_log[l][k] < beat + gap)
             seen++;
         in_windows += seen;
-        collides = (shape == 0) || (((r - word) & 3) % 2 == 0);
+        collides = read_macro(power, shape, record, word, r % 4) == r[2];
         if (collides && seen == 0)
-          fail($sformatf("lane %0d: a shape %0d read met the write to bank %0d and was not held back", l, shape, r));
+          fail($sformatf("lane %0d: a shape %0d read met the write to bank %0d macro %0d and was not held back", l,
+                         shape, r % 4, r[2]));
         if (!collides && seen != 0)
-          fail($sformatf("lane %0d: %0d stall cycles with no collision at bank %0d", l, seen, r));
+          fail($sformatf("lane %0d: %0d stall cycles with no collision at bank %0d macro %0d", l, seen, r % 4, r[2]));
         banks = {banks, $sformatf(" %0d", seen)};
       end
       outside += stall_log[l].size() - in_windows;
     end
     if (outside != 0)
       fail($sformatf("%0d stall cycles away from any write", outside));
-    progress($sformatf("shape %0d word %0d: stall cycles per lane and bank:%s", shape, word, banks));
+    progress($sformatf("shape %0d record %0d word %0d: stall cycles per lane and record:%s", shape, record, word,
+                       banks));
   endtask
 
   task automatic test_kernel();
@@ -1124,9 +1174,10 @@ module slu_tb;
 
     // One write at a time into each bank, against reads of each shape
     progress("collisions on each bank in each shape");
-    collision_pass(0, 0);
-    collision_pass(1, 0);
-    collision_pass(1, 1);
+    collision_pass(0, 0, 0);
+    collision_pass(0, 1, 0);
+    collision_pass(1, 0, 0);
+    collision_pass(1, 0, 1);
     for (int l = 0; l < 4; l++)
       kernel_shape[l] = 2;
 

@@ -121,6 +121,7 @@ module slu_tb_kernel (
           fail($sformatf("krd%0d_swap_ready pulsed without a request", lane));
         model.swap(lane);
         swap_request[lane] = 0;
+        swap_cycle[lane] = longint'(core_cycle);
       end
       if (half !== model.kernel_half[lane])
         fail($sformatf("krd%0d_half is %b, expected %0d", lane, half, model.kernel_half[lane]));

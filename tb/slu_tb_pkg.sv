@@ -731,6 +731,7 @@ package slu_tb_pkg;
   int unsigned kernel_plan[4][$];
   int kernel_inflight[4] = '{0, 0, 0, 0};
   bit swap_request[4] = '{0, 0, 0, 0};
+  longint swap_cycle[4] = '{0, 0, 0, 0};
   longint kernel_offered[4] = '{0, 0, 0, 0};
   longint kernel_accepted[4] = '{0, 0, 0, 0};
   longint kernel_stalled[4] = '{0, 0, 0, 0};

@@ -1,0 +1,163 @@
+Coverage and mutants
+====================
+
+The top-level testbench (``slu_tb``, eleven runs) was measured for line and branch coverage and for mutant
+detection at each of the three levels, and three runs were strengthened to catch the mutants that survived. You can
+repeat every figure below from the repository root, one level at a time::
+
+    signoff run signoff/LEVEL.toml -j 4 --only coverage --out build/signoff/LEVEL.coverage
+    signoff run signoff/LEVEL.toml -j 4 --only mutants --out build/signoff/LEVEL.mutants
+    signoff run signoff/slu.toml -j 4 --only lock,design,bench --out build/signoff/slu.bench2
+
+At the first measurement the lane and gather configurations did not yet name the macro models of the other levels,
+which the top-level testbench simulates too, and the bench did not build::
+
+    error run: the bench does not build: %Error-MODMISSING: rtl/common/slu_sram_2p_128x64.sv:21:3: Cannot find
+    file containing module: 'fakeregfile_128x64'
+
+The first lane and gather figures therefore come from a copy of each configuration with those ``[[macro]]``
+entries added. Both configurations carry them now, and every figure after the change comes from the configurations
+as they are in the repository.
+
+Coverage
+--------
+
+All three levels were above 90% before any change. The new tests add no coverage of their own. The change comes
+from the exclusions described below.
+
+==========  ======================  ======================  ======================  ======================
+Level       Lines before            Lines after             Branches before         Branches after
+==========  ======================  ======================  ======================  ======================
+slu_lane    94.47% (205 of 217)     99.03% (205 of 207)     94.50% (103 of 109)     100% (98 of 98)
+slu_gather  99.46% (368 of 370)     100% (368 of 368)       98.78% (162 of 164)     99.39% (162 of 163)
+slu         98.47% (901 of 915)     99.78% (901 of 903)     97.93% (379 of 387)     99.73% (374 of 375)
+==========  ======================  ======================  ======================  ======================
+
+Two exclusions were added, each to its own level and to the top. An exclusion matches whole lines, so it also
+drops the arm of each branch that was reached. The lane's exclusion leaves out 11 points, of which 6 were never
+reached.
+
+========================  ================================================  ==================================================
+Module                    Lines                                             Why no input reaches them
+========================  ================================================  ==================================================
+``slu_lane_bank``         buffer push and pop branches (181 to 192), and    In the base revision the staging head is written
+                          the claim taken from the staging slots or the     in the cycle after it loads, because every read
+                          input register (245)                              that needs its macro then loses to the claim and
+                                                                            no retry meets a write (assertions
+                                                                            ``claim_matches_head`` and
+                                                                            ``retry_meets_write``). No word is pushed behind
+                                                                            the head. Only the late change uses this logic.
+``slu_gather_addrgen``    ``default`` arm of the state machine (205)        The state register takes only its seven coded
+                                                                            values from reset on.
+========================  ================================================  ==================================================
+
+Two points stay counted and unreached. The staging slot registers of ``slu_lane_bank`` (lines 154 and 155) load
+only on a push, but raising ``scan_en`` opens their clock gates, so an input does reach them. The realigner holds a
+beat while ``beat_ready`` is low (``slu_gather_realign``, line 109), and ``beat_ready`` falls only when a lane FIFO
+lacks room for another beat. A 64-word record, the worst case, brings a lane FIFO to exactly its limit of 56
+pending words, so no run stalls the realigner. This point is not excluded, because the margin is zero and the
+gather partition's own port allows a stall.
+
+Mutants
+-------
+
+The bars are 26 of 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
+
+==========  =======  ===========  ===========  ======
+Level       Draw     Before       After        Result
+==========  =======  ===========  ===========  ======
+slu_lane    all      18 of 30     20 of 30     fails
+slu_lane    control  18 of 20     18 of 20     passes
+slu_gather  all      24 of 30     26 of 30     passes
+slu_gather  control  17 of 20     17 of 20     passes
+slu         all      27 of 30     28 of 30     passes
+slu         control  14 of 20     14 of 20     passes
+==========  =======  ===========  ===========  ======
+
+Five survivors change what the ports show, and each is now caught.
+
+==========  ===  ==========================================================  ==========  ==============================================
+Level       No.  Change                                                      Caught by   What the run sees
+==========  ===  ==========================================================  ==========  ==============================================
+slu_lane    3    ``slu_lane_request.sv:68``, bank 3 compares the read's      kernel      A read of macro 0 stalls on a write to macro 1
+                 macro with a claim stuck at macro 0                                     of bank 3, which the run reports as a stall
+                                                                                         with no collision.
+slu_lane    29   ``slu_lane_bank.sv:201``, bank 2 drops ``ready`` in a       workload    ``dist_ready`` dips and the lane falls behind.
+                 cycle in which it writes and takes no word                              The last swap comes 230 cycles after the last
+                                                                                         beat, against a limit of 64.
+slu_gather  1    ``slu_gather_addrgen.sv:64``, the dense walk's start        strided     The stream never finishes, and the swap is not
+                 table misses start word 7 at a stride of 7 words                        granted.
+slu_gather  24   ``slu_gather_addrgen.sv:64``, the same table misses start   strided     The stream never finishes.
+                 word 2 at a stride of 1 word
+slu         11   ``slu_distribution.sv:135``, lane 3's room is checked       workload    ``beat_ready`` falls after most beats. The last
+                 with a wrong word count                                                 swap comes 256 cycles after the last beat.
+==========  ===  ==========================================================  ==========  ==============================================
+
+The tests behind them are these.
+
+* The collision passes of the kernel run now write 32 one-word records a line apart, so that each bank takes a
+  write to both of its macros, and a fourth pass reads record 1 in shape 0. The expected stall of each write is
+  derived from the placement rules for the kernel half's record length, instead of assuming macro 0.
+* The workload run fills a full half of 2-word and of 8-word records with the swap asked for at once, and fails
+  when a lane swaps more than 64 cycles after the last R beat. The limit allows 32 cycles to drain a full lane
+  FIFO and 32 for the path to ``krdN_swap_ready``, which measures 21 to 24 cycles. With 2-word records each pair
+  of words moves one bank on, so a bank often writes in a cycle in which it takes no word.
+* The strided run walks dense streams at strides of 1 to 7 words from each of the eight start words, with lengths
+  of 1 up to the stride and counts that vary with the start word. Each half is read back in full.
+
+The remaining survivors change no port in any legal run, and no test can catch them.
+
+* The staging slots and the blocked head of ``slu_lane_bank`` (lane 0, 6, 10, 11, 15, 17, 18, 21, 27 and 28 in
+  the full draw and 90 and 107 in the control draw, top 5, 92, 100, 106 and 107). The head is never blocked in
+  the base revision, so ``write`` equals ``head_valid_q`` and the buffer stays empty. The prover did not settle
+  them within its time limit.
+* Gather 10 and 33 force entries of the division table that no dense walk looks up. The lane tags at position 6
+  see offsets of 6 to 12 and the line step sees 8 to 14, and the true entry, later in the table, overrides the
+  forced one.
+* Gather 20 makes ``state == SETUP`` true in the walk as well, which reloads ``dense`` from the held command with
+  the same value. Gather 8 enables the index buffer in every cycle, which adds reads of the same row that no
+  output uses.
+* Gather 93 and 94 (control) raise ``cmd_ready`` before the address generator or the reorder buffer is empty. A
+  stream still ends only when every lane has reported ``fill_done``, which follows the last beat, so the end comes
+  in the same cycle. Gather 103 (control) clears bit 9 of the count, which is 0 for every gather that passes the
+  count check.
+* Top 0 raises the room limit for four arriving words from 52 to 53 pending words, which no lane FIFO reaches.
+  Top 96 leaves the lane read's valid pipeline without reset, and the pipeline empties itself in the first two
+  cycles of any legal reset. Top 109 reloads the AR attributes in other cycles from the command register, which
+  holds them for the whole stream.
+
+The lane stays below its bar. Ten of its thirty mutants are drawn in logic that only the late change uses, so at
+most 20 of 30 can be caught while the base revision is built. No RTL bug was found.
+
+Run times
+---------
+
+The bench check passes, with 11 runs (``lock``, ``design`` and ``bench`` all pass). The sign-off measured
+``rtl_simulation_s`` at 13.2 s for all runs together in the final check and at 7.3 s in the check before it,
+against the limit of 40 s. The first check, before the change, measured 10.6 s. Wall times vary with the load of
+the machine, so the simulated times compare the runs better. The wall times below are those of the final check.
+
+==============  ===================  ==================  =============
+Run             Simulated, before    Simulated, after    Wall, after
+==============  ===================  ==================  =============
+workload        6 us                 7 us                1.20 s
+strided         13 us                16 us               1.73 s
+gather          9 us                 9 us                1.09 s
+kernel          5 us                 8 us                1.06 s
+swap            5 us                 5 us                0.50 s
+apb             6 us                 6 us                0.53 s
+axi             6 us                 6 us                0.57 s
+reset           11 us                11 us               1.37 s
+crossing        25 us                25 us               3.25 s
+random, seed 1  9 us                 9 us                0.70 s
+random, seed 2  9 us                 9 us                1.19 s
+==============  ===================  ==================  =============
+
+The new workload section draws more random numbers, so the colliding fills that follow it use other addresses,
+and ``bench_colliding_kernel_stall_cycles`` moves from 3059 to 3068. The other figures are unchanged at 1.
+
+Open items
+----------
+
+* The lane's mutant check fails at 20 of 30 in the full draw, for the reason given above.
+* The gate-level runs were not repeated with the new tests.
