@@ -1,0 +1,455 @@
+#!/usr/bin/env python3
+# Scan shift simulation
+
+import argparse
+import glob
+import gzip
+import itertools
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+TESTBENCH = "tests/scan/scan_shift_tb.sv"
+PATTERN_MARGIN = 64
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
+
+
+def say(message):
+    print(f"scan shift: {message}", flush=True)
+
+
+# Read a chain list into {index: chain}
+def read_chains(path):
+    chains = {}
+    current = None
+    with open(path) as file:
+        for line in file:
+            if line.startswith("chain "):
+                words = line.split()
+                current = {"index": int(words[1]), "clock": words[5], "members": []}
+                if words[6] == "length":
+                    current["length"] = int(words[7])
+                else:
+                    current["block"] = words[7]
+                    current["block_chain"] = int(words[8])
+                chains[current["index"]] = current
+            elif line.strip():
+                current["members"].append(line.strip())
+    for chain in chains.values():
+        if "length" in chain and chain["length"] != len(chain["members"]):
+            sys.exit(f"scan shift: {path} gives chain {chain['index']} {chain['length']} flops and lists {len(chain['members'])}")
+    return chains
+
+
+# Find the cells and modules of a netlist
+def netlist_contents(path):
+    text = open(path).read()
+    modules = set(re.findall(r"^module\s+(\S+)", text, re.M))
+    cells = set()
+    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
+        if match.group(1) not in KEYWORDS:
+            cells.add(match.group(1))
+    instances = dict((name, cell) for cell, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+([A-Za-z_][\w$]*)\s*\(", text, re.M))
+    return modules, cells, instances
+
+
+# Liberty reading
+def matching_brace(text, start):
+    depth = 0
+    position = start
+    token = re.compile(r'[{}"]|/\*')
+    while True:
+        match = token.search(text, position)
+        if match is None:
+            raise ValueError("unbalanced braces in Liberty")
+        found = match.group()
+        if found == '"':
+            position = text.index('"', match.end()) + 1
+            continue
+        if found == "/*":
+            position = text.index("*/", match.end()) + 2
+            continue
+        depth += 1 if found == "{" else -1
+        position = match.end()
+        if depth == 0:
+            return match.start()
+
+
+def statements(text, start, end):
+    """Yield (name, args, value, body) for each statement between start and end."""
+    position = start
+    head = re.compile(r'[\s\\]*(?:/\*.*?\*/[\s\\]*)*([A-Za-z_][\w.]*)\s*', re.S)
+    while position < end:
+        match = head.match(text, position)
+        if match is None or match.end() > end or not match.group(1):
+            break
+        name = match.group(1)
+        position = match.end()
+        if text[position] == ":":
+            value_match = re.compile(r':\s*("(?:[^"\\]|\\[\s\S])*"|[^;\n]*)\s*;?').match(text, position)
+            yield name, None, value_match.group(1).strip().strip('"'), None
+            position = value_match.end()
+        elif text[position] == "(":
+            close = text.index(")", position)
+            args = [arg.strip().strip('"') for arg in text[position + 1:close].split(",")]
+            position = close + 1
+            brace = re.compile(r"\s*([{;]?)").match(text, position)
+            if brace.group(1) == "{":
+                body_start = brace.end()
+                body_end = matching_brace(text, brace.end() - 1)
+                yield name, args, None, (body_start, body_end)
+                position = body_end + 1
+            else:
+                yield name, args, None, None
+                position = brace.end()
+        else:
+            position = text.index(";", position) + 1
+
+
+def attributes(text, body):
+    found = {}
+    groups = []
+    for name, args, value, inner in statements(text, *body):
+        if inner is None and value is not None:
+            found[name] = value
+        elif inner is not None:
+            groups.append((name, args, inner))
+    return found, groups
+
+
+def read_liberty(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as file:
+        return file.read()
+
+
+def find_cells(text, wanted):
+    cells = {}
+    for match in re.finditer(r'\bcell\s*\(\s*"?([\w$]+)"?\s*\)\s*\{', text):
+        if match.group(1) in wanted:
+            cells[match.group(1)] = (match.end(), matching_brace(text, match.end() - 1))
+    return cells
+
+
+# Liberty function to SystemVerilog
+class Expression:
+    def __init__(self, source):
+        self.tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'()*&+|^]", source)
+        self.position = 0
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def take(self):
+        token = self.peek()
+        self.position += 1
+        return token
+
+    def convert(self):
+        result = self.either()
+        if self.peek() is not None:
+            raise ValueError(f"cannot read function near {self.peek()}")
+        return result
+
+    def either(self):
+        result = self.both()
+        while self.peek() in ("+", "|"):
+            self.take()
+            result = f"({result} | {self.both()})"
+        return result
+
+    def both(self):
+        result = self.exclusive()
+        while self.peek() in ("*", "&") or (self.peek() is not None and self.peek() not in ("+", "|", ")", "^")):
+            if self.peek() in ("*", "&"):
+                self.take()
+            result = f"({result} & {self.exclusive()})"
+        return result
+
+    def exclusive(self):
+        result = self.unary()
+        while self.peek() == "^":
+            self.take()
+            result = f"({result} ^ {self.unary()})"
+        return result
+
+    def unary(self):
+        token = self.take()
+        if token == "!":
+            result = f"(~{self.unary()})"
+        elif token == "(":
+            result = self.either()
+            if self.take() != ")":
+                raise ValueError("unbalanced parentheses in function")
+        elif token in ("0", "1"):
+            result = f"1'b{token}"
+        elif token is None or not re.match(r"[A-Za-z_]", token):
+            raise ValueError(f"unexpected {token} in function")
+        else:
+            result = token
+        while self.peek() == "'":
+            self.take()
+            result = f"(~{result})"
+        return result
+
+
+def verilog(function):
+    return Expression(function).convert()
+
+
+# Write a next-state function as nested selects, smallest order first.
+# With scan_en held, the simulator's constant folding then drops the data
+# cone of every flop, which a sum of products would keep.
+def selects(function):
+    source = verilog(function)
+    names = sorted(set(re.findall(r"\b[A-Za-z_]\w*\b", source.replace("1'b", ""))))
+    evaluable = source.replace("1'b0", "0").replace("1'b1", "1")
+
+    def value(assignment):
+        return eval(evaluable, {}, dict(assignment)) & 1
+
+    def expand(order, assignment):
+        if not order:
+            return f"1'b{value(assignment)}"
+        name = order[0]
+        high = expand(order[1:], assignment + [(name, 1)])
+        low = expand(order[1:], assignment + [(name, 0)])
+        if high == low:
+            return high
+        if (high, low) == ("1'b1", "1'b0"):
+            return name
+        if (high, low) == ("1'b0", "1'b1"):
+            return f"(~{name})"
+        return f"({name} ? {high} : {low})"
+
+    return min((expand(list(order), []) for order in itertools.permutations(names)), key=len)
+
+
+def clock_edge(clocked_on):
+    name = clocked_on.strip().strip("()")
+    if name.startswith("!"):
+        return f"negedge {name[1:].strip()}"
+    return f"posedge {name}"
+
+
+# Write one cell model from its Liberty group
+def cell_model(name, text, body, bus_types):
+    _, groups = attributes(text, body)
+    ports = []
+    declarations = []
+    lines = []
+    internal = set()
+    for kind, args, inner in groups:
+        if kind not in ("pin", "bus"):
+            continue
+        pin_attributes, _ = attributes(text, inner)
+        direction = pin_attributes.get("direction")
+        pin = args[0]
+        if direction == "internal":
+            internal.add(pin)
+            continue
+        width = ""
+        if kind == "bus":
+            low, high = sorted(bus_types[pin_attributes["bus_type"]])
+            width = f" [{high}:{low}]"
+        ports.append(pin)
+        declarations.append(f"  {direction}{width} {pin};")
+        function = pin_attributes.get("function") or pin_attributes.get("state_function")
+        if direction == "output":
+            if function:
+                lines.append(f"  assign {pin} = {verilog(function)};")
+            else:
+                lines.append(f"  assign {pin} = '0;")
+
+    for kind, args, inner in groups:
+        if kind == "ff":
+            state, complement = args
+            ff_attributes, _ = attributes(text, inner)
+            if "clear" in ff_attributes or "preset" in ff_attributes:
+                raise ValueError(f"{name}: flops with a clear or preset are not modelled")
+            declarations.append(f"  reg {state};")
+            declarations.append(f"  wire {complement} = ~{state};")
+            lines.append(f"  always @({clock_edge(ff_attributes['clocked_on'])}) {state} <= {selects(ff_attributes['next_state'])};")
+        elif kind == "latch":
+            state, complement = args
+            latch_attributes, _ = attributes(text, inner)
+            declarations.append(f"  reg {state};")
+            declarations.append(f"  wire {complement} = ~{state};")
+            lines.append(f"  always_latch if ({verilog(latch_attributes['enable'])}) {state} = {verilog(latch_attributes['data_in'])};")
+        elif kind == "statetable":
+            inputs = args[0].split()
+            state = args[1].split()[0]
+            table_attributes, _ = attributes(text, inner)
+            declarations.append(f"  reg {state};")
+            branches = []
+            for row in table_attributes["table"].replace("\\", " ").split(","):
+                fields = [field.split() for field in row.split(":")]
+                if len(fields) != 3 or fields[2][0] not in ("L", "H"):
+                    continue
+                terms = [f"{pin} == 1'b{'1' if level == 'H' else '0'}" for pin, level in zip(inputs, fields[0]) if level != "-"]
+                branches.append(f"if ({' && '.join(terms)}) {state} = 1'b{'1' if fields[2][0] == 'H' else '0'};")
+            lines.append("  always_latch begin")
+            lines.append("    " + "\n    else ".join(branches))
+            lines.append("  end")
+
+    for pin in internal:
+        if f"  reg {pin};" not in declarations:
+            declarations.append(f"  reg {pin};")
+    return "\n".join([f"module {name} ({', '.join(ports)});", *declarations, *lines, "endmodule", ""])
+
+
+def library_bus_types(text):
+    types = {}
+    for match in re.finditer(r"\btype\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+        type_attributes, _ = attributes(text, (match.end(), matching_brace(text, match.end() - 1)))
+        types[match.group(1)] = (int(type_attributes["bit_from"]), int(type_attributes["bit_to"]))
+    return types
+
+
+def write_models(cells, path):
+    if "FLOW_HOME" not in os.environ:
+        sys.exit("scan shift: set FLOW_HOME to the flow scripts' home, as the make files do")
+    library = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lib/NLDM")
+    files = sorted(glob.glob(f"{library}/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*"))
+    files += [f"{library}/{cell}.lib" for cell in sorted(cells) if os.path.exists(f"{library}/{cell}.lib")]
+    models = {}
+    for file_path in files:
+        if not cells - set(models):
+            break
+        text = read_liberty(file_path)
+        bus_types = library_bus_types(text) if "fake" in os.path.basename(file_path) else {}
+        for name, body in find_cells(text, cells - set(models)).items():
+            models[name] = cell_model(name, text, body, bus_types)
+
+    # Physical cells carry no signal pins and have no Liberty view
+    physical = cells - set(models)
+    for name in sorted(physical):
+        models[name] = f"module {name} ();\nendmodule\n"
+    with open(path, "w") as file:
+        file.write("// Cell models derived from the kit's Liberty functions\n\n")
+        for name in sorted(models):
+            file.write(models[name] + "\n")
+    return len(models), len(models) - len(physical)
+
+
+def verilog_name(name):
+    name = name.replace("\\", "")
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+# Open the scan input of the middle flop of one chain in a copy of the netlist
+def break_chain(netlist, copy, chain):
+    victim = chain["members"][len(chain["members"]) // 2]
+    text = open(netlist).read()
+    pattern = re.compile(re.escape(verilog_name(victim)) + r"\s*\((.*?)\);", re.S)
+    match = pattern.search(text)
+    if match is None:
+        sys.exit(f"scan shift: no instance {victim} in {netlist}")
+    connections, count = re.subn(r"\.SI\([^)]*\)", ".SI()", match.group(1))
+    if count != 1:
+        sys.exit(f"scan shift: {victim} has no scan input")
+    with open(copy, "w") as file:
+        file.write(text[:match.start(1)] + connections + text[match.end(1):])
+    return victim
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a stitched netlist.")
+    parser.add_argument("level")
+    parser.add_argument("--stitched", default="build/scan/{level}", help="folder of a level's stitched netlist and chain list")
+    parser.add_argument("--out", default="build/scan", help="folder for the simulation of each level")
+    parser.add_argument("--break-chain", type=int, help="open one flop's scan input in this chain")
+    parser.add_argument("--jobs", type=int, default=4)
+    options = parser.parse_args()
+    start = time.time()
+
+    level_dir = options.stitched.format(level=options.level)
+    out_dir = os.path.join(options.out, options.level, "shift_broken" if options.break_chain is not None else "shift")
+    os.makedirs(out_dir, exist_ok=True)
+    chains = read_chains(os.path.join(level_dir, "chains.txt"))
+    netlist = os.path.join(level_dir, f"{options.level}.v")
+    modules, cells, instances = netlist_contents(netlist)
+
+    # Check that the chain list belongs to this netlist
+    text = open(netlist).read()
+    for chain in chains.values():
+        for member in chain["members"][:1] + chain["members"][-1:]:
+            if not re.search(r"(?<=\s)" + re.escape(verilog_name(member)) + r"\s*\(", text):
+                sys.exit(f"scan shift: {member} of chain {chain['index']} is not in {netlist}")
+
+    # Take each block's chain lengths and netlist from its own stitched run
+    netlists = [netlist]
+    block_chains = {}
+    for chain in chains.values():
+        if "block" in chain:
+            master = instances[chain["block"]]
+            if master not in block_chains:
+                block_dir = options.stitched.format(level=master)
+                block_chains[master] = read_chains(os.path.join(block_dir, "chains.txt"))
+                block_netlist = os.path.join(block_dir, f"{master}.v")
+                block_modules, block_cells, _ = netlist_contents(block_netlist)
+                modules |= block_modules
+                cells |= block_cells
+                netlists.append(block_netlist)
+            chain["length"] = block_chains[master][chain["block_chain"]]["length"]
+    cells -= modules
+    lengths = [chains[index]["length"] for index in range(len(chains))]
+    say(f"{options.level}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops")
+
+    if options.break_chain is not None:
+        broken = os.path.join(out_dir, f"{options.level}.v")
+        victim = break_chain(netlist, broken, chains[options.break_chain])
+        netlists[0] = broken
+        say(f"opened the scan input of {victim} in chain {options.break_chain}")
+
+    # Write the cell models and the chain table
+    models, functional = write_models(cells, os.path.join(out_dir, "cells.sv"))
+    say(f"{models} cell models, {functional} of them from Liberty, in {time.time() - start:.0f} s")
+    with open(os.path.join(out_dir, "scan_chains.svh"), "w") as file:
+        file.write(f"localparam int CHAIN_COUNT = {len(lengths)};\n")
+        file.write(f"localparam int LONGEST_CHAIN = {max(lengths)};\n")
+        file.write(f"localparam int PATTERN_LENGTH = {max(lengths) + PATTERN_MARGIN};\n")
+        file.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};\n")
+
+    # Build the simulator
+    build_start = time.time()
+    objects = os.path.join(out_dir, "obj")
+    shutil.rmtree(objects, ignore_errors=True)
+    command = ["verilator", "--binary", "--timing", "-j", str(options.jobs), "--top-module", "scan_shift_tb",
+               "--flatten", "--timescale", "1ns/1ps", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
+               f"+define+SCAN_DUT={options.level}", f"-I{out_dir}", "--Mdir", objects, "-o", "scan_shift",
+               os.path.join(out_dir, "cells.sv"), *netlists, TESTBENCH]
+    if any(chain["clock"] == "pclk" for chain in chains.values()):
+        command.insert(1, "+define+SCAN_PCLK")
+    say(f"building the simulator from {len(netlists)} netlists")
+    with open(os.path.join(out_dir, "build.log"), "w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            say(f"the simulator build failed, see {out_dir}/build.log")
+            return 1
+    say(f"built in {time.time() - build_start:.0f} s")
+
+    # Run and pass on its progress
+    run_start = time.time()
+    process = subprocess.Popen([os.path.join(objects, "scan_shift"), "+verilator+rand+reset+2", "+verilator+seed+1"],
+                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    verdict = None
+    passed = 0
+    with open(os.path.join(out_dir, "run.log"), "w") as log:
+        for line in process.stdout:
+            log.write(line)
+            passed += line.startswith("PASS chain")
+            if line.startswith("FAIL") or line.startswith("scan shift:") or line.startswith("SCAN SHIFT"):
+                print(line, end="", flush=True)
+            if line.startswith("SCAN SHIFT"):
+                verdict = line.split()[2].rstrip(":")
+    process.wait()
+    say(f"{passed} of {len(chains)} chains passed")
+    say(f"ran in {time.time() - run_start:.0f} s, {time.time() - start:.0f} s in all")
+    return 0 if process.returncode == 0 and verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
