@@ -18,8 +18,13 @@ foreach line [split $text \n] {
 }
 close $filtered
 set ::env(FLOW_SDC) $output/view_$corners.sdc
+
+# Time the routed partition with its clock tree, so that the view carries
+# the tree's insertion delay for the top's tree to balance
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_routed_parasitics $output/${level}_$corners.spef
 
 # Write the view of the one corner loaded, since a session with several
 # gives the fast view the slow clock-to-output

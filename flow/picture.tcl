@@ -10,7 +10,8 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and M6 with its straps and blockages
+# Show cells, macros and M6 with its straps and blockages, and on a routed
+# layout every signal wire as well
 foreach {control visible} {
   "*" false
   "Layers/*" false
@@ -26,6 +27,14 @@ foreach {control visible} {
   "Blockages/*" true
 } {
   gui::set_display_controls $control visible $visible
+}
+if {$::env(PICTURE_ROUTED)} {
+  foreach control {"Layers/*" "Nets/Signal" "Nets/Clock"} {
+    gui::set_display_controls $control visible true
+  }
+  foreach control {"Nets/Power" "Nets/Ground" "Blockages/*" "Instances/StdCells/*"} {
+    gui::set_display_controls $control visible false
+  }
 }
 
 # Draw the whole die at 500 pixels on its longer side, since the offscreen

@@ -12,6 +12,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_wns > $reports/global_place.rpt
 
+# Buffer every port, so that no port meets logic directly
+buffer_ports
+
 # Repair slew, load and fanout, then legalize
 repair_design
 repair_tie_fanout -separation 2.0 [lindex [get_lib_pins TIELOx1_ASAP7_75t_L/L] 0]
@@ -40,34 +43,6 @@ report_cell_usage >> $reports/area.rpt
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 # Sum up the stage for the run table
-set block [ord::get_db_block]
-set cells 0
-set area 0.0
-set slvt 0
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  incr cells
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-}
-set figures [list \
-  wns_ps [format %.1f [sta::worst_slack -max]] \
-  tns_ps [format %.1f [sta::total_negative_slack -max]] \
-  hold_ps [format %.1f [sta::worst_slack -min]] \
-  cells $cells \
-  area_um2 [format %.1f $area] \
-  slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]]
-set summary [open $reports/summary.txt w]
-foreach {name value} $figures {
-  puts $summary "$name $value"
-  puts "$level $name $value"
-}
-close $summary
+write_summary $reports/summary.txt
 
 write_stage

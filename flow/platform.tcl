@@ -5,6 +5,13 @@ set level $::env(FLOW_LEVEL)
 set corners [expr {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne "" ? $::env(FLOW_CORNERS) : "slow fast"}]
 source flow/$level.cfg.tcl
 
+# Fill cells of the kit in every threshold voltage, since a gap is filled
+# with its neighbours' implant
+set filler_masters {}
+foreach vt {L R SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
 # Pin the thread count so that runs repeat exactly
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
@@ -77,4 +84,112 @@ proc write_stage {} {
   write_db $dir/$level.odb
   write_def $dir/$level.def
   puts "wrote $dir/$level.odb and $level.def"
+}
+
+# Sum up a stage for the run table, with its own figures after the common ones
+proc write_summary {path {extra {}}} {
+  global level
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set figures [list \
+    wns_ps [format %.1f [sta::worst_slack -max]] \
+    tns_ps [format %.1f [sta::total_negative_slack -max]] \
+    hold_ps [format %.1f [sta::worst_slack -min]] \
+    cells $cells \
+    area_um2 [format %.1f $area] \
+    slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]]]
+  set summary [open $path w]
+  foreach {name value} [concat $figures $extra] {
+    puts $summary "$name $value"
+    puts "$level $name $value"
+  }
+  close $summary
+}
+
+# Core clock and the plan of its tree: each partition's insertion delay at
+# the slow corner, midway between early and late, which the top's tree
+# balances against its own registers
+set core_clock clk_core
+set insertion_targets {slu_lane 235 slu_gather 250}
+set insertion_tolerance 15
+
+# Find the core clock's register pins outside SRAMs and partitions
+proc register_clock_pins {} {
+  global core_clock
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Read the core clock's rising arrival at a pin in one corner, midway
+# between early and late
+proc clock_arrival {pin scene} {
+  global core_clock
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {[regexp "\\($core_clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Measure the core clock at the registers of each corner (mean, earliest and
+# latest arrival) and the largest slew at any input of a clock network
+proc clock_figures {scenes} {
+  set pins [register_clock_pins]
+  set figures {}
+  foreach scene $scenes {
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [clock_arrival $pin $scene]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    lappend figures \
+      clock_latency_${scene}_ps [format %.1f [mean $arrivals]] \
+      clock_earliest_${scene}_ps [format %.1f [tcl::mathfunc::min {*}$arrivals]] \
+      clock_latest_${scene}_ps [format %.1f [tcl::mathfunc::max {*}$arrivals]]
+  }
+
+  # The slow corner sets the largest slew
+  set slew 0.0
+  foreach pin [get_pins -hierarchical -filter "is_clock==1 && direction==input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  lappend figures clock_pin_slew_ps [format %.1f $slew]
+  return $figures
+}
+
+# Extract the routed wires into a SPEF file and time every corner with it
+proc read_routed_parasitics {spef} {
+  global platform corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
 }

@@ -31,3 +31,36 @@ set pdn_m9_pitch 21.6
 set place_density 0.65
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock tree and repair
+set sram_masters {}
+set clock_slew_limit 50
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set setup_margin 10
+
+# Keep the hold margin small. A margin of 10 ps padded the kernel and AXI
+# paths between the ports and the partitions past their setup limits.
+set hold_margin 3
+
+# Delay buffer in front of a partition's clock pin, about 14 ps at SS, and
+# the sizes that the last one may take
+set balance_buffer BUFx12f_ASAP7_75t_L
+set balance_step 14.0
+set balance_trim_cells {}
+foreach size {3 4 4f 5 6f 8 10 12f 16f 24} {
+  lappend balance_trim_cells BUFx${size}_ASAP7_75t_L
+}
+
+# Clock the gather partition a little after the top's registers. The AXI
+# ready input reaches it through the top's port buffer alone, and the top's
+# deeper tree costs that path about 14 ps more late derate than the
+# partition's own budget counts.
+set balance_lateness {slu_lane 0 slu_gather 7}
+
+# Routing
+# Keep half of M2 for pin access from the cells' M1 pins, and less of the
+# layers above for the detailed router's detours
+set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}
+set route_iterations 64

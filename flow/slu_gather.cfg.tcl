@@ -15,7 +15,7 @@ set gather_width 190.0
 set core_margin 0.54
 
 # Macro row and halos
-set macro_channel 8.0
+set macro_channel 14.0
 set macro_halo {1.08 0.54}
 set min_channel 10.0
 
@@ -31,3 +31,18 @@ set pdn_m6_pitch 5.4
 set place_density 0.72
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# Clock tree and repair
+set sram_masters [list $reorder_master $index_master]
+set clock_slew_limit 50
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+# Keep half of M2 for pin access from the cells' M1 pins, and less of the
+# layers above for the detailed router's detours
+set route_adjustments {M2 0.5 M3 0.3 M4-M6 0.15}
+set route_iterations 64

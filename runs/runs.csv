@@ -10,3 +10,17 @@ place-1,slu_gather,place,0.0375,0.000,-0.0125,0,,20195,6588.1,make -f flow/flow.
 place-1,slu,place,0.0808,0.000,-0.0090,0,,52042,11018.3,make -f flow/flow.mk place-slu
 gather-channel-12,slu_gather,place,0.0349,0.000,-0.0117,0,,20213,6592.4,make -f flow/flow.mk place-slu_gather (macro_channel 12.0)
 gather-pins-edge,slu_gather,place,0.0420,0.000,,0,,,,make -f flow/flow.mk place-slu_gather (AXI pins along the whole north edge)
+route-1,slu_lane,route,0.0558,0.000,0.0150,0,0,25518,5482.3,make route-slu_lane (SRAM clock buffer beside the leaf)
+route-2,slu_lane,route,0.0644,0.000,0.0139,0,0,25736,5532.1,make route-slu_lane (SRAM clock buffer halfway)
+route-1,slu_gather,route,,,,17,837,26363,,make route-slu_gather (macro_channel 8.0)
+route-2,slu_gather,route,0.0069,0.000,0.0106,59,0,26499,4604.5,make route-slu_gather (macro_channel 14.0)
+route-3,slu_gather,route,-0.0088,-0.0178,0.0093,,0,27435,4653.6,make route-slu_gather (setup then hold repair)
+route-4,slu_gather,route,0.0162,0.000,0.0102,,0,27498,4657.9,make route-slu_gather (joint repair)
+finish-1,slu,finish,-0.0029,-0.0029,0.0092,,0,70079,12716.5,make finish-slu (BUFx4 delay at partition pins)
+finish-2,slu,finish,-0.0072,-0.0072,0.0050,,0,70359,12729.8,make finish-slu (BUFx12f delay at partition pins)
+finish-3,slu,finish,-0.0341,-0.3015,0.0014,,0,82857,13679.2,make finish-slu (partition trunk of its own)
+finish-4,slu,finish,-0.0002,-0.0002,-0.0008,,0,81542,13537.5,make finish-slu (sized delay; gather 5 ps late; hold margin 0)
+finish-5,slu,finish,0.0087,0.000,-0.0018,,0,81728,13568.0,make finish-slu (sized delay; gather 7 ps late; hold margin 1.5)
+finish-6,slu_lane,finish,0.0512,0.000,0.0037,1,0,29877,5858.0,make finish-slu_lane
+finish-6,slu_gather,finish,0.0211,0.000,0.0014,66,0,29610,4832.1,make finish-slu_gather
+finish-6,slu,finish,-0.0024,-0.0024,0.0036,84,0,83846,13749.3,make finish-slu

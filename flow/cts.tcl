@@ -1,0 +1,208 @@
+# Clock tree
+
+source flow/platform.tcl
+read_db $::env(FLOW_INPUT)
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $::env(FLOW_OUTPUT)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Aim the tree at the clock-pin slew limit at the slow corner, so that the
+# typical corner, where it is judged, keeps a margin
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
+# Take the SRAM clock pins off the clock net. The builder would put them on a
+# tree of their own, clocked well before the registers that talk to them, and
+# hold repair would pay for the difference.
+set parked {}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+    if {$master in $sram_masters} {
+      set iterm [$block findITerm [get_full_name $pin]]
+      lappend parked $iterm
+      $iterm disconnect
+    } elseif {[dict exists $insertion_targets $master]} {
+      lappend partition_pins [get_full_name $pin]
+    }
+  }
+}
+puts "parked [llength $parked] SRAM clock pins"
+
+# Build the tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Find whether a clock net lies behind a clock gate
+proc gated {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+  return 0
+}
+
+# Collect the drivers of the ungated leaf nets
+set leaf_drivers {}
+set seen [dict create]
+foreach pin [register_clock_pins] {
+  set net [[$block findITerm [get_full_name $pin]] getNet]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![gated $net]} {
+    lappend leaf_drivers [$driver getInst]
+  }
+}
+
+# Hang each SRAM clock pin on the register tree: a buffer sized for the
+# SRAM's 25 fF clock pin shares the input of the nearest leaf buffer, so that
+# the SRAM is clocked with the registers around it. It stands halfway to the
+# pin, which splits the long wire between its input and output nets.
+set count 0
+foreach iterm $parked {
+  set box [$iterm getBBox]
+  set best ""
+  set best_distance 0
+  foreach inst $leaf_drivers {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  foreach input [$best getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      break
+    }
+  }
+  set upper [$input getNet]
+  $iterm connect $upper
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  lassign [$best getLocation] x y
+  set x [expr {($x + [$box xCenter]) / 2}]
+  set y [expr {($y + [$box yCenter]) / 2}]
+  insert_buffer -buffer_cell $sram_clock_buffer -net [$upper getName] -load_pins [get_pins $pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
+  puts [format "%s fed beside %s, %.1f um away" $pin_name [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr count
+}
+
+# Balance each partition against the top's registers. A partition's
+# registers are clocked at its pin's arrival plus its planned insertion
+# delay, and should come its planned lateness after the top's registers.
+# The builder takes the view's latest internal path for that, so delay
+# buffers go in front of each partition that comes out early, until the
+# error is under half a buffer's delay, and the last one is then sized to
+# bring the error under a few picoseconds.
+proc partition_error {pin master} {
+  global top_latency balance_lateness insertion_targets
+  return [expr {[clock_arrival $pin slow] + [dict get $insertion_targets $master] \
+    - [dict get $balance_lateness $master] - $top_latency}]
+}
+
+if {[llength $partition_pins] > 0} {
+  estimate_parasitics -placement
+  set top_latency [mean [lmap pin [register_clock_pins] {clock_arrival $pin slow}]]
+  foreach name $partition_pins {
+    set pin [get_pins $name]
+    set master [[[[$block findITerm $name] getInst] getMaster] getName]
+    set step $balance_step
+    set added 0
+    while {$added < 16} {
+      set early [expr {-[partition_error $pin $master]}]
+      if {$added > 0} {
+        set step [expr {$last_early - $early}]
+      }
+      if {$early <= $step / 2} {
+        break
+      }
+      set last_early $early
+      set box [[$block findITerm $name] getBBox]
+      set suffix [string map {/ _} $name]_[incr added]
+      insert_buffer -buffer_cell $balance_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+        -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+        -buffer_name clkbuf_balance_$suffix -net_name clknet_balance_$suffix
+      estimate_parasitics -placement
+    }
+
+    # Trim the last delay buffer's strength to the size that comes nearest
+    if {$added > 0} {
+      set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
+        -filter "direction==output"]]]
+      set best_error ""
+      foreach cell $balance_trim_cells {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set error [expr {abs([partition_error $pin $master])}]
+        if {$best_error eq "" || $error < $best_error} {
+          set best_cell $cell
+          set best_error $error
+        }
+      }
+      replace_cell $buffer $best_cell
+      estimate_parasitics -placement
+    }
+    puts [format "%s at %.1f ps, its registers %.1f ps after the top's at %.1f ps, %d delay buffers" \
+      $name [clock_arrival $pin slow] [expr {[partition_error $pin $master] + [dict get $balance_lateness $master]}] \
+      $top_latency $added]
+  }
+}
+
+# Legalize the tree's cells
+detailed_placement
+
+# Read the constraints again with the tree built, so that port delays count
+# from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -scenes slow > $reports/skew_before_repair.rpt
+report_checks -path_delay max -digits 1 > $reports/setup_before_repair.rpt
+report_checks -path_delay min -digits 1 > $reports/hold_before_repair.rpt
+
+# Repair setup at the slow corner and hold at both, keeping a hold margin
+# for the routed wires
+repair_design
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Hold a partition's tree to its planned insertion delay, which the top's
+# tree counts on
+estimate_parasitics -placement
+set figures [clock_figures {slow fast}]
+if {[dict exists $insertion_targets $level]} {
+  set latency [dict get $figures clock_latency_slow_ps]
+  set target [dict get $insertion_targets $level]
+  puts [format "insertion delay %.1f ps against the plan's %d ps" $latency $target]
+  if {abs($latency - $target) > $insertion_tolerance} {
+    error "insertion delay $latency ps is more than $insertion_tolerance ps off the plan's $target ps"
+  }
+}
+
+# Report the tree and the timing
+report_clock_skew -scenes slow > $reports/skew.rpt
+report_clock_latency -scenes slow > $reports/latency.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+write_summary $reports/summary.txt $figures
+
+write_stage
