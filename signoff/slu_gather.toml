@@ -4,7 +4,8 @@ design = "designs/slu_gather.json"
 
 [files]
 synth = "build/slu_gather/synth/synth.v"
-def = "build/slu_gather/place/slu_gather.def"
+def = "build/slu_gather/finish/slu_gather.def"
+gds = "build/slu_gather/finish/slu_gather.gds"
 
 [[mode]]
 name = "func"
@@ -21,6 +22,11 @@ model = ["sim/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# Macros of the other levels, which the top-level testbench simulates too
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -61,3 +67,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[coverage.exclude]]
+module = "slu_gather_addrgen"
+text = ["default: begin"]
+reason = "The state register takes only its seven coded values from reset on, so no input reaches the unused eighth code."

@@ -4,7 +4,8 @@ design = "designs/slu_lane.json"
 
 [files]
 synth = "build/slu_lane/synth/synth.v"
-def = "build/slu_lane/place/slu_lane.def"
+def = "build/slu_lane/finish/slu_lane.def"
+gds = "build/slu_lane/finish/slu_lane.gds"
 
 [[mode]]
 name = "func"
@@ -17,6 +18,15 @@ sdc = ["constraints/slu_lane.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
+
+# Macros of the other levels, which the top-level testbench simulates too
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -57,3 +67,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+[[coverage.exclude]]
+module = "slu_lane_bank"
+text = ["if (buffer_push) begin", "if (buffer_pop) begin", "if (buffer_push & ~buffer_pop) begin", "end else if (buffer_pop & ~buffer_push) begin", "claim_macro_q <= from_front ? front_macro"]
+reason = "In the base revision the staging head is written in the cycle after it loads, because every read that needs its macro in that cycle loses to the claim and no retry meets a write (assertions claim_matches_head and retry_meets_write). No word is pushed behind the head, and the claim never comes from the staging slots or the input register. Only the late change uses this logic."
