@@ -11,6 +11,7 @@ SIGNOFF_JOBS ?= 8
 include tools/flow.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/scan.mk
 include tools/equivalence.mk
 -include tools/sim.mk
 -include tools/xprop.mk
@@ -53,6 +54,40 @@ early: $(foreach level,$(LEVELS),build/$(level)/place/$(level).def)
 	  echo "early: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --early build/$$level/place/$$level.def --out build/signoff/$$level.early; \
 	done
+
+# Rebuild every level to GDS, then run the whole sign-off one level at a time and the own checks
+# A level's miss does not stop the others, but fails the target at the end.
+signoff:
+	@$(MAKE) synth finish abstract pictures
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in check-targets clock-report ir-sum flat-timing scan-shift xprop; do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# Hold each routed level's router violations and slack to the pending list
+check-routed: $(foreach level,$(LEVELS),build/$(level)/finish/$(level).odb)
+	@python3 scripts/check_routed.py $(LEVELS)
+
+# Give the lane a router violation and negative slack, and expect the gate to fail
+check-routed-bad: build/slu_lane/finish/slu_lane.odb
+	@mkdir -p build/routed_check/slu_lane/route/reports build/routed_check/slu_lane/finish/reports
+	@sed 's/^router_violations .*/router_violations 3/' build/slu_lane/route/reports/summary.txt \
+	  > build/routed_check/slu_lane/route/reports/summary.txt
+	@sed 's/^wns_ps .*/wns_ps -12.5/' build/slu_lane/finish/reports/summary.txt \
+	  > build/routed_check/slu_lane/finish/reports/summary.txt
+	@if CHECK_BUILD=build/routed_check CHECK_PENDING=/dev/null python3 scripts/check_routed.py slu_lane \
+	  > build/routed_check/bad.log 2>&1; then \
+	  cat build/routed_check/bad.log; echo "check_routed: passed a bad layout"; exit 1; \
+	fi
+	@grep -q '^FAIL slu_lane:routing' build/routed_check/bad.log && grep -q '^FAIL slu_lane:slack:setup' build/routed_check/bad.log \
+	  || { echo "check_routed: the bad layout failed for another reason"; cat build/routed_check/bad.log; exit 1; }
+	@echo "check_routed: failed on the bad layout, as it must"
 
 ci: docs bench synth place check-floorplan check-floorplan-bad early equivalence
 	@echo "ci: every landing check passed"
