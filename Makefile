@@ -7,6 +7,7 @@ SHELL := /bin/bash
 LEVELS = slu_lane slu_gather slu
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+comma := ,
 
 include tools/flow.mk
 include flow/flow.mk
@@ -34,26 +35,38 @@ docs:
 model:
 	$(MAKE) -C model model
 
+# Run one sign-off subset on every level side by side: folder suffix, checks or --early database pattern
+# Each level gets its own output folder and log, and a failing level fails the target after all have ended.
+define signoff_levels
+	@for level in $(LEVELS); do \
+	  echo "$(1): $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) $(2) --out build/signoff/$$level.$(1) \
+	    > build/signoff/$$level.$(1).log 2>&1 & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for level in $(LEVELS); do \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF|  *(fail|error|open|note))' build/signoff/$$level.$(1).log | sed "s/^/$$level: /"; \
+	done; \
+	exit $$status
+endef
+
+SIGNOFF_LEVEL_JOBS ?= 4
+
 # Run the bench on the RTL at every level
 bench:
-	@for level in $(LEVELS); do \
-	  echo "bench: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$$level.bench; \
-	done
+	@mkdir -p build/signoff
+	$(call signoff_levels,bench,--only lock$(comma)design$(comma)bench)
 
 # Draw mutants at every level
 mutants:
-	@for level in $(LEVELS); do \
-	  echo "mutants: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/$$level.mutants; \
-	done
+	@mkdir -p build/signoff
+	$(call signoff_levels,mutants,--only mutants)
 
 # Judge the constraints on each placed level
 early: $(foreach level,$(LEVELS),build/$(level)/place/$(level).def)
-	@for level in $(LEVELS); do \
-	  echo "early: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --early build/$$level/place/$$level.def --out build/signoff/$$level.early; \
-	done
+	@mkdir -p build/signoff
+	$(call signoff_levels,early,--early build/$$level/place/$$level.def)
 
 # Rebuild every level to GDS, then run the whole sign-off one level at a time and the own checks
 # A level's miss does not stop the others, but fails the target at the end.
@@ -89,5 +102,6 @@ check-routed-bad: build/slu_lane/finish/slu_lane.odb
 	  || { echo "check_routed: the bad layout failed for another reason"; cat build/routed_check/bad.log; exit 1; }
 	@echo "check_routed: failed on the bad layout, as it must"
 
-ci: docs bench synth place check-floorplan check-floorplan-bad early equivalence
+ci: docs bench mutants synth place check-floorplan check-floorplan-bad early finish abstract check-routed check-routed-bad \
+  equivalence xprop xprop-bad scan-shift scan-shift-bad
 	@echo "ci: every landing check passed"
