@@ -293,9 +293,12 @@ if {$level eq "slu_lane"} {
   }
   check m6_straps [expr {$straps > 0 && $crossing == 0}] "$straps M6 supply straps, $crossing inside a band"
 
-  # Check that each grant keeps its room for the late change
+  # Check that each bank keeps room for the late change
+  # The late change may add or move 300 cells a lane, a quarter of them at each bank's grant, so the two rooms
+  # beside a bank's macros must keep that much free area at the lane's mean cell area.
   lassign $grant_room room_width room_height
-  set crowded {}
+  set needed [expr {300 * $cell_area / [llength $cells] / 4}]
+  set bank_free {}
   foreach inst $macros {
     lassign [box_microns [[$inst findITerm ce_in] getBBox]] px0 py0 px1 py1
     set pin_x [expr {($px0 + $px1) / 2}]
@@ -310,13 +313,22 @@ if {$level eq "slu_lane"} {
     foreach box $cells {
       set used [expr {$used + [overlap_area $box $room]}]
     }
-    set density [expr {100.0 * $used / ($room_width * $room_height)}]
-    puts [format "grant room beside %s: %.0f%% used" [$inst getName] $density]
-    if {$density > 10.0} {
-      lappend crowded [$inst getName]
+    set free [expr {$room_width * $room_height - $used}]
+    puts [format "grant room beside %s: %.1f um2 free" [$inst getName] $free]
+    regexp {u_bank(\d+)} [$inst getName] -> bank
+    if {![dict exists $bank_free $bank]} {
+      dict set bank_free $bank 0.0
+    }
+    dict set bank_free $bank [expr {[dict get $bank_free $bank] + $free}]
+  }
+  set short {}
+  dict for {bank free} $bank_free {
+    if {$free < $needed} {
+      lappend short "bank $bank [format %.1f $free] um2"
     }
   }
-  check grant_room [expr {[llength $crowded] == 0}] "[llength $crowded] rooms over 10% used [lrange $crowded 0 2]"
+  check grant_room [expr {[dict size $bank_free] == 4 && [llength $short] == 0}] \
+    "[dict size $bank_free] banks, each needs [format %.1f $needed] um2 free, short: $short"
 }
 
 if {$level eq "slu_gather"} {
