@@ -3,6 +3,10 @@
 EQCHECK ?= eqcheck
 EQCHECK_WALL ?= 3600
 
+# The layout's repair also takes RVT cells, so a routed netlist needs their libraries
+RVT_LIBS = $(foreach group,INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_SS_nldm_211120.lib.gz AO_RVT_SS_nldm_211120.lib.gz \
+  OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))
+
 CLOCKS_slu_lane = 'clk_core'
 CLOCKS_slu_gather = 'clk_core'
 CLOCKS_slu = 'clk_core', 'pclk'
@@ -29,15 +33,14 @@ eqcheck-slu_lane eqcheck-slu_gather eqcheck-slu: eqcheck-%: build/%/synth/synth.
 	work=$$(realpath -m build/$*/eqcheck); \
 	rm -rf $$work; \
 	mkdir -p $$work/in; \
-	libs=$$(cat build/$*/synth/liberty.txt); \
+	libs="$$(cat build/$*/synth/liberty.txt) $(EQCHECK_EXTRA_LIBS)"; \
 	$(GATESYN) ref --top $* $$(for lib in $$libs; do echo --lib $$lib; done) $(BOXES_$*) --ignore-assertions \
 	  --threads 4 --remove-port scan_out --findings $$work/in/ref.found -o $$work/in/ref.v $(SOURCES_$*) \
 	  > $$work/ref.log 2>&1 || { tail -n 20 $$work/ref.log; exit 1; }; \
 	golden_x=free; \
 	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.found; then golden_x=dont_care; fi; \
 	echo "equivalence: golden_x $$golden_x"; \
-	sed -e '1,/;/ s/ scan_out,//' -e 's/^\( *\)output \(\[[0-9:]*\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
-	  $$netlist > $$work/in/net.v; \
+	python3 scripts/drop_port.py scan_out $$netlist > $$work/in/net.v; \
 	cp -r build/$*/synth/stages $$work/in/stages; \
 	liberty=$$(for lib in $$libs; do printf "'%s', " $$lib; done); \
 	sed -e 's|@TOP@|$*|' -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
