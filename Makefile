@@ -17,7 +17,7 @@ include tools/equivalence.mk
 -include tools/sim.mk
 -include tools/xprop.mk
 
-.PHONY: help docs model bench mutants coverage early ci signoff
+.PHONY: help docs model bench mutants coverage early ci signoff equivalence-routed
 
 help:
 	@echo "make ci        the landing checks: documents, bench and mutants, synthesis, placement, floorplan check, early sign-off, equivalence"
@@ -102,6 +102,24 @@ check-routed-bad: build/slu_lane/finish/slu_lane.odb
 	  || { echo "check_routed: the bad layout failed for another reason"; cat build/routed_check/bad.log; exit 1; }
 	@echo "check_routed: failed on the bad layout, as it must"
 
+# Prove each finished layout's netlist equal to the RTL, scan held off
+NETLIST_LEFS_slu_lane = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+NETLIST_LEFS_slu_gather = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+NETLIST_LEFS_slu = build/slu_lane/abstract/slu_lane.lef build/slu_gather/abstract/slu_gather.lef
+
+define netlist_rule
+build/$(1)/netlist/final.v: build/$(1)/finish/$(1).odb scripts/write_netlist.tcl
+	@mkdir -p $$(@D)
+	@NETLIST_LEFS="$(NETLIST_LEFS_$(1))" NETLIST_DEF=build/$(1)/finish/$(1).def NETLIST_OUT=$$@ \
+	  openroad -no_splash -exit scripts/write_netlist.tcl > $$(@D)/write.log 2>&1 || { tail -n 20 $$(@D)/write.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
+
+equivalence-routed: $(foreach level,$(LEVELS),build/$(level)/netlist/final.v)
+	@for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory eqcheck-$$level EQCHECK_NETLIST=build/$$level/netlist/final.v EQCHECK_EXTRA_LIBS='$$(RVT_LIBS)'; \
+	done
+
 ci: docs bench mutants synth place check-floorplan check-floorplan-bad early finish abstract check-routed check-routed-bad \
-  equivalence xprop xprop-bad scan-shift scan-shift-bad
+  equivalence equivalence-routed xprop xprop-bad scan-shift scan-shift-bad
 	@echo "ci: every landing check passed"
