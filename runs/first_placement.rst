@@ -49,16 +49,16 @@ its repair. The time covers all four stages of the level, with lane and gather s
 Worst paths
 -----------
 
-==========  ==========================================  ===============================================  ========
-Level       Start                                       End                                              Slack ps
-==========  ==========================================  ===============================================  ========
-slu_lane    ``u_bank2.buffer_empty_q``                  ``u_bank2.claim_valid_q``                        +71.0
-slu_lane    ``u_swap.half_q``                           ``u_request.read_address_q[26]``                 +74.7
-slu_gather  ``u_axi.u_rob.head[3]``                     ``u_axi.u_rob.macro_tag[15]``                    +37.5
-slu_gather  ``u_addrgen.token_offset[2]``               ``u_addrgen.queue_tag[2][20]``                   +40.1
-slu         ``u_sequencer.fill_swap_grant[3]``          ``u_lane3`` (timing view)                        +80.8
-slu         ``u_lane1`` (timing view)                   ``u_distribution.g_lane[1].u_fifo.occupancy[6]`` +84.6
-==========  ==========================================  ===============================================  ========
+==========  ==========================================  ================================================  ========
+Level       Start                                       End                                               Slack ps
+==========  ==========================================  ================================================  ========
+slu_lane    ``u_bank2.buffer_empty_q``                  ``u_bank2.claim_valid_q``                         +71.0
+slu_lane    ``u_swap.half_q``                           ``u_request.read_address_q[26]``                  +74.7
+slu_gather  ``u_axi.u_rob.head[3]``                     ``u_axi.u_rob.macro_tag[15]``                     +37.5
+slu_gather  ``u_addrgen.token_offset[2]``               ``u_addrgen.queue_tag[2][20]``                    +40.1
+slu         ``u_sequencer.fill_swap_grant[3]``          ``u_lane3`` (timing view)                         +80.8
+slu         ``u_lane1`` (timing view)                   ``u_distribution.g_lane[1].u_fifo.occupancy[6]``  +84.6
+==========  ==========================================  ================================================  ========
 
 The lane's worst path runs through two full adders of the staging count into the claim register::
 

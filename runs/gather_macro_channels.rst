@@ -9,13 +9,13 @@ the macro row, and their read data crosses it on M5 and M6.
 
 Two changes were tried on the same netlist (``d06f9a10``), one at a time, against the floorplan as built:
 
-===============================  ========  ==================  ===========
+===============================  ========  ===================  ===========
 Floorplan                        WNS ps    Area above capacity  Tightest
-===============================  ========  ==================  ===========
-8 um channels, AXI over the row  +45.2     5.1%                120%
-12 um channels                   +34.9     5.9%                120%
-AXI pins along the whole edge    +42.0     4.5%                121%
-===============================  ========  ==================  ===========
+===============================  ========  ===================  ===========
+8 um channels, AXI over the row  +45.2     5.1%                 120%
+12 um channels                   +34.9     5.9%                 120%
+AXI pins along the whole edge    +42.0     4.5%                 121%
+===============================  ========  ===================  ===========
 
 Neither moved the tightest spot, which is the pin edge itself, and wider channels spread the logic and cost
 10 ps. The floorplan keeps 8 um channels and the AXI pins over the macro row, where the read data is short. No

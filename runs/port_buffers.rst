@@ -17,7 +17,7 @@ Level       Buffers added         port_buffers in sign-off
 ==========  ====================  ==============================
 slu_lane    172 in, 264 out       43 ports failed, then passed
 slu_gather  627 in, 596 out       passed
-slu         -                     passed
+slu         734 in, 1164 out      passed
 ==========  ====================  ==============================
 
 The buffers cost the lane nothing in setup. In the gather partition they lengthen the AXI ready path, whose repair

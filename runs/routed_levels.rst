@@ -46,6 +46,10 @@ slu_gather  29,610    4,832       +21.1      0          +1.4       66        0  
 slu         83,846    13,749      -2.4       -2.4       +3.6       84        0           86
 ==========  ========  ==========  =========  =========  =========  ========  ==========  =======
 
+The placement with port buffers fills 15% of the late-change room beside ``u_bank0.u_macro0`` (13% without
+them). The floorplan check passes on the free area of each bank's two rooms, at least 18.1 um2 against the
+17.6 um2 that the late change needs.
+
 The time covers the stitch, clock tree, route and finish stages. Scan stitching and repair added 2,700 to 3,000
 cells to each partition. The top grew from 55,000 cells at its clock tree to 84,000 after routing, mostly in
 buffers that the repair on the global routes put on long nets over the partitions.
@@ -58,7 +62,7 @@ Level       Setup ns   Hold ns    Latency ns   Port skew    Clock slew  Failed c
 ==========  =========  =========  ===========  ===========  ==========  =============  ===================
 slu_lane    0.0654     0.0030     0.227        0.022 ns     27.7 ps     none           partial, all passed
 slu_gather  0.0182     0.0016     0.249        0.034 ns     29.9 ps     none           partial, all passed
-slu         TOP_SETUP  TOP_HOLD   TOP_LATENCY  TOP_SKEW     TOP_SLEW    TOP_FAILED     TOP_VERDICT
+slu         0.0027     0.0042     0.520        0.014 ns     29.1 ps     none           partial, all passed
 ==========  =========  =========  ===========  ===========  ==========  =============  ===================
 
 The port skew limit is 0.037 ns at every level. The gather partition's port registers reach 0.034 ns, at
@@ -84,7 +88,9 @@ slack at SS on the same pin. The final run plans the gather partition 7 ps late 
 +3.6 ps hold), but the window between the two limits is only about 5 ps wide, and a change of placement moves it
 by as much. One such change left the pin at +8.7 ps of setup and -1.8 ps of hold.
 
-TOP_FINAL
+In the final run, sign-off reads the AXI ready pin at +2.7 ps of setup, and the flow's own extraction reads the
+kernel ready output of lane 2 at -2.4 ps of setup, which sign-off reads at +55.2 ps. That output carries three
+hold buffers, and the top balancing record shows why.
 
 The top's 500 ps tree costs every port path that crosses a partition's edge about 25 ps of derate, and the
 partitions' port budgets give the top only 40 ps for its port buffer and wire. Hold padding on the kernel and AXI
