@@ -28,6 +28,13 @@ model = ["sim/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Record lengths run from 1 to 64, and the lane keeps the length minus one in six bits, so the top bit of
+# fill_length changes nothing that the lane stores
+[[allow]]
+what = "unread_input"
+names = ["fill_length[6]"]
+reason = "legal lengths are 1 to 64, and the lane uses only the length minus one, which fits in six bits"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

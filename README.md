@@ -16,7 +16,8 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 Figures come from commit `e08ef8a` (layout, runs `finish-6` and the layout sign-off runs in
 [runs/routed_levels.rst](runs/routed_levels.rst)) and `4cce103` (testbench, coverage and mutants in
 [runs/verification.rst](runs/verification.rst)). Layout figures rest on the kit's typical-only SRAM models, so
-their timing at the macros is an estimate. No whole sign-off run has been made yet, so nothing is signed off.
+their timing at the macros is an estimate. One whole sign-off run has been made, at the lane ([runs/signoff_slu_lane.rst](runs/signoff_slu_lane.rst)):
+24 checks pass there, and nothing is signed off yet.
 
 | Target | Specification | Lane | Gather | Top | Run |
 |---|---|---|---|---|---|
@@ -36,8 +37,9 @@ their timing at the macros is an estimate. No whole sign-off run has been made y
 | Kernel read latency | at most 4 cycles | exactly 4 | - | - | bench, every run |
 | Line and branch coverage | 90% | 99.0% / 100% | 100% / 99.4% | 99.8% / 99.7% | coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 20 / 18 | 26 / 17 | 28 / 14 | mutants |
-| Static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | not run | not run | not run | - |
-| DRC and LVS | no error beyond a stock block's | not run | not run | not run | - |
+| Static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | 0.44% | not run | not run | sign-off, lane |
+| DRC and LVS | no error beyond a stock block's | pass | not run | not run | sign-off, lane |
+| Hold across the hierarchy | 0 | - | - | -13.8 ps at FF | flat-timing |
 
 
 ## What is closed and what is open
@@ -46,7 +48,7 @@ Closed at every level: the specification, interface and review table; the protoc
 and the self-checking testbench with the three throughput figures; constraints by mode, passing the early
 sign-off checks; synthesis at the real clock with `STAGE_DEPTH` at 31 (the largest legal depth, since the
 unit comes out smaller than planned: see [runs/synthesis.rst](runs/synthesis.rst)); equivalence of the
-synthesized netlists with the RTL; the designed floorplans and their check; scan stitching with a shift
+synthesized and the routed netlists with the RTL; the designed floorplans and their check; scan stitching with a shift
 simulation through all 64 chains; clock trees, routing, fill and GDS; the four-state reset check; coverage.
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
@@ -57,9 +59,12 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 - The lane fills at full rate only from a staging depth of 6, against the requirement that the rates hold at
   any depth from 4 to 31. The chosen depth, 31, holds it.
 - Overlapping records fill at fewer than eight words a cycle (doc/spec.rst, Known limits).
-- No whole sign-off run has been made at any level: power, static IR drop, DRC, LVS, gate-level simulation,
-  crossings and the routed netlists' equivalence are not yet judged, and the flat timing script still reads
-  negative hold inside the gather (runs/own_checks.rst).
+- The lane's whole sign-off run fails gate-level simulation: an assertion in the top's lane FIFO is judged
+  before the reset reaches it when the simulation starts from a random state. Its `record` check waits for a
+  run with `--record`.
+- Whole sign-off runs of the gather and the top have not been made, so their power, IR drop, DRC, LVS,
+  gate-level simulation and crossings are not yet judged.
+- Hold across the hierarchy misses by 13.8 ps at FF (flat timing), though each level alone meets it.
 - The late change (ECO) is not built. The RTL is not frozen.
 
 
@@ -69,9 +74,11 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It builds the documents, runs the testbench at every level under the sign-off command, synthesizes and places
-every level at full size, checks the placed floorplans, runs the early sign-off checks on the placed layouts, and
-proves each synthesized netlist equal to its RTL. `make model` runs the protocol model checks, and
+It builds the documents, runs the testbench and draws mutants at every level under the sign-off command,
+synthesizes every level at full size and takes it through placement, scan, clock tree and routing to GDS, checks
+the placed floorplans, runs the early sign-off checks on the placed layouts, holds the routed layouts' router
+violations and slack to [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal
+to the RTL, and runs the four-state reset check and the scan shift simulation. It takes about 50 minutes. `make model` runs the protocol model checks, and
 `make signoff` rebuilds every level and runs the full sign-off.
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off), the synthesis,
