@@ -55,5 +55,9 @@ eqcheck-slu_lane eqcheck-slu_gather eqcheck-slu: eqcheck-%: build/%/synth/synth.
 	exit $$status
 
 # Tool-neutral names for the top Makefile
-.PHONY: equivalence
+EQCHECK_NETLIST ?= $(EQUIVALENCE_NETLIST)
+EQCHECK_EXTRA_LIBS ?= $(EQUIVALENCE_EXTRA_LIBS)
+.PHONY: equivalence equivalence-level-%
 equivalence: eqcheck
+equivalence-level-%: eqcheck-%
+	@true
