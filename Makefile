@@ -117,7 +117,7 @@ $(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
 
 equivalence-routed: $(foreach level,$(LEVELS),build/$(level)/netlist/final.v)
 	@for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory eqcheck-$$level EQCHECK_NETLIST=build/$$level/netlist/final.v EQCHECK_EXTRA_LIBS='$$(RVT_LIBS)'; \
+	  $(MAKE) --no-print-directory equivalence-level-$$level EQUIVALENCE_NETLIST=build/$$level/netlist/final.v EQUIVALENCE_EXTRA_LIBS='$$(RVT_LIBS)'; \
 	done
 
 ci: docs bench mutants synth place check-floorplan check-floorplan-bad early finish abstract check-routed check-routed-bad \
