@@ -221,8 +221,19 @@ module slu_gather (
     end
   end
 
+  // Judge the assertions only once the reset register has read 0 for 8 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit reset_seen = 1'b0;
+  int reset_low = 0;
+
+  reset_tracked: assert property (@(posedge clk_core) 1'b1) begin
+    reset_low = reset_n === 1'b0 ? reset_low + 1 : 0;
+    if (reset_low >= 8) reset_seen = 1'b1;
+  end
+
   // Check that idle leaves nothing behind
-  assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1) cmd_ready |-> !beat_loaded && !rob_valid && !tok_valid)
+  assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1) cmd_ready |-> !beat_loaded && !rob_valid && !tok_valid)
     else $error("command ready with data in flight");
 
 endmodule

@@ -474,14 +474,25 @@ module slu_gather_addrgen (
     end
   end
 
+  // Judge the assertions only once the reset register has read 0 for 8 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit reset_seen = 1'b0;
+  int reset_low = 0;
+
+  reset_tracked: assert property (@(posedge clk) 1'b1) begin
+    reset_low = reset_n === 1'b0 ? reset_low + 1 : 0;
+    if (reset_low >= 8) reset_seen = 1'b1;
+  end
+
   // Check the tokens
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) tok_valid && !tok_tag[32] |-> tok_tag[31:24] != 8'd0)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) tok_valid && !tok_tag[32] |-> tok_tag[31:24] != 8'd0)
     else $error("data token serves no word");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop && !tok_tag[32] |-> !order_error)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) pop && !tok_tag[32] |-> !order_error)
     else $error("token out of record order");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) push |-> 3'(write_pointer - read_pointer) != 3'(QUEUE_DEPTH))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) push |-> 3'(write_pointer - read_pointer) != 3'(QUEUE_DEPTH))
     else $error("token queue overflow");
 
 endmodule

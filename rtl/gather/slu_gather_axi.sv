@@ -184,9 +184,20 @@ module slu_gather_axi (
     .rob_empty      (rob_empty)
   );
 
+  // Judge the assertions only once the reset register has read 0 for 8 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit reset_seen = 1'b0;
+  int reset_low = 0;
+
+  reset_tracked: assert property (@(posedge clk_core) 1'b1) begin
+    reset_low = reset_n === 1'b0 ? reset_low + 1 : 0;
+    if (reset_low >= 8) reset_seen = 1'b1;
+  end
+
   // Check the AR handshake
   property address_held_until_ready;
-    @(posedge clk_core) disable iff (reset_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
       m_axi_arvalid && !m_axi_arready |=> m_axi_arvalid && $stable(m_axi_araddr) && $stable(m_axi_arid)
         && $stable(m_axi_arcache) && $stable(m_axi_arprot);
   endproperty

@@ -67,11 +67,22 @@ module slu_gather_index (
     .read_data    (read_data)
   );
 
+  // Judge the assertions only once the reset register has read 0 for 8 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit reset_seen = 1'b0;
+  int reset_low = 0;
+
+  reset_tracked: assert property (@(posedge clk) 1'b1) begin
+    reset_low = reset_n === 1'b0 ? reset_low + 1 : 0;
+    if (reset_low >= 8) reset_seen = 1'b1;
+  end
+
   // Check the line hold and the port
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) line_valid && !line_ready |=> line_valid && $stable(line_data))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) line_valid && !line_ready |=> line_valid && $stable(line_data))
     else $error("index line changed before its last word was taken");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(write && read))
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) !(write && read))
     else $error("index read in the cycle of a write");
 
 endmodule

@@ -127,15 +127,26 @@ module slu_gather_realign (
     end
   end
 
+  // Judge the assertions only once the reset register has read 0 for 8 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit reset_seen = 1'b0;
+  int reset_low = 0;
+
+  reset_tracked: assert property (@(posedge clk) 1'b1) begin
+    reset_low = reset_n === 1'b0 ? reset_low + 1 : 0;
+    if (reset_low >= 8) reset_seen = 1'b1;
+  end
+
   // Check the slots and beats
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) slot_valid |-> slot_served != 8'd0)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) slot_valid |-> slot_served != 8'd0)
     else $error("data slot serves no word");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
       beat_valid |-> beat_word_valid[0] && ((beat_word_valid + 8'd1) & beat_word_valid) == 8'd0)
     else $error("beat words not contiguous from word 0");
 
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
       beat_valid && !beat_ready |=> beat_valid && $stable(beat_data) && $stable(beat_word_valid)
         && $stable(beat_lane) && $stable(beat_last))
     else $error("beat changed while stalled");

@@ -177,37 +177,48 @@ module slu_gather_rob (
   assign rob_tag = output_tag;
   assign rob_empty = (head == tail) & ~macro_valid & ~skid_valid & ~output_valid;
 
+  // Judge the assertions only once the reset register has read 0 for 8 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit reset_seen = 1'b0;
+  int reset_low = 0;
+
+  reset_tracked: assert property (@(posedge clk_core) 1'b1) begin
+    reset_low = reset_n === 1'b0 ? reset_low + 1 : 0;
+    if (reset_low >= 8) reset_seen = 1'b1;
+  end
+
   // Check slot ownership and the read path
   property beat_into_waiting_slot;
-    @(posedge clk_core) disable iff (reset_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
       write_valid |-> !slot_valid[write_slot] && ({1'b0, 7'(write_slot - head_slot)} < 8'(tail - head));
   endproperty
   assert property (beat_into_waiting_slot)
     else $error("R beat for a slot that is free or already written");
 
   property allocate_into_free_slot;
-    @(posedge clk_core) disable iff (reset_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
       allocate |-> slot_available && !slot_valid[tail[6:0]];
   endproperty
   assert property (allocate_into_free_slot)
     else $error("slot allocated while in use");
 
   property read_after_write;
-    @(posedge clk_core) disable iff (reset_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
       read_enable && write_valid |-> write_slot != head_slot;
   endproperty
   assert property (read_after_write)
     else $error("slot read in the cycle of its write");
 
   property macro_output_kept;
-    @(posedge clk_core) disable iff (reset_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
       read_enable && macro_valid |-> macro_leaves;
   endproperty
   assert property (macro_output_kept)
     else $error("macro output overwritten before it moved");
 
   property output_held_while_stalled;
-    @(posedge clk_core) disable iff (reset_n !== 1'b1)
+    @(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
       rob_valid && !rob_ready |=> rob_valid && $stable(rob_data) && $stable(rob_tag);
   endproperty
   assert property (output_held_while_stalled)

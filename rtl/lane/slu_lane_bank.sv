@@ -277,17 +277,28 @@ module slu_lane_bank #(
     .read_data    (macro1_data)
   );
 
+  // Judge the assertions only once the reset register has read 0 for 8 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit reset_seen = 1'b0;
+  int reset_low = 0;
+
+  reset_tracked: assert property (@(posedge clk) 1'b1) begin
+    reset_low = reset_n === 1'b0 ? reset_low + 1 : 0;
+    if (reset_low >= 8) reset_seen = 1'b1;
+  end
+
   // Check the staging rules
-  retry_meets_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  retry_meets_write: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(read_valid && read_retry && head_valid_q && (read_macro == head_macro)));
 
-  two_words_in_cycle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  two_words_in_cycle: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(hit[0] && hit[1]));
 
-  claim_matches_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  claim_matches_head: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     (claim_valid_q == head_valid_next) && (!head_valid_next || (claim_macro_q == head_macro_next)));
 
-  staging_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  staging_overflow: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(buffer_push && !buffer_pop && (count_q == FULL_COUNT)));
 
 endmodule

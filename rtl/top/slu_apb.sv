@@ -177,11 +177,30 @@ module slu_apb (
     end
   end
 
+  // Judge the assertions only once the reset register has read 0 for 4 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit crossing_reset_seen = 1'b0;
+  int crossing_reset_low = 0;
+  bit slave_reset_seen = 1'b0;
+  int slave_reset_low = 0;
+
+  crossing_reset_tracked: assert property (@(posedge pclk) 1'b1) begin
+    crossing_reset_low = crossing_reset_n === 1'b0 ? crossing_reset_low + 1 : 0;
+    if (crossing_reset_low >= 4) crossing_reset_seen = 1'b1;
+  end
+
+  slave_reset_tracked: assert property (@(posedge pclk) 1'b1) begin
+    slave_reset_low = slave_reset_n === 1'b0 ? slave_reset_low + 1 : 0;
+    if (slave_reset_low >= 4) slave_reset_seen = 1'b1;
+  end
+
   // Check the request handshake
-  one_request_at_a_time: assert property (@(posedge pclk) disable iff (crossing_reset_n !== 1'b1)
+  one_request_at_a_time: assert property (@(posedge pclk)
+    disable iff (!crossing_reset_seen || crossing_reset_n !== 1'b1)
     !start_request || (acknowledge_seen == request_toggle));
 
-  error_only_with_ready: assert property (@(posedge pclk) disable iff (slave_reset_n !== 1'b1)
+  error_only_with_ready: assert property (@(posedge pclk) disable iff (!slave_reset_seen || slave_reset_n !== 1'b1)
     !apb_pslverr || ready);
 
 endmodule

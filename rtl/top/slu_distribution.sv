@@ -144,8 +144,19 @@ module slu_distribution (
     end
   end
 
+  // Judge the assertions only once the reset register has read 0 for 8 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit reset_seen = 1'b0;
+  int reset_low = 0;
+
+  reset_tracked: assert property (@(posedge clk_core) 1'b1) begin
+    reset_low = reset_n === 1'b0 ? reset_low + 1 : 0;
+    if (reset_low >= 8) reset_seen = 1'b1;
+  end
+
   // Check the beat format
-  word_valid_contiguous: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  word_valid_contiguous: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     !beat_valid || (beat_word_valid != 8'd0 && ((beat_word_valid + 8'd1) & beat_word_valid) == 8'd0));
 
 endmodule

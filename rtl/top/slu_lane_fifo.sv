@@ -227,20 +227,31 @@ module slu_lane_fifo (
     end
   end
 
+  // Judge the assertions only once the reset register has read 0 for 8 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit reset_seen = 1'b0;
+  int reset_low = 0;
+
+  reset_tracked: assert property (@(posedge clk_core) 1'b1) begin
+    reset_low = reset_n === 1'b0 ? reset_low + 1 : 0;
+    if (reset_low >= 8) reset_seen = 1'b1;
+  end
+
   // Check the depth and the pairing rule
-  credits_within_depth: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  credits_within_depth: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     credits <= 7'd64);
 
-  occupancy_within_credits: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  occupancy_within_credits: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     occupancy <= credits);
 
-  lone_word_is_last: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  lone_word_is_last: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     dist_valid != 2'b01 || dist_last[0]);
 
-  second_word_paired: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  second_word_paired: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     dist_valid != 2'b10);
 
-  send_only_when_ready: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  send_only_when_ready: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     dist_valid == 2'b00 || $past(dist_ready));
 
 endmodule

@@ -229,20 +229,31 @@ module slu_sequencer (
   assign reject_event = drop;
   assign status = {kernel_half, filled, 1'b0, startable && !halves_free, held, active};
 
+  // Judge the assertions only once the reset register has read 0 for 8 edges in a row, because from a
+  // random or all-ones start the stages ahead of it pass stray values first. Only the action of the first
+  // assertion below writes these flags.
+  bit reset_seen = 1'b0;
+  int reset_low = 0;
+
+  reset_tracked: assert property (@(posedge clk_core) 1'b1) begin
+    reset_low = reset_n === 1'b0 ? reset_low + 1 : 0;
+    if (reset_low >= 8) reset_seen = 1'b1;
+  end
+
   // Check half ownership
-  start_without_swap: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  start_without_swap: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     !(fill_start && (fill_swap_grant != 4'd0)));
 
-  start_into_fill_half: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  start_into_fill_half: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     !fill_start || (fill_kernel_half == {4{!fill_half}}));
 
-  no_swap_while_active: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  no_swap_while_active: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     !active || (swap_grant == 4'd0));
 
-  command_taken_at_once: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  command_taken_at_once: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     !cmd_valid || cmd_ready);
 
-  fill_done_while_active: assert property (@(posedge clk_core) disable iff (reset_n !== 1'b1)
+  fill_done_while_active: assert property (@(posedge clk_core) disable iff (!reset_seen || reset_n !== 1'b1)
     (done_seen == 4'd0) || active);
 
 endmodule
