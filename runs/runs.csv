@@ -24,3 +24,8 @@ finish-5,slu,finish,0.0087,0.000,-0.0018,,0,81728,13568.0,make finish-slu (sized
 finish-6,slu_lane,finish,0.0512,0.000,0.0037,1,0,29877,5858.0,make finish-slu_lane
 finish-6,slu_gather,finish,0.0211,0.000,0.0014,66,0,29610,4832.1,make finish-slu_gather
 finish-6,slu,finish,-0.0024,-0.0024,0.0036,84,0,83846,13749.3,make finish-slu
+finish-7,slu_lane,finish,0.0560,0.000,0.0029,4,0,29703,5822.9,make finish-slu_lane (krd_* inputs with 20 ps of hold margin)
+finish-7,slu_gather,finish,0.0145,0.000,0.0013,66,0,29059,4787.0,make finish-slu_gather (R channel inputs with 10 ps of hold margin)
+finish-7,slu,finish,-0.0014,-0.0014,0.0060,190,0,82780,13667.7,make finish-slu
+finish-8,slu_gather,finish,0.0093,0.000,0.0025,70,0,29012,4792.0,make finish-slu_gather (m_axi_arready budget 460 ps and 5 ps of hold margin)
+finish-8,slu,finish,0.0142,0.000,0.0055,121,0,82201,13580.4,make finish-slu
