@@ -36,14 +36,24 @@ synth-slu_lane: build/slu_lane/synth/synth.v
 synth-slu_gather: build/slu_gather/synth/synth.v
 synth-slu: build/slu/synth/synth.v
 
-build/slu_lane/synth/synth.v: $(SOURCES_slu_lane) constraints/slu_lane.sdc tools/synth.tcl
+# Hash each level's synthesis inputs into a stamp that changes only with their content, so that a
+# touched but unchanged file does not start synthesis and every stage after it
+define synth_stamp
+build/$(1)/synth/inputs.sha256: FORCE $$(SOURCES_$(1)) constraints/$(1).sdc tools/synth.tcl
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(foreach level,slu_lane slu_gather slu,$(eval $(call synth_stamp,$(level))))
+
+build/slu_lane/synth/synth.v: build/slu_lane/synth/inputs.sha256
 	$(call synthesize,slu_lane,$(@D))
 
-build/slu_gather/synth/synth.v: $(SOURCES_slu_gather) constraints/slu_gather.sdc tools/synth.tcl
+build/slu_gather/synth/synth.v: build/slu_gather/synth/inputs.sha256
 	$(call synthesize,slu_gather,$(@D))
 
 # The top keeps the partitions as boxes
-build/slu/synth/synth.v: $(SOURCES_slu) constraints/slu.sdc tools/synth.tcl
+build/slu/synth/synth.v: build/slu/synth/inputs.sha256
 	$(call synthesize,slu,$(@D))
 
 # Lane at another staging depth, for sizing (make synth-slu_lane-depth-20)
