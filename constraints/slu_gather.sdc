@@ -65,15 +65,7 @@ if {$sdc_mode eq "func"} {
 
 # Hold margin on the AXI read data inputs
 # Flat timing of the routed levels (run finish-6) read -1.8 ps of hold at FF on m_axi_rid, which the top had
-# passed through the partition's timing view, so the partition keeps 10 ps of its own on the R channel.
-set_input_delay {*}$core_arrival -min -10 [get_ports {m_axi_rvalid m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast}]
+# passed through the partition's timing view, so the partition keeps 5 ps of its own on the R channel. With
+# 10 ps the padding left the top 1.9 ps short of setup on m_axi_rdata (run finish-10).
+set_input_delay {*}$core_arrival -min -5 [get_ports {m_axi_rvalid m_axi_rid* m_axi_rdata* m_axi_rresp* m_axi_rlast}]
 
-# Address ready
-# This input loads every AR register through a buffer tree, so its longest path inside is about as long as the
-# partition's clock tree, and its shortest a few gates. The top reached it 1.4 ps late at SS (run finish-7) and
-# flat timing left 0.3 ps of hold at FF. The partition therefore gets 20 ps less for the long path and keeps 5 ps
-# of hold of its own on the short ones.
-if {$sdc_mode eq "func"} {
-  set_input_delay {*}$core_arrival -max 460 [get_ports m_axi_arready]
-}
-set_input_delay {*}$core_arrival -min -5 [get_ports m_axi_arready]

@@ -65,5 +65,6 @@ if {$sdc_mode eq "func"} {
 # Hold margin on the kernel inputs
 # The top times these paths through the lane's timing view, which read +3.6 ps of hold at FF, but flat timing
 # of the routed levels (run finish-6) read -13.8 ps on krd0_swap_valid, which passes one buffer at the top and one
-# gate here. The lane therefore delays its kernel inputs for 20 ps of hold of its own, in both modes.
-set_input_delay {*}$core_arrival -min -20 [get_ports -filter "direction == input" krd_*]
+# gate here. With 20 ps of margin the lane added nothing on that path and flat timing still read -2.9 ps (run
+# finish-8), so the lane delays its kernel inputs for 40 ps of hold of its own, in both modes.
+set_input_delay {*}$core_arrival -min -40 [get_ports -filter "direction == input" krd_*]

@@ -29,3 +29,12 @@ finish-7,slu_gather,finish,0.0145,0.000,0.0013,66,0,29059,4787.0,make finish-slu
 finish-7,slu,finish,-0.0014,-0.0014,0.0060,190,0,82780,13667.7,make finish-slu
 finish-8,slu_gather,finish,0.0093,0.000,0.0025,70,0,29012,4792.0,make finish-slu_gather (m_axi_arready budget 460 ps and 5 ps of hold margin)
 finish-8,slu,finish,0.0142,0.000,0.0055,121,0,82201,13580.4,make finish-slu
+finish-9,slu_lane,finish,0.0225,0.000,0.0031,8,0,29714,5841.0,make finish-slu_lane (resynthesized; krd_* inputs with 40 ps of hold margin)
+finish-9,slu_gather,finish,0.0183,0.000,-0.0104,,0,28315,,make finish-slu_gather (resynthesized with m_axi_arready at 460 ps; AR registers on arready enables)
+finish-9,slu,finish,0.0065,0.000,-0.0222,,0,87541,,make finish-slu (hold miss on m_axi_arready into the gather)
+finish-10,slu_gather,finish,0.0193,0.000,0.0016,,0,28095,,make finish-slu_gather (AR and skid registers behind clock gates)
+finish-10,slu,finish,-0.0019,-0.0019,0.0043,65,0,83041,13753.3,make finish-slu (m_axi_rdata setup miss after the R channel's 10 ps of hold padding)
+finish-11,slu_gather,finish,0.0072,0.000,0.0016,,0,,,make finish-slu_gather (R channel 5 ps and m_axi_arready 5 ps of hold margin; arready budget back to 440 ps)
+finish-11,slu,finish,-0.0079,-0.0079,0.0030,,0,,,make finish-slu (m_axi_arready setup miss: three hold buffers in the partition that the routed layout did not need)
+finish-12,slu_gather,finish,0.0227,0.000,0.0037,50,0,27325,4638.3,make finish-slu_gather (R channel 5 ps of hold margin; no margin on m_axi_arready)
+finish-12,slu,finish,0.0092,0.000,0.0052,206,0,83659,13756.6,make finish-slu

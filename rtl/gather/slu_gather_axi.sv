@@ -46,12 +46,14 @@ module slu_gather_axi (
   logic address_valid;
   logic address_fire;
   logic address_load;
+  logic address_clock;
   logic [39:6] address_line;
   logic [5:0] address_id;
   logic [3:0] address_cache;
   logic [2:0] address_prot;
 
   logic skid_valid;
+  logic skid_clock;
   logic [39:6] skid_line;
   logic [5:0] skid_id;
 
@@ -92,28 +94,33 @@ module slu_gather_axi (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (address_load & skid_valid) begin
-      address_line <= skid_line;
-      address_id <= skid_id;
-    end else if (address_load & accept) begin
-      address_line <= tok_line;
-      address_id <= allocate_id;
-    end
+  // Load the AR and skid registers through clock gates, so that m_axi_arready reaches only two flags and two
+  // gate enables. As enables of 85 registers it had a buffer tree inside the partition, whose long and short
+  // paths left the top no window between setup and hold.
+  slu_clock_gate u_address_gate (
+    .clk         (clk_core),
+    .enable      (address_load & (skid_valid | accept)),
+    .scan_en     (scan_en),
+    .gated_clock (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    address_line <= skid_valid ? skid_line : tok_line;
+    address_id <= skid_valid ? skid_id : allocate_id;
+    address_cache <= cmd_axi_cache;
+    address_prot <= cmd_axi_prot;
   end
 
-  always_ff @(posedge clk_core) begin
-    if (address_load & (skid_valid | accept)) begin
-      address_cache <= cmd_axi_cache;
-      address_prot <= cmd_axi_prot;
-    end
-  end
+  slu_clock_gate u_skid_gate (
+    .clk         (clk_core),
+    .enable      (~address_load & accept),
+    .scan_en     (scan_en),
+    .gated_clock (skid_clock)
+  );
 
-  always_ff @(posedge clk_core) begin
-    if (~address_load & accept) begin
-      skid_line <= tok_line;
-      skid_id <= allocate_id;
-    end
+  always_ff @(posedge skid_clock) begin
+    skid_line <= tok_line;
+    skid_id <= allocate_id;
   end
 
   assign m_axi_arvalid = address_valid & out_of_reset;
