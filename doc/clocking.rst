@@ -79,22 +79,24 @@ margin of 0 left flop-to-flop paths of the top a picosecond short of hold after 
 Measured results
 ================
 
-The figures are from the ``finish`` stage, on extracted wires, in the functional mode.
+The figures are from the ``finish`` stage, on extracted wires, in the functional mode (the lane from run
+``finish-9``, the gather partition and the top from ``finish-12``).
 
 ==========  ============  ================  ============  =============  =========  =========
 Level       Insertion SS  Earliest-latest   Insertion FF  Clock slew SS  Setup WNS  Hold WNS
 ==========  ============  ================  ============  =============  =========  =========
-slu_lane    228.5 ps      219.1-255.6 ps    141.0 ps      39.8 ps        +51.2 ps   +3.7 ps
-slu_gather  248.7 ps      235.7-282.3 ps    151.0 ps      45.6 ps        +21.1 ps   +1.4 ps
-slu         513.0 ps      495.2-524.5 ps    329.2 ps      41.1 ps        -2.4 ps    +3.6 ps
+slu_lane    231.2 ps      222.8-249.8 ps    143.0 ps      43.6 ps        +22.5 ps   +3.1 ps
+slu_gather  240.4 ps      230.7-262.5 ps    149.8 ps      41.0 ps        +22.7 ps   +3.7 ps
+slu         528.3 ps      512.5-540.8 ps    339.1 ps      40.7 ps        +9.2 ps    +5.2 ps
 ==========  ============  ================  ============  =============  =========  =========
 
-Sign-off measured the largest clock-pin slew at TT as 27.7 ps in the lane, 29.9 ps in the gather partition and
-29.8 ps at the top, and the port registers within 22, 34 and 8 ps of their mean at SS (the limit is 37 ps).
-The partitions' latest registers are the few that share a leaf with an SRAM's buffer. After balancing, the
-partitions' registers come between 0.8 ps before and 7.0 ps after the top's flops at SS, on the placement's
-estimates. The top's one setup miss is the kernel ready output of lane 2, and the run records give its cause.
+The whole sign-off runs measure the clock-pin slew at TT and the port registers' spread around their mean at
+SS (the limit is 37 ps). Their figures are in the sign-off records in ``runs/``. The partitions' latest
+registers are the few that share a leaf with an SRAM's buffer.
 
 The top's insertion delay is about twice a partition's, because its flops must wait for the partitions' trees.
 Its 5% derate costs the paths that cross a partition's edge about 25 ps, which the partitions' port budgets of
-40 ps for the top's buffer and wire do not count.
+40 ps for the top's buffer and wire do not count. At FF the same derates put the partitions' registers up to
+about 40 ps after the top's reference register, so the inputs that come straight from the top's ports need
+hold margin inside the partition. The lane keeps 40 ps on its kernel inputs and the gather partition 5 ps on
+its AXI read data, as the run record on hold and setup margins at the partition edges describes.
