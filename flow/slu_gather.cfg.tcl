@@ -24,7 +24,10 @@ set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5}
 
 # Power grid
-set pdn_m5_pitch 5.4
+# M5 straps at half the lanes' pitch. With 5.4 um the partition's 89 mW dropped 1.17% at the reorder buffer's
+# macros in the first whole sign-off run, against 1.0%, while the M6 straps, which are its supply pins, drop
+# nothing of their own; most of the drop lay in the rails and via stacks between M5 straps.
+set pdn_m5_pitch 2.7
 set pdn_m6_pitch 5.4
 
 # Placement, with signal wires from M2 up as in the lanes

@@ -38,3 +38,5 @@ finish-11,slu_gather,finish,0.0072,0.000,0.0016,,0,,,make finish-slu_gather (R c
 finish-11,slu,finish,-0.0079,-0.0079,0.0030,,0,,,make finish-slu (m_axi_arready setup miss: three hold buffers in the partition that the routed layout did not need)
 finish-12,slu_gather,finish,0.0227,0.000,0.0037,50,0,27325,4638.3,make finish-slu_gather (R channel 5 ps of hold margin; no margin on m_axi_arready)
 finish-12,slu,finish,0.0092,0.000,0.0052,206,0,83659,13756.6,make finish-slu
+finish-13,slu_gather,finish,0.0265,0.000,0.0027,49,0,28338,4709.3,make finish-slu_gather (M5 power straps at 2.7 um)
+finish-13,slu,finish,-0.0023,-0.0023,0.0047,129,0,86376,13956.8,make finish-slu (krd2_req_shape setup miss at the lane's padded kernel input)

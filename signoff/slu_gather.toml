@@ -72,3 +72,13 @@ load_ff = 4.0
 module = "slu_gather_addrgen"
 text = ["default: begin"]
 reason = "The state register takes only its seven coded values from reset on, so no input reaches the unused eighth code."
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_arlen*", "m_axi_arsize*", "m_axi_arburst*"]
+reason = "every read is one aligned 64-byte beat: the address's low six bits are zero, ARLEN is 0, ARSIZE is 6 and ARBURST is INCR"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_base[0]", "cmd_base[1]", "cmd_base[2]", "cmd_stride[0]", "cmd_stride[1]", "cmd_stride[2]", "m_axi_rlast"]
+reason = "bases and strides are whole words, so the sequencer's checks leave their byte bits zero, and every burst is one beat, so RLAST carries nothing"
