@@ -17,7 +17,7 @@ include tools/equivalence.mk
 -include tools/sim.mk
 -include tools/xprop.mk
 
-.PHONY: help docs model bench mutants coverage early ci signoff equivalence-routed
+.PHONY: help docs model bench mutants coverage early ci signoff equivalence-routed bump-sources
 
 help:
 	@echo "make ci        the landing checks: documents, bench and mutants, synthesis, placement, floorplan check, early sign-off, equivalence"
@@ -71,7 +71,7 @@ early: $(foreach level,$(LEVELS),build/$(level)/place/$(level).def)
 # Rebuild every level to GDS, then run the whole sign-off one level at a time and the own checks
 # A level's miss does not stop the others, but fails the target at the end.
 signoff:
-	@$(MAKE) synth finish abstract pictures
+	@$(MAKE) synth finish abstract pictures bump-sources
 	@status=0; \
 	for level in $(LEVELS); do \
 	  echo "signoff: $$level"; \
@@ -82,6 +82,10 @@ signoff:
 	  $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+# Write the top's bump feed points from its routed straps
+bump-sources: build/slu/finish/slu.def
+	@python3 scripts/bump_sources.py $< signoff/slu_power.toml
 
 # Hold each routed level's router violations and slack to the pending list
 check-routed: $(foreach level,$(LEVELS),build/$(level)/finish/$(level).odb)

@@ -1180,6 +1180,13 @@ M7, and is fed at its bumps on M9. The static drop of 2.5% per rail is divided
 as 1.0% inside each partition and 1.5% at the top, because the drops of the two
 levels add. At the nominal 0.7 V these are 7.0 mV and 10.5 mV.
 
+The bumps stand in rows 25 um apart that alternate between VDD and VSS, so each
+rail has a row every 50 um. Along a row a bump sits on every other M9 strap of
+its rail (43.2 um apart), shifted by one strap from one row of the rail to the
+next. Each bump's 16 um pad feeds its strap at five points. The sign-off
+configuration takes these feed points from a file that ``make bump-sources``
+writes from the top's routed straps.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
@@ -1318,3 +1325,36 @@ figures.
      - not yet measured
      - not yet measured
      - not yet measured
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that adds this section. Every level has then
+been placed, routed and streamed to GDS, and run through the whole sign-off. A
+later RTL change must name its reason in the commit: a report, a review finding
+or a failing test.
+
+The outlines below are frozen with it. The core lies 0.54 um inside the die on
+every side, and the utilization is that of the routed layout, counting standard
+cells before fill and the macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Die (width x height)
+     - Core (width x height)
+     - Utilization
+   * - ``slu_lane``
+     - 93.096 x 184.950 um
+     - 92.016 x 183.870 um
+     - LANE_UTIL
+   * - ``slu_gather``
+     - 191.052 x 53.730 um
+     - 189.972 x 52.650 um
+     - GATHER_UTIL
+   * - ``slu``
+     - 412.074 x 293.490 um
+     - 410.994 x 292.410 um
+     - TOP_UTIL

@@ -1,5 +1,5 @@
 # Top level sign-off
-include = "signoff/slu.limits.toml"
+include = ["signoff/slu.limits.toml", "signoff/slu_power.toml"]
 design = "designs/slu.json"
 patience = 3
 
