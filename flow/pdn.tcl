@@ -39,15 +39,18 @@ add_pdn_connect -grid core -layers {M2 M5}
 switch $level {
   slu {
 
-    # Leave M6 to signals, which cross the lanes in their reserved bands,
-    # and join M5 to M7 to M9 over the whole die
+    # Lay M6 straps across the top's own rows and M7 to M9 over the whole die.
+    # The M6 straps stop at the partitions, whose M6 bands stay free for the
+    # top's signals. M5 and M7 both run upright, so they meet only through M6.
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn_m6_pitch -offset 1.0
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch $pdn_m7_pitch -offset 2.0
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $pdn_m8_pitch -offset 4.0
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $pdn_m9_pitch -offset 4.0
 
     # Space the V6 and V8 cuts apart, since the default via arrays break
     # the kit's cut spacing there
-    add_pdn_connect -grid core -layers {M5 M7} -cut_pitch 0.078
+    add_pdn_connect -grid core -layers {M5 M6}
+    add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

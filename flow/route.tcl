@@ -23,7 +23,11 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $r
 # Repair setup at the slow corner and hold at both on the global routes'
 # wires, keeping a hold margin for the detailed routes
 global_route -start_incremental
-repair_design
+if {[info exists slew_margin]} {
+  repair_design -slew_margin $slew_margin
+} else {
+  repair_design
+}
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement

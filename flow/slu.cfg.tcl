@@ -23,6 +23,7 @@ set pin_ver_layers {M5 M7}
 
 # Power grid
 set pdn_m5_pitch 5.4
+set pdn_m6_pitch 5.4
 set pdn_m7_pitch 10.8
 set pdn_m8_pitch 21.6
 set pdn_m9_pitch 21.6
@@ -39,6 +40,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set setup_margin 10
+
+# Repair slews to 10% under the limit on the global routes. Without it the
+# scan enable's tree read 0.3205 ns against 0.32 ns on the extracted wires.
+set slew_margin 10
 
 # Keep the hold margin small. A margin of 10 ps padded the kernel and AXI
 # paths between the ports and the partitions past their setup limits.
