@@ -1020,6 +1020,7 @@ module slu_tb;
     bit [39:0] line;
     int lengths[4];
     int counts[5];
+    bit index_slots[128];
     lengths = '{1, 2, 4, 8};
     counts = '{1, 3, 17, 64, 256};
     memory_setting(4, 60, 1, 80, 85);
@@ -1071,6 +1072,28 @@ module slu_tb;
                      fill_half());
         load(d, (n + m) % 2);
       end
+    check_registers();
+
+    // Index lines in every reorder buffer slot
+    // Slots are taken in request order from the core reset, and a 256-record gather makes 272 requests, so each
+    // round moves its 16 index lines on by 16 slots and eight rounds cover all 128.
+    progress("index lines in each of the 128 reorder buffer slots");
+    index_slots = '{default: 0};
+    for (int round = 0; round < 8; round++) begin
+      bit [39:0] index_address;
+      int first_slot;
+      first_slot = model.ar_count % 128;
+      index_address = random_line();
+      write_indices(index_address, 256, 1 << 20);
+      d = gathered(random_line(), index_address, lengths[round % 4], 256, fill_half());
+      load(d, round % 2);
+      for (int k = 0; k < 16; k++)
+        index_slots[(first_slot + k) % 128] = 1;
+      progress($sformatf("index lines in slots %0d to %0d done", first_slot, (first_slot + 15) % 128));
+    end
+    foreach (index_slots[s])
+      if (!index_slots[s])
+        fail($sformatf("no index line passed through reorder buffer slot %0d", s));
     check_registers();
   endtask
 
