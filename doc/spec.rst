@@ -1329,14 +1329,19 @@ figures.
 RTL freeze
 ==========
 
-The RTL is frozen from the commit that adds this section. Every level has then
-been placed, routed and streamed to GDS, and run through the whole sign-off. A
-later RTL change must name its reason in the commit: a report, a review finding
-or a failing test.
+The RTL is frozen as it stands at commit ``d9dc304``, whose last change put the
+gather partition's AR registers behind clock gates. Every level has been placed,
+routed and streamed to GDS from it, and run through the whole sign-off. A later
+RTL change must name its reason in the commit: a report, a review finding or a
+failing test.
 
 The outlines below are frozen with it. The core lies 0.54 um inside the die on
-every side, and the utilization is that of the routed layout, counting standard
-cells before fill and the macros over the core area.
+every side. Utilization counts the macros and the scan-swapped cells before the
+clock tree and repair over the core area, as the floorplan targets do, and the
+routed layout's standard cells (without fill) in parentheses. The figures come
+from the own target check on the layouts of runs ``finish-9`` (lane) and
+``finish-13`` (gather partition), and from the top's whole sign-off run on
+``finish-14``.
 
 .. list-table::
    :header-rows: 1
@@ -1349,12 +1354,12 @@ cells before fill and the macros over the core area.
    * - ``slu_lane``
      - 93.096 x 184.950 um
      - 92.016 x 183.870 um
-     - LANE_UTIL
+     - 62.19% (67.73%)
    * - ``slu_gather``
      - 191.052 x 53.730 um
      - 189.972 x 52.650 um
-     - GATHER_UTIL
+     - 63.49% (73.16%)
    * - ``slu``
      - 412.074 x 293.490 um
      - 410.994 x 292.410 um
-     - TOP_UTIL
+     - no target (77.50% routed, partitions counted as macros)

@@ -156,6 +156,27 @@ random, seed 2  9 us                 9 us                1.19 s
 The new workload section draws more random numbers, so the colliding fills that follow it use other addresses,
 and ``bench_colliding_kernel_stall_cycles`` moves from 3059 to 3068. The other figures are unchanged at 1.
 
+Gather draw after the RTL freeze
+--------------------------------
+
+The RTL changes of runs ``finish-9`` and ``finish-10`` (the AR registers behind clock gates) changed the
+gather partition's draw, and its first whole sign-off run caught 25 of 30. A tag bit of reorder-buffer slot 102
+stuck at 0 survived, because no index line had passed through that slot. The gather run now sends eight
+gathers of 256 records after its other gathers. Each makes 272 requests and so moves the slots on by 16, and
+the bench fails if any of the 128 slots saw no index line. The partition's whole run on ``finish-13`` then
+caught 27 of 30, and 17 of 20 in control logic. The bench's eleven runs took 8.8 s together.
+
+The survivors were traced in the RTL and change nothing at the unit's ports:
+
+* The index buffer's RAM enable stuck at 1 adds reads whose data is either unused or the same row again.
+* Two mutants in the dense lane lookup corrupt an entry that a later entry of the same loop always overwrites,
+  unless the stride step is 0, which the sequencer rejects.
+* ``state == SETUP`` true in the walk state reloads stream constants from command registers that change only
+  when a command is accepted, which needs the address generator idle.
+* Two control mutants raise ``cmd_ready`` early. The top starts a stream only when no stream is active and
+  ends one only when all four lanes are done, so the early ready never reaches the top's ports.
+* ``count_less[9]`` stuck at 0 applies only to gathers, whose count is at most 256.
+
 Open items
 ----------
 
