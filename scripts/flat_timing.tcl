@@ -162,8 +162,25 @@ foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
     set section [expr {$partially ne "" ? "partial" : "none"}]
   } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    set loads [expr {$pin eq "" ? 1 : [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]}]
+    # Count a top input port by the loads of its net, since an unread port has none
+    set escaped [string map {[ \\[ ] \\]} $name]
+    set port [get_ports -quiet $name]
+    set pin [get_pins -quiet $escaped]
+    if {$port eq "" && $pin ne ""} {
+      set loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]
+    } elseif {$port ne ""} {
+      set loads 0
+      set net [get_nets -quiet $name]
+      if {$net ne ""} {
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          if {[get_full_name $load] ne $name} {
+            incr loads
+          }
+        }
+      }
+    } else {
+      set loads 1
+    }
     if {$loads > 0} {
       incr unannotated
     }
