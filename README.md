@@ -13,60 +13,68 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 
 ## Status
 
-Figures come from commit `e08ef8a` (layout, runs `finish-6` and the layout sign-off runs in
-[runs/routed_levels.rst](runs/routed_levels.rst)) and `4cce103` (testbench, coverage and mutants in
-[runs/verification.rst](runs/verification.rst)). Layout figures rest on the kit's typical-only SRAM models, so
-their timing at the macros is an estimate. One whole sign-off run has been made, at the lane ([runs/signoff_slu_lane.rst](runs/signoff_slu_lane.rst)):
-24 checks pass there, and nothing is signed off yet.
+The RTL is frozen (doc/spec.rst, RTL freeze). Layout figures come from runs `finish-9` (lane), `finish-13` (gather
+partition) and `finish-14` (top), made from commit `1c3f87c`, and from the whole sign-off runs on those layouts in
+[runs/signoff_slu_lane.rst](runs/signoff_slu_lane.rst), [runs/signoff_slu_gather.rst](runs/signoff_slu_gather.rst)
+and [runs/signoff_slu.rst](runs/signoff_slu.rst). The run figures are recorded in
+[runs/signoff.csv](runs/signoff.csv). Layout figures rest on the kit's typical-only SRAM models, so their timing
+and power at the macros are estimates. No level is signed off: the lane is OPEN on its mutant score, the gather
+partition fails slew on its scan-enable tree, and the top fails its IR drop and the check of its partitions' runs.
 
 | Target | Specification | Lane | Gather | Top | Run |
 |---|---|---|---|---|---|
-| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +51.2 ps | +21.1 ps | -2.4 ps | finish-6 |
-| Hold at FF, func | 8 ps uncertainty | +3.7 ps | +1.4 ps | +3.6 ps | finish-6 |
-| Router violations | none | 0 | 0 | 0 | finish-6 |
-| Clock-pin slew at TT | at most 60 ps | 27.7 ps | 29.9 ps | 33.7 ps, worst of all levels | layout sign-off (partitions), clock-report |
-| Utilization | lanes 62%, gather 64% | 62.20% | 63.92% | - | check-targets |
+| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +26.6 ps | +28.5 ps | +4.1 ps | sign-off |
+| Hold at FF | 8 ps uncertainty | +2.7 ps | +2.0 ps | +5.5 ps | sign-off |
+| Hold across the hierarchy, FF | 0 | - | - | +1.5 ps (func), +3.0 ps (shift) | flat-timing |
+| Setup across the hierarchy, SS | 0 | - | - | +13.8 ps (func) | flat-timing |
+| Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 27.3 ps | 29.6 ps | 28.0 ps | sign-off |
+| Port skew | at most 37 ps | 18.1 ps | 24.7 ps | 17.6 ps | sign-off |
+| Static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | 0.52% | 0.77% | 3.23% VDD, 3.58% VSS | sign-off |
+| IR drop summed over the levels | 2.5% per rail | - | - | 4.35% worst (gather VSS) | ir-sum |
+| Power, workload | - | 49.5 mW | 89.2 mW | 220.7 mW | sign-off |
+| Utilization | lanes 62%, gather 64% | 62.19% | 63.49% | - | check-targets |
 | Channels between partitions | at most 10 um | - | - | 9.82 um | check-targets |
-| Free M6 tracks over each lane | one third | 965 of 2,890 | - | 127 of 3,860 reserved tracks used | check-targets |
-| SLVT share | at most 28% of cells | 0.03% | 3.9% | 8.2% (3.6% over all levels) | check-targets |
-| Placed cells | about 265,000 in all | 29,877 (x4) | 29,610 | 83,846 | finish-6, 232,964 in all |
-| Macros | 41 | 8 (x4) | 9 | 0 | finish-6 |
-| Strided beats per cycle | at least 0.99 | - | - | 1.00 | bench, workload |
-| Gather requests per cycle | at least 0.99 | - | - | 1.00 | bench, workload |
-| Kernel reads per cycle | at least 0.99 | - | - | 1.00 | bench, workload |
+| Free M6 tracks over each lane | one third | 965 of 2,890 | - | 543 of 3,860 reserved tracks used | check-targets |
+| SLVT share | at most 28% of cells | 0.13% | 5.16% | 8.07% (3.68% over all levels) | check-targets |
+| Placed cells | about 265,000 in all | 29,714 (x4) | 28,338 | 82,373 | 229,567 in all |
+| Macros | 41 | 8 (x4) | 9 | 0 | |
+| Strided, gather and kernel rates | at least 0.99 a cycle | - | - | 1.00, 1.00, 1.00 | bench, workload |
 | Kernel read latency | at most 4 cycles | exactly 4 | - | - | bench, every run |
-| Line and branch coverage | 90% | 99.0% / 100% | 100% / 99.4% | 99.8% / 99.7% | coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 20 / 18 | 26 / 17 | 28 / 14 | mutants |
-| Static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | 0.44% | not run | not run | sign-off, lane |
-| DRC and LVS | no error beyond a stock block's | pass | not run | not run | sign-off, lane |
-| Hold across the hierarchy | 0 | - | - | -13.8 ps at FF | flat-timing |
+| Line and branch coverage | 90% | 99.1% / 100% | 100% / 99.5% | 99.8% / 99.8% | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 20 / 18 | 27 / 17 | 28 / 14 | sign-off |
 
+The flat timing figures come from `make flat-timing` on the same layouts, with the sign-off runs' parasitics where
+a run was made from the layout, else the flow's own extraction.
 
 ## What is closed and what is open
 
-Closed at every level: the specification, interface and review table; the protocol model checks; the RTL
-and the self-checking testbench with the three throughput figures; constraints by mode, passing the early
-sign-off checks; synthesis at the real clock with `STAGE_DEPTH` at 31 (the largest legal depth, since the
-unit comes out smaller than planned: see [runs/synthesis.rst](runs/synthesis.rst)); equivalence of the
-synthesized and the routed netlists with the RTL; the designed floorplans and their check; scan stitching with a shift
-simulation through all 64 chains; clock trees, routing, fill and GDS; the four-state reset check; coverage.
+Closed at every level: the specification, interface and review table; the protocol model checks; the RTL and the
+self-checking testbench with the three throughput figures; constraints by mode; synthesis at the real clock with
+`STAGE_DEPTH` at 31 (the largest legal depth, since the unit comes out smaller than planned: see
+[runs/synthesis.rst](runs/synthesis.rst)); equivalence of the synthesized and the routed netlists with the RTL;
+the designed floorplans and their check; scan stitching with a shift simulation through all 64 chains; clock
+trees, routing, fill and GDS; the four-state reset check; coverage; gate-level simulation, crossings, DRC, LVS,
+timing and clocks in the whole sign-off runs; flat timing across the hierarchy; RTL freeze with each level's
+outline.
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 
 - The lane's mutants: 20 of 30 caught against 26. The survivors sit in the staging slots that only the late
-  change fills, so no test of the base revision reaches them.
-- The routed top misses setup by 2.4 ps on `krd2_req_ready`.
+  change fills, so no test of the base revision reaches them. The top's check of its partitions' runs cannot
+  pass while the lane's run is open.
+- The top's static IR drop: 3.23% on VDD and 3.58% on VSS against 1.5%. The worst points are the lanes, each
+  reported as one node that carries the lane's whole current; the top's own cells reach 1.56% and 2.28%
+  ([runs/signoff_slu.rst](runs/signoff_slu.rst)).
+- The gather partition's scan-enable tree reaches 0.360 ns of slew at SS against 0.32 ns on 40 pins. The top's
+  route stage repairs slews with a 10% margin, and the partition's does not yet.
+- The IR drop summed over a partition and the top reaches 4.35% against 2.5%, because the top's own share is over.
 - The lane fills at full rate only from a staging depth of 6, against the requirement that the rates hold at
   any depth from 4 to 31. The chosen depth, 31, holds it.
 - Overlapping records fill at fewer than eight words a cycle (doc/spec.rst, Known limits).
-- The lane's whole sign-off run fails gate-level simulation: an assertion in the top's lane FIFO is judged
-  before the reset reaches it when the simulation starts from a random state. Its `record` check waits for a
-  run with `--record`.
-- Whole sign-off runs of the gather and the top have not been made, so their power, IR drop, DRC, LVS,
-  gate-level simulation and crossings are not yet judged.
-- Hold across the hierarchy misses by 13.8 ps at FF (flat timing), though each level alone meets it.
-- The late change (ECO) is not built. The RTL is not frozen.
-
+- The top's port paths into the partitions keep only a few picoseconds of setup, because the derates on the
+  top's 520 ps tree take about 50 ps of each cycle ([runs/partition_margins.rst](runs/partition_margins.rst)).
+- The late change (ECO) is not built.
 
 ## Building and testing
 
@@ -78,8 +86,10 @@ It builds the documents, runs the testbench and draws mutants at every level und
 synthesizes every level at full size and takes it through placement, scan, clock tree and routing to GDS, checks
 the placed floorplans, runs the early sign-off checks on the placed layouts, holds the routed layouts' router
 violations and slack to [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal
-to the RTL, and runs the four-state reset check and the scan shift simulation. It takes about 50 minutes. `make model` runs the protocol model checks, and
-`make signoff` rebuilds every level and runs the full sign-off.
+to the RTL, and runs the four-state reset check and the scan shift simulation. It takes about 35 minutes. `make model` runs the protocol model checks, and
+`make signoff` rebuilds every level, writes the top's bump feed points, runs the whole sign-off on one level at a
+time and then the project's own checks (targets, clock trees, IR drop summed over the levels, flat timing, scan
+shift and the four-state reset check).
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off), the synthesis,
 place-and-route, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), Verilator,
