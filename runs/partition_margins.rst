@@ -49,7 +49,7 @@ buffer tree. Its longest path inside the partition was then about as long as the
 its shortest a few gates, and no top could place it between both limits. The RTL now loads those registers
 through two clock gates, so the input reaches two valid flags and two gate enables.
 
-In ``finish-11`` the partition's repair had put three hold buffers (96 ps at SS) on the shared part of the
+In ``finish-11`` the partition's repair had put three hold buffers (96 ps at SS) on the common part of the
 path to the two valid flags, where the routed layout left them 33 ps of hold slack at FF::
 
     rebuffer9973/Y (INVx1_ASAP7_75t_R)     4.8  155.9
