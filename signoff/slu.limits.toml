@@ -94,3 +94,9 @@ min = 0.99
 [[goal]]
 figure = "bench_kernel_reads_per_cycle"
 min = 0.99
+
+# Frozen outline: lanes in a row along the south edge, gather partition above, 412.074 x 293.490 um
+[[goal]]
+figure = "die_area_um2"
+min = 120818.7
+max = 121060.5

@@ -28,3 +28,9 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# Frozen outline at 64% utilization, 191.052 x 53.730 um
+[[goal]]
+figure = "die_area_um2"
+min = 10254.9
+max = 10275.5

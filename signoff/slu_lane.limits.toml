@@ -27,3 +27,9 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# Frozen outline: a 2:1 rectangle at 62% utilization, 93.096 x 184.950 um
+[[goal]]
+figure = "die_area_um2"
+min = 17200.9
+max = 17235.3
