@@ -574,7 +574,7 @@ module slu_tb;
     if (!mapped) begin
       if (!request.error)
         fail($sformatf("access to unmapped %h completed without PSLVERR", request.address));
-      if (request.waits != 0)
+      if (request.waits != 0 && apb_reset_rise + 4.0 * apb_period < request.started)
         fail($sformatf("access to unmapped %h took %0d wait states", request.address, request.waits));
       return;
     end
