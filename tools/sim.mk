@@ -24,7 +24,13 @@ BENCH_RTL = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/gather/*.sv rtl/
 BENCH_FILES = $(BENCH_RTL) tb/slu_tb_cells.sv tb/slu_tb_pkg.sv tb/slu_tb_axi_memory.sv tb/slu_tb_kernel.sv \
   tb/slu_tb_apb.sv tb/slu_tb.sv
 
-.PHONY: bench-sim
+.PHONY: bench-sim bench-depth
+
+# Run the bench with every lane at another staging depth (make bench-depth BENCH_DEPTH=4)
+BENCH_DEPTH ?= 4
+bench-depth: tb/slu_tb_depth.sv
+	@$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(BENCH_DIR)/depth_$(BENCH_DEPTH) \
+	  BENCH_EXTRA="tb/slu_tb_depth.sv +define+SLU_STAGE_DEPTH=$(BENCH_DEPTH) --top slu_tb_depth"
 
 $(BENCH_DIR)/slu_tb.f: $(BENCH_FILES)
 	@mkdir -p $(@D)
@@ -38,10 +44,10 @@ bench-sim: $(BENCH_DIR)/slu_tb.f
 	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
 	  echo "bench: $$plusargs"; \
 	  start=$$(date +%s); \
-	  $(POPPY) sim -f $(BENCH_DIR)/slu_tb.f --top slu_tb --seed $(BENCH_SEED) \
-	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $$plusargs > $$log 2>&1; \
+	  $(POPPY) sim -f $(BENCH_DIR)/slu_tb.f $(BENCH_EXTRA) --top slu_tb --seed $(BENCH_SEED) \
+	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $$plusargs > $$log 2>&1 || true; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  grep -h '^FIGURE' $$log | sed 's/^/  /'; \
+	  { grep -h '^FIGURE' $$log || true; } | sed 's/^/  /'; \
 	  if [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "  passed in $$seconds s"; \
 	  else \
