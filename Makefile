@@ -124,6 +124,6 @@ equivalence-routed: $(foreach level,$(LEVELS),build/$(level)/netlist/final.v)
 	  $(MAKE) --no-print-directory equivalence-level-$$level EQUIVALENCE_NETLIST=build/$$level/netlist/final.v EQUIVALENCE_EXTRA_LIBS='$$(RVT_LIBS)'; \
 	done
 
-ci: docs bench mutants synth place check-floorplan check-floorplan-bad early finish abstract check-routed check-routed-bad \
+ci: docs bench bench-depth mutants synth place check-floorplan check-floorplan-bad early finish abstract check-routed check-routed-bad \
   equivalence equivalence-routed xprop xprop-bad scan-shift scan-shift-bad
 	@echo "ci: every landing check passed"

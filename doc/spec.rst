@@ -332,13 +332,27 @@ computed in cycle ``X-2`` and registered. It follows from the staging head, the
 first two staging slots, the bank's input register and the placement register.
 
 Each bank keeps a credit count of the words in its input register, its staging
-slots and its head. ``dist_ready`` is high in a cycle when that cycle's credit
-count is at most ``STAGE_DEPTH - 4`` in every bank. While ``dist_ready`` is high,
-at most four words per bank are on their way that the count does not yet include.
-One is in the placement register, one in the port register, one on ``dist_*`` and
-one may follow on ``dist_*`` in the next cycle. The staging FIFO keeps room for
-them. The lane fills at its full rate only when ``STAGE_DEPTH`` is 6 or more, as
-section Known limits explains.
+slots and its head. The lane registers ``dist_ready`` from the banks, so the value
+computed in cycle ``t-1`` is the one that the lane FIFO sees in cycle ``t``. A
+word that the lane FIFO sends in cycle ``t`` reaches the bank's input register in
+cycle ``t+4``. A bank lets ``dist_ready`` rise for cycle ``t`` only when the sum
+of the following is at most ``STAGE_DEPTH``.
+
+* the credit count of cycle ``t``, less one when the claim makes the head's write
+  in cycle ``t`` sure
+* the word in the port register, when it is for this bank
+* the word that the lane FIFO sends in cycle ``t-1``, when ``dist_ready`` is high
+  then, since its bank is not known yet
+* the word that the lane FIFO may send in cycle ``t``
+
+One more word can be on its way, which the lane FIFO sent in cycle ``t-2``. It is
+not counted, because the grant writes a valid staging head in at least one of any
+two consecutive cycles. A read that loses retries in the next cycle and always
+wins, and no retry follows a retry, so a head waits at most one cycle. Every
+word staged after that finds room. The lane therefore fills at two words per
+cycle at any ``STAGE_DEPTH`` from 4 to 31. Three lane assertions check the
+reasoning: a head never waits two cycles in a row, a write that the claim makes
+sure is taken, and no word is pushed into a full staging FIFO.
 
 ``fill_done`` is a registered pulse. It is high one cycle after the cycle in which
 the cursor has passed every record of the stream and the lane's fill pipeline is
@@ -907,29 +921,33 @@ in that mode must last at least 50 ns. Shorter pulses are not supported.
 Known limits
 ============
 
-The design has two known limits. The first is an open item.
+The design has one known limit. Overlapping records fill at fewer than eight
+words per cycle, because each of their segments is a separate token (section
+Overlapping records).
 
-* The requirements ask that the rates hold at any ``STAGE_DEPTH`` from 4 to 31.
-  The lane fills at its full rate of two words per cycle only when
-  ``STAGE_DEPTH`` is 6 or more, because ``dist_ready`` keeps room for four words
-  per bank and falls once a bank's credit count exceeds ``STAGE_DEPTH - 4``
-  (section Lane fill and word placement). The table gives the measured fill
-  rates. The chosen ``STAGE_DEPTH`` is 31, where the rate holds.
-* Overlapping records fill at fewer than eight words per cycle, because each of
-  their segments is a separate token (section Overlapping records).
+The fill rate holds at every staging depth. The table gives the strided figure of
+the workload run and the number of cycles by which the last lane swaps after the
+last beat of a dense stream of 2-word records.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 40 40
 
    * - ``STAGE_DEPTH``
-     - Measured fill rate of one lane
+     - Strided beats per cycle
+     - Last swap after the last beat
    * - 4
-     - 0.89 words per cycle
+     - 1.0000
+     - 21 cycles
    * - 5
-     - 1.92 to 1.97 words per cycle
-   * - 6 and more
-     - about 1.97 words per cycle
+     - 1.0000
+     - 21 cycles
+   * - 16
+     - 1.0000
+     - 21 cycles
+   * - 31
+     - 1.0000
+     - 21 cycles
 
 Floorplan
 =========

@@ -48,6 +48,7 @@ module slu_lane #(
   logic [1:0][7:0]  place_address;
   logic [1:0][63:0] place_data;
   logic [3:0]       bank_ready;
+  logic [3:0]       port_word;
   logic [3:0]       bank_empty;
   logic [3:0]       claim_valid;
   logic [3:0]       claim_macro;
@@ -121,6 +122,7 @@ module slu_lane #(
     .dist_last     (dist_last),
     .dist_ready    (dist_ready),
     .bank_ready    (bank_ready),
+    .port_word     (port_word),
     .stream_start  (stream_start),
     .stream_half   (stream_half),
     .stream_size   (stream_size),
@@ -171,6 +173,8 @@ module slu_lane #(
     .read_macro    (read_macro[0]),
     .read_address  (read_address[0]),
     .retry_next    (retry_next[0]),
+    .port_word     (port_word[0]),
+    .port_open     (dist_ready),
     .claim_valid   (claim_valid[0]),
     .claim_macro   (claim_macro[0]),
     .ready         (bank_ready[0]),
@@ -195,6 +199,8 @@ module slu_lane #(
     .read_macro    (read_macro[1]),
     .read_address  (read_address[1]),
     .retry_next    (retry_next[1]),
+    .port_word     (port_word[1]),
+    .port_open     (dist_ready),
     .claim_valid   (claim_valid[1]),
     .claim_macro   (claim_macro[1]),
     .ready         (bank_ready[1]),
@@ -219,6 +225,8 @@ module slu_lane #(
     .read_macro    (read_macro[2]),
     .read_address  (read_address[2]),
     .retry_next    (retry_next[2]),
+    .port_word     (port_word[2]),
+    .port_open     (dist_ready),
     .claim_valid   (claim_valid[2]),
     .claim_macro   (claim_macro[2]),
     .ready         (bank_ready[2]),
@@ -243,6 +251,8 @@ module slu_lane #(
     .read_macro    (read_macro[3]),
     .read_address  (read_address[3]),
     .retry_next    (retry_next[3]),
+    .port_word     (port_word[3]),
+    .port_open     (dist_ready),
     .claim_valid   (claim_valid[3]),
     .claim_macro   (claim_macro[3]),
     .ready         (bank_ready[3]),

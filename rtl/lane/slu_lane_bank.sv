@@ -16,6 +16,8 @@ module slu_lane_bank #(
   input  logic             read_macro,
   input  logic [7:0]       read_address,
   input  logic             retry_next,
+  input  logic             port_word,
+  input  logic             port_open,
   output logic             claim_valid,
   output logic             claim_macro,
   output logic             ready,
@@ -29,10 +31,7 @@ module slu_lane_bank #(
   localparam int MACRO_BIT = 64;
   localparam int BUFFER_DEPTH = STAGE_DEPTH - 1;
   localparam logic [4:0] FULL_COUNT = 5'(BUFFER_DEPTH);
-
-  // Keep ready high only while four more words fit, because the placement register, the input register and two
-  // cycles of the port can each still bring one after ready falls.
-  localparam logic [4:0] READY_LIMIT = 5'(STAGE_DEPTH - 4);
+  localparam logic [5:0] READY_ROOM = 6'(STAGE_DEPTH - 1);
 
   logic [1:0]             hit;
   logic                   place_hit;
@@ -194,14 +193,12 @@ module slu_lane_bank #(
     end
   end
 
-  // Compare the next count through three compares of the present one, to keep the adder off the ready path
-  always_comb begin
-    case ({place_hit, write})
-      2'b10: ready = (credit_q < READY_LIMIT);
-      2'b01: ready = (credit_q <= READY_LIMIT + 5'd1);
-      default: ready = (credit_q <= READY_LIMIT);
-    endcase
-  end
+  // Admit a word next cycle only if it fits with the words on their way
+  // Beside the credit, the placement register may bring a word, the port register one for this bank, and the port
+  // one that it took while ready was high. The word that the port took a cycle earlier is not counted, because the
+  // grant writes a valid head in at least one of any two cycles. Only a write that the claim makes sure is counted out.
+  assign ready = ({1'b0, credit_q} + 6'(place_hit) + 6'(port_word) + 6'(port_open))
+                 <= (READY_ROOM + 6'(write) + 6'(next_write));
 
   assign empty = (credit_q == 5'd0);
 
@@ -297,6 +294,12 @@ module slu_lane_bank #(
 
   claim_matches_head: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     (claim_valid_q == head_valid_next) && (!head_valid_next || (claim_macro_q == head_macro_next)));
+
+  head_waits_once: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    !(head_valid_q && !write && $past(head_valid_q && !write)));
+
+  sure_write_taken: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+    $past(next_write) |-> write);
 
   staging_overflow: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(buffer_push && !buffer_pop && (count_q == FULL_COUNT)));

@@ -10,6 +10,7 @@ module slu_lane_distribution (
   input  logic [1:0]       dist_last,
   output logic             dist_ready,
   input  logic [3:0]       bank_ready,
+  output logic [3:0]       port_word,
   input  logic             stream_start,
   input  logic             stream_half,
   input  logic [6:0]       stream_size,
@@ -93,6 +94,12 @@ module slu_lane_distribution (
       .macro      (word_macro[position]),
       .row        (word_row[position])
     );
+  end
+
+  // Tell each bank whether the port register holds a word for it
+  for (genvar bank = 0; bank < 4; bank++) begin : g_port_word
+    assign port_word[bank] = (input_valid_q[0] & (word_bank[0] == 2'(bank)))
+                           | (input_valid_q[1] & (word_bank[1] == 2'(bank)));
   end
 
   // Advance the cursor past the last valid word
