@@ -51,6 +51,10 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 5
 
+# Repair slews to 10% under the limit on the global routes, as at the top,
+# because the extracted wires add a few percent
+set slew_margin 10
+
 # Routing
 # Keep half of M2 for pin access from the cells' M1 pins, and less of the
 # layers above for the detailed router's detours
