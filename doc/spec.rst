@@ -1353,6 +1353,12 @@ routed and streamed to GDS from it, and run through the whole sign-off. A later
 RTL change must name its reason in the commit: a report, a review finding or a
 failing test.
 
+One change followed the freeze, in commit ``43a1cab``. It answers the failing
+requirement that the rates hold at any ``STAGE_DEPTH`` from 4 to 31, and changes
+only how each bank lets ``dist_ready`` rise (section Lane fill and word
+placement). It adds no register and no port of the lane, and its outline stays
+as frozen.
+
 The outlines below are frozen with it. The core lies 0.54 um inside the die on
 every side. Utilization counts the macros and the scan-swapped cells before the
 clock tree and repair over the core area, as the floorplan targets do, and the
