@@ -42,3 +42,5 @@ finish-13,slu_gather,finish,0.0265,0.000,0.0027,49,0,28338,4709.3,make finish-sl
 finish-13,slu,finish,-0.0023,-0.0023,0.0047,129,0,86376,13956.8,make finish-slu (krd2_req_shape setup miss at the lane's padded kernel input)
 finish-14,slu,finish,0.0104,0.000,0.0055,186,0,82373,13695.6,make finish-slu (M6 straps in the top's grid; slew margin 10%)
 depth-4,slu,bench,,,,,,,,make bench-depth BENCH_DEPTH=4 (strided 1.0000 beats per cycle; all 11 runs pass)
+mutants-1,slu_lane,mutants,,,,,,,,signoff run signoff/slu_lane.toml --only mutants (18 of 30 caught and 18 of 20 in control logic after the dist_ready change)
+mutants-2,slu_lane,mutants,,,,,,,,signoff run signoff/slu_lane.toml --only mutants with patience = 10 (the same 18 of 30 and the same outcome for every proof)

@@ -177,8 +177,82 @@ The survivors were traced in the RTL and change nothing at the unit's ports:
   ends one only when all four lanes are done, so the early ready never reaches the top's ports.
 * ``count_less[9]`` stuck at 0 applies only to gathers, whose count is at most 256.
 
+Lane draw after the dist_ready change
+-------------------------------------
+
+The ``dist_ready`` change recorded in ``runs/stage_depth.rst`` rewrote the bank's ready logic, and the lane's
+draw moved with it. On the current RTL the lane's check catches 18 of 30 in the full draw, where it caught 20 of
+30 before, and still 18 of 20 in control logic. Two mutants of the new draw were proved equivalent and replaced.
+The bench is unchanged.
+
+=====  ==========================================================================================  ==============
+No.    Change                                                                                      Needs
+=====  ==========================================================================================  ==============
+0      ``slu_lane_bank.sv:153``, bit 38 of bank 1's staging slot 5 stuck at 0                      a staged word
+6      ``slu_clock_gate.sv:11``, clock pin of bank 3's slot 10 gate stuck at 1                     a staged word
+10     ``slu_lane_bank.sv:186``, bank 3's buffer stays empty after a push                          a staged word
+11     ``slu_lane_bank.sv:174``, bit 4 of bank 2's read pointer set in every cycle out of reset    a staged word
+13     ``slu_lane_bank.sv:200``, bit 2 of bank 0's room sum stuck at 1                             a sum near 30
+16     ``slu_lane_bank.sv:189``, bit 0 of bank 0's count set in every cycle without a lone push    a staged word
+18     ``slu_lane_bank.sv:148``, bank 0's slot 6 never loads                                       a staged word
+19     ``slu_lane_bank.sv:153``, bit 38 of bank 2's staging slot 17 inverted                       a staged word
+22     ``slu_lane_bank.sv:119``, bank 2 drops a head that is not written                           a waiting head
+28     ``slu_lane_bank.sv:113``, bank 2's head counts as free while it waits                       a waiting head
+29     ``slu_lane_bank.sv:219``, bank 0's sure write ignores a retry on the claimed macro          a waiting head
+30     ``slu_lane_bank.sv:200``, bit 1 of bank 1's credit plus placement word inverted             a sum near 30
+90     ``slu_lane_bank.sv:173``, bit 23 of bank 2's read pointer inverted (control)                a staged word
+107    ``slu_lane_bank.sv:189``, bank 2's buffer is not marked empty after its last pop (control)  a staged word
+=====  ==========================================================================================  ==============
+
+The room sum is the count that ``ready`` compares with the room of ``STAGE_DEPTH - 1`` words. It adds the credit,
+the placement register's word for the bank, the port register's word for the bank, and one word more while
+``dist_ready`` is high.
+
+No legal input gives a staged word, a waiting head or a room sum near 30. Two words for the same macro of one bank
+are at least four words apart in fill order, because word ``w`` of record ``r`` goes to bank ``(w + r) mod 4`` and
+the macro changes with each record (with every fourth record at length 1). The port carries at most two words a
+cycle and the fill pipeline never stalls, so such words reach the staging head at least two cycles apart. A read
+that loses to a write retries in the next cycle, when the head holds no word for its macro, and so no head waits.
+The credit then counts only the input register and the head, and the room sum stays at 5 or less against a room
+of 30 at ``STAGE_DEPTH`` 31. Mutants 13 and 30 could change ``ready`` only at depths below 8, and the bench keeps
+the design's depth.
+
+Three attempts were made before the item was left open.
+
+* The bank's assertions ``retry_meets_write`` and ``claim_matches_head`` together forbid a waiting head, and they
+  held in every run. A monitor bound into each bank, in separate runs of the simulator that are not kept, found
+  in all eleven runs no staged word, no waiting head, a credit of at most 2 and ``ready`` never low. It counted
+  7,608 retries followed one cycle later by a head for the retried macro, the closest that a legal input comes.
+* A core reset is the only legal input that breaks the fill order in mid-stream. A run with 136 core resets
+  during fills of 2-, 3-, 5- and 6-word records, with reads in every cycle, gave the same counts of zero.
+* The prover takes the lane's ports without constraints. Inputs that break the pairing rule or the last flags
+  bring words for one macro to a bank in consecutive cycles, so heads wait and slots fill. The prover found a
+  distinguishing trace for 0, 6, 18 and 90, and stopped at its frame or conflict limit for the other ten. With
+  ``patience = 10`` in ``signoff/slu_lane.toml`` the check gave the same 18 of 30 and the same outcome for every
+  proof. The proofs ran with the same limits as before and end on frames and conflicts, not on time, so the
+  setting was not kept.
+
+==========  =======  ==========================  ==========================
+Level       Draw     Before the change           On the current RTL
+==========  =======  ==========================  ==========================
+slu_lane    all      20 of 30                    18 of 30
+slu_lane    control  18 of 20                    18 of 20
+slu_gather  all      26 of 30                    26 of 30
+slu_gather  control  17 of 20                    17 of 20
+slu         all      28 of 30                    28 of 30
+slu         control  14 of 20                    14 of 20
+==========  =======  ==========================  ==========================
+
+The gather partition's whole run on ``finish-13`` caught 27 of 30. The mutant check alone gives 26 of 30 both on
+the current RTL and on the commit before the change, with mutant 8 (the index buffer's RAM enable stuck at 1) left
+as a survivor, so the change did not lower it. The top's survivors are again in the lanes' staging logic (one
+of the full draw and five in control logic), the lane FIFO's room limit and the reset of the lane read's valid
+pipeline.
+
+The bench check passes at all three levels on the current RTL.
+
 Open items
 ----------
 
-* The lane's mutant check fails at 20 of 30 in the full draw, for the reason given above.
+* The lane's mutant check fails at 18 of 30 in the full draw, because no legal input reaches its survivors.
 * The gate-level runs were not repeated with the new tests.
