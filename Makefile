@@ -77,7 +77,7 @@ signoff:
 	  echo "signoff: $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
-	for check in check-targets clock-report ir-sum flat-timing scan-shift xprop; do \
+	for check in check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) $$check || status=1; \
 	done; \
@@ -125,5 +125,5 @@ equivalence-routed: $(foreach level,$(LEVELS),build/$(level)/netlist/final.v)
 	done
 
 ci: docs bench bench-depth mutants synth place check-floorplan check-floorplan-bad early finish abstract check-routed check-routed-bad \
-  equivalence equivalence-routed xprop xprop-bad scan-shift scan-shift-bad
+  equivalence equivalence-routed xprop xprop-bad scan-shift scan-shift-bad clock-slew-bad
 	@echo "ci: every landing check passed"

@@ -68,11 +68,16 @@ foreach pin [register_clock_pins] {
   }
 }
 
-# Hang each SRAM clock pin on the register tree: a buffer sized for the
-# SRAM's 25 fF clock pin shares the input of the nearest leaf buffer, so that
-# the SRAM is clocked with the registers around it. It stands halfway to the
-# pin, which splits the long wire between its input and output nets.
-set count 0
+# Hang the SRAM clock pins on the register tree, so that each SRAM is
+# clocked with the registers around it. A pin joins the nearest leaf buffer,
+# and the pins whose leaves share a driver form a branch: a buffer on that
+# driver's input feeds one buffer sized for each SRAM's 25 fF clock pin. The
+# branch has as many stages as the registers' path, and the tree's own nets
+# keep the loads that the builder sized them for. Hung straight on a leaf's
+# input, 14 SRAM buffers and their wires took one net of the gather
+# partition to 100 ps at SS. Each new buffer stands halfway to its loads,
+# which splits the long wires between its input and output nets.
+set groups [dict create]
 foreach iterm $parked {
   set box [$iterm getBBox]
   set best ""
@@ -90,17 +95,48 @@ foreach iterm $parked {
       break
     }
   }
-  set upper [$input getNet]
-  $iterm connect $upper
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [$best getLocation] x y
-  set x [expr {($x + [$box xCenter]) / 2}]
-  set y [expr {($y + [$box yCenter]) / 2}]
-  insert_buffer -buffer_cell $sram_clock_buffer -net [$upper getName] -load_pins [get_pins $pin_name] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
-  puts [format "%s fed beside %s, %.1f um away" $pin_name [$best getName] [expr {double($best_distance) / $dbu}]]
-  incr count
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "leaf buffer [$best getName] is not driven by a buffer"
+  }
+  dict lappend groups [[$driver getInst] getName] $iterm
+  puts [format "%s/%s joins %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+}
+
+# Build each branch
+set count 0
+set branch 0
+dict for {driver_name iterms} $groups {
+  set driver [$block findInst $driver_name]
+  set trunk [[$driver findITerm A] getNet]
+  set pin_names {}
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $iterms {
+    $iterm connect $trunk
+    lappend pin_names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set x_sum [expr {$x_sum + [[$iterm getBBox] xCenter]}]
+    set y_sum [expr {$y_sum + [[$iterm getBBox] yCenter]}]
+  }
+  lassign [$driver getLocation] x y
+  set branch_x [expr {($x + $x_sum / [llength $iterms]) / 2}]
+  set branch_y [expr {($y + $y_sum / [llength $iterms]) / 2}]
+  insert_buffer -buffer_cell $sram_branch_buffer -net [$trunk getName] -load_pins [get_pins $pin_names] \
+    -location [list [expr {$branch_x / $dbu}] [expr {$branch_y / $dbu}]] \
+    -buffer_name clkbuf_sram_branch_$branch -net_name clknet_sram_branch_$branch
+  set branch_net [[[lindex $iterms 0] getNet] getName]
+  foreach iterm $iterms pin_name $pin_names {
+    set box [$iterm getBBox]
+    set x [expr {($branch_x + [$box xCenter]) / 2}]
+    set y [expr {($branch_y + [$box yCenter]) / 2}]
+    insert_buffer -buffer_cell $sram_clock_buffer -net $branch_net -load_pins [get_pins $pin_name] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name clkbuf_sram_$count -net_name clknet_sram_$count
+    incr count
+  }
+  puts "branch $branch on the input of $driver_name feeds [llength $iterms] SRAM clock pins"
+  incr branch
 }
 
 # Balance each partition against the top's registers. A partition's

@@ -38,11 +38,12 @@ set sram_masters {}
 set clock_slew_limit 50
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set sram_branch_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set setup_margin 10
 
-# Repair slews to 10% under the limit on the global routes. Without it the
-# scan enable's tree read 0.3205 ns against 0.32 ns on the extracted wires.
+# Repair slews to 10% under the limit on the global routes, which read
+# slews a few percent under the extracted wires
 set slew_margin 10
 
 # Keep the hold margin small. A margin of 10 ps padded the kernel and AXI

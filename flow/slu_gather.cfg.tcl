@@ -40,12 +40,13 @@ set sram_masters [list $reorder_master $index_master]
 set clock_slew_limit 50
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set sram_branch_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 5
 
-# Repair slews to 10% under the limit on the global routes, as at the top,
-# because the extracted wires add a few percent
+# Repair slews to 10% under the limit on the global routes, which read
+# slews a few percent under the extracted wires
 set slew_margin 10
 
 # Routing

@@ -2,7 +2,7 @@ Own checks of the targets
 =========================
 
 The sign-off command judges timing, slew, each level's IR drop, DRC and LVS.
-The targets that it does not measure are held by four scripts in ``scripts/``,
+The targets that it does not measure are held by five scripts in ``scripts/``,
 which you run from make once the top Makefile has the line
 ``include scripts/checks.mk`` after ``include flow/flow.mk``. Each script prints
 its progress and ends with a PASS or FAIL line, and exits non-zero on a failure
@@ -15,6 +15,7 @@ Target               What it runs
 ===================  =========================================================
 ``check-targets``    ``check_targets.tcl`` in OpenROAD on each level's DEF
 ``clock-report``     ``clock_report.tcl`` in OpenROAD, each level in each mode
+``clock-slew``       ``clock_slew.tcl`` in OpenROAD, each level in each mode
 ``ir-sum``           ``ir_sum.py`` on each level's sign-off report
 ``flat-timing``      ``flat_timing.tcl`` in OpenSTA, one session per mode and
                      corner
@@ -72,6 +73,17 @@ and mode) to the arrival at its clock pin, and gives the skew over every
 register of the chip. It fails where a clock pin's slew is over 60 ps at TT.
 A routed stage needs the flow's SPEF, and an earlier stage is timed with wires
 estimated from the placement.
+
+``clock_slew.tcl`` holds every pin of the clock trees to the flow's own
+clock-path limit, ``clock_slew_limit`` in the level's settings (50 ps), at SS,
+TT and FF. It traces every clock from its source through buffers, inverters,
+clock gates and other cells to the register, macro and partition clock pins,
+and reads the slew at each input and output on the way. A level takes the
+sign-off run's SPEF of each corner when that run was made from the stage's DEF
+as it is now, and otherwise the flow's SPEF for every corner. It fails on a pin
+over the limit at any corner, on a missing file, on a clock net without wires
+in a corner, on a tree that reaches no register, and on a report line that it
+cannot read. The slews go to ``clock_slew_MODE.tsv``.
 
 ``ir_sum.py`` reads ``ir_drop_pct`` and the ``drop/NET`` items of the ``ir``
 check in each level's ``report.json`` and fails where a partition's drop plus
@@ -195,6 +207,9 @@ ir-sum-bad             reports of 1.2/0.8% (lane), 0.9/0.7% (gather)   ``FAIL`` 
                        and 1.4/1.1% (top) on VDD/VSS
 flat-timing-bad        the ``cts`` stage, which has no SPEF            ``FAIL sources: no SPEF for slu_lane at
                                                                        stage cts``
+clock-slew-bad         the lane's clock buffers swapped to BUFx2, and  ``FAIL clock_slew/func/SS``, 11,506 pins
+                       then the ``cts`` stage, which has no SPEF       over 50 ps (worst 238.0 ps), then
+                                                                       ``FAIL sources: no parasitics``
 =====================  ==============================================  =========================================
 
 What did not run

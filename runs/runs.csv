@@ -44,3 +44,4 @@ finish-14,slu,finish,0.0104,0.000,0.0055,186,0,82373,13695.6,make finish-slu (M6
 depth-4,slu,bench,,,,,,,,make bench-depth BENCH_DEPTH=4 (strided 1.0000 beats per cycle; all 11 runs pass)
 mutants-1,slu_lane,mutants,,,,,,,,signoff run signoff/slu_lane.toml --only mutants (18 of 30 caught and 18 of 20 in control logic after the dist_ready change)
 mutants-2,slu_lane,mutants,,,,,,,,signoff run signoff/slu_lane.toml --only mutants with patience = 10 (the same 18 of 30 and the same outcome for every proof)
+slew-1,slu_gather,finish,0.0236,0.000,0.0034,35,0,27624,4664.1,make finish-slu_gather (scan_en released for the route stage's repair; SRAM clock pins on branches)

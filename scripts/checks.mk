@@ -10,7 +10,8 @@ CLOCK_MODES = func shift
 CHECK_PHYSICAL = TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 quiet = grep -v -E '^\[(INFO|WARNING)|^Warning'
 
-.PHONY: check-targets check-targets-bad clock-report clock-report-bad ir-sum ir-sum-bad flat-timing flat-timing-bad
+.PHONY: check-targets check-targets-bad clock-report clock-report-bad clock-slew clock-slew-bad ir-sum ir-sum-bad flat-timing \
+  flat-timing-bad
 
 # Check the targets on each level's layout
 check_targets = CHECK_LEVEL=$(1) CHECK_STAGE=$(CHECK_STAGE) CHECK_BUILD=$(FLOW_BUILD) $(2) \
@@ -73,6 +74,49 @@ clock-report-bad:
 	@grep -q '^FAIL clock_pin_slew' $(CHECK_DIR)/bad/clock/clock_report.log \
 	  || { echo "clock_report: the bad tree failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/clock/clock_report.log; exit 1; }
 	@echo "clock_report: failed on the bad tree, as it must"
+
+# Hold every pin of each level's clock trees to the flow's clock-path slew
+# limit at every corner and in both modes
+clock_slew = SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_STAGE=$(CHECK_STAGE) SLEW_BUILD=$(FLOW_BUILD) SLEW_SIGNOFF='$(SIGNOFF_RUN)' $(3) \
+  openroad -no_splash -threads 1 -exit scripts/clock_slew.tcl
+
+clock-slew:
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  mkdir -p $(CHECK_DIR)/$$level/$(CHECK_STAGE); \
+	  for mode in $(CLOCK_MODES); do \
+	    $(call clock_slew,$$level,$$mode) 2>&1 | $(quiet) | tee $(CHECK_DIR)/$$level/$(CHECK_STAGE)/clock_slew_$$mode.log || failed=1; \
+	  done; \
+	done; \
+	echo "Worst clock-path slew by level, mode and corner"; \
+	for level in $(LEVELS); do \
+	  for mode in $(CLOCK_MODES); do \
+	    grep -h -E '^(PASS|FAIL) ' $(CHECK_DIR)/$$level/$(CHECK_STAGE)/clock_slew_$$mode.log | sed "s/^/  $$level: /"; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Put the lane's clock tree on weak buffers and expect the slew to fail, then
+# ask for a stage without parasitics and expect the check to say so
+clock-slew-bad:
+	@mkdir -p $(CHECK_DIR)/bad/slew
+	@layout=$(FLOW_BUILD)/slu_lane/$(CHECK_STAGE)/slu_lane.def; \
+	test -f $$layout || { echo "clock_slew: no $$layout"; exit 1; }; \
+	sed -e 's/^\( *- clkbuf_[^ ]* \)BUF[A-Za-z0-9]*_ASAP7_75t_L /\1BUFx2_ASAP7_75t_L /' $$layout > $(CHECK_DIR)/bad/slew/slu_lane.def
+	@if $(call clock_slew,slu_lane,func,SLEW_DEF=$(CHECK_DIR)/bad/slew/slu_lane.def SLEW_OUT=$(CHECK_DIR)/bad/slew) \
+	    > $(CHECK_DIR)/bad/slew/weak.log 2>&1; then \
+	  $(quiet) $(CHECK_DIR)/bad/slew/weak.log; echo "clock_slew: passed a weak tree"; exit 1; \
+	fi
+	@grep -E '^(FAIL|PASS) ' $(CHECK_DIR)/bad/slew/weak.log || true
+	@grep -q -E '^FAIL clock_slew/func/SS: worst [0-9.]+ ps at [^ ]+ \([a-z]+\), [0-9]+ pins over' $(CHECK_DIR)/bad/slew/weak.log \
+	  || { echo "clock_slew: the weak tree failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/slew/weak.log; exit 1; }
+	@if $(call clock_slew,slu_lane,func,SLEW_STAGE=cts SLEW_OUT=$(CHECK_DIR)/bad/slew) > $(CHECK_DIR)/bad/slew/unrouted.log 2>&1; then \
+	  $(quiet) $(CHECK_DIR)/bad/slew/unrouted.log; echo "clock_slew: passed without parasitics"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(CHECK_DIR)/bad/slew/unrouted.log || true
+	@grep -q '^FAIL sources: no parasitics ' $(CHECK_DIR)/bad/slew/unrouted.log \
+	  || { echo "clock_slew: the stage without parasitics failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/slew/unrouted.log; exit 1; }
+	@echo "clock_slew: failed on the weak tree and without parasitics, as it must"
 
 # Add the top's static IR drop to each partition's
 ir-sum:
