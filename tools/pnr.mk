@@ -3,14 +3,15 @@
 PNR ?= laypnr
 PNR_THREADS ?= 4
 
-# Run one flow script: script, level, input database, output folder.
+# Run one flow script: script, level, input database, output folder, and
+# optionally the corners and the folder that holds the partitions' views.
 # The thread count is pinned, because the placer's result depends on it.
 define pnr_stage
 	@mkdir -p $(4)
 	@echo "router: $(2) $(1) into $(4)"
 	@start=$$(date +%s); \
 	FLOW_LEVEL=$(2) FLOW_INPUT=$(3) FLOW_OUTPUT=$(4) FLOW_THREADS=$(PNR_THREADS) \
-	FLOW_NETLIST=$(NETLIST_$(2)) FLOW_SDC=$(SDC_$(2)) FLOW_BLOCKS=$(FLOW_BUILD) FLOW_CORNERS="$(5)" \
+	FLOW_NETLIST=$(NETLIST_$(2)) FLOW_SDC=$(SDC_$(2)) FLOW_BLOCKS=$(or $(6),$(FLOW_BUILD)) FLOW_CORNERS="$(5)" \
 	  $(PNR) -exit flow/$(1).tcl > $(4)/$(1)$(if $(5),_$(5)).log 2>&1 \
 	  || { tail -n 30 $(4)/$(1)$(if $(5),_$(5)).log; exit 1; }; \
 	echo "router: $(2) $(1) took $$(( $$(date +%s) - start )) s"
