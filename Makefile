@@ -13,6 +13,7 @@ include tools/flow.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/scan.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 -include tools/sim.mk
 -include tools/xprop.mk
@@ -23,6 +24,7 @@ help:
 	@echo "make ci        the landing checks: documents, bench and mutants, synthesis, placement, floorplan check, early sign-off, equivalence"
 	@echo "make model     the protocol model checks (outside CI)"
 	@echo "make signoff   every level from a clean checkout, then the sign-off command on each"
+	@echo "make handoff   the views of every level for integration, in both revisions (REVISION=base or eco for one)"
 
 # Build the documents and stop on any warning
 docs:

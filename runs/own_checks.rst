@@ -212,6 +212,74 @@ clock-slew-bad         the lane's clock buffers swapped to BUFx2, and  ``FAIL cl
                                                                        ``FAIL sources: no parasitics``
 =====================  ==============================================  =========================================
 
+Planted by the sign-off
+-----------------------
+
+The bad input of each of these checks is also a ``[[fault]]`` of a sign-off
+configuration, and so are those of ``check-floorplan``, ``check-routed``,
+``scan-shift`` and ``xprop``. The ``faults`` check plants each in a copy of the
+project and its build. The fault's build runs the check's ``-bad`` target and
+copies its input over the built file. Its command is the check itself, which
+must pass on the clean copy and print the expected line on the planted one.
+Make's ``-o`` option stops a check's target from rebuilding the layout stages
+that it depends on in the copy. The IR sum is planted on sample reports within
+the limits (``tests/ir_sum/``), because the sum of the real runs is over, and a
+patch raises the lane's drop on VDD. Flat timing loses the lane's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 32 24
+
+   * - Configuration
+     - Fault
+     - Command
+     - Line printed on the planted copy
+   * - slu_lane
+     - ``check_targets_slvt``
+     - ``make check-targets``
+     - ``FAIL slvt_slu_lane``
+   * - slu_lane
+     - ``clock_report_weak_tree``
+     - ``make clock-report-slu_lane-func``
+     - ``FAIL clock_pin_slew``
+   * - slu_lane
+     - ``check_floorplan_turned_macros``
+     - ``make check-floorplan``
+     - ``FAIL macro_columns``
+   * - slu_lane
+     - ``check_routed_violations``
+     - ``make check-routed``
+     - ``FAIL slu_lane:routing``
+   * - slu_lane
+     - ``xprop_unreset_half``
+     - ``make xprop-slu_lane-netlist``
+     - ``xprop: krd_half is unknown``
+   * - slu_gather
+     - ``scan_shift_open_chain``
+     - ``make scan-shift SCAN_LEVELS=slu_gather``
+     - ``FAIL chain 3``
+   * - slu
+     - ``ir_sum_over``
+     - ``make ir-sum`` on the samples
+     - ``ir_sum: FAIL``
+   * - slu
+     - ``flat_timing_no_parasitics``
+     - ``make flat-timing``
+     - ``FAIL sources: no SPEF for slu_lane``
+
+Every fault was caught in ``signoff run signoff/LEVEL.toml --only faults`` on
+the layouts of runs ``finish-9``, ``finish-13`` and ``finish-14``, with the
+output in ``build/signoff/LEVEL.faults``. The lane's five took 245 s, the gather
+partition's one 101 s, and the top's two 779 s, most of it in the clean flat
+timing. The copies hold no sign-off run, so the clean flat timing ran on the
+flow's extraction and read +10.45 ps of setup and +2.41 ps of hold at the worst,
+against +13.79 ps and +1.47 ps on the sign-off runs' parasitics.
+
+A dry run of ``make signoff`` runs the whole sign-off of every level, because
+the recipe line that calls the sign-off command also calls make. Its fault
+builds then inherit the dry run and fail. Run ``make signoff`` for real or not
+at all.
+
 What did not run
 ----------------
 

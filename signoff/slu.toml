@@ -115,3 +115,19 @@ reason = "held from the configuration toggle's change until its acknowledge retu
 scheme = "qualified"
 from = ["u_core_registers.response_data"]
 reason = "held from the acknowledge toggle's change until the next request, and taken in the APB domain only after the synchronized acknowledge has changed"
+
+# IR drop summed over the levels, on sample reports within the limits
+[[fault]]
+name = "ir_sum_over"
+patch = "tests/faults/ir_sum_over.patch"
+command = "make ir-sum IR_REPORTS='tests/ir_sum/{level}/report.json'"
+says = "ir_sum: FAIL"
+
+# Flat timing without the lane's parasitics, from the sign-off run or the flow. The copy holds no sign-off run,
+# so the clean copy is timed on the flow's extraction.
+[[fault]]
+name = "flat_timing_no_parasitics"
+build = "rm -f build/signoff/slu_lane/parasitics/SS.spef build/signoff/slu_lane/parasitics/FF.spef build/slu_lane/finish/slu_lane.spef"
+command = "make flat-timing"
+says = "FAIL sources: no SPEF for slu_lane"
+needs = ["build/slu_lane/finish/slu_lane.def", "build/slu_gather/finish/slu_gather.def", "build/slu/finish/slu.def", "build/slu_lane/finish/slu_lane.spef", "build/slu_gather/finish/slu_gather.spef", "build/slu/finish/slu.spef"]

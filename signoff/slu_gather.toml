@@ -82,3 +82,20 @@ reason = "every read is one aligned 64-byte beat: the address's low six bits are
 what = "unread_input"
 names = ["cmd_base[0]", "cmd_base[1]", "cmd_base[2]", "cmd_stride[0]", "cmd_stride[1]", "cmd_stride[2]", "m_axi_rlast"]
 reason = "bases and strides are whole words, so the sequencer's checks leave their byte bits zero, and every burst is one beat, so RLAST carries nothing"
+
+# Committed views against the hand-off views that make abstract writes from this layout
+[[rebuilt]]
+committed = "views/slu_gather/*.lef"
+built = "build/handoff/base/slu_gather/*.lef"
+
+[[rebuilt]]
+committed = "views/slu_gather/*.lib"
+built = "build/handoff/base/slu_gather/*.lib"
+
+# Scan shift, given the netlist of its bad-input target with one scan input of chain 3 open
+[[fault]]
+name = "scan_shift_open_chain"
+build = "make scan-shift-bad -o build/slu_gather/stitch/slu_gather.odb && cp build/scan/slu_gather/shift_broken/slu_gather.v build/slu_gather/stitch/slu_gather.v"
+command = "make scan-shift SCAN_LEVELS=slu_gather -o build/slu_gather/stitch/slu_gather.odb"
+says = "FAIL chain 3"
+needs = ["build/slu_gather/stitch/slu_gather.v"]

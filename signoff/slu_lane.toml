@@ -79,3 +79,55 @@ load_ff = 4.0
 module = "slu_lane_bank"
 text = ["if (buffer_push) begin", "if (buffer_pop) begin", "if (buffer_push & ~buffer_pop) begin", "end else if (buffer_pop & ~buffer_push) begin", "claim_macro_q <= from_front ? front_macro"]
 reason = "In the base revision the staging head is written in the cycle after it loads, because every read that needs its macro in that cycle loses to the claim and no retry meets a write (assertions claim_matches_head and retry_meets_write). No word is pushed behind the head, and the claim never comes from the staging slots or the input register. Only the late change uses this logic."
+
+# Committed views against the hand-off views that make abstract writes from this layout
+[[rebuilt]]
+committed = "views/slu_lane/*.lef"
+built = "build/handoff/base/slu_lane/*.lef"
+
+[[rebuilt]]
+committed = "views/slu_lane/*.lib"
+built = "build/handoff/base/slu_lane/*.lib"
+
+# Own checks, each given the input of its bad-input target in place of the built file
+[[fault]]
+name = "check_targets_slvt"
+build = "make check-targets-bad && cp build/checks/bad/slu_lane.def build/slu_lane/finish/slu_lane.def"
+command = "make check-targets"
+says = "FAIL slvt_slu_lane"
+needs = ["build/slu_lane/finish/slu_lane.def", "build/slu_gather/finish/slu_gather.def", "build/slu/finish/slu.def", "build/slu_lane/scan_swap/slu_lane.def", "build/slu_gather/scan_swap/slu_gather.def"]
+
+[[fault]]
+name = "clock_report_weak_tree"
+build = "make clock-report-bad && cp build/checks/bad/clock/slu_lane.def build/slu_lane/finish/slu_lane.def"
+command = "make clock-report-slu_lane-func"
+says = "FAIL clock_pin_slew"
+needs = ["build/slu_lane/finish/slu_lane.def", "build/slu_lane/finish/slu_lane.spef"]
+
+# The make options -o keep the layout stages that the checks depend on from being rebuilt in the copy
+[[fault]]
+name = "check_floorplan_turned_macros"
+build = "make check-floorplan-bad -o build/slu_lane/place/slu_lane.odb && cp build/flow_check/slu_lane_bad.def build/slu_lane/place/slu_lane.def"
+command = "make check-floorplan -o build/slu_lane/place/slu_lane.odb -o build/slu_gather/place/slu_gather.odb -o build/slu/place/slu.odb"
+says = "FAIL macro_columns"
+needs = ["build/slu_lane/place/slu_lane.def", "build/slu_gather/place/slu_gather.def", "build/slu/place/slu.def", "build/slu_lane/scan_swap/slu_lane.def", "build/slu_gather/scan_swap/slu_gather.def", "build/slu/scan_swap/slu.def"]
+
+[[fault]]
+name = "check_routed_violations"
+build = "make check-routed-bad -o build/slu_lane/finish/slu_lane.odb && cp build/routed_check/slu_lane/route/reports/summary.txt build/slu_lane/route/reports/summary.txt && cp build/routed_check/slu_lane/finish/reports/summary.txt build/slu_lane/finish/reports/summary.txt"
+command = "make check-routed -o build/slu_lane/finish/slu_lane.odb -o build/slu_gather/finish/slu_gather.odb -o build/slu/finish/slu.odb"
+says = "FAIL slu_lane:routing"
+
+[[fault]]
+name = "xprop_unreset_half"
+build = "make xprop-bad -o build/slu_lane/synth/synth.v -o build/slu_gather/synth/synth.v -o build/slu/synth/synth.v && cp build/xprop/bad/slu_lane.v build/slu_lane/synth/synth.v"
+command = "make xprop-slu_lane-netlist -o build/slu_lane/synth/synth.v -o build/slu_gather/synth/synth.v -o build/slu/synth/synth.v"
+says = "xprop: krd_half is unknown"
+needs = ["build/slu_lane/synth/synth.v", "build/slu_gather/synth/synth.v", "build/slu/synth/synth.v"]
+
+[[fault]]
+name = "clock_slew_weak_tree"
+build = "make clock-slew-bad && cp build/checks/bad/slew/slu_lane.def build/slu_lane/finish/slu_lane.def"
+command = "make clock-slew LEVELS=slu_lane"
+says = "FAIL clock_slew/func/SS"
+needs = ["build/slu_lane/finish/slu_lane.def", "build/slu_lane/finish/slu_lane.spef"]

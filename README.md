@@ -9,7 +9,8 @@ partition `slu_lane` (four instances), the gather partition `slu_gather` and the
 ![Routed top level](runs/slu_routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), and the design review in [doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst), and
+the guide to integrating the unit and its views (`make handoff`) in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -110,5 +111,6 @@ read from `$FLOW_HOME/platforms/asap7`. Build output goes to `build/`, which you
 | `signoff/` | sign-off configurations, the specification's locked limits, and the list of open items |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `runs/` | the table of runs, run records and layout pictures |
+| `views/` | the partitions' abstracts and timing views, committed from the build by `make views` |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `doc/` | specification, interface and design review |
