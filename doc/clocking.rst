@@ -26,7 +26,7 @@ Level       Sinks                            Insertion delay at SS   Tree
 ==========  ===============================  ======================  ==================================
 slu_lane    10,575 flops, 8 SRAM clock pins  235 ps                  its own
 slu_gather  7,425 flops, 17 SRAM clock pins  250 ps                  its own
-slu         19,459 flops, 5 partitions       follows the partitions  partitions balanced to its flops
+slu         19,459 flops, 5 partitions       follows the partitions  trunk to the partitions, its own
 slu         68 flops on ``pclk``             none                    its own
 ==========  ===============================  ======================  ==================================
 
@@ -57,20 +57,49 @@ placement's wire estimates and the extracted routes, which moved the slack by up
 sign-off's extraction agreed with the flow's within 2 ps on the lane. The ``route`` stage repairs both again on
 the global routes.
 
+The top's tree
+==============
+
+The top's tree has two parts. The builder clocks the top's own flops, and the partitions get a trunk of their
+own from the clock port. The partitions' clock pins are taken off the clock net before the builder runs. The
+builder would otherwise balance the flops against each partition's latest internal path from its timing view,
+which is 30 to 50 ps above the mean, and reach the partitions through the flops' tree.
+
+The trunk is built of ``BUFx12f`` buffers, which were 4 to 6 ps a stage faster than ``BUFx24`` on its wires.
+Its nets keep the builder's double spacing. A buffer at the port and repeaters about 100 um apart carry the
+clock to a top node in the channel over the lanes, midway between the outer lane pins. The lanes are paired off
+below it into an H, with a node midway between lanes 0 and 1 and one midway between lanes 2 and 3. Every
+partition pin has a buffer of its own beside it, so that the long wires end on buffers and are routed on the
+clock layers. The gather partition's buffer hangs on the top node. A lane pin is six buffers from the port.
+
+The lane 3 pin lies 431 um of wire from the clock port, and a buffered wire on the clock layers costs about
+0.45 ps per um at SS. That sets the partitions' pin arrival near 225 ps, and the top's flops, which must come a
+lane's 235 ps later, near 460 ps.
+
+The flops' tree is hung on the latest trunk node within 100 um of its first branch, which is the node over
+lanes 0 and 1, and the builder's buffers ahead of that branch are removed. The flops then share the trunk's long
+wires with the partitions. The placement's estimate reads those wires about 8% slower than the extracted routes,
+and the global routes read them 10 to 20% slower still. A trunk with no wire in common with the flops moved the
+partitions against the flops by about 35 ps from one estimate to the next, and the route stage padded the port
+inputs for hold that the extracted layout did not need.
+
 Balancing the top
 =================
 
-The top's flops are balanced against the partitions' registers, not against their clock pins. The builder
-reads a partition's latest internal path from its timing view, which is 30 to 50 ps above the mean. So after
-the tree is built, the flow compares each partition's pin arrival plus its planned insertion delay with the mean
-arrival at the top's own flops. A partition that comes out early gets ``BUFx12f`` delay buffers (about 14 ps
-each at SS) in front of its clock pin, until it is within half a buffer of its planned lateness. The last of
-these buffers is then sized (``BUFx3`` to ``BUFx24``) to the strength that brings the partition nearest its plan.
+The top's flops are balanced against the partitions' registers, not against their clock pins. After the trunk
+is built, the flow compares each partition's pin arrival plus its planned insertion delay with the mean arrival
+at the top's own flops. ``BUFx12f`` delay buffers (about 14 ps each at SS) first hold the flops' tree back at its
+first branch, until no partition's registers come later than planned, and the last of them is sized to bring the
+flops nearest that point. A partition that then comes out early gets delay buffers in front of its clock pin,
+one for every step of about 14 ps from three quarters of a step on. The last delay buffer, or the trunk's buffer
+beside the pin where none went in, is then sized (``BUFx3`` to ``BUFx24``) to the strength that brings the
+partition nearest its plan. Those sizes span about two thirds of a step.
 
 The lanes are planned at no lateness. The gather partition is planned 7 ps after the top's flops, because its
-AXI ready input comes from the top's port through the port buffer alone. That path has only a few picoseconds
-between its setup and hold limits at the top, and the top's deeper tree adds about 14 ps of late derate that the
-partition's own budget does not count.
+AXI ready input comes from the top's port through the port buffer alone. That path has little room between its
+setup and hold limits at the top, and the top's deeper tree adds about 10 ps of late derate that the partition's
+own budget does not count. The gather partition's path to its pin holds delay cells where the flops' path holds
+wire, so on the extracted wires it comes out about 8 ps later than planned.
 
 The top's hold margin is 3 ps, against 5 ps in the partitions. A margin of 10 ps padded the paths between the
 kernel and AXI ports and the partitions with hold buffers that those paths could not afford for setup, and a
@@ -80,23 +109,23 @@ Measured results
 ================
 
 The figures are from the ``finish`` stage, on extracted wires, in the functional mode (the lane from run
-``finish-9``, the gather partition and the top from ``finish-12``).
+``finish-9``, the gather partition from ``finish-12`` and the top from ``finish-15``).
 
 ==========  ============  ================  ============  =============  =========  =========
 Level       Insertion SS  Earliest-latest   Insertion FF  Clock slew SS  Setup WNS  Hold WNS
 ==========  ============  ================  ============  =============  =========  =========
 slu_lane    231.2 ps      222.8-249.8 ps    143.0 ps      43.6 ps        +22.5 ps   +3.1 ps
 slu_gather  240.4 ps      230.7-262.5 ps    149.8 ps      41.0 ps        +22.7 ps   +3.7 ps
-slu         528.3 ps      512.5-540.8 ps    339.1 ps      40.7 ps        +9.2 ps    +5.2 ps
+slu         460.6 ps      442.0-477.9 ps    288.8 ps      41.1 ps        +17.5 ps   +4.6 ps
 ==========  ============  ================  ============  =============  =========  =========
 
 The whole sign-off runs measure the clock-pin slew at TT and the port registers' spread around their mean at
 SS (the limit is 37 ps). Their figures are in the sign-off records in ``runs/``. The partitions' latest
 registers are the few that share a leaf with an SRAM's buffer.
 
-The top's insertion delay is about twice a partition's, because its flops must wait for the partitions' trees.
-Its 5% derate costs the paths that cross a partition's edge about 25 ps, which the partitions' port budgets of
-40 ps for the top's buffer and wire do not count. At FF the same derates put the partitions' registers up to
-about 40 ps after the top's reference register, so the inputs that come straight from the top's ports need
-hold margin inside the partition. The lane keeps 40 ps on its kernel inputs and the gather partition 5 ps on
-its AXI read data, as the run record on hold and setup margins at the partition edges describes.
+The top's insertion delay is about twice a partition's, because its flops must wait for the trunk and the
+partitions' trees. Its 5% derate costs the paths that cross a partition's edge about 23 ps, which the partitions'
+port budgets of 40 ps for the top's buffer and wire do not count. At FF the same derates put the partitions'
+registers up to about 40 ps after the top's reference register, so the inputs that come straight from the top's
+ports need hold margin inside the partition. The lane keeps 40 ps on its kernel inputs and the gather partition
+5 ps on its AXI read data, as the run record on hold and setup margins at the partition edges describes.

@@ -32,6 +32,20 @@ foreach inst [$block getInsts] {
 }
 puts "parked [llength $parked] SRAM clock pins"
 
+# Take the partitions' clock pins off the net as well where the level gives
+# them a trunk. The builder would otherwise balance the top's registers
+# against each partition's latest internal path, and reach the partitions
+# through the registers' tree.
+set trunk_pins {}
+if {[info exists trunk_buffer]} {
+  foreach name $partition_pins {
+    set iterm [$block findITerm $name]
+    lappend trunk_pins $iterm
+    $iterm disconnect
+  }
+  puts "parked [llength $trunk_pins] partition clock pins for the trunk"
+}
+
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -139,6 +153,192 @@ dict for {driver_name iterms} $groups {
   incr branch
 }
 
+# Trunk for the partitions, where the level has one. Each partition's clock
+# pin gets a buffer beside it, so that the long wires end on buffers and are
+# routed on the clock layers. The buffers of the partitions in the row are
+# paired off by position into an H, with a node midway between each pair
+# and pair of pairs, in the channel over the row. Other partitions hang on
+# the H's top node, and repeaters carry the port to it.
+
+# Name an instance's pin
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Find a pin's centre in microns
+proc pin_place {pin} {
+  global dbu
+  set box [$pin getBBox]
+  return [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+}
+
+# Insert a trunk buffer that drives the given loads
+proc trunk_buffer_at {net loads x y} {
+  global trunk_buffer trunk_nodes
+  set number [llength $trunk_nodes]
+  set inst [insert_buffer -buffer_cell $trunk_buffer -net [$net getName] \
+    -load_pins [lmap iterm $loads {get_pins [iterm_name $iterm]}] -location [list $x $y] \
+    -buffer_name clkbuf_trunk_$number -net_name clknet_trunk_$number]
+  lappend trunk_nodes $inst
+  return $inst
+}
+
+# Pair the leaves off by position, a node midway between each pair
+proc trunk_split {net leaves y} {
+  set sorted [lsort -real -index 1 [lmap leaf $leaves {list $leaf [lindex [pin_place $leaf] 0]}]]
+  set half [expr {[llength $sorted] / 2}]
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    if {[llength $part] > 1} {
+      set x [expr {([lindex $part 0 1] + [lindex $part end 1]) / 2}]
+      set members [lmap entry $part {lindex $entry 0}]
+      set node [trunk_buffer_at $net $members $x $y]
+      trunk_split [[$node findITerm Y] getNet] $members $y
+    }
+  }
+}
+
+# Find how far the top's registers come after the latest partition's
+# registers, less that partition's planned lateness
+proc registers_error {} {
+  global partition_pins insertion_targets balance_lateness block
+  set wanted [tcl::mathfunc::max {*}[lmap name $partition_pins {
+    set master [[[[$block findITerm $name] getInst] getMaster] getName]
+    expr {[clock_arrival [get_pins $name] slow] + [dict get $insertion_targets $master] \
+      - [dict get $balance_lateness $master]}}]]
+  return [expr {[mean [lmap pin [register_clock_pins] {clock_arrival $pin slow}]] - $wanted}]
+}
+
+if {[llength $trunk_pins] > 0} {
+  set port [$block findBTerm $core_clock]
+  set port_net [$port getNet]
+  set registers_root [[lindex [$port_net getITerms] 0] getInst]
+  foreach iterm $trunk_pins {
+    $iterm connect $port_net
+  }
+
+  # Put a buffer beside each partition's clock pin
+  set trunk_nodes {}
+  set leaves {}
+  foreach iterm $trunk_pins {
+    lappend leaves [[trunk_buffer_at $port_net [list $iterm] {*}[pin_place $iterm]] findITerm A]
+  }
+
+  # Find the row, the partitions whose clock pins share the commonest height
+  set rows [dict create]
+  foreach iterm $trunk_pins leaf $leaves {
+    dict lappend rows [format %.1f [lindex [pin_place $iterm] 1]] $leaf
+  }
+  set row {}
+  dict for {height members} $rows {
+    if {[llength $members] > [llength $row]} {
+      set row $members
+      set row_y $height
+    }
+  }
+  set xs [lmap leaf $row {lindex [pin_place $leaf] 0}]
+  set top_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set top_y [expr {$row_y + $trunk_row_offset}]
+
+  # Place the top node over the row and pair the row off below it
+  set top [trunk_buffer_at $port_net $leaves $top_x $top_y]
+  trunk_split [[$top findITerm Y] getNet] $row $top_y
+
+  # Carry the port to the top node through evenly spaced repeaters, the
+  # first one at the port
+  lassign [pin_place $port] port_x port_y
+  set stages [expr {int(ceil((abs($top_x - $port_x) + abs($top_y - $port_y)) / $trunk_spacing))}]
+  set load [$top findITerm A]
+  for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+    set share [expr {double($stage) / $stages}]
+    set inst [trunk_buffer_at $port_net [list $load] \
+      [expr {$port_x + $share * ($top_x - $port_x)}] [expr {$port_y + $share * ($top_y - $port_y)}]]
+    set load [$inst findITerm A]
+  }
+
+  # Give the trunk's nets the routing rule of the builder's upper levels
+  create_ndr -name trunk {*}$trunk_rule
+  foreach inst $trunk_nodes {
+    assign_ndr -ndr trunk -net [[[$inst findITerm Y] getNet] getName]
+  }
+  estimate_parasitics -placement
+  foreach name $partition_pins {
+    puts [format "%s on the trunk at %.1f ps" $name [clock_arrival [get_pins $name] slow]]
+  }
+
+  # Hang the registers' tree on the latest trunk node within a repeater's
+  # reach of its first branch. The registers then share most of the
+  # partitions' long wires, and with them the error of their estimate, which
+  # reads about 8% slower than the extracted wires and 10% faster than the
+  # global routes. The builder's buffers ahead of that branch are left
+  # without load and removed.
+  set branch $registers_root
+  set unused {}
+  while 1 {
+    set loads [lmap iterm [[[$branch findITerm Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      break
+    }
+    lappend unused $branch
+    set branch [lindex $loads 0]
+  }
+  lassign [pin_place [$branch findITerm A]] branch_x branch_y
+  set hang ""
+  foreach inst $trunk_nodes {
+    if {[$inst findITerm A] in $leaves} {
+      continue
+    }
+    lassign [pin_place [$inst findITerm Y]] x y
+    set arrival [clock_arrival [get_pins [$inst getName]/Y] slow]
+    if {abs($x - $branch_x) + abs($y - $branch_y) <= $trunk_spacing && ($hang eq "" || $arrival > $hang_arrival)} {
+      set hang $inst
+      set hang_arrival $arrival
+    }
+  }
+  if {$hang eq ""} {
+    error "no trunk node within $trunk_spacing um of the registers' first branch [$branch getName]"
+  }
+  set input [$branch findITerm A]
+  $input disconnect
+  $input connect [[$hang findITerm Y] getNet]
+  foreach inst $unused {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts [format "registers' tree hung on %s at %.1f ps" [$hang getName] $hang_arrival]
+
+  # Hold the registers' tree back with delay buffers at its first branch
+  # until the latest partition's registers come no earlier than their
+  # planned lateness after the top's, and trim the last one. Every partition
+  # can then be padded to the registers.
+  estimate_parasitics -placement
+  set added 0
+  while {$added < 16 && [registers_error] < 0} {
+    set inst [insert_buffer -buffer_cell $balance_buffer -net [[$input getNet] getName] \
+      -load_pins [get_pins [iterm_name $input]] -location [list $branch_x $branch_y] \
+      -buffer_name clkbuf_registers_delay_[incr added] -net_name clknet_registers_delay_$added]
+    set input [$inst findITerm A]
+    estimate_parasitics -placement
+  }
+  if {$added > 0} {
+    set buffer [[$input getInst] getName]
+    set best_error ""
+    foreach cell $balance_trim_cells {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set error [registers_error]
+      if {$error >= 0 && ($best_error eq "" || $error < $best_error)} {
+        set best_cell $cell
+        set best_error $error
+      }
+    }
+    replace_cell $buffer $best_cell
+    estimate_parasitics -placement
+  }
+  puts [format "registers' tree held back by %d delay buffers, %.1f ps after its plan" $added [registers_error]]
+}
+
 # Balance each partition against the top's registers. A partition's
 # registers are clocked at its pin's arrival plus its planned insertion
 # delay, and should come its planned lateness after the top's registers.
@@ -151,6 +351,11 @@ proc partition_error {pin master} {
   return [expr {[clock_arrival $pin slow] + [dict get $insertion_targets $master] \
     - [dict get $balance_lateness $master] - $top_latency}]
 }
+
+# With a trunk, the buffer beside each pin can be trimmed as well, and its
+# sizes span about two thirds of a delay buffer's step. A delay buffer then
+# goes in only where a partition is three quarters of a step early.
+set balance_stop [expr {[llength $trunk_pins] > 0 ? 0.75 : 0.5}]
 
 if {[llength $partition_pins] > 0} {
   estimate_parasitics -placement
@@ -165,7 +370,7 @@ if {[llength $partition_pins] > 0} {
       if {$added > 0} {
         set step [expr {$last_early - $early}]
       }
-      if {$early <= $step / 2} {
+      if {$early <= $step * $balance_stop} {
         break
       }
       set last_early $early
@@ -177,8 +382,9 @@ if {[llength $partition_pins] > 0} {
       estimate_parasitics -placement
     }
 
-    # Trim the last delay buffer's strength to the size that comes nearest
-    if {$added > 0} {
+    # Trim the last delay buffer's strength to the size that comes nearest,
+    # or that of the trunk's buffer beside the pin where none was added
+    if {$added > 0 || [llength $trunk_pins] > 0} {
       set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
         -filter "direction==output"]]]
       set best_error ""

@@ -59,9 +59,19 @@ foreach size {3 4 4f 5 6f 8 10 12f 16f 24} {
   lappend balance_trim_cells BUFx${size}_ASAP7_75t_L
 }
 
+# Clock the partitions through a trunk of their own from the clock port.
+# BUFx12f repeaters about 100 um apart were the fastest on the trunk's
+# wires, by 4 to 6 ps a stage against BUFx24. Wider wires on M4 to M7 left
+# the router with spacing faults for most of its passes and came out slower
+# once extracted, so the nets keep the builder's double spacing alone.
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_spacing 100.0
+set trunk_row_offset [expr {$upper_channel / 2}]
+set trunk_rule {-spacing *2}
+
 # Clock the gather partition a little after the top's registers. The AXI
 # ready input reaches it through the top's port buffer alone, and the top's
-# deeper tree costs that path about 14 ps more late derate than the
+# deeper tree costs that path about 10 ps more late derate than the
 # partition's own budget counts.
 set balance_lateness {slu_lane 0 slu_gather 7}
 

@@ -45,3 +45,11 @@ depth-4,slu,bench,,,,,,,,make bench-depth BENCH_DEPTH=4 (strided 1.0000 beats pe
 mutants-1,slu_lane,mutants,,,,,,,,signoff run signoff/slu_lane.toml --only mutants (18 of 30 caught and 18 of 20 in control logic after the dist_ready change)
 mutants-2,slu_lane,mutants,,,,,,,,signoff run signoff/slu_lane.toml --only mutants with patience = 10 (the same 18 of 30 and the same outcome for every proof)
 slew-1,slu_gather,finish,0.0236,0.000,0.0034,35,0,27624,4664.1,make finish-slu_gather (scan_en released for the route stage's repair; SRAM clock pins on branches)
+trunk-a,slu,finish,-0.0311,-0.5648,-0.0035,,0,83932,13780.0,cts route and finish stages on the stitched top of finish-14 (H of BUFx24 from the port; flops held back at the port)
+trunk-b,slu,finish,-0.0050,-0.0099,0.0035,,0,82872,13708.5,cts route and finish stages on the stitched top of finish-14 (trunk-a with the flops hung on the nearest repeater)
+trunk-c,slu,finish,-0.0071,-0.0130,0.0056,,0,83690,13774.3,cts route and finish stages on the stitched top of finish-14 (buffer beside each partition pin; trunk nets at twice the width)
+trunk-d,slu,finish,0.0150,0.000,-0.0002,,0,84590,13795.6,cts route and finish stages on the stitched top of finish-14 (trunk-c with double spacing only)
+trunk-e,slu,finish,0.0113,0.000,0.0005,,0,82933,13747.5,cts route and finish stages on the stitched top of finish-14 (BUFx12f trunk; 0.12 um wires on M4 and M5 and 0.16 um above)
+trunk-f,slu,finish,0.0178,0.000,0.0060,,0,83013,13763.1,cts route and finish stages on the stitched top of finish-14 (BUFx12f trunk with double spacing)
+finish-15,slu,finish,0.0175,0.000,0.0046,,0,83814,13779.5,make finish-slu (partition trunk of BUFx12f; flops hung on the trunk; pins padded from three quarters of a step)
+trunk-h,slu,finish,0.0053,0.000,0.0043,,0,83637,13756.4,cts route and finish stages on finish-15's settings with a hold margin of 5 ps

@@ -73,8 +73,10 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 - The lane fills at full rate only from a staging depth of 6, against the requirement that the rates hold at
   any depth from 4 to 31. The chosen depth, 31, holds it.
 - Overlapping records fill at fewer than eight words a cycle (doc/spec.rst, Known limits).
-- The top's port paths into the partitions keep only a few picoseconds of setup, because the derates on the
-  top's 520 ps tree take about 50 ps of each cycle ([runs/partition_margins.rst](runs/partition_margins.rst)).
+- The top's port paths into the partitions keep about 10 ps of setup at sign-off, because the derates on the
+  top's tree still take about 35 ps of each such path. The partition trunk of run `finish-15` took the tree from
+  516 ps to 466 ps, and that layout has so far been through the sign-off's slack and clock checks alone
+  ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)).
 - The late change (ECO) is not built.
 
 ## Building and testing
