@@ -28,15 +28,18 @@ BENCH_FILES = $(BENCH_RTL) tb/slu_tb_cells.sv tb/slu_tb_pkg.sv tb/slu_tb_axi_mem
 
 # Run the bench with every lane at another staging depth (make bench-depth BENCH_DEPTH=4)
 BENCH_DEPTH ?= 4
-bench-depth: tb/slu_tb_depth.sv
+BENCH_DEPTH_FILE ?= tb/slu_tb_depth.sv
+bench-depth: $(BENCH_DEPTH_FILE)
 	@$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(BENCH_DIR)/depth_$(BENCH_DEPTH) \
-	  BENCH_EXTRA="tb/slu_tb_depth.sv +define+SLU_STAGE_DEPTH=$(BENCH_DEPTH) --top slu_tb_depth"
+	  BENCH_EXTRA="$(BENCH_DEPTH_FILE) +define+SLU_STAGE_DEPTH=$(BENCH_DEPTH) --top slu_tb_depth"
 
 $(BENCH_DIR)/slu_tb.f: $(BENCH_FILES)
 	@mkdir -p $(@D)
 	@printf '%s\n' --timescale 1ns/1ps $(BENCH_FILES) > $@
 
-# Run every entry and fail unless each log ends with BENCH PASS
+# Run every entry and fail unless each log ends with BENCH PASS and Poppy exits with 0
+# Poppy prints a failed RTL assertion as an error and goes on to the bench's own verdict, so only its exit code
+# tells of one.
 bench-sim: $(BENCH_DIR)/slu_tb.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -44,15 +47,18 @@ bench-sim: $(BENCH_DIR)/slu_tb.f
 	  log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '-_').log; \
 	  echo "bench: $$plusargs"; \
 	  start=$$(date +%s); \
+	  status=0; \
 	  $(POPPY) sim -f $(BENCH_DIR)/slu_tb.f $(BENCH_EXTRA) --top slu_tb --seed $(BENCH_SEED) \
-	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $$plusargs > $$log 2>&1 || true; \
+	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $$plusargs > $$log 2>&1 || status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  { grep -h '^FIGURE' $$log || true; } | sed 's/^/  /'; \
-	  if [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^\s*$$' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "  passed in $$seconds s"; \
 	  else \
-	    echo "  failed in $$seconds s, log $$log:"; \
-	    grep -m 10 'BENCH ERROR' $$log | sed 's/^/  /'; \
+	    echo "  failed in $$seconds s with exit $$status, log $$log:"; \
+	    { grep -m 10 'BENCH ERROR' $$log || true; } | sed 's/^/  /'; \
+	    { grep -h -A1 'assertion failed' $$log || true; } | { grep -o 'Scope: .*' || true; } | sed 's/.*\./  /' \
+	      | sort | uniq -c; \
 	    tail -n 3 $$log | sed 's/^/  /'; \
 	    failed=1; \
 	  fi; \
