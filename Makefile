@@ -17,6 +17,7 @@ include flow/handoff.mk
 include tools/equivalence.mk
 -include tools/sim.mk
 -include tools/xprop.mk
+include eco/eco.mk
 
 .PHONY: help docs model bench mutants coverage early ci signoff equivalence-routed bump-sources
 

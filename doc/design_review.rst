@@ -155,14 +155,19 @@ Review of the plan
        cannot count four refusals and then a win.
      - serious
      - The claim counts credits (staged words plus words in flight), the count
-       that also drops the lane's ready. The refusal counter counts consecutive
-       refused writes, saturates at 3 and clears on a write, so a refused write
-       wins on the fourth contended cycle. Because a read can then beat a head
-       that does not claim, the claim look-ahead also chooses between two heads
-       by the registered loss bits.
-     - The late change is not built yet. Its runs will report fill rate and
-       stalls at ``STAGE_DEPTH`` 4 and 31 and test the counter's boundary.
-       ``+test=workload`` reports the base revision's figures now.
+       that also drops the lane's ready, and takes it in the grant cycle itself.
+       A write claims once it has been refused four cycles running, so it wins
+       on the fifth contended cycle. The 2-bit counter saturates at 3 and clears
+       on a write, and the look-ahead supplies the fourth refusal (section
+       Wording of the late change). Because a read can then beat a head that
+       does not claim, the look-ahead registers a claim for the present head and
+       one for the entry behind it, and picks one by the registered read
+       command.
+     - The ECO revision's lane assertions (a head refused four cycles running is
+       written next, the picked claim equals the rule, the staging stays within
+       its depth), and the base bench on the patched RTL at ``STAGE_DEPTH`` 4
+       and 31 (fill rate and stalls in ``+test=workload``). A bench test of the
+       counter's boundary is not written yet.
    * - 14
      - With 64-word records, a retry that always wins could leave a backlog, and
        a read could then lose twice in the base revision.
@@ -221,8 +226,9 @@ Second review
      - serious
      - A retry always wins its macro and the staging head waits one cycle. The
        next cycle's claim and loss prediction treat that head as still pending.
-     - The test belongs to the late change, which is not built yet. The case is
-       in its test plan, and the reference model follows the rule.
+     - The ECO revision's lane assertions (a retry never meets a write to its
+       macro, and the picked claim equals the rule). A bench test of the case
+       is not written yet.
    * - 4
      - Descriptor A loads a buffer, the lanes swap, a producer rewrites the
        buffer, and descriptor B loads it again. Lines still among the last four
@@ -232,3 +238,24 @@ Second review
        requested lines at all.
      - ``+test=strided`` (memory changed between two descriptors that read the
        same lines).
+
+Wording of the late change
+==========================
+
+The plan said that a refused write "wins on the fourth contended cycle", which
+lets reads win three times running. The requirements say that reads win unless
+the bank "has refused a write four cycles running". The specification follows
+the requirements, and the plan's phrase is read as one cycle short. A write is
+refused in at most four cycles running and claims its macro in the fifth.
+
+Finding 13 took a 2-bit counter to allow only three refusals before the win. The
+claim for a grant cycle is decided two cycles ahead, so the counter needs to hold
+only the refusals up to the cycle before the pick. When the bank picks the
+present head in that cycle, the head has been refused once more, which is the
+fourth refusal.
+
+The plan also picked between the two heads "by the registered loss bits". A read
+that beats a head that does not claim leaves no loss bit, so the loss bits alone
+cannot tell whether the head was written. The pick uses the read command that the
+request register loads with the loss bits (valid, retry and macro of each bank),
+together with the head's own registers.

@@ -547,10 +547,15 @@ bank's staging head writes the macro that the read needs in the read's grant cyc
 cycle later. Data is never affected, and the latency stays four cycles. Only
 ``krdN_req_ready`` shows the collision.
 
-In the late change the read wins unless the bank's credit count is within two of
-``STAGE_DEPTH`` or the bank has refused three writes in a row. A read that loses
-behaves as in the base revision. The specification, section Bank collisions in the
-late change, gives the exact rule for a reference model.
+In the ECO revision the read wins at a bank unless that bank's staging head
+claims its macro for the grant cycle. The head claims when the bank's staging FIFO
+is within two words of full in that cycle, or when the bank has refused a write in
+each of the four cycles before it. Otherwise the read takes the macro and the
+write waits, at most four cycles running. A read that loses behaves as in the base revision, so the data and the
+four-cycle latency are the same in both revisions, and ``krdN_req_ready`` is
+still low only in the cycle after a read that lost. Which read loses depends on
+the fill's state inside the lane. The specification, section Bank collisions in
+the late change, gives the exact rule for a reference model.
 
 Half swap
 =========

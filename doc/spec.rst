@@ -352,7 +352,9 @@ wins, and no retry follows a retry, so a head waits at most one cycle. Every
 word staged after that finds room. The lane therefore fills at two words per
 cycle at any ``STAGE_DEPTH`` from 4 to 31. Three lane assertions check the
 reasoning: a head never waits two cycles in a row, a write that the claim makes
-sure is taken, and no word is pushed into a full staging FIFO.
+sure is taken, and no word is pushed into a full staging FIFO. In the ECO revision
+a head can wait up to four cycles, and section Bank collisions in the late change
+shows how its claim keeps the staging within its depth.
 
 ``fill_done`` is a registered pulse. It is high one cycle after the cycle in which
 the cursor has passed every record of the stream and the lane's fill pipeline is
@@ -564,7 +566,8 @@ cycle ``t``.
        The macro samples the address at the end of the cycle.
        ``krd_req_ready`` is low if any loss bit is set.
      - The staging head writes the macro. In the base revision the head always
-       claims its macro and wins.
+       claims its macro and wins. In the ECO revision it claims only by the rule
+       of section Bank collisions in the late change.
    * - ``t+2``
      - The macro output loads the bank's clock-gated read register at the end of
        the cycle.
@@ -808,32 +811,145 @@ words in one cycle.
 Bank collisions in the late change
 ----------------------------------
 
-The late change is an ECO on the frozen design and is not built yet. It narrows
-the claim so that kernel reads win most collisions. The staging head claims its
-macro only when the bank's credit count is at least ``STAGE_DEPTH - 2`` or the
-bank's 2-bit refusal counter is saturated at 3. Otherwise the read wins and the
-write waits.
+The late change is an ECO on the frozen design. Its RTL is the base RTL with a
+patch to the bank's grant, which the build applies to a copy, so the two revisions
+are built from one tree. In the ECO revision a kernel read wins a collision unless
+the staging head claims its macro, and a head claims only when its bank is nearly
+full or has held a write back four cycles running. Everything else in this
+specification holds for both revisions.
 
-The refusal counter counts consecutive refused writes and clears on a write. A
-write is refused in every cycle in which the head is pending for its macro and is
-not written, whether a read or a retry took the macro. After three refusals the
-counter reads 3 and the head claims, so a refused write wins on the fourth
-contended cycle. The claim for the next cycle is computed at the end of each
-cycle from the head that will be pending then, its credit count and the counter
-including this cycle's outcome.
+The head that is pending in grant cycle ``X`` claims its macro for ``X`` when
+either of the following holds.
 
-Once reads can beat a head that does not claim, whether the head of a grant cycle
-is written depends on the read accepted in that same cycle. The claim look-ahead
-must therefore choose between two candidate heads, the present one and the one
-behind it, by the registered loss bits. A new claim rule alone is not enough.
+* The bank's credit count in cycle ``X`` (``credit_q``) is at least
+  ``STAGE_DEPTH - 2``, which is within two words of full.
+* The bank refused a write in each of the four cycles ``X-4`` to ``X-1``.
 
-Without the spacing of the base revision, refused writes can queue, and two words
-for one macro can stand next to each other in a staging FIFO. A retry therefore
-always wins its macro, and the staging head waits one cycle. The next cycle's
-claim and loss prediction treat that head as still pending. The four-cycle
-latency and the one cycle of lost ready per collision stay as in the base
-revision. The change fits in at most 300 added or moved cells per lane, and all four
-lanes take it.
+A write is refused in a cycle in which the staging head is pending and is not
+written, because a read or a retry took its macro. A head that does not claim
+yields its macro to the read granted in ``X`` and waits. A read that loses retries
+in the next cycle and always wins its macro, even against a head that claims. The
+head then waits one cycle, and the next cycle's claim and loss prediction treat it
+as still pending. The retry's refusal counts like any other.
+
+Each bank counts refusals in a 2-bit register beside its grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - Register
+     - Width
+     - Reset
+     - Value at the end of each cycle
+   * - ``refusal_q``
+     - 2
+     - 0
+     - ``refusal_q + 1``, saturated at 3, when the head is pending and refused in
+       the cycle, else 0. It therefore clears in every cycle in which the head is
+       written or no head is pending.
+
+The bank has refused a write in each of the cycles ``X-4`` to ``X-1`` exactly when
+``refusal_q`` reads 3 in cycle ``X-1`` and the head is refused again in ``X-1``.
+Three refusals are held in the register, and the fourth is the one in ``X-1``,
+which the look-ahead below knows by the candidate that it picks. A head is
+therefore refused in at most four cycles running and is written in the fifth.
+No retry can refuse it there. A retry in ``X`` would follow a read that lost to
+this head's claim in ``X-1``, and a claimed head that is not written was refused
+by a retry, which is never followed by another.
+
+The claim for grant cycle ``X`` is computed in cycle ``X-2`` and registered, as in
+the base revision. In ``X-2`` the bank cannot tell whether its head will be
+written in ``X-1``, since that depends on the read accepted in ``X-2``. It
+therefore registers two candidate claims, one for the present head and one for
+the entry behind it, and picks one in ``X-1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Bank
+   * - ``X-2``
+     - Counts the bank's entries from 0 in write order: the staging head, the
+       staging slots, the input register and the placement register's word for
+       this bank. Let ``w`` be 1 when the head is written in ``X-2``, else 0. The present
+       head is entry ``w`` and the one behind it is entry ``w + 1``. Each candidate
+       is registered with its macro and its claim, which needs the entry to exist
+       and the rule above with the values in the table below.
+   * - ``X-1``
+     - Picks the candidate behind the present head when the head is written in
+       ``X-1``, else the present head. The write decision comes from the read
+       command that the request register loaded with the loss bits in ``X-2``
+       (valid, retry and macro of each bank) and from the head's own registers.
+       The loss logic compares the picked claim with the macro of the read
+       accepted in ``X-1``, and ``dist_ready`` counts the picked claim's write as
+       sure unless a retry in ``X`` takes its macro.
+   * - ``X``
+     - The read granted in ``X``, a retry or a read that did not lose, takes its
+       macro, and the head writes when no read holds its macro. A read that would
+       meet a claimed head lost in ``X-1`` and is not granted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Candidate
+     - Credit count of ``X``
+     - Refusal term
+   * - present head
+     - next value of ``credit_q``, plus 1 when the port register holds a word
+       for this bank
+     - next value of ``refusal_q`` is 3
+   * - entry behind it
+     - the same, less 1
+     - none, since the write clears the count
+
+The credit count of ``X`` is exact for each candidate. The word in the port
+register in ``X-2`` is in the input register in ``X``, and the head's write in
+``X-1`` takes one word out. A reference model can therefore apply the rule in
+cycle ``X`` itself and will find the same claim.
+
+The claim at two words from full also keeps every word within the staging depth.
+In the base revision ``dist_ready`` leaves out one word of the port, because a
+head never waits two cycles in a row. In the ECO revision a head can wait up to
+four cycles, so the argument rests on the claim instead. A word can meet a full
+staging FIFO in cycle ``s`` only when the word that ``dist_ready`` left out
+reached the bank in ``s-2`` and no write took place in cycles ``s-3`` to ``s``.
+The credit count is then at least ``STAGE_DEPTH - 2`` in ``s-3`` and ``s-2``, so
+the heads of both cycles claim.
+Only a retry can refuse a claimed head, and retries never fall in consecutive
+cycles, so one of the two writes is taken. The credit count never exceeds
+``STAGE_DEPTH`` and no word is pushed into a full staging FIFO, at every
+``STAGE_DEPTH`` from 4 to 31.
+
+The same threshold leaves ``dist_ready`` as it is. The ready sum needs the head's
+sure write only when the credit count of the next cycle is at least
+``STAGE_DEPTH - 2``, and the head claims then. Without colliding reads the ECO
+revision therefore fills exactly as the base revision does, at two words per lane
+per cycle at any depth. Colliding reads can delay writes and slow the fill, which
+the workload run reports.
+
+The read latency stays at exactly four cycles, and ``krd_req_ready`` is still low
+only in the grant cycle of a read that lost. The picked claim is no longer a
+register output. It passes a 2:1 multiplexer whose select comes from the grant's
+write decision, so the claim path runs from the request register at the south edge
+to the bank and back to the loss flops, and it is timed in the ECO's placed
+layout. The change is confined to the banks, which add per bank the two flops of
+the second candidate, the two of ``refusal_q`` and the logic that picks the second
+entry and the candidates' claims. It must fit in 300 added or moved cells per
+lane, and all four lanes take it.
+
+These lane assertions check the ECO revision.
+
+* A retry never meets a write to its macro.
+* No bank writes and reads one macro in one cycle.
+* A head that was refused in four cycles running is written in the next cycle.
+* The picked claim equals the rule applied in the grant cycle, and a claim names
+  the head of that cycle.
+* A write that the picked claim makes sure is taken.
+* The credit count never exceeds ``STAGE_DEPTH``, and no word is pushed into a
+  full staging FIFO.
 
 Swap order and misuse
 ---------------------

@@ -53,3 +53,5 @@ trunk-e,slu,finish,0.0113,0.000,0.0005,,0,82933,13747.5,cts route and finish sta
 trunk-f,slu,finish,0.0178,0.000,0.0060,,0,83013,13763.1,cts route and finish stages on the stitched top of finish-14 (BUFx12f trunk with double spacing)
 finish-15,slu,finish,0.0175,0.000,0.0046,,0,83814,13779.5,make finish-slu (partition trunk of BUFx12f; flops hung on the trunk; pins padded from three quarters of a step)
 trunk-h,slu,finish,0.0053,0.000,0.0043,,0,83637,13756.4,cts route and finish stages on finish-15's settings with a hold margin of 5 ps
+eco-synth-1,slu_lane,synthesis,-0.0127,-0.0178,,,,19474,9630.8,make eco-synth (late change; the frozen lane gives 19454 cells and -0.0245 ns in the same run)
+eco-bench-1,slu,bench,,,,,,,,make eco-bench-depth ECO_BENCH_DEPTHS="4 31" (late change; all 11 runs pass at both depths)

@@ -77,7 +77,8 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
   top's tree still take about 35 ps of each such path. The partition trunk of run `finish-15` took the tree from
   516 ps to 466 ps, and that layout has so far been through the sign-off's slack and clock checks alone
   ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)).
-- The late change (ECO) is not built.
+- The late change (ECO) is specified, and its RTL is a patch in `eco/` that the build applies to a copy
+  ([runs/eco_rtl.rst](runs/eco_rtl.rst)). It is not yet placed, routed or signed off.
 
 ## Building and testing
 
@@ -93,6 +94,10 @@ to the RTL, and runs the four-state reset check and the scan shift simulation. I
 `make signoff` rebuilds every level, writes the top's bump feed points, runs the whole sign-off on one level at a
 time and then the project's own checks (targets, clock trees, IR drop summed over the levels, flat timing, scan
 shift and the four-state reset check).
+
+The late change is built from a patched copy. `make eco-src` writes `rtl/` and `tb/` with every patch in `eco/`
+applied to `build/eco/src/`, and `make eco-bench`, `make eco-bench-depth` and `make eco-synth` run the bench and
+synthesis on that copy.
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off), the synthesis,
 place-and-route, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), Verilator,
@@ -116,3 +121,4 @@ read from `$FLOW_HOME/platforms/asap7`. Build output goes to `build/`, which you
 | `views/` | the partitions' abstracts and timing views, committed from the build by `make views` |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `doc/` | specification, interface and design review |
+| `eco/` | the late change as patches on the frozen RTL, and the make rules that apply them to a copy |
