@@ -7,7 +7,9 @@ before design work by reviewers who had only the requirements and the plan. They
 worked concrete cases through it and reported each fault with its failing case.
 The first table keeps the fourteen findings of the Design review of the
 architecture plan. A second review of the plan worked four more cases, kept in the
-second table. The tests are testbench runs, selected with ``+test=NAME``.
+second table. The late change was reviewed against its specification and its
+patch to the lane's grant, and the third table keeps those findings. The tests are
+testbench runs, selected with ``+test=NAME``.
 
 Review of the plan
 ==================
@@ -259,3 +261,88 @@ that beats a head that does not claim leaves no loss bit, so the loss bits alone
 cannot tell whether the head was written. The pick uses the read command that the
 request register loads with the loss bits (valid, retry and macro of each bank),
 together with the head's own registers.
+
+Review of the late change
+=========================
+
+The patched lane was simulated on its own at ``STAGE_DEPTH`` 4 to 31, with a lane
+FIFO that sends whenever ``dist_ready`` allows, kernel reads aimed at the heads'
+macros and core resets in mid-collision. Each response came four cycles after
+acceptance with the right data, no word was lost, no head was refused five cycles
+running, and the picked claim matched the rule of the specification. With no
+colliding reads the ECO revision filled at two words per lane per cycle, as the
+base revision does. The faults below come from the remaining cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - 3-word records at ``STAGE_DEPTH`` 31. The kernel reads odd records in
+       every cycle for the first 28 cycles of the fill and then even records
+       (shape 0). After about 150 cycles bank 0 repeats a seven-cycle loop. In
+       cycle ``X`` its credit count is 29, so head A (macro 0) claims and is
+       written. In ``X+1`` the read that lost to A retries and refuses head B
+       (macro 0), and ``dist_ready`` is low. In ``X+2`` B claims at 30 and is
+       written, and in ``X+3`` the second retry passes head C (macro 1). From
+       ``X+4`` to ``X+6`` the count is 28, so head D does not claim and loses to
+       three reads. In ``X+7`` a new word lifts the count to 29 and the loop
+       starts again. The bank writes three words in seven cycles but receives
+       three in six, so the lane accepts 1.71 words per cycle while locked. The
+       half takes 424 cycles at the lane port instead of 384 (0.906 beats per
+       cycle), and the base revision takes 384. When the kernel switches the
+       parity at random about every 64 cycles, halves fill at 0.91 to 0.99
+       beats per cycle. The loop also forms at depths 7, 10 and 16, but not at 4
+       to 6. The workload's colliding pass uses random reads, which kept the
+       banks well below the threshold in the lane simulation, and its AXI
+       figure can hide the loss because the lane FIFO and the reorder buffer
+       absorb 40 cycles.
+     - serious
+     - None within the rule of the requirements. The loop needs only the claim
+       at two words from full, the retry that always wins, and reads that win
+       below the threshold. A claim that holds until the count falls further
+       would break it, but that changes the rule. Unless the rule changes,
+       Known limits must give the figure for the ECO revision, and the choice
+       of the late change must weigh it.
+     - ``+test=workload`` on the ECO revision at ``STAGE_DEPTH`` 4 and 31, with
+       a colliding pass of 3-word records whose kernel reads one record parity
+       in every cycle and switches it once early in the fill. It must report
+       each lane's words accepted per cycle and the cycles from the first beat
+       to the last ``fill_done``, not only AXI beats.
+   * - 2
+     - 8-word records at ``STAGE_DEPTH`` 31 while the kernel reads even records
+       in each cycle. The reads hold each bank near 29 words, which must drain
+       after the last word. ``fill_done`` comes 31 cycles after the last word
+       leaves the lane FIFO when the kernel stops reading then, and 87 cycles
+       after it when the kernel reads on. The base revision takes 6 cycles in
+       both cases. The ECO revision takes 6 and 7 at depth 5, and 17 and 41 at
+       depth 16. With colliding reads the last swap after the last beat
+       therefore comes about 25 cycles later at depth 31 than the 21 cycles
+       that Known limits gives for all depths.
+     - moderate
+     - None in the grant, because the drain is the staging that the rule lets
+       reads fill. Known limits must give the ECO revision's last swap with
+       colliding reads at each listed depth.
+     - ``+test=workload`` on the ECO revision at ``STAGE_DEPTH`` 4, 5, 16 and
+       31. The kernel reads one record parity in every cycle until the last
+       beat and then asks for the swap, and the run reports the cycles from the
+       last beat to the last swap.
+   * - 3
+     - The new lane assertion that the credit count stays within
+       ``STAGE_DEPTH`` compares the five-bit ``credit_q`` with
+       ``5'(STAGE_DEPTH)``. At the design's depth of 31 that value is 31, the
+       largest that the register holds, so the check cannot fail. A bank with
+       all 32 entries full (input register, 30 slots and head) wraps the count
+       to 0, which also reads as an empty bank and lets ``dist_ready`` rise.
+     - minor
+     - Check the step that would pass the limit instead. No cycle may have
+       ``credit_q`` at ``STAGE_DEPTH``, a word for the bank in the placement
+       register and no write. The grant does not change.
+     - The lane assertions in the ECO revision's bench at ``STAGE_DEPTH`` 31,
+       seen to fail once on a patched copy whose ``dist_ready`` ignores the
+       credit count.
