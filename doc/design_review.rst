@@ -168,8 +168,9 @@ Review of the plan
      - The ECO revision's lane assertions (a head refused four cycles running is
        written next, the picked claim equals the rule, the staging stays within
        its depth), and the base bench on the patched RTL at ``STAGE_DEPTH`` 4
-       and 31 (fill rate and stalls in ``+test=workload``). A bench test of the
-       counter's boundary is not written yet.
+       and 31 (fill rate and stalls in ``+test=workload``). In the ECO
+       revision, ``+test=kernel`` runs reads in runs of 4 and 5 on the writes'
+       macros and checks that only the fifth read of a run may lose.
    * - 14
      - With 64-word records, a retry that always wins could leave a backlog, and
        a read could then lose twice in the base revision.
@@ -229,8 +230,10 @@ Second review
      - A retry always wins its macro and the staging head waits one cycle. The
        next cycle's claim and loss prediction treat that head as still pending.
      - The ECO revision's lane assertions (a retry never meets a write to its
-       macro, and the picked claim equals the rule). A bench test of the case
-       is not written yet.
+       macro, and the picked claim equals the rule). In the ECO revision,
+       ``+test=kernel`` fills halves of 8- and 64-word records against runs of
+       4 reads, checks that a loss follows another two cycles later, which is
+       where a retry meets the next claim, and checks the data read back.
    * - 4
      - Descriptor A loads a buffer, the lanes swap, a producer rewrites the
        buffer, and descriptor B loads it again. Lines still among the last four
