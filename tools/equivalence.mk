@@ -22,42 +22,52 @@ BOXES_slu = --blackbox slu_lane --blackbox slu_gather
 
 eqcheck: eqcheck-slu_lane eqcheck-slu_gather eqcheck-slu
 
-# Prove one level's netlist equal to its RTL (another netlist by EQCHECK_NETLIST)
+# Prove one netlist equal to its RTL: top, synthesis folder, work folder, RTL files, netlist, more libraries
 # The checker refuses links and inputs in its own folder, so it runs in the resolved folder with its inputs in
 # in/. Scan outputs are taken off both sides and scan_en is held low. Where the reference holds x or undriven
 # values, they may take any value that serves, as the reference's findings ask.
-eqcheck-slu_lane eqcheck-slu_gather eqcheck-slu: eqcheck-%: build/%/synth/synth.v
+define eqcheck_run
 	@set -e; \
-	netlist=$(or $(EQCHECK_NETLIST),$<); \
-	echo "equivalence: $* against $$netlist"; \
-	work=$$(realpath -m build/$*/eqcheck); \
+	echo "equivalence: $(1) against $(5)"; \
+	work=$$(realpath -m $(3)); \
 	rm -rf $$work; \
 	mkdir -p $$work/in; \
-	libs="$$(cat build/$*/synth/liberty.txt) $(EQCHECK_EXTRA_LIBS)"; \
-	$(GATESYN) ref --top $* $$(for lib in $$libs; do echo --lib $$lib; done) $(BOXES_$*) --ignore-assertions \
-	  --threads 4 --remove-port scan_out --findings $$work/in/ref.found -o $$work/in/ref.v $(SOURCES_$*) \
+	libs="$$(cat $(2)/liberty.txt) $(6)"; \
+	$(GATESYN) ref --top $(1) $$(for lib in $$libs; do echo --lib $$lib; done) $(BOXES_$(1)) --ignore-assertions \
+	  --threads 4 --remove-port scan_out --findings $$work/in/ref.found -o $$work/in/ref.v $(4) \
 	  > $$work/ref.log 2>&1 || { tail -n 20 $$work/ref.log; exit 1; }; \
 	golden_x=free; \
 	if grep -Eq '^(x|undriven|full_case|parallel_case) ' $$work/in/ref.found; then golden_x=dont_care; fi; \
 	echo "equivalence: golden_x $$golden_x"; \
-	python3 scripts/drop_port.py scan_out $$netlist > $$work/in/net.v; \
-	cp -r build/$*/synth/stages $$work/in/stages; \
+	python3 scripts/drop_port.py scan_out $(5) > $$work/in/net.v; \
+	cp -r $(2)/stages $$work/in/stages; \
 	liberty=$$(for lib in $$libs; do printf "'%s', " $$lib; done); \
-	sed -e 's|@TOP@|$*|' -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
-	  -e "s|@CLOCKS@|$(CLOCKS_$*)|" -e 's|@CONTROL_RULE@|$(CONTROL_RULE_$*)|' -e 's|@WALL@|$(EQCHECK_WALL)|' \
+	sed -e 's|@TOP@|$(1)|' -e "s|@LIBERTY@|$${liberty%, }|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	  -e "s|@CLOCKS@|$(CLOCKS_$(1))|" -e 's|@CONTROL_RULE@|$(CONTROL_RULE_$(1))|' -e 's|@WALL@|$(EQCHECK_WALL)|' \
 	  tools/eqcheck.job > $$work/job.yaml; \
 	cd $$work; \
 	start=$$(date +%s); \
 	status=0; \
 	$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	grep -h 'Verdict' eqcheck.log || tail -n 5 eqcheck.log; \
-	echo "equivalence: $* exit $$status after $$(( $$(date +%s) - start )) s"; \
+	echo "equivalence: $(1) exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+endef
+
+# Prove one level's netlist equal to its RTL (another netlist by EQCHECK_NETLIST)
+eqcheck-slu_lane eqcheck-slu_gather eqcheck-slu: eqcheck-%: build/%/synth/synth.v
+	$(call eqcheck_run,$*,build/$*/synth,build/$*/eqcheck,$(SOURCES_$*),$(or $(EQCHECK_NETLIST),$<),$(EQCHECK_EXTRA_LIBS))
+
+# Prove the late change's routed lane equal to the patched RTL, with the hints of its own synthesis
+.PHONY: eqcheck-eco-slu_lane
+eqcheck-eco-slu_lane: $(ECO_LANE)/netlist/final.v $(ECO_LANE)/synth/synth.v
+	$(call eqcheck_run,slu_lane,$(ECO_LANE)/synth,$(ECO_LANE)/eqcheck,$(ECO_SOURCES_slu_lane),$<,$(RVT_LIBS))
 
 # Tool-neutral names for the top Makefile
 EQCHECK_NETLIST ?= $(EQUIVALENCE_NETLIST)
 EQCHECK_EXTRA_LIBS ?= $(EQUIVALENCE_EXTRA_LIBS)
-.PHONY: equivalence equivalence-level-%
+.PHONY: equivalence equivalence-level-% equivalence-eco
 equivalence: eqcheck
 equivalence-level-%: eqcheck-%
 	@true
+equivalence-eco: eqcheck-eco-slu_lane

@@ -56,6 +56,13 @@ build/slu_gather/synth/synth.v: build/slu_gather/synth/inputs.sha256
 build/slu/synth/synth.v: build/slu/synth/inputs.sha256
 	$(call synthesize,slu,$(@D))
 
+# Map a late change's patch logic for area: module, netlist
+define synthesize_patch
+	@echo "synthesis: patch logic $(1) into $(2)"
+	@$(GATESYN) tools/eco_patch.tcl $(1) $(2) > $(2).log 2>&1 || { tail -n 30 $(2).log; exit 1; }
+	@grep -h 'FLOW-040' $(2).log
+endef
+
 # Lane at another staging depth, for sizing (make synth-slu_lane-depth-20)
 synth-slu_lane-depth-%: build/slu_lane/synth/depth_%/synth.v
 	@true

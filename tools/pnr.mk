@@ -3,6 +3,9 @@
 PNR ?= laypnr
 PNR_THREADS ?= 4
 
+# Step of the router's own that layout scripts call after routing, where they look for one
+PNR_ROUTED_REPAIR ?= tools/eco_routed.tcl
+
 # Run one flow script: script, level, input database, output folder, and
 # optionally the corners and the folder that holds the partitions' views.
 # The thread count is pinned, because the placer's result depends on it.
@@ -12,6 +15,7 @@ define pnr_stage
 	@start=$$(date +%s); \
 	FLOW_LEVEL=$(2) FLOW_INPUT=$(3) FLOW_OUTPUT=$(4) FLOW_THREADS=$(PNR_THREADS) \
 	FLOW_NETLIST=$(NETLIST_$(2)) FLOW_SDC=$(SDC_$(2)) FLOW_BLOCKS=$(or $(6),$(FLOW_BUILD)) FLOW_CORNERS="$(5)" \
+	FLOW_ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) \
 	  $(PNR) -exit flow/$(1).tcl > $(4)/$(1)$(if $(5),_$(5)).log 2>&1 \
 	  || { tail -n 30 $(4)/$(1)$(if $(5),_$(5)).log; exit 1; }; \
 	echo "router: $(2) $(1) took $$(( $$(date +%s) - start )) s"
