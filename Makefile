@@ -14,6 +14,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/scan.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tools/equivalence.mk
 -include tools/sim.mk
 -include tools/xprop.mk
@@ -26,6 +27,7 @@ help:
 	@echo "make model     the protocol model checks (outside CI)"
 	@echo "make signoff   every level from a clean checkout, then the sign-off command on each"
 	@echo "make handoff   the views of every level for integration, in both revisions (REVISION=base or eco for one)"
+	@echo "make eco       the late change on the routed lane, its views, the top's GDS with it, and the cell budget"
 
 # Build the documents and stop on any warning
 docs:

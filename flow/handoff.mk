@@ -8,8 +8,9 @@ HANDOFF_MODES = func shift
 
 # The late change replaces the lane's layout alone. The gather partition and
 # the top keep their base layouts, and the top takes the changed lane's views.
+# flow/eco.mk builds the changed lane's layout, GDS and views.
 ECO_BUILD ?= $(FLOW_BUILD)/eco
-ECO_LANE_STAGE ?= eco
+ECO_LANE_STAGE ?= finish
 HANDOFF_BUILD_base = $(FLOW_BUILD)
 HANDOFF_BUILD_eco = $(ECO_BUILD)
 
@@ -53,7 +54,6 @@ $(3)/$(1)_typical.lib $(3)/$(1)_typical.spef &: $(2) flow/abstract.tcl $(FLOW_CO
 endef
 
 $(eval $(call view_rule,slu,$(HANDOFF_LAYOUT_base_slu).odb,$(HANDOFF_VIEWS_base_slu),$(FLOW_BUILD),$(HANDOFF_BLOCKS_base)))
-$(eval $(call view_rule,slu_lane,$(HANDOFF_LAYOUT_eco_slu_lane).odb,$(HANDOFF_VIEWS_eco_slu_lane),$(ECO_BUILD),))
 $(eval $(call view_rule,slu,$(HANDOFF_LAYOUT_eco_slu).odb,$(HANDOFF_VIEWS_eco_slu),$(ECO_BUILD),$(HANDOFF_BLOCKS_eco)))
 
 # Give the ECO top's sessions the base gather partition's views
@@ -73,11 +73,6 @@ $(3): $(2) flow/stream.py $(4) $(5)
 	  -rd allow_empty='fake(ram|regfile).*' -rd out_file=$$@ > $$(@D)/stream.log 2>&1 \
 	  || { tail -n 20 $$(@D)/stream.log; exit 1; }
 endef
-
-$(eval $(call stream_layout,slu_lane,$(HANDOFF_LAYOUT_eco_slu_lane).def,$(HANDOFF_GDS_eco_slu_lane),$(MACRO_LEFS_slu_lane),))
-$(eval $(call stream_layout,slu,$(HANDOFF_LAYOUT_eco_slu).def,$(HANDOFF_GDS_eco_slu),\
-  $(HANDOFF_VIEWS_eco_slu_lane)/slu_lane.lef $(HANDOFF_VIEWS_eco_slu_gather)/slu_gather.lef,\
-  $(HANDOFF_GDS_eco_slu_lane) $(HANDOFF_GDS_eco_slu_gather)))
 
 # Macro LEFs of each level's netlist, by revision
 $(foreach revision,$(REVISIONS),$(foreach level,$(PARTITIONS),$(eval HANDOFF_MACROS_$(revision)_$(level) = $(MACRO_LEFS_$(level)))))

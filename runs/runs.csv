@@ -55,3 +55,6 @@ finish-15,slu,finish,0.0175,0.000,0.0046,,0,83814,13779.5,make finish-slu (parti
 trunk-h,slu,finish,0.0053,0.000,0.0043,,0,83637,13756.4,cts route and finish stages on finish-15's settings with a hold margin of 5 ps
 eco-synth-1,slu_lane,synthesis,-0.0127,-0.0178,,,,19474,9630.8,make eco-synth (late change; the frozen lane gives 19454 cells and -0.0245 ns in the same run)
 eco-bench-1,slu,bench,,,,,,,,make eco-bench-depth ECO_BENCH_DEPTHS="4 31" (late change; all 11 runs pass at both depths)
+eco-1,slu_lane,eco,-0.1721,-1.4486,-0.0018,,0,30046,5869.0,make eco before the copied logic was mapped for area (305 cells added or moved)
+eco-2,slu_lane,eco,-0.2214,-2.0686,0.0007,,0,30025,5866.7,make eco (copied logic mapped for area; 284 cells added or moved)
+eco-2-setup-buffers,slu_lane,eco,-0.0227,-0.0227,0.0004,,0,30143,5875.5,make eco with repair_timing -setup unrestricted (402 cells added or moved; not kept)

@@ -1,0 +1,100 @@
+# Late change on the routed lane
+
+ECO_BUILD ?= build/eco
+ECO_BUDGET ?= 300
+ECO_LANE = $(ECO_BUILD)/slu_lane
+ECO_SOURCES_slu_lane = $(addprefix $(ECO_BUILD)/src/,$(SOURCES_slu_lane))
+ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+ECO_VIEWS = $(addprefix $(ECO_LANE)/abstract/,slu_lane.lef slu_lane_slow.lib slu_lane_fast.lib slu_lane_typical.lib)
+
+.PHONY: eco eco-lane eco-budget eco-budget-bad eco-top eco-scan-shift
+
+eco: eco-lane eco-top eco-budget
+eco-lane: $(ECO_LANE)/finish/slu_lane.gds $(ECO_VIEWS) $(ECO_LANE)/netlist/final.v
+eco-top: $(ECO_BUILD)/slu/finish/slu.gds
+
+# List the cells and connections that take the base layout to the changed netlist, and map the copied
+# cones again for area as one module
+$(ECO_LANE)/diff/changes.txt: build/slu_lane/netlist/final.v $(ECO_LANE)/synth/synth.v flow/eco_diff.py flow/eco_patch.py \
+  tools/eco_patch.tcl
+	@mkdir -p $(@D)
+	@echo "eco: comparing the base layout's netlist with the changed one"
+	@python3 flow/eco_diff.py $(addprefix --liberty ,$(ECO_LIBERTY)) --scan-output 'scan_out*' \
+	  $(word 1,$^) $(word 2,$^) $(@D)/copied.txt > $(@D)/diff.log 2>&1 || { tail -n 20 $(@D)/diff.log; exit 1; }
+	@grep -E '^eco_diff: ([0-9]+ (changed|cells|gates|nets)|feed)' $(@D)/diff.log
+	@python3 flow/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) write $(@D)/copied.txt $(@D)/patch.v
+	$(call synthesize_patch,$(@D)/patch.v,$(@D)/patch_mapped.v)
+	@python3 flow/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) merge $(@D)/copied.txt $(@D)/patch_mapped.v $@
+
+# Edit, place, repair and route the change on the base lane's finished database
+ECO_STAGE = $(ECO_LANE)/finish/slu_lane.odb $(ECO_LANE)/finish/slu_lane.def
+$(ECO_STAGE): export ECO_CHANGES = $(ECO_LANE)/diff/changes.txt
+$(ECO_STAGE): export ECO_CHAINS = build/slu_lane/stitch/chains.txt
+$(ECO_STAGE): export ECO_BUDGET := $(ECO_BUDGET)
+$(ECO_STAGE) &: build/slu_lane/finish/slu_lane.odb $(ECO_LANE)/diff/changes.txt build/slu_lane/stitch/chains.txt \
+  flow/eco.tcl flow/platform.tcl flow/slu_lane.cfg.tcl constraints/slu_lane.sdc $(PNR_ROUTED_REPAIR)
+	$(call pnr_stage,eco,slu_lane,build/slu_lane/finish/slu_lane.odb,$(ECO_LANE)/finish)
+
+# Stream the changed lane to GDS
+$(ECO_LANE)/finish/slu_lane.gds: $(ECO_LANE)/finish/slu_lane.def flow/stream.py
+	@echo "stream: slu_lane into $@"
+	@klayout -zz -r flow/stream.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lef_files="$(abspath $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEFS) $(MACRO_LEFS_slu_lane))" \
+	  -rd gds_files="$(abspath $(PLATFORM_GDS))" -rd def_file=$< -rd top_name=slu_lane \
+	  -rd allow_empty='fake(ram|regfile).*' -rd out_file=$@ > $(@D)/stream.log 2>&1 \
+	  || { tail -n 20 $(@D)/stream.log; exit 1; }
+
+# Write the changed lane's abstract and a timing view of each corner, one corner a session
+$(ECO_LANE)/abstract/slu_lane.lef $(ECO_LANE)/abstract/slu_lane_slow.lib $(ECO_LANE)/abstract/slu_lane_slow.spef &: $(ECO_LANE)/finish/slu_lane.odb flow/abstract.tcl
+	$(call pnr_stage,abstract,slu_lane,$<,$(@D),slow)
+
+$(ECO_LANE)/abstract/slu_lane_fast.lib $(ECO_LANE)/abstract/slu_lane_fast.spef &: $(ECO_LANE)/finish/slu_lane.odb flow/abstract.tcl
+	$(call pnr_stage,abstract,slu_lane,$<,$(@D),fast)
+
+$(ECO_LANE)/abstract/slu_lane_typical.lib $(ECO_LANE)/abstract/slu_lane_typical.spef &: $(ECO_LANE)/finish/slu_lane.odb flow/abstract.tcl
+	$(call pnr_stage,abstract,slu_lane,$<,$(@D),typical)
+
+# Write the changed lane's final netlist
+$(ECO_LANE)/netlist/final.v: $(ECO_LANE)/finish/slu_lane.def scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_LEFS="$(NETLIST_LEFS_slu_lane)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+	  openroad -no_splash -exit scripts/write_netlist.tcl > $(@D)/write.log 2>&1 || { tail -n 20 $(@D)/write.log; exit 1; }
+
+# Stream the base top with the changed lane in each lane's place
+$(ECO_BUILD)/slu/finish/slu.gds: build/slu/finish/slu.def $(ECO_LANE)/finish/slu_lane.gds $(ECO_LANE)/abstract/slu_lane.lef \
+  build/slu_gather/finish/slu_gather.gds build/slu_gather/abstract/slu_gather.lef flow/stream.py
+	@mkdir -p $(@D)
+	@echo "stream: slu with the changed lane into $@"
+	@klayout -zz -r flow/stream.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lef_files="$(abspath $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEFS) $(ECO_LANE)/abstract/slu_lane.lef \
+	    build/slu_gather/abstract/slu_gather.lef)" \
+	  -rd gds_files="$(abspath $(PLATFORM_GDS) $(ECO_LANE)/finish/slu_lane.gds build/slu_gather/finish/slu_gather.gds)" \
+	  -rd def_file=$< -rd top_name=slu -rd allow_empty='fake(ram|regfile).*' -rd out_file=$@ > $(@D)/stream.log 2>&1 \
+	  || { tail -n 20 $(@D)/stream.log; exit 1; }
+
+# Hold the changed lane to the cell budget against the base lane, by cell name and place
+eco-budget: build/slu_lane/finish/slu_lane.def $(ECO_LANE)/finish/slu_lane.def scripts/eco_budget.py
+	@python3 scripts/eco_budget.py $(word 1,$^) $(word 2,$^) --budget $(ECO_BUDGET) --list $(ECO_LANE)/finish/budget.txt
+
+# Give the check a budget of 10 cells and then a missing layout, and expect it to fail on both
+eco-budget-bad: build/slu_lane/finish/slu_lane.def $(ECO_LANE)/finish/slu_lane.def scripts/eco_budget.py
+	@mkdir -p $(ECO_BUILD)/budget_check
+	@if python3 scripts/eco_budget.py $(word 1,$^) $(word 2,$^) --budget 10 > $(ECO_BUILD)/budget_check/small.log 2>&1; then \
+	  cat $(ECO_BUILD)/budget_check/small.log; echo "eco_budget: passed a budget of 10 cells"; exit 1; \
+	fi
+	@grep -q '^FAIL eco_budget: .* over the budget of 10$$' $(ECO_BUILD)/budget_check/small.log \
+	  || { echo "eco_budget: the small budget failed for another reason"; cat $(ECO_BUILD)/budget_check/small.log; exit 1; }
+	@if python3 scripts/eco_budget.py $(word 1,$^) $(ECO_BUILD)/budget_check/missing.def > $(ECO_BUILD)/budget_check/missing.log 2>&1; then \
+	  cat $(ECO_BUILD)/budget_check/missing.log; echo "eco_budget: passed a missing layout"; exit 1; \
+	fi
+	@grep -q '^FAIL eco_budget: cannot read' $(ECO_BUILD)/budget_check/missing.log \
+	  || { echo "eco_budget: the missing layout failed for another reason"; cat $(ECO_BUILD)/budget_check/missing.log; exit 1; }
+	@echo "eco_budget: failed on a budget of 10 cells and on a missing layout, as it must"
+
+# Shift a pattern through every scan chain of the changed lane, the new flops among them
+eco-scan-shift: $(ECO_LANE)/netlist/final.v $(ECO_LANE)/finish/slu_lane.def scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	@mkdir -p $(ECO_LANE)/scan
+	@cp $(ECO_LANE)/netlist/final.v $(ECO_LANE)/scan/slu_lane.v
+	@cp $(ECO_LANE)/finish/chains.txt $(ECO_LANE)/scan/chains.txt
+	@python3 scripts/scan_shift.py slu_lane --stitched $(ECO_LANE)/scan --out $(ECO_BUILD)/scan

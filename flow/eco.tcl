@@ -1,0 +1,780 @@
+# Late change on the routed lane
+
+# Read the finished base lane and its constraints
+source flow/platform.tcl
+read_db $::env(FLOW_INPUT)
+set output $::env(FLOW_OUTPUT)
+set reports $output/reports
+file mkdir $reports
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Name queries
+# The database keeps the netlist's brackets in cell names escaped, as in u_bank0.credit_q\[0\].
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc bank_of {name} {
+  if {[regexp {^u_bank(\d+)\.} $name -> bank]} {
+    return $bank
+  }
+  return ""
+}
+
+# Cell and net queries
+proc microns {value} {
+  global dbu
+  return [format %.3f [expr {double($value) / $dbu}]]
+}
+
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[[$inst getMaster] findMTerm SI] ne "NULL"}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc count_added {} {
+  global block base_places
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $base_places [$inst getName]] && ![string match FILLER* [master_of $inst]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Lock or free the base cells that are placed
+proc lock_base {status} {
+  global block base_places
+  foreach inst [$block getInsts] {
+    if {[dict exists $base_places [$inst getName]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+# Keep the base placement, which no unchanged cell may leave
+set base_places [dict create]
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} {
+    dict set base_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+}
+puts "eco: base layout of [dict size $base_places] cells"
+
+# Take the fill out and open an incremental routing session
+remove_fillers
+global_route -start_incremental
+
+# Read the list of changes
+set changes [open $::env(ECO_CHANGES)]
+set records [split [string trim [read $changes]] \n]
+close $changes
+
+# Find the net behind a reference of the list
+set touched [dict create]
+set new_nets [dict create]
+proc touch {net} {
+  global touched
+  dict set touched [$net getName] $net
+}
+
+proc resolve {reference} {
+  global block new_nets
+  set rest [string range $reference [expr {[string first : $reference] + 1}] end]
+  switch -- [lindex [split $reference :] 0] {
+    new {
+      if {![dict exists $new_nets $rest]} {
+        set net [odb::dbNet_create $block eco_net[string trim $rest _]]
+        dict set new_nets $rest $net
+      }
+      return [dict get $new_nets $rest]
+    }
+    net {
+      set net [$block findNet $rest]
+      if {$net eq "NULL"} {
+        set net [$block findNet [db_name $rest]]
+      }
+    }
+    port {
+      set port [$block findBTerm $rest]
+      if {$port eq "NULL"} {
+        error "no port $rest"
+      }
+      set net [$port getNet]
+
+      # Take an input's signal behind its port buffer and the hold buffers in a row after it, which
+      # keep the hold margin of the kernel inputs
+      while 1 {
+        set loads [loads_of $net]
+        if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [master_of [[lindex $loads 0] getInst]]]} {
+          break
+        }
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+    }
+    pin {
+      set split [string last / $rest]
+      set inst [$block findInst [db_name [string range $rest 0 [expr {$split - 1}]]]]
+      if {$inst eq "NULL"} {
+        error "no cell for $reference"
+      }
+      set iterm [$inst findITerm [string range $rest [expr {$split + 1}] end]]
+      set net [$iterm getNet]
+    }
+    default {
+      error "unknown reference $reference"
+    }
+  }
+  if {$net eq "NULL"} {
+    error "no net for $reference"
+  }
+  return $net
+}
+
+# Connect a pin to a new net, and remember the driver that it leaves
+set sweep {}
+proc reconnect {iterm net} {
+  global sweep
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    set driver [driver_of $old]
+    if {$driver ne "NULL"} {
+      lappend sweep [$driver getInst]
+    }
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# Add the new cells and flops. Flops become scan flops at once, on the scan enable and clock that
+# placement chooses for them.
+set new_cells {}
+set new_flops [dict create]
+foreach record $records {
+  set fields [split $record]
+  lassign $fields kind name master_name
+  if {$kind ni {cell flop}} {
+    continue
+  }
+  if {$kind eq "flop"} {
+    set master_name [scan_twin $master_name]
+    set inst_name [db_name $name]
+  } else {
+    set inst_name eco[string trim $name _]
+  }
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $inst_name]
+  lappend new_cells $inst
+  foreach connection [lrange $fields 3 end] {
+    lassign [split $connection =] pin reference
+    if {[string match clock:* $reference]} {
+      dict set new_flops $inst [string range $reference 6 end]
+      continue
+    }
+    set net [resolve $reference]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+}
+puts "eco: added [llength $new_cells] cells, [dict size $new_flops] of them flops"
+
+# Feed the chosen loads of old nets from new signals
+set fed 0
+foreach record $records {
+  set fields [split $record]
+  if {[lindex $fields 0] ne "feed"} {
+    continue
+  }
+  set net [resolve [lindex $fields 1]]
+  foreach load [lrange $fields 2 end] {
+    set split [string last / $load]
+    set inst [$block findInst [db_name [string range $load 0 [expr {$split - 1}]]]]
+    reconnect [$inst findITerm [string range $load [expr {$split + 1}] end]] $net
+    incr fed
+  }
+}
+puts "eco: $fed old loads fed from new signals"
+
+# Join the changed endpoints to their new cones
+set endpoints 0
+foreach record $records {
+  set fields [split $record]
+  switch [lindex $fields 0] {
+    endpoint {
+      lassign $fields kind name pin reference
+      set inst [$block findInst [db_name $name]]
+      reconnect [$inst findITerm $pin] [resolve $reference]
+      incr endpoints
+    }
+    port {
+      lassign $fields kind name reference
+      set driver [driver_of [[$block findBTerm $name] getNet]]
+      if {$driver eq "NULL" || ![string match BUF* [master_of [$driver getInst]]]} {
+        error "output $name has no port buffer"
+      }
+      reconnect [[$driver getInst] findITerm A] [resolve $reference]
+      incr endpoints
+    }
+    clock {
+      error "a changed clock ($record) is not supported"
+    }
+  }
+}
+puts "eco: $endpoints endpoints joined to new cones"
+
+# Take out the removed registers, and close their scan chains behind them. The next flop's scan input may
+# lie behind hold buffers, which then take the chain's net.
+set removed 0
+foreach record $records {
+  lassign [split $record] kind name
+  if {$kind ne "remove"} {
+    continue
+  }
+  set inst [$block findInst [db_name $name]]
+  set scan_in [[$inst findITerm SI] getNet]
+  foreach load [loads_of [[$inst findITerm QN] getNet]] {
+    if {[[$load getMTerm] getName] eq "SI" || [regexp {^(BUF|HB)} [master_of [$load getInst]]]} {
+      reconnect $load $scan_in
+    }
+  }
+  set data [[$inst findITerm D] getNet]
+  touch $data
+  lappend sweep [[driver_of $data] getInst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      touch [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+}
+puts "eco: removed $removed registers"
+
+# Sweep the gates that drive nothing any more, back through their cones. The sweep goes by name,
+# since a gate may be queued again after it is gone.
+set sweep [concat [lmap inst $sweep {$inst getName}] [lmap inst $new_cells {$inst getName}]]
+set new_names [lmap inst $new_cells {$inst getName}]
+set dead 0
+set dead_new 0
+while {[llength $sweep] > 0} {
+  set inst [$block findInst [lindex $sweep end]]
+  set sweep [lrange $sweep 0 end-1]
+  if {$inst eq "NULL" || [$inst isBlock] || [regexp {^(DFF|SDF|ICG|TAPCELL|FILLER|DECAP)} [master_of $inst]]} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [loads_of $net]] > 0 || [llength [$net getBTerms]] > 0)} {
+      set used 1
+    }
+  }
+  if {$used} {
+    continue
+  }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    touch $net
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $net
+    } elseif {[driver_of $net] ne "NULL"} {
+      lappend sweep [[[driver_of $net] getInst] getName]
+    }
+  }
+  if {[dict exists $base_places [$inst getName]]} {
+    incr dead
+  } else {
+    incr dead_new
+  }
+  odb::dbInst_destroy $inst
+  foreach net $outputs {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+  }
+}
+set new_cells {}
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend new_cells $inst
+  }
+}
+puts "eco: removed $dead old gates that drove nothing, and $dead_new new ones; [llength $new_cells] new cells stay"
+
+# Drop the nets that are left with no pin
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched $name
+    odb::dbNet_destroy $net
+  }
+}
+
+# Find the grant rooms that the floorplan kept free beside the macros' enable pins
+set rooms {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend rooms [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $rooms] == 0} {
+  error "the layout has no grant rooms"
+}
+
+# Aim each new cell at the placed cells that it connects to. Passes let cells that meet only new cells
+# follow those aimed before them.
+set targets [dict create]
+for {set pass 0} {$pass < 8} {incr pass} {
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[dict exists $base_places [$neighbour getName]]} {
+          lassign [$neighbour getLocation] x y
+        } elseif {[dict exists $targets $neighbour]} {
+          lassign [dict get $targets $neighbour] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set targets $inst [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+}
+
+# Put each new cell in the room nearest its aim, at the room's point nearest that aim
+set room_use [dict create]
+foreach inst $new_cells {
+  if {![dict exists $targets $inst]} {
+    error "new cell [$inst getName] connects to no placed cell"
+  }
+  lassign [dict get $targets $inst] x y
+  set best ""
+  foreach room $rooms {
+    lassign $room x0 y0 x1 y1
+    set px [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}]
+    set py [expr {min(max($y, $y0), $y1 - [[$inst getMaster] getHeight])}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $room
+      set best_distance $distance
+      set best_point [list $px $py]
+    }
+  }
+  dict incr room_use $best
+  $inst setLocation {*}$best_point
+  $inst setPlacementStatus PLACED
+}
+dict for {room count} $room_use {
+  lassign $room x0 y0 x1 y1
+  puts "eco: $count cells in the room at ([microns $x0] [microns $y0]) to ([microns $x1] [microns $y1])"
+}
+
+# Legalize the new cells alone
+lock_base LOCKED
+detailed_placement
+lock_base PLACED
+check_placement
+
+# Join each new flop to the nearest leaf of its own clock in its bank: the net of a leaf buffer or of a
+# clock gate's output that clocks other flops of the bank, and whose driver or flops come nearest the new
+# flop, so that the leaf's wire grows least. Each new flop already on a leaf counts as 10 um more, since
+# a few far flops on one leaf break the 50 ps slew target of the tree.
+proc clock_root {net} {
+  while 1 {
+    if {[llength [$net getBTerms]] > 0} {
+      return port:[[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [master_of $inst]]} {
+      return pin:[$inst getName]/[[$driver getMTerm] getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst] || [dict exists $new_flops $inst]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[driver_of $net] ne "NULL"} {
+    dict lappend leaves [list [clock_root $net] [bank_of [$inst getName]]] $net
+  }
+}
+
+set leaf_use [dict create]
+dict for {inst root} $new_flops {
+  if {[regexp {^pin:(.*)/(\w+)$} $root -> gate pin]} {
+    set root pin:[db_name $gate]/$pin
+  }
+  set key [list $root [bank_of [$inst getName]]]
+  if {![dict exists $leaves $key]} {
+    error "no leaf of $root clocks the bank of [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach net [lsort -unique [dict get $leaves $key]] {
+    set uses [expr {[dict exists $leaf_use [$net getName]] ? [dict get $leaf_use [$net getName]] : 0}]
+    set extra [expr {10 * $dbu * $uses}]
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance + $extra < $best_cost} {
+        set best $net
+        set best_cost [expr {$distance + $extra}]
+        set best_distance $distance
+      }
+    }
+  }
+  [$inst findITerm CLK] connect $best
+  dict incr leaf_use [$best getName]
+  touch $best
+  puts "eco: [$inst getName] on clock leaf [$best getName], [microns $best_distance] um from its nearest pin"
+}
+
+# Insert each new flop into a scan chain behind the nearest flop of its bank that has a successor,
+# and give it that flop's scan enable
+set chain_after [dict create]
+dict for {inst root} $new_flops {
+  lassign [$inst getLocation] x y
+  set bank [bank_of [$inst getName]]
+  set best ""
+  foreach other [$block getInsts] {
+    if {![is_scan_flop $other] || [dict exists $new_flops $other] || [bank_of [$other getName]] ne $bank} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    set successor ""
+    set frontier [list [[$other findITerm QN] getNet]]
+    while {[llength $frontier] > 0 && $successor eq ""} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach load [loads_of $net] {
+        set load_inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "SI"} {
+          set successor $load
+          break
+        }
+        if {[string match BUF* [master_of $load_inst]]} {
+          lappend frontier [[$load_inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$successor ne ""} {
+      set best $other
+      set best_distance $distance
+      set best_successor $successor
+    }
+  }
+  if {$best eq ""} {
+    error "no scan flop with a successor in the bank of [$inst getName]"
+  }
+  set feed [$best_successor getNet]
+  $best_successor disconnect
+  $best_successor connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect $feed
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+  touch $feed
+  touch [[$best findITerm SE] getNet]
+  if {[dict exists $chain_after [$best getName]]} {
+    dict set chain_after [$inst getName] [dict get $chain_after [$best getName]]
+  }
+  dict set chain_after [$best getName] [$inst getName]
+  puts "eco: [$inst getName] in a chain behind [$best getName], ahead of [[$best_successor getInst] getName]"
+}
+
+# Write the chains with the new flops in them
+if {[info exists ::env(ECO_CHAINS)]} {
+  set file [open $::env(ECO_CHAINS)]
+  set lines [split [string trim [read $file] \n] \n]
+  close $file
+  set chains {}
+  foreach line $lines {
+    if {[string match "chain *" $line]} {
+      lappend chains [list $line {}]
+      continue
+    }
+    set name [string trim $line]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set members [lindex $chains end 1]
+    lappend members $name
+    while {[dict exists $chain_after $name]} {
+      set name [dict get $chain_after $name]
+      lappend members $name
+    }
+    lset chains end 1 $members
+  }
+  set file [open $output/chains.txt w]
+  foreach chain $chains {
+    lassign $chain header members
+    if {[regexp {length \d+} $header]} {
+      regsub {length \d+} $header "length [llength $members]" header
+    }
+    puts $file $header
+    foreach name $members {
+      puts $file "  $name"
+    }
+  }
+  close $file
+  puts "eco: wrote $output/chains.txt"
+}
+
+global_connect
+
+# Find the changed paths: the cones behind the changed endpoints and the new flops, and the logic that
+# the new flops feed, each up to the registers, macros and ports
+set changed_cells [dict create]
+set changed_nets [dict create]
+proc is_leaf {inst} {
+  return [expr {[$inst isBlock] || [regexp {^(DFF|SDF|ICG)} [master_of $inst]]}]
+}
+
+proc walk {net direction} {
+  global changed_cells changed_nets
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $changed_nets [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    dict set changed_nets [$net getName] $net
+    if {$direction eq "back"} {
+      set driver [driver_of $net]
+      set next [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+    } else {
+      set next [lmap load [loads_of $net] {$load getInst}]
+    }
+    foreach inst $next {
+      if {[is_leaf $inst]} {
+        continue
+      }
+      dict set changed_cells [$inst getName] $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}
+            && [$iterm isOutputSignal] == ($direction ne "back")} {
+          lappend frontier [$iterm getNet]
+        }
+      }
+    }
+  }
+}
+
+foreach record $records {
+  set fields [split $record]
+  switch [lindex $fields 0] {
+    endpoint {
+      walk [[[$block findInst [db_name [lindex $fields 1]]] findITerm [lindex $fields 2]] getNet] back
+    }
+    feed {
+      walk [resolve [lindex $fields 1]] forward
+    }
+  }
+}
+dict for {inst root} $new_flops {
+  walk [[$inst findITerm D] getNet] back
+  walk [[$inst findITerm QN] getNet] forward
+}
+foreach inst $new_cells {
+  dict set changed_cells [$inst getName] $inst
+}
+dict for {name net} $touched {
+  dict set changed_nets $name $net
+}
+puts "eco: [dict size $changed_cells] cells and [dict size $changed_nets] nets on the changed paths"
+
+# Repair the changed paths alone: every other cell and net is held as it is, and the cells outside the
+# new ones stay locked where they are
+proc hold_unchanged {held} {
+  global block changed_cells changed_nets
+  foreach net [$block getNets] {
+    if {![dict exists $changed_nets [$net getName]]} {
+      $net setDoNotTouch $held
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $changed_cells [$inst getName]]} {
+      $inst setDoNotTouch $held
+    }
+  }
+}
+
+# Time the placed edit
+estimate_parasitics -placement
+set edit_setup [sta::worst_slack -max]
+set edit_hold [sta::worst_slack -min]
+puts [format "eco: placed edit, setup %.1f ps, hold %.1f ps" $edit_setup $edit_hold]
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/edit_setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/edit_hold.rpt
+
+# Repair slews and hold with buffers, and setup by sizes and pin swaps alone, since a setup repair that
+# buffers spends cells of the budget without bound
+set edit_names [lmap inst $new_cells {$inst getName}]
+hold_unchanged 1
+lock_base LOCKED
+repair_design -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -sequence {unbuffer size swap vt_swap}
+repair_timing -hold -hold_margin $hold_margin
+
+# Let the resized cells find room, since a larger size may overlap a neighbour. The repair may have
+# taken buffers out, so cells are looked up by name.
+foreach name [dict keys $changed_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict exists $base_places $name] && [master_of $inst] ne [lindex [dict get $base_places $name] 3]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+lock_base PLACED
+hold_unchanged 0
+check_placement
+
+# Route the nets of the repair's cells and of resized or moved cells again
+set repaired 0
+set earlier [dict create]
+foreach name $edit_names {
+  dict set earlier $name 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $earlier $name] || [string match FILLER* [master_of $inst]]} {
+    continue
+  }
+  if {[dict exists $base_places $name]} {
+    lassign [dict get $base_places $name] x y orient master_name
+    if {[$inst getLocation] eq [list $x $y] && [master_of $inst] eq $master_name} {
+      continue
+    }
+  } else {
+    incr repaired
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      touch [$iterm getNet]
+    }
+  }
+}
+estimate_parasitics -placement
+puts [format "eco: repair added %d cells, %d cells added in all, setup %.1f ps, hold %.1f ps" \
+  $repaired [count_added] [sta::worst_slack -max] [sta::worst_slack -min]]
+global_connect
+
+# Route the touched nets again, globally and in detail. Repair may have taken some of them out.
+dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations -verbose 1
+
+# Repair on the routed wires where the tools give a step for it, keeping 2 ps of hold, within which
+# sign-off's extraction agreed with the flow's
+set routed_hold_margin 2
+if {[info exists ::env(FLOW_ROUTED_REPAIR)] && $::env(FLOW_ROUTED_REPAIR) ne ""} {
+  hold_unchanged 1
+  lock_base LOCKED
+  source $::env(FLOW_ROUTED_REPAIR)
+  lock_base PLACED
+  hold_unchanged 0
+}
+
+# Count the router's markers
+set router_violations 0
+if {[file exists $reports/drc.rpt]} {
+  set drc [open $reports/drc.rpt]
+  set router_violations [regexp -all -line {^violation type} [read $drc]]
+  close $drc
+}
+
+# Fill the rows again
+filler_placement $filler_masters
+global_connect
+check_placement
+write_stage
+
+# Time the routed change at both corners
+read_routed_parasitics $output/$level.spef
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_clock_skew -scenes slow > $reports/skew.rpt
+write_summary $reports/summary.txt [concat [list \
+  router_violations $router_violations \
+  eco_cells_added [count_added] \
+  eco_gates_removed [expr {$dead + $removed}] \
+  eco_flops_added [dict size $new_flops] \
+  eco_edit_setup_ps [format %.1f $edit_setup] \
+  eco_edit_hold_ps [format %.1f $edit_hold]] [clock_figures {slow fast}]]

@@ -1,0 +1,91 @@
+# Lane partition sign-off, late change
+include = "signoff/slu_lane.limits.toml"
+name = "eco_slu_lane"
+design = "designs/eco/slu_lane.json"
+
+[files]
+synth = "build/eco/slu_lane/synth/synth.v"
+def = "build/eco/slu_lane/finish/slu_lane.def"
+gds = "build/eco/slu_lane/finish/slu_lane.gds"
+
+# The change starts from the base lane as routed. Outline, pins and the clock tree stay; the new flops join
+# leaves of the tree.
+[frozen]
+start = "build/slu_lane/finish/slu_lane.def"
+keep = ["outline", "pins", "pin_order", "clock_tree"]
+except = ["u_bank*.refusal_q*", "u_bank*.behind_valid_q*", "u_bank*.behind_macro_q*"]
+reason = "the late change adds a refusal count and a claim for the entry behind the head to every bank, and these flops join existing clock leaves of their bank"
+
+# At most 300 cells of the lane added or moved, by the specification's section Bank collisions in the late change
+[[goal]]
+figure = "cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 300
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slu_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slu_lane.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Macros of the other levels, which the top-level testbench simulates too
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Record lengths run from 1 to 64, and the lane keeps the length minus one in six bits, so the top bit of
+# fill_length changes nothing that the lane stores
+[[allow]]
+what = "unread_input"
+names = ["fill_length[6]"]
+reason = "legal lengths are 1 to 64, and the lane uses only the length minus one, which fits in six bits"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the change's flops are put into those chains"
+
+# Kernel read port: the top's 300 ps plus its port buffer and wire
+[[timing.port]]
+name = ["krd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Registered partition ports, with a register beside the pin on both sides
+[[timing.port]]
+name = ["dist_*", "fill_*", "rst_core_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Clock and scan enable in functional mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
