@@ -130,4 +130,4 @@ name = "clock_slew_weak_tree"
 build = "make clock-slew-bad && cp build/checks/bad/slew/slu_lane.def build/slu_lane/finish/slu_lane.def"
 command = "make clock-slew LEVELS=slu_lane"
 says = "FAIL clock_slew/func/SS"
-needs = ["build/slu_lane/finish/slu_lane.def", "build/slu_lane/finish/slu_lane.spef"]
+needs = ["build/slu_lane/finish/slu_lane.def", "build/slu_lane/finish/slu_lane.spef", "build/signoff/slu_lane/parasitics/SS.spef", "build/signoff/slu_lane/parasitics/TT.spef", "build/signoff/slu_lane/parasitics/FF.spef"]
