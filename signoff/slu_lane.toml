@@ -125,9 +125,10 @@ command = "make xprop-slu_lane-netlist -o build/slu_lane/synth/synth.v -o build/
 says = "xprop: krd_half is unknown"
 needs = ["build/slu_lane/synth/synth.v", "build/slu_gather/synth/synth.v", "build/slu/synth/synth.v"]
 
+# The copy holds no sign-off parasitics, so the check is pointed at the flow's own extraction
 [[fault]]
 name = "clock_slew_weak_tree"
 build = "make clock-slew-bad && cp build/checks/bad/slew/slu_lane.def build/slu_lane/finish/slu_lane.def"
-command = "make clock-slew LEVELS=slu_lane"
+command = "make clock-slew LEVELS=slu_lane SIGNOFF_RUN=build/checks/no_run/%s"
 says = "FAIL clock_slew/func/SS"
-needs = ["build/slu_lane/finish/slu_lane.def", "build/slu_lane/finish/slu_lane.spef", "build/signoff/slu_lane/parasitics/SS.spef", "build/signoff/slu_lane/parasitics/TT.spef", "build/signoff/slu_lane/parasitics/FF.spef"]
+needs = ["build/slu_lane/finish/slu_lane.def", "build/slu_lane/finish/slu_lane.spef"]
