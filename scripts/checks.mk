@@ -10,7 +10,7 @@ CLOCK_MODES = func shift
 CHECK_PHYSICAL = TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 quiet = grep -v -E '^\[(INFO|WARNING)|^Warning'
 
-.PHONY: check-targets check-targets-bad clock-report clock-report-bad clock-slew clock-slew-bad ir-sum ir-sum-bad flat-timing \
+.PHONY: check-targets check-targets-bad clock-report clock-report-bad clock-slew clock-slew-bad clock-slew-weak ir-sum ir-sum-bad flat-timing \
   flat-timing-bad
 
 # Check the targets on each level's layout
@@ -98,7 +98,16 @@ clock-slew:
 
 # Put the lane's clock tree on weak buffers and expect the slew to fail, then
 # ask for a stage without parasitics and expect the check to say so
-clock-slew-bad:
+clock-slew-bad: clock-slew-weak
+	@if $(call clock_slew,slu_lane,func,SLEW_STAGE=cts SLEW_OUT=$(CHECK_DIR)/bad/slew) > $(CHECK_DIR)/bad/slew/unrouted.log 2>&1; then \
+	  $(quiet) $(CHECK_DIR)/bad/slew/unrouted.log; echo "clock_slew: passed without parasitics"; exit 1; \
+	fi
+	@grep -E '^FAIL' $(CHECK_DIR)/bad/slew/unrouted.log || true
+	@grep -q '^FAIL sources: no parasitics ' $(CHECK_DIR)/bad/slew/unrouted.log \
+	  || { echo "clock_slew: the stage without parasitics failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/slew/unrouted.log; exit 1; }
+	@echo "clock_slew: failed on the weak tree and without parasitics, as it must"
+
+clock-slew-weak:
 	@mkdir -p $(CHECK_DIR)/bad/slew
 	@layout=$(FLOW_BUILD)/slu_lane/$(CHECK_STAGE)/slu_lane.def; \
 	test -f $$layout || { echo "clock_slew: no $$layout"; exit 1; }; \
@@ -110,13 +119,6 @@ clock-slew-bad:
 	@grep -E '^(FAIL|PASS) ' $(CHECK_DIR)/bad/slew/weak.log || true
 	@grep -q -E '^FAIL clock_slew/func/SS: worst [0-9.]+ ps at [^ ]+ \([a-z]+\), [0-9]+ pins over' $(CHECK_DIR)/bad/slew/weak.log \
 	  || { echo "clock_slew: the weak tree failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/slew/weak.log; exit 1; }
-	@if $(call clock_slew,slu_lane,func,SLEW_STAGE=cts SLEW_OUT=$(CHECK_DIR)/bad/slew) > $(CHECK_DIR)/bad/slew/unrouted.log 2>&1; then \
-	  $(quiet) $(CHECK_DIR)/bad/slew/unrouted.log; echo "clock_slew: passed without parasitics"; exit 1; \
-	fi
-	@grep -E '^FAIL' $(CHECK_DIR)/bad/slew/unrouted.log || true
-	@grep -q '^FAIL sources: no parasitics ' $(CHECK_DIR)/bad/slew/unrouted.log \
-	  || { echo "clock_slew: the stage without parasitics failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/slew/unrouted.log; exit 1; }
-	@echo "clock_slew: failed on the weak tree and without parasitics, as it must"
 
 # Add the top's static IR drop to each partition's
 ir-sum:

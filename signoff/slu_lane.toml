@@ -128,7 +128,7 @@ needs = ["build/slu_lane/synth/synth.v", "build/slu_gather/synth/synth.v", "buil
 # The copy holds no sign-off parasitics, so the check is pointed at the flow's own extraction
 [[fault]]
 name = "clock_slew_weak_tree"
-build = "make clock-slew-bad SIGNOFF_RUN=build/checks/no_run/%s && cp build/checks/bad/slew/slu_lane.def build/slu_lane/finish/slu_lane.def"
+build = "make clock-slew-weak SIGNOFF_RUN=build/checks/no_run/%s && cp build/checks/bad/slew/slu_lane.def build/slu_lane/finish/slu_lane.def"
 command = "make clock-slew LEVELS=slu_lane SIGNOFF_RUN=build/checks/no_run/%s"
 says = "FAIL clock_slew/func/SS"
 needs = ["build/slu_lane/finish/slu_lane.def", "build/slu_lane/finish/slu_lane.spef"]
