@@ -125,3 +125,66 @@ Open
   made, and the bench was not run on the patched RTL here.
 * The script's paths for a removed register, a changed output port and a new clock gate were not exercised,
   since the patch has none of them. A new clock gate or a register that changes its clock stops the script.
+
+Timing of the change
+--------------------
+
+The patch was rewritten for timing with the same claims and the same cycle behaviour at the ports. The write
+decision and the expected write now pick results that are computed ahead of them:
+
+* The ready compare is made for none, one and two sure writes (``room_fits``), and ``write`` and
+  ``write_expected`` select the result last, so the adder no longer lies behind the late select.
+* ``next_write`` is judged for both claims (``write_expected``) and picked by ``write``.
+* The first three entries of two cycles ahead are found at fixed positions, and ``write`` picks the claim and
+  the entry behind it at the registers.
+
+The rewritten bank was proved equal to the first patch, register for register, by an inductive equivalence
+check at ``STAGE_DEPTH`` 31 and 4, and the check fails on a changed room. ``make eco-bench-depth`` passes all
+eleven runs at both depths with the figures of the first patch (224 and 1835 stall cycles).
+
+Computing the claim's credit anew for both outcomes took 353 copied gates, so the claim keeps the base lane's
+``credit_next``. The cells of the edit that aim more than 10 um from every grant room are now placed at their
+aim (``ECO_ROOM_REACH`` in ``flow/eco.tcl``). Otherwise the select crosses the 15 to 40 um between the grant
+logic and the rooms twice.
+
+==================================  ==========  ==========  ==========  ==========
+Worst setup at SS (ps)              First run   Rewrite,    Rewrite,    Rewrite, at aim,
+                                                rooms       at aim      cones as synthesized
+==================================  ==========  ==========  ==========  ==========
+``u_distribution.ready_q``          -221.4      -153.1      -120.4      -85.2
+``u_bankN.claim_valid_q``           -160.3      -142.4      -110.5      -88.8
+``u_bankN.behind_valid_q``          -124.4      -82.9       -56.6       -74.6
+``u_bankN.credit_q[4]``             -47.3       -184.7      -129.5      -85.1
+``u_request.loss_q``                -43.8       -94.3       -113.6      -93.4
+Cells added or moved                284         367         315         352
+==================================  ==========  ==========  ==========  ==========
+
+The first column is from an older base lane, and the others are from the final base lane. Hold at FF is
++0.6 ps in the third column and +0.1 ps in the fourth. None of the rewrites meets both the clock and the budget,
+and each goes over the budget, so ``make eco`` keeps the first patch, with every new cell in a grant room, which
+stays within 300 cells. The rewritten patch and the placement at the cells' aim were tried in a scratch tree and
+are not in the project.
+
+The worst path is now base logic. The grant's ``write`` (an ``OA331x1``) and its inverter, an ``INVx1``
+with 14 loads, also drive the new cells, and the credit count behind them slows down::
+
+    _20093_/Y (OA331x1_ASAP7_75t_L)    10   10.7  137.8   93.7  556.2
+    _27783_/Y (INVx1_ASAP7_75t_R)      14   16.2  191.4  137.5  693.7
+    u_bank1.credit_q[4]$_DFFE_PP_/D                           1064.0   -129.5 slack
+
+The ready path runs through the new words-due adder, which is mapped for area into ``OR5`` and ``AND5``
+chains (about 300 ps after the adder's first full adder). Mapping the patch for a short period gave 377 gates,
+more than the 303 copied, so the copy was kept as synthesized. That gained 36 ps but took 37 more cells.
+
+Open
+~~~~
+
+* The best rewrite misses setup by 129.5 ps at SS (93.4 ps with the cones as synthesized) with 15 cells over
+  the budget (52 over). The kept first patch stays within the budget and misses by more.
+* The late ``write`` needs its own driver for the new loads. The setup repair may not buffer within the budget,
+  and about 40 cells would have to be freed in the copied logic to afford it.
+* The sign-off command read the third column's layout at -109.6 ps of setup at SS and +122.5 ps at FF, with
+  +0.8 ps of hold at FF. Its frozen check passes, and electrical now passes on every limit, so the pending row
+  for the scan-enable tree has nothing left to hold. Only the frozen, slack, electrical and goals checks were
+  run.
+  The equivalence check of the routed lane and the scan shift were not run on the rewrite.

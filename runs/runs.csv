@@ -58,3 +58,6 @@ eco-bench-1,slu,bench,,,,,,,,make eco-bench-depth ECO_BENCH_DEPTHS="4 31" (late 
 eco-1,slu_lane,eco,-0.1721,-1.4486,-0.0018,,0,30046,5869.0,make eco before the copied logic was mapped for area (305 cells added or moved)
 eco-2,slu_lane,eco,-0.2214,-2.0686,0.0007,,0,30025,5866.7,make eco (copied logic mapped for area; 284 cells added or moved)
 eco-2-setup-buffers,slu_lane,eco,-0.0227,-0.0227,0.0004,,0,30143,5875.5,make eco with repair_timing -setup unrestricted (402 cells added or moved; not kept)
+eco-3,slu_lane,eco,-0.1847,,,,,,,make eco with the patch rewritten for timing (ready compared per count of sure writes; 367 cells added or moved)
+eco-4,slu_lane,eco,-0.1295,-1.6142,0.0006,,0,30345,5908.2,make eco with the claim on the base credit and cells far from every room placed at their aim (315 cells added or moved)
+eco-4-copied,slu_lane,eco,-0.0934,-0.9155,0.0001,,,,,make eco as eco-4 with the copied cones kept as synthesized (352 cells added or moved; not kept)
