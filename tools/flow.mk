@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 GATESYN ?= gatesyn
+SYNTH_THREADS ?= 4
 SLVT_LIMIT ?= 0.28
 
 # Sources by level, packages first
@@ -16,7 +17,8 @@ SOURCES_slu = $(call packages_first,$(sort $(wildcard rtl/common/*.sv rtl/lane/*
 define synthesize
 	@echo "synthesis: $(1) into $(2) $(3)"
 	@mkdir -p $(2)
-	@$(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(SOURCES_$(1)) > $(2)/synth.log 2>&1 \
+	@SYNTH_THREADS=$(SYNTH_THREADS) $(call cores,$(SYNTH_THREADS)) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(SOURCES_$(1)) \
+	  > $(2)/synth.log 2>&1 \
 	  || { tail -n 30 $(2)/synth.log; rm -f $(2)/synth.v; exit 1; }
 	@grep -h 'FLOW-040' $(2)/synth.log
 	@awk -v limit=$(SLVT_LIMIT) ' \

@@ -48,7 +48,7 @@ bench-sim: $(BENCH_DIR)/slu_tb.f
 	  echo "bench: $$plusargs"; \
 	  start=$$(date +%s); \
 	  status=0; \
-	  $(POPPY) sim -f $(BENCH_DIR)/slu_tb.f $(BENCH_EXTRA) --top slu_tb --seed $(BENCH_SEED) \
+	  $(call cores,$(BENCH_THREADS)) $(POPPY) sim -f $(BENCH_DIR)/slu_tb.f $(BENCH_EXTRA) --top slu_tb --seed $(BENCH_SEED) \
 	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $$plusargs > $$log 2>&1 || status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  { grep -h '^FIGURE' $$log || true; } | sed 's/^/  /'; \

@@ -82,7 +82,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Pin the thread count
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
 
 # Read the constraints of the functional mode
 set ::env(SDC_MODE) func

@@ -33,10 +33,13 @@ define xprop_simulate
 	@mkdir -p $(dir $(strip $(4)))
 	@echo "xprop: $(1) $(2): simulating"
 	@set +e; start=$$(date +%s.%N); \
-	$(POPPY) sim --timescale 1ns/1ps $(3) $(XPROP_MODELS) $(XPROP_DIR)/cells.v -I tests/xprop \
-	  tests/xprop/$(1)_xprop_tb.sv --top $(1)_xprop_tb --threads 1 --build-threads $(XPROP_THREADS) \
+	started=$(patsubst %.log,%.started,$(strip $(4))); \
+	rm -f $$started; \
+	$(call cores,$(XPROP_THREADS),$$started) $(POPPY) sim --timescale 1ns/1ps $(3) $(XPROP_MODELS) $(XPROP_DIR)/cells.v \
+	  -I tests/xprop tests/xprop/$(1)_xprop_tb.sv --top $(1)_xprop_tb --threads 1 --build-threads $(XPROP_THREADS) \
 	  +view=$(2) 2>&1 | tee $(strip $(4)) | grep --line-buffered -e '^xprop: ' -e 'XPROP '; \
 	status=$${PIPESTATUS[0]}; \
+	if [ -f $$started ]; then start=$$(cat $$started); fi; \
 	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
 	if [ $$status -eq 0 ] && grep -q '^XPROP PASS' $(strip $(4)); then verdict=PASS; else verdict=FAIL; fi; \
 	if [ $$verdict = FAIL ] && ! grep -q 'XPROP FAIL' $(strip $(4)); then tail -n 20 $(strip $(4)); fi; \
