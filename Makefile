@@ -7,7 +7,14 @@ SHELL := /bin/bash
 LEVELS = slu_lane slu_gather slu
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+CI_CORES ?= 15
 comma := ,
+
+# Run a command on several of make's job slots: thread count, file for the time it starts
+# Synthesis, layout and the top's mutants, early checks and scan shift make up the two longest chains of make ci,
+# so their steps take free slots before the others.
+CORES_FIRST = mutants-slu early-slu scan-shift-slu $(FLOW_BUILD)/%
+cores = python3 $(CURDIR)/scripts/cores.py $(if $(filter $(CORES_FIRST),$@),--first) $(if $(2),--started $(2)) $(1)
 
 include tools/flow.mk
 include flow/flow.mk
@@ -20,10 +27,11 @@ include tools/equivalence.mk
 -include tools/xprop.mk
 include eco/eco.mk
 
-.PHONY: help docs model bench mutants coverage early ci signoff equivalence-routed bump-sources
+.PHONY: help docs model bench mutants coverage early ci ci-checks signoff equivalence-routed bump-sources
 
 help:
 	@echo "make ci        the landing checks: documents, bench and mutants, synthesis, placement, floorplan check, early sign-off, equivalence"
+	@echo "               (side by side on CI_CORES cores, 15 by default)"
 	@echo "make model     the protocol model checks (outside CI)"
 	@echo "make signoff   every level from a clean checkout, then the sign-off command on each"
 	@echo "make handoff   the views of every level for integration, in both revisions (REVISION=base or eco for one)"
@@ -40,38 +48,50 @@ docs:
 model:
 	$(MAKE) -C model model
 
-# Run one sign-off subset on every level side by side: folder suffix, checks or --early database pattern
-# Each level gets its own output folder and log, and a failing level fails the target after all have ended.
-define signoff_levels
-	@for level in $(LEVELS); do \
-	  echo "$(1): $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) $(2) --out build/signoff/$$level.$(1) \
-	    > build/signoff/$$level.$(1).log 2>&1 & \
-	done; \
-	status=0; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(LEVELS); do \
-	  grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF|  *(fail|error|open|note))' build/signoff/$$level.$(1).log | sed "s/^/$$level: /"; \
-	done; \
+# Cores of each sign-off subset
+# The bench and the partitions' early checks keep about one core busy. The top's mutants are the longest step of
+# make ci, so they take the most.
+SIGNOFF_JOBS_bench ?= 1
+SIGNOFF_JOBS_mutants ?= 4
+SIGNOFF_JOBS_mutants_slu ?= 6
+SIGNOFF_JOBS_early ?= 1
+SIGNOFF_JOBS_early_slu ?= 4
+signoff_jobs = $(or $(SIGNOFF_JOBS_$(2)_$(1)),$(SIGNOFF_JOBS_$(2)))
+
+# Run one sign-off subset on one level: level, folder suffix, checks or --early database
+# Each run gets its own output folder and log. Its summary is printed when it ends, and a failed run fails the
+# target after that.
+define signoff_level
+	@mkdir -p build/signoff
+	@echo "$(2): $(1), -j $(call signoff_jobs,$(1),$(2))"
+	@status=0; \
+	$(call cores,$(call signoff_jobs,$(1),$(2))) $(SIGNOFF) run signoff/$(1).toml -j $(call signoff_jobs,$(1),$(2)) $(3) \
+	  --out build/signoff/$(1).$(2) > build/signoff/$(1).$(2).log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|ERROR|OPEN|SIGNOFF|  *(fail|error|open|note))' build/signoff/$(1).$(2).log | sed "s/^/$(1): /" \
+	  || { tail -n 20 build/signoff/$(1).$(2).log; status=1; }; \
 	exit $$status
 endef
 
-SIGNOFF_LEVEL_JOBS ?= 4
+.PHONY: $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level))
 
 # Run the bench on the RTL at every level
-bench:
-	@mkdir -p build/signoff
-	$(call signoff_levels,bench,--only lock$(comma)design$(comma)bench)
+bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(call signoff_level,$*,bench,--only lock$(comma)design$(comma)bench)
 
 # Draw mutants at every level
-mutants:
-	@mkdir -p build/signoff
-	$(call signoff_levels,mutants,--only mutants)
+mutants: $(addprefix mutants-,$(LEVELS))
+
+$(addprefix mutants-,$(LEVELS)): mutants-%:
+	$(call signoff_level,$*,mutants,--only mutants)
 
 # Judge the constraints on each placed level
-early: $(foreach level,$(LEVELS),build/$(level)/place/$(level).def)
-	@mkdir -p build/signoff
-	$(call signoff_levels,early,--early build/$$level/place/$$level.def)
+early: $(addprefix early-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/place/$(level).def))
+$(addprefix early-,$(LEVELS)): early-%:
+	$(call signoff_level,$*,early,--early build/$*/place/$*.def)
 
 # Rebuild every level to GDS, then run the whole sign-off one level at a time and the own checks
 # A level's miss does not stop the others, but fails the target at the end.
@@ -124,11 +144,27 @@ build/$(1)/netlist/final.v: build/$(1)/finish/$(1).odb scripts/write_netlist.tcl
 endef
 $(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
 
-equivalence-routed: $(foreach level,$(LEVELS),build/$(level)/netlist/final.v)
-	@for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory equivalence-level-$$level EQUIVALENCE_NETLIST=build/$$level/netlist/final.v EQUIVALENCE_EXTRA_LIBS='$$(RVT_LIBS)'; \
-	done
+# Each level's proof runs in a folder of its own, beside the proof of its synthesized netlist
+equivalence-routed: $(addprefix equivalence-routed-,$(LEVELS))
 
-ci: docs bench bench-depth mutants synth place check-floorplan check-floorplan-bad early finish abstract check-routed check-routed-bad \
-  equivalence equivalence-routed xprop xprop-bad scan-shift scan-shift-bad clock-slew-bad
-	@echo "ci: every landing check passed"
+.PHONY: $(addprefix equivalence-routed-,$(LEVELS))
+$(addprefix equivalence-routed-,$(LEVELS)): equivalence-routed-%: build/%/netlist/final.v
+	@$(MAKE) --no-print-directory equivalence-level-$* EQUIVALENCE_NETLIST=$< EQUIVALENCE_EXTRA_LIBS='$$(RVT_LIBS)' \
+	  EQUIVALENCE_FOLDER=equivalence_routed
+
+# Run the landing checks side by side on CI_CORES cores
+# Every step takes as many job slots as it runs threads, and its thread count is fixed, so that its results
+# match a serial run. The top's mutants and the layout are named first, because they are the two longest chains
+# of steps. A failing step stops none of the others, but fails the run at the end.
+ci:
+	@start=$$(date +%s); \
+	status=0; \
+	$(MAKE) --no-print-directory -j$(CI_CORES) --output-sync=target --keep-going ci-checks || status=1; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then verdict="every landing check passed in"; else verdict="failed after"; fi; \
+	echo "ci: $$verdict $$(( seconds / 60 )) min $$(( seconds % 60 )) s"; \
+	exit $$status
+
+ci-checks: mutants-slu synth place early finish abstract docs bench bench-depth eco-bench-depth mutants check-floorplan \
+  check-floorplan-bad check-routed check-routed-bad equivalence equivalence-routed xprop xprop-bad scan-shift scan-shift-bad \
+  clock-slew-bad

@@ -15,26 +15,31 @@ endef
 $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_stitch_rule,$(level))))
 
 SCAN_STITCHED = $(foreach level,$(SCAN_LEVELS),$(FLOW_BUILD)/$(level)/stitch/$(level).v $(FLOW_BUILD)/$(level)/stitch/chains.txt)
+SCAN_JOBS ?= 4
 
-.PHONY: scan-stitch scan-shift scan-shift-bad
+# The top's chains run through its partitions' netlists
+$(foreach level,$(SCAN_LEVELS),$(eval SCAN_INPUTS_$(level) = $(FLOW_BUILD)/$(level)/stitch/$(level).v $(FLOW_BUILD)/$(level)/stitch/chains.txt))
+SCAN_INPUTS_slu = $(SCAN_STITCHED)
+
+.PHONY: scan-stitch scan-shift scan-shift-bad $(addprefix scan-shift-,$(SCAN_LEVELS))
 
 scan-stitch: $(SCAN_STITCHED)
 
 # Shift a pattern through every chain of every level
-scan-shift: $(SCAN_STITCHED) scripts/scan_shift.py tests/scan/scan_shift_tb.sv
-	@failed=0; \
-	for level in $(SCAN_LEVELS); do \
-	  python3 scripts/scan_shift.py $$level --stitched '$(SCAN_STITCHED_FOLDER)' --out $(SCAN_BUILD) || failed=1; \
-	done; \
-	exit $$failed
+scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
+
+$(foreach level,$(SCAN_LEVELS),$(eval scan-shift-$(level): $(SCAN_INPUTS_$(level))))
+$(addprefix scan-shift-,$(SCAN_LEVELS)): scan-shift-%: scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	@$(call cores,$(SCAN_JOBS)) python3 scripts/scan_shift.py $* --stitched '$(SCAN_STITCHED_FOLDER)' --out $(SCAN_BUILD) \
+	  --jobs $(SCAN_JOBS)
 
 # Open one scan input in a copy of a netlist, and expect that chain, and
 # only that chain, to fail
 scan-shift-bad: $(FLOW_BUILD)/$(SCAN_BROKEN_LEVEL)/stitch/$(SCAN_BROKEN_LEVEL).v $(FLOW_BUILD)/$(SCAN_BROKEN_LEVEL)/stitch/chains.txt
 	@mkdir -p $(SCAN_BUILD)/$(SCAN_BROKEN_LEVEL)
 	@log=$(SCAN_BUILD)/$(SCAN_BROKEN_LEVEL)/shift_bad.log; \
-	if python3 scripts/scan_shift.py $(SCAN_BROKEN_LEVEL) --stitched '$(SCAN_STITCHED_FOLDER)' --out $(SCAN_BUILD) \
-	    --break-chain $(SCAN_BROKEN_CHAIN) | tee $$log; then \
+	if $(call cores,$(SCAN_JOBS)) python3 scripts/scan_shift.py $(SCAN_BROKEN_LEVEL) --stitched '$(SCAN_STITCHED_FOLDER)' \
+	    --out $(SCAN_BUILD) --jobs $(SCAN_JOBS) --break-chain $(SCAN_BROKEN_CHAIN) | tee $$log; then \
 	  echo "scan shift: passed a broken chain"; exit 1; \
 	fi; \
 	if ! awk -v chain=$(SCAN_BROKEN_CHAIN) '/^FAIL chain/ { if ($$3 == chain) hit = 1; else other = 1 } \

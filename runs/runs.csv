@@ -61,3 +61,4 @@ eco-2-setup-buffers,slu_lane,eco,-0.0227,-0.0227,0.0004,,0,30143,5875.5,make eco
 eco-3,slu_lane,eco,-0.1847,,,,,,,make eco with the patch rewritten for timing (ready compared per count of sure writes; 367 cells added or moved)
 eco-4,slu_lane,eco,-0.1295,-1.6142,0.0006,,0,30345,5908.2,make eco with the claim on the base credit and cells far from every room placed at their aim (315 cells added or moved)
 eco-4-copied,slu_lane,eco,-0.0934,-0.9155,0.0001,,,,,make eco as eco-4 with the copied cones kept as synthesized (352 cells added or moved; not kept)
+ci-1,slu,ci,0.0104,0.000,0.0055,,0,82373,13695.6,make ci (steps side by side on 15 cores: 20 min 35 s against 36 min 16 s one step at a time)

@@ -107,7 +107,7 @@ clock-slew-bad: clock-slew-weak
 	  || { echo "clock_slew: the stage without parasitics failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/slew/unrouted.log; exit 1; }
 	@echo "clock_slew: failed on the weak tree and without parasitics, as it must"
 
-clock-slew-weak:
+clock-slew-weak: $(FLOW_BUILD)/slu_lane/finish/slu_lane.def
 	@mkdir -p $(CHECK_DIR)/bad/slew
 	@layout=$(FLOW_BUILD)/slu_lane/$(CHECK_STAGE)/slu_lane.def; \
 	test -f $$layout || { echo "clock_slew: no $$layout"; exit 1; }; \

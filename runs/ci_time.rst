@@ -1,0 +1,117 @@
+CI time
+=======
+
+The landing checks (``make ci``) took 31 min 16 s in CI on a fresh clone, against a target of 30 minutes. They now
+run side by side on the machine's 15 cores, and a full run from an empty build folder took 20 min 35 s on a machine
+that other layout jobs shared at the same time. Every result is the same as in a run of one step at a time. You can
+repeat the measurement from the repository root::
+
+    rm -rf build/*
+    time make ci
+
+Both runs below started from an empty build folder and an empty home folder, with each tool run timed by a wrapper
+outside the repository.
+
+Cause
+-----
+
+``make ci`` built its targets one after the other. Only the bench, the mutants and the early checks ran their three
+levels side by side, and each of those waited for the slowest level. The top's mutants alone took 15.5 minutes,
+during which the layout, the proofs and the scan shift waited. The serial run used 120 CPU minutes in 36 minutes,
+which is 3.3 cores on average out of 15.
+
+Fix
+---
+
+``make ci`` now runs ``make -j15 --output-sync=target --keep-going ci-checks``. The bench, mutants, early check,
+scan shift and routed proof of each level are targets of their own, so that each can start once its own inputs
+exist and the partitions' checks need not wait for the top. The routed proofs run in
+``build/LEVEL/equivalence_routed/``, apart from the proofs of the synthesized netlists.
+
+Every run of a tool with several threads goes through ``scripts/cores.py``, which takes as many slots from make's
+job server as the run has threads. The slots in use never add up to more than 15. The thread counts of the tools
+are those of the serial flow, so the results do not change. The sign-off command's ``-j`` is set by subset:
+
+==================  ====  =============================================================
+Sign-off subset     -j    Reason
+==================  ====  =============================================================
+bench               1     each run kept about one core busy at ``-j 2``
+mutants             4     as before
+mutants, top        6     the longest step
+early, partitions   1     each run kept about one core busy at ``-j 2``
+early, top          4     as before
+==================  ====  =============================================================
+
+Synthesis, the layout stages and the top's mutants, early check and scan shift take free slots ahead of the other
+steps, which take slots in the order they arrived. A layout stage's slots are kept for the layout for two seconds
+after it ends. Without that, make started the next stage a moment too late, and a long check took the slots in
+between. In the first two runs the top's power grid, placement and clock tree each waited two to five minutes in
+this way, and ``make ci`` took 27 and 26 minutes.
+
+The layout stages, proofs and four-state runs count the time they print from when they got their cores, so the
+times in the log are those of the tools alone.
+
+Results
+-------
+
+The serial times come from one step after another, with the three levels side by side where the target already
+ran them so. The last column gives the minutes and seconds from the start of the parallel run.
+
+=======================================  =============  ========  ==========================================
+Step                                     Serial s       CPU s     Side by side (min:s)
+=======================================  =============  ========  ==========================================
+docs                                     1              1         0:00
+bench (lane, gather, top)                126, 126, 130  520       1:19-4:49, 0:12-3:12, 8:18-13:01
+mutants (lane, gather, top)              368, 318, 933  4,320     12:01-19:46, 8:18-15:49, 0:00-15:35
+synthesis, three levels                  11             16        0:00-0:06
+lane layout to its views                 67             122       0:05-1:03
+gather layout to its views               84             170       0:06-1:13
+top floorplan and placement              40             98        1:13-1:44
+floorplan check and its bad case         11             11        not timed
+early (lane, gather, top)                193, 181, 374  1,153     15:41-20:35, 15:41-19:57, 1:44-7:47
+top stitch, clock tree, route, finish    179            320       3:12-11:17 (clock tree from 7:48)
+GDS of the three levels                  45             44        not timed
+routed check and its bad case            2              2         not timed
+proofs of the synthesized netlists       23             42        16:44-17:59, with the routed proofs
+routed netlists and their proofs         42             67
+four-state check and its bad case        9              16        15:38-15:43
+scan shift and its bad case              224            322       top 297 s, partitions 50 to 59 s
+Total                                    2,176          7,227     20:35, 7,488 CPU s
+=======================================  =============  ========  ==========================================
+
+The serial run took 36 min 16 s, longer than the 31 min 16 s of CI because the machine was shared: the load
+average was 15 at the median (3 to 25), and the machine was 12.5 cores busy on average. In the parallel run the
+load average was 19 at the median (5 to 28) and the machine was 14.2 cores busy, 6.1 of them with ``make ci``.
+
+The top's mutants took 935 s on six cores against 933 s on four in the serial run. The top's clock tree still
+waited 4.5 minutes for cores, which the top's early check and the partitions' mutants held when the stitch ended.
+The partitions' early checks, the last steps to end, started only at 15:41, after the longer checks that had
+arrived before them.
+
+Same results
+------------
+
+Every netlist, DEF, LEF, Liberty view, SPEF file, scan chain list, cell report and stage summary of the parallel
+run has the same SHA-256 as in the serial run. The GDS files differ only in the dates of their library and cell
+records. Every item and verdict of the bench, mutants and early checks, every proof verdict and every four-state
+verdict are the same. The top's mutant file differs from the serial run's only in which bench run caught a
+mutant first, which depends on the order in which the runs end. The partitions' files agree in the same way
+across the five parallel runs.
+
+One note of the gather partition's mutants differs. In the serial run mutant 20 (``u_addrgen.state[1]`` stuck at
+0) was set aside by rule and redrawn, while in the CI run before this change and in every parallel run it stayed a
+survivor::
+
+    note: all: set aside by rule, without proof, and redrawn: 31. Each changes only a RAM's idle pins, ...
+    note: survivor 20 (all): rtl/gather/slu_gather_addrgen.sv:110: u_addrgen.state[1] stuck at 0 in ...
+
+The sign-off command stops that analysis after a time limit, so the outcome depends on the machine's load and not
+on the order of the steps. The partition's mutants pass in every run.
+
+Not checked
+-----------
+
+``.ci/run`` itself was not run: the packages it installs were already present, and the measured runs used this
+worktree with its build folder rather than a fresh clone. The time depends on what else the machine runs, and no
+run was made on an idle machine. ``scripts/cores.py`` needs GNU make 4.4 or newer, whose job server is a named
+pipe. With an older make, each tool run takes a single slot, and the thread count is no longer held to 15.

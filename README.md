@@ -90,10 +90,13 @@ It builds the documents, runs the testbench and draws mutants at every level und
 synthesizes every level at full size and takes it through placement, scan, clock tree and routing to GDS, checks
 the placed floorplans, runs the early sign-off checks on the placed layouts, holds the routed layouts' router
 violations and slack to [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal
-to the RTL, and runs the four-state reset check and the scan shift simulation. It takes about 35 minutes. `make model` runs the protocol model checks, and
-`make signoff` rebuilds every level, writes the top's bump feed points, runs the whole sign-off on one level at a
-time and then the project's own checks (targets, clock trees, IR drop summed over the levels, flat timing, scan
-shift and the four-state reset check).
+to the RTL, and runs the four-state reset check and the scan shift simulation. The steps run side by side on 15
+cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are those of a serial run. It
+takes about 20 minutes on a machine that other jobs share, three quarters of it in the top's mutants
+([runs/ci_time.rst](runs/ci_time.rst)). Other targets run one step at a time unless you give make `-j`, as in
+`make -j15 bench`. `make model` runs the protocol model checks, and `make signoff` rebuilds every level, writes
+the top's bump feed points, runs the whole sign-off on one level at a time and then the project's own checks
+(targets, clock trees, IR drop summed over the levels, flat timing, scan shift and the four-state reset check).
 
 The late change is built from a patched copy. `make eco-src` writes `rtl/` and `tb/` with every patch in `eco/`
 applied to `build/eco/src/`, and `make eco-bench`, `make eco-bench-depth` and `make eco-synth` run the bench and
@@ -114,7 +117,7 @@ read from `$FLOW_HOME/platforms/asap7`. Build output goes to `build/`, which you
 | `model/` | the Murphi models of the AXI messages and the reorder buffer pipeline |
 | `constraints/` | timing constraints of every level, by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and the script that shares the cores among the steps of `make ci` |
 | `signoff/` | sign-off configurations, the specification's locked limits, and the list of open items |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `runs/` | the table of runs, run records and layout pictures |
