@@ -44,8 +44,19 @@ switch $level {
     # top's signals. M5 and M7 both run upright, so they meet only through M6.
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pdn_m6_pitch -offset 1.0
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch $pdn_m7_pitch -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $pdn_m8_pitch -offset 4.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $pdn_m9_pitch -offset 4.0
+    add_pdn_stripe -grid core -layer M8 -width $pdn_m8_width -spacing 1.0 -pitch $pdn_m8_pitch -offset 4.0
+
+    # Centre one M9 pair on the gather partition, whose current is the
+    # densest, so that a bump column lies over it
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "slu_gather"} {
+        set box [$inst getBBox]
+        set gather_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+    set core_llx [expr {double([$core xMin]) / $dbu}]
+    set m9_offset [expr {fmod($gather_x - ($pdn_m9_width + 1.0) / 2 - $core_llx, $pdn_m9_pitch)}]
+    add_pdn_stripe -grid core -layer M9 -width $pdn_m9_width -spacing 1.0 -pitch $pdn_m9_pitch -offset $m9_offset
 
     # Space the V6 and V8 cuts apart, since the default via arrays break
     # the kit's cut spacing there
@@ -54,9 +65,44 @@ switch $level {
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-    # Join the partitions' M6 supply pins from the M7 straps
-    define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {slu_lane slu_gather}
-    add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+    # Cross each partition's M6 supply pins with M7 pairs of its own, one pair
+    # astride its centre line. The sign-off check feeds a partition at the
+    # centre of each supply pin, so its whole current passes the vias there.
+    # Widen that pair to four straps of each rail, 0.2 um apart.
+    foreach master_name {slu_lane slu_gather} {
+      set master [[ord::get_db] findMaster $master_name]
+      set centre [expr {double([$master getWidth]) / $dbu / 2}]
+      set half_pair [expr {(0.544 + 0.072) / 2}]
+      define_pdn_grid -name $master_name -voltage_domains CORE -macro -cells $master_name
+      add_pdn_stripe -grid $master_name -layer M7 -width 0.544 -spacing 0.072 -pitch $pdn_m7_pitch \
+        -offset [expr {fmod($centre - $half_pair, $pdn_m7_pitch)}]
+      foreach step {1 2 3} {
+        set shift [expr {$half_pair + $step * (0.544 + 0.2)}]
+        add_pdn_stripe -grid $master_name -layer M7 -width 0.544 -pitch $pdn_m7_pitch -number_of_straps 1 \
+          -nets VSS -offset [expr {$centre - $shift}]
+        add_pdn_stripe -grid $master_name -layer M7 -width 0.544 -pitch $pdn_m7_pitch -number_of_straps 1 \
+          -nets VDD -offset [expr {$centre + $shift}]
+      }
+      add_pdn_connect -grid $master_name -layers {M6 M7} -cut_pitch 0.078
+      add_pdn_connect -grid $master_name -layers {M7 M8}
+    }
+
+    # Lay the gather partition's M8 straps just beside its M6 pin pairs, VSS
+    # below and VDD above, to keep the M7 run from M8 to each pin short
+    set master [[ord::get_db] findMaster slu_gather]
+    set pin_ys {}
+    foreach net {VSS VDD} {
+      foreach pin [[$master findMTerm $net] getMPins] {
+        foreach box [$pin getGeometry] {
+          lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+      }
+    }
+    set pin_ys [lsort -real $pin_ys]
+    set pair_y [expr {([lindex $pin_ys 0] + [lindex $pin_ys 1]) / 2}]
+    add_pdn_stripe -grid slu_gather -layer M8 -width $pdn_m8_width -spacing 1.0 -pitch $pdn_m8_pitch \
+      -offset [expr {$pair_y - ($pdn_m8_width + 1.0) / 2}]
+    add_pdn_connect -grid slu_gather -layers {M8 M9} -cut_pitch 0.114
   }
 
   default {

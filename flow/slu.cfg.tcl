@@ -21,12 +21,16 @@ set macro_halo {1.08 1.08}
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 
-# Power grid
+# Power grid. M8 and M9 carry no signals, so their straps take most of
+# each layer. The M9 pitch is a sixteenth of the lane pitch (102.816 um),
+# which puts a strap pair within 2.5 um of every lane's centre line.
 set pdn_m5_pitch 5.4
 set pdn_m6_pitch 5.4
 set pdn_m7_pitch 10.8
-set pdn_m8_pitch 21.6
-set pdn_m9_pitch 21.6
+set pdn_m8_pitch 5.4
+set pdn_m8_width 1.7
+set pdn_m9_pitch 6.426
+set pdn_m9_width 2.0
 
 # Placement, with signal wires from M2 up as in the lanes
 set place_density 0.65
@@ -72,8 +76,10 @@ set trunk_rule {-spacing *2}
 # Clock the gather partition a little after the top's registers. The AXI
 # ready input reaches it through the top's port buffer alone, and the top's
 # deeper tree costs that path about 10 ps more late derate than the
-# partition's own budget counts.
-set balance_lateness {slu_lane 0 slu_gather 7}
+# partition's own budget counts. Since its SRAM clock pins moved onto
+# branches, the partition's view reports its latest clock path about 20 ps
+# earlier, and 7 ps left that input 2.2 ps short.
+set balance_lateness {slu_lane 0 slu_gather 13}
 
 # Routing
 # Keep half of M2 for pin access from the cells' M1 pins, and less of the
