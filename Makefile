@@ -93,16 +93,19 @@ $(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/place/$(level).d
 $(addprefix early-,$(LEVELS)): early-%:
 	$(call signoff_level,$*,early,--early build/$*/place/$*.def)
 
-# Rebuild every level to GDS, then run the whole sign-off one level at a time and the own checks
+# Rebuild every level to GDS and make the late change on the lane, then run the whole sign-off one level at a
+# time, the base revision first, and the own checks of both revisions
 # A level's miss does not stop the others, but fails the target at the end.
 signoff:
 	@$(MAKE) synth finish abstract pictures bump-sources
+	@$(MAKE) eco
 	@status=0; \
-	for level in $(LEVELS); do \
-	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for config in $(foreach level,$(LEVELS),signoff/$(level).toml) signoff/eco/eco_slu_lane.toml signoff/eco/eco_slu.toml; do \
+	  echo "signoff: $$config"; \
+	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
-	for check in check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop; do \
+	for check in check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop \
+	  eco-budget ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) $$check || status=1; \
 	done; \

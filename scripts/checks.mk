@@ -11,7 +11,7 @@ CHECK_PHYSICAL = TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) 
 quiet = grep -v -E '^\[(INFO|WARNING)|^Warning'
 
 .PHONY: check-targets check-targets-bad clock-report clock-report-bad clock-slew clock-slew-bad clock-slew-weak ir-sum ir-sum-bad flat-timing \
-  flat-timing-bad
+  flat-timing-bad flat-timing-eco ir-sum-eco
 
 # Check the targets on each level's layout
 check_targets = CHECK_LEVEL=$(1) CHECK_STAGE=$(CHECK_STAGE) CHECK_BUILD=$(FLOW_BUILD) $(2) \
@@ -124,6 +124,12 @@ clock-slew-weak: $(FLOW_BUILD)/slu_lane/finish/slu_lane.def
 ir-sum:
 	@python3 scripts/ir_sum.py --reports '$(IR_REPORTS)'
 
+# Add the top's drop to each partition's in the late change, whose lane and
+# top have runs of their own
+ir-sum-eco:
+	@python3 scripts/ir_sum.py --reports '$(IR_REPORTS)' --report slu_lane=$(FLOW_BUILD)/signoff/eco_slu_lane/report.json \
+	  --report slu=$(FLOW_BUILD)/signoff/eco_slu/report.json
+
 # Give the lane and the top drops within their own shares whose sum is over
 # the limit, and expect the sum to fail
 ir_report = '{"top": "$(1)", "figures": {"ir_drop_pct": $(2)}, "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "text": "$(2) % (at most 5)"}, {"name": "drop/VSS", "text": "$(3) % (at most 5)"}]}}}'
@@ -158,6 +164,12 @@ endef
 flat-timing:
 	$(foreach level,$(LEVELS),$(call write_netlist,$(level)))
 	@FLAT_STAGE=$(CHECK_STAGE) FLAT_BUILD=$(FLOW_BUILD) FLAT_SIGNOFF='$(SIGNOFF_RUN)' sta -no_splash -exit scripts/flat_timing.tcl
+
+# Time the late change flat, with its lane from the late change's layout and run
+flat-timing-eco:
+	@FLAT_STAGE=$(CHECK_STAGE) FLAT_BUILD=$(FLOW_BUILD) FLAT_SIGNOFF='$(SIGNOFF_RUN)' FLAT_LANE_BUILD=$(ECO_BUILD) \
+	  FLAT_LANE_SIGNOFF=$(FLOW_BUILD)/signoff/eco_slu_lane FLAT_OUTPUT=$(CHECK_DIR)/flat_eco/$(CHECK_STAGE) \
+	  sta -no_splash -exit scripts/flat_timing.tcl
 
 # Time a stage that has no parasitics, and expect the check to say so
 flat-timing-bad:

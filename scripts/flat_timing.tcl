@@ -4,7 +4,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set stage [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "finish"}]
 set build [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "build"}]
 set signoff_runs [expr {[info exists ::env(FLAT_SIGNOFF)] ? $::env(FLAT_SIGNOFF) : "$build/signoff/%s"}]
-set output $build/checks/flat/$stage
+set output [expr {[info exists ::env(FLAT_OUTPUT)] ? $::env(FLAT_OUTPUT) : "$build/checks/flat/$stage"}]
 set levels {slu_lane slu_gather slu}
 set instances {slu_lane {u_lane0 u_lane1 u_lane2 u_lane3} slu_gather {u_gather}}
 set corner_tags {slow SS fast FF}
@@ -14,9 +14,16 @@ file mkdir $output
 # when it was made from the stage's layout as it is now, else the flow's own
 # extraction with the netlist written from the same layout
 proc level_sources {level corner} {
-  global build stage signoff_runs corner_tags
-  set layout $build/$level/$stage/$level.def
+  global stage signoff_runs corner_tags
+  set build $::build
   set run [format $signoff_runs $level]
+
+  # Take the late change's lane from its own build and run
+  if {$level eq "slu_lane" && [info exists ::env(FLAT_LANE_BUILD)]} {
+    set build $::env(FLAT_LANE_BUILD)
+    set run $::env(FLAT_LANE_SIGNOFF)
+  }
+  set layout $build/$level/$stage/$level.def
   set netlist $run/layout/final.v
   set spef $run/parasitics/[dict get $corner_tags $corner].spef
   set note "no sign-off netlist and parasitics in $run"
@@ -208,7 +215,7 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells [lmap master $macro_mas
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells [lmap master $macro_masters {string cat */ $master}]]
 
 # Report the worst paths and slacks
-set report $build/checks/flat/$stage/${mode}_$corner.rpt
+set report $output/${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
 set setup [worst_slack -max]

@@ -41,14 +41,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", default="build/signoff/{level}/report.json",
                         help="path of each level's sign-off report, with {level} for the level's name")
+    parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH",
+                        help="the report of one level, in place of the pattern (the late change's lane, say)")
     arguments = parser.parse_args()
+    chosen = dict(entry.split("=", 1) for entry in arguments.report)
 
     # Read every level's drops
     levels = {}
     missing = []
     for level in PARTITIONS + [TOP]:
         try:
-            levels[level] = rail_drops(level, arguments.reports)
+            levels[level] = rail_drops(level, chosen.get(level, arguments.reports))
         except (LookupError, ValueError) as error:
             missing.append(str(error))
             continue
