@@ -62,3 +62,8 @@ eco-3,slu_lane,eco,-0.1847,,,,,,,make eco with the patch rewritten for timing (r
 eco-4,slu_lane,eco,-0.1295,-1.6142,0.0006,,0,30345,5908.2,make eco with the claim on the base credit and cells far from every room placed at their aim (315 cells added or moved)
 eco-4-copied,slu_lane,eco,-0.0934,-0.9155,0.0001,,,,,make eco as eco-4 with the copied cones kept as synthesized (352 cells added or moved; not kept)
 ci-1,slu,ci,0.0104,0.000,0.0055,,0,82373,13695.6,make ci (steps side by side on 15 cores: 20 min 35 s against 36 min 16 s one step at a time)
+finish-16,slu_lane,finish,0.0249,0.000,0.0027,,0,30131,5884.3,make finish-slu_lane (final base RTL; scan_en released for the route stage's repair; SRAM clock pins on branches)
+finish-16,slu_gather,finish,0.0236,0.000,0.0034,,0,27624,4664.1,make finish-slu_gather (scan_en released for the route stage's repair; SRAM clock pins on branches)
+finish-17,slu,finish,-0.0022,-0.0022,0.0030,,0,,,make finish-slu (partition trunk; dense M8 and M9 mesh; m_axi_arready short with the gather partition planned 7 ps late)
+finish-18,slu,finish,0.0028,0.000,0.0034,11,0,80929,13517.9,make finish-slu (gather partition planned 13 ps late)
+eco-5,slu_lane,eco,-0.1617,-1.2605,-0.0011,,0,30298,,make eco-lane on finish-16 (first patch; 280 cells added; whole run -149.1 ps setup)

@@ -1,4 +1,22 @@
 name,figure,value
+eco_slu_lane,bench_colliding_fill_beats_per_cycle,1
+eco_slu_lane,bench_colliding_kernel_stall_cycles,215
+eco_slu_lane,bench_gather_requests_per_cycle,1
+eco_slu_lane,bench_kernel_reads_per_cycle,1
+eco_slu_lane,bench_strided_beats_per_cycle,1
+eco_slu_lane,cell_area_um2,5902.9
+eco_slu_lane,cells_added_or_moved,280
+eco_slu_lane,core_area_um2,16919
+eco_slu_lane,die_area_um2,17218.1
+eco_slu_lane,excepted_endpoints,0
+eco_slu_lane,exceptions,1
+eco_slu_lane,hold_slack_ns,-0.000803
+eco_slu_lane,period_ns,0.7407
+eco_slu_lane,power_mw,50.1116
+eco_slu_lane,setup_slack_ns,-0.149095
+eco_slu_lane,synth_cells,19474
+eco_slu_lane,timed_endpoints,44356
+eco_slu_lane,wire_length_um,217072
 slu,bench_colliding_fill_beats_per_cycle,1
 slu,bench_colliding_kernel_stall_cycles,3068
 slu,bench_gather_requests_per_cycle,1
@@ -22,32 +40,32 @@ slu_gather,bench_colliding_kernel_stall_cycles,3068
 slu_gather,bench_gather_requests_per_cycle,1
 slu_gather,bench_kernel_reads_per_cycle,1
 slu_gather,bench_strided_beats_per_cycle,1
-slu_gather,cell_area_um2,4709.3
+slu_gather,cell_area_um2,4664.1
 slu_gather,core_area_um2,10002
 slu_gather,die_area_um2,10265.2
 slu_gather,excepted_endpoints,0
 slu_gather,exceptions,1
-slu_gather,hold_slack_ns,0.002011
+slu_gather,hold_slack_ns,0.00273
 slu_gather,period_ns,0.7407
-slu_gather,power_mw,89.1658
-slu_gather,setup_slack_ns,0.028454
+slu_gather,power_mw,89.0061
+slu_gather,setup_slack_ns,0.015892
 slu_gather,synth_cells,18210
 slu_gather,timed_endpoints,32585
-slu_gather,wire_length_um,206600
+slu_gather,wire_length_um,203188
 slu_lane,bench_colliding_fill_beats_per_cycle,1
 slu_lane,bench_colliding_kernel_stall_cycles,3068
 slu_lane,bench_gather_requests_per_cycle,1
 slu_lane,bench_kernel_reads_per_cycle,1
 slu_lane,bench_strided_beats_per_cycle,1
-slu_lane,cell_area_um2,5841.03
+slu_lane,cell_area_um2,5884.33
 slu_lane,core_area_um2,16919
 slu_lane,die_area_um2,17218.1
 slu_lane,excepted_endpoints,0
 slu_lane,exceptions,1
-slu_lane,hold_slack_ns,0.002676
+slu_lane,hold_slack_ns,0.001974
 slu_lane,period_ns,0.7407
-slu_lane,power_mw,49.4764
-slu_lane,setup_slack_ns,0.026579
-slu_lane,synth_cells,19459
+slu_lane,power_mw,49.5704
+slu_lane,setup_slack_ns,0.028478
+slu_lane,synth_cells,19454
 slu_lane,timed_endpoints,44292
-slu_lane,wire_length_um,210502
+slu_lane,wire_length_um,209630

@@ -1,54 +1,46 @@
 Whole sign-off of the gather partition
 ======================================
 
-The gather partition's layout of run ``finish-13`` (the RTL and constraints of commit ``1c3f87c``, with the
-testbench of commit ``c1d58a2``) went through the whole sign-off command in 12 minutes on eight cores::
+The gather partition's layout of run ``finish-16`` (the RTL of commit ``43a1cab``, with the scan-enable repair
+and the SRAM clock branches of commit ``7d956b4``) went through the whole sign-off command in 18 minutes on
+eight cores, after the lane's run on its own final layout::
 
     signoff run signoff/slu_gather.toml -j 8 --record
 
-Verdict: ``SIGNOFF FAIL``. 26 checks pass and ``electrical`` fails, which is listed in ``signoff/pending``.
+Verdict: ``SIGNOFF PASS``. All 30 checks that apply pass. Frozen, antenna, levels and record had nothing to
+judge.
 
 =========================  ===============  =========================
 Figure                     Value            Limit
 =========================  ===============  =========================
-Setup slack, func SS       +28.5 ps         0
-Hold slack, FF             +2.0 ps          0
-Setup slack, shift SS      +5.58 ns         0
-Clock insertion delay, SS  236.6 ps         -
-Clock skew                 44.0 ps          -
-Port skew                  24.7 ps          37 ps
-Clock-pin slew at TT       29.6 ps          60 ps
-Static IR drop             0.77% (5.4 mV)   1.0%
-Power, workload            89.2 mW          -
+Setup slack, func SS       +15.9 ps         0
+Hold slack, FF             +2.7 ps          0
+Clock insertion delay, SS  236.9 ps         -
+Clock skew                 26.9 ps          -
+Port skew                  9.9 ps           37 ps
+Clock-pin slew at TT       28.9 ps          60 ps
+Static IR drop             0.73% (5.1 mV)   1.0%
+Power, workload            89.0 mW          -
 Router violations          0                0
 DRC violations             0                none beyond a stock block's
 Line and branch coverage   100% and 99.5%   90%
-Mutants caught             27 of 30         26 of 30
+Mutants caught             26 of 30         26 of 30
 Control mutants caught     17 of 20         14 of 20
-Placed cells               28,338           -
+Placed cells               27,624           -
 =========================  ===============  =========================
 
-The failure::
+The electrical check, which failed on ``finish-13`` with 40 scan-enable pins at 0.360 ns against 0.32 ns at SS,
+passes: the route stage now repairs the scan-enable tree with ``scan_en`` released from its case analysis
+(runs/slew.rst). The worst clock pin reads 46.6 ps at SS against the flow's 50 ps, after the SRAM clock pins
+moved onto branches of their own. The committed views (``views/slu_gather``) match the rebuilt ones, and the
+scan-shift fault was caught.
 
-    FAIL  electrical   11 of 13 items passed
-            fail slew/func/SS: 40 pins over; worst rebuffer196/A 0.3599 ns (at most 0.32),
-                 u_axi.beat_data[257]$_DFF_P_/SE 0.3599 ns (at most 0.32)
-
-The 40 pins are on the scan enable's buffer tree to the beat register. The layout of ``finish-12``, with M5
-straps at 5.4 um, passed this check. The top's route stage repairs slews with a 10% margin since its own first
-run found the same kind of miss; the partition's does not yet.
+Power and IR drop rest on the kit's fakeram and fakeregfile views, so they are estimates. The setup slack fell
+from +28.5 ps, because the slew repair on the global routes added buffers on the AXI ready path
+(``m_axi_arready``), which is now the worst.
 
 Earlier run
 -----------
 
-The first whole run, on ``finish-12``, failed three checks:
-
-===========  ========================================================  ==========================================
-Check        Finding                                                   Fix
-===========  ========================================================  ==========================================
-ir           1.17% on VDD, 1.12% on VSS at the reorder buffer's        M5 straps at 2.7 um (0.77%)
-             macros, against 1.0%
-structure    19 constant AR outputs, 7 unused inputs                   listed under ``[[allow]]``
-mutants      25 of 30, a tag bit of reorder-buffer slot 102 stuck      index lines through all 128 slots in the
-             at 0 among the survivors                                  gather run
-===========  ========================================================  ==========================================
+On ``finish-13`` (commit ``1c3f87c``) the run was ``SIGNOFF FAIL``: 26 checks passed, and electrical failed on
+the scan-enable slew. Setup +28.5 ps, hold +2.0 ps, IR drop 0.77%, 89.2 mW, mutants 27 of 30.
