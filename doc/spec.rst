@@ -1314,13 +1314,6 @@ M7, and is fed at its bumps on M9. The static drop of 2.5% per rail is divided
 as 1.0% inside each partition and 1.5% at the top, because the drops of the two
 levels add. At the nominal 0.7 V these are 7.0 mV and 10.5 mV.
 
-The bumps stand in rows 25 um apart that alternate between VDD and VSS, so each
-rail has a row every 50 um. Along a row a bump sits on every other M9 strap of
-its rail (43.2 um apart), shifted by one strap from one row of the rail to the
-next. Each bump's 16 um pad feeds its strap at five points. The sign-off
-configuration takes these feed points from a file that ``make bump-sources``
-writes from the top's routed straps.
-
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
@@ -1341,6 +1334,139 @@ writes from the top's routed straps.
 Logic power comes from the workload run's activity and is added at the first power
 analysis. A reserved M6 band is at most 15 um tall because a wider band would feed
 the macros and logic under it through M5 alone.
+
+Power grid
+----------
+
+The top's grid is sized for the workload power that each level's own sign-off
+run measures, at 0.7 V. A partition's current enters the top's grid only where
+the top's M7 straps cross the partition's M6 supply straps, which run across its
+whole width in VSS and VDD pairs 0.384 um apart, one pair every 5.4 um outside
+the lane's bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 26 18
+
+   * - Level
+     - Power
+     - Current per rail
+     - Supply straps on M6
+     - Current per strap
+   * - ``slu_lane``, each
+     - 49.5 mW
+     - 70.7 mA
+     - 27 VDD and 26 VSS, 92 um long
+     - 2.6 mA
+   * - ``slu_gather``
+     - 89.2 mW
+     - 127.4 mA
+     - 10 VDD and 10 VSS, 190 um long
+     - 12.7 mA
+   * - ``slu`` own cells
+     - 22.8 mW
+     - 32.6 mA
+     - none (M1 rails)
+     - -
+   * - all
+     - 310.0 mW
+     - 442.9 mA
+     -
+     -
+
+The sign-off check models a partition as one node at its centre, joined to the
+centre point of each supply strap, so in the check the partition's whole current
+passes the V6 vias nearest its centre line. A V6 array between a 0.544 um M7
+strap and a 0.288 um M6 strap holds 4 x 7 cuts, 0.29 ohm at 8.2 ohm a cut. The
+gather partition's 12.7 mA a strap would drop 3.7 mV in one such array, a third
+of the top's share. Each partition therefore gets M7 straps of its own, laid from
+its outline. They come in a pair every 10.8 um, as elsewhere in the top, and the
+pair astride the centre line is widened to four straps of each rail, VSS to the
+west and VDD to the east, 0.744 um apart.
+
+The top routes signals on M1 to M7 only, so the M8 and M9 straps take most of
+their layers, at the kit's widest M9 (2.0 um) and the 1.0 um spacing of wide
+metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 24 16 38
+
+   * - Layer
+     - Width
+     - Spacing of VSS to VDD
+     - Pitch per rail
+     - Placement
+   * - M6
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+     - the top's own rows only
+   * - M7
+     - 0.544 um
+     - 0.32 um, 0.072 um over a partition
+     - 10.8 um
+     - the top's own area, and over each partition from its centre line
+   * - M8
+     - 1.7 um
+     - 1.0 um
+     - 5.4 um
+     - the whole die, and over the gather partition beside each supply strap pair
+   * - M9
+     - 2.0 um
+     - 1.0 um
+     - 6.426 um
+     - the whole die, with one pair centred on the gather partition
+
+The M8 pitch is the partitions' supply strap pitch. Over the gather partition the
+VSS strap lies just below each pair of supply straps and the VDD strap just above,
+so that the M7 run from M8 down to a supply strap is about 0.3 um. The M9 pitch is
+a sixteenth of the lane pitch (102.816 um), which puts an M9 strap of each rail
+within 2.5 um of every lane's centre line. The via arrays are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - Via
+     - Between
+     - Cuts (pitch)
+     - Resistance
+   * - V6
+     - M7 and an M6 supply strap
+     - 4 x 7 (0.078 um)
+     - 0.29 ohm
+   * - V7
+     - M7 and M8
+     - 22 x 7 (0.078 um)
+     - 0.053 ohm
+   * - V8
+     - M8 and M9
+     - 15 x 18 (0.114 um)
+     - 0.023 ohm
+
+Bumps
+-----
+
+The bumps have 16 um pads at least 25 um apart. They stand on a lattice of rows
+25 um apart, the first 12.5 um above the die's south edge, and of columns a
+quarter of the lane pitch (25.704 um) apart, with one column on the gather
+partition's centre line. Each lane's centre line is then 2.43 um from a column.
+The rails alternate along every row and every column, so both rails have bumps
+in every row. The 11 rows and 15 columns hold 82 VDD and 83 VSS bumps, one bump
+of each rail per 1,285 um\ :sup:`2`. A pad is joined to each M9 strap of its rail under
+it (two straps) at five points along the pad.
+
+The bumps carry 5.4 mA each on average. Through the M8 and M9 mesh, about
+1.3 ohm a square per rail in each direction, a bump spreads its current over its
+cell of about 20 um radius with a drop of about 1 mV, so the top's own cells stay
+well inside the share. The gather partition's centre, which the check feeds with
+127.4 mA, sets the drop at the top: its column carries bumps of both rails 25 um
+apart, and the four M7 straps of each rail take the current down to the supply
+straps.
+
+The sign-off configuration takes the feed points from a file that ``make
+bump-sources`` writes from the top's routed M9 straps.
 
 Clock gating and scan
 =====================

@@ -67,3 +67,5 @@ finish-16,slu_gather,finish,0.0236,0.000,0.0034,,0,27624,4664.1,make finish-slu_
 finish-17,slu,finish,-0.0022,-0.0022,0.0030,,0,,,make finish-slu (partition trunk; dense M8 and M9 mesh; m_axi_arready short with the gather partition planned 7 ps late)
 finish-18,slu,finish,0.0028,0.000,0.0034,11,0,80929,13517.9,make finish-slu (gather partition planned 13 ps late)
 eco-5,slu_lane,eco,-0.1617,-1.2605,-0.0011,,0,30298,,make eco-lane on finish-16 (first patch; 280 cells added; whole run -149.1 ps setup)
+top-grid-1,slu,finish,-0.0010,-0.0015,0.0053,,0,82368,13637.2,make finish-slu (M8 1.7 um every 5.4 um; M9 2.0 um every 6.426 um; an M7 pair on each partition's centre line; IR 1.69% VDD and 1.89% VSS in slu.ir2)
+top-grid-2,slu,finish,0.0006,0.000,0.0038,,0,84231,13841.3,make finish-slu (four M7 straps of each rail on each partition's centre line; IR 1.34% VDD and 1.41% VSS in slu.ir3)
