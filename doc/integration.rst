@@ -133,10 +133,6 @@ their span along the edge measured from the level's south-west corner.
      - 676
      - M4, M6
 
-Note that the top's scan pins lie on its west edge with the clocks and resets.
-The interface and the specification place them on the east edge, which has no
-pins in the layout.
-
 .. list-table::
    :header-rows: 1
    :widths: 16 28 56

@@ -1199,11 +1199,8 @@ feedthroughs and the scan chains.
      - 591
    * - west
      - ``desc_*``, ``apb_*``, ``clk_core``, ``rst_core_n``, ``pclk``,
-       ``presetn``
-     - 222
-   * - east
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 97
+       ``presetn``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 319
 
 Partitions route on M1 to M6 and the top on M1 to M7. The requirements place only
 the kernel, AXI, descriptor and APB ports, so the clock, reset and scan pins are
