@@ -374,10 +374,12 @@ def main():
     modules, cells, instances = netlist_contents(netlist)
 
     # Check that the chain list belongs to this netlist
+    # A writer may escape a plain name that holds a $, so a name is found with or without its backslash.
     text = open(netlist).read()
     for chain in chains.values():
         for member in chain["members"][:1] + chain["members"][-1:]:
-            if not re.search(r"(?<=\s)" + re.escape(verilog_name(member)) + r"\s*\(", text):
+            plain = member.replace("\\", "")
+            if not re.search(r"(?<=\s)\\?" + re.escape(plain) + r"\s*\(", text):
                 sys.exit(f"scan shift: {member} of chain {chain['index']} is not in {netlist}")
 
     # Take each block's chain lengths and netlist from its own stitched run
