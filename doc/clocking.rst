@@ -95,11 +95,13 @@ one for every step of about 14 ps from three quarters of a step on. The last del
 beside the pin where none went in, is then sized (``BUFx3`` to ``BUFx24``) to the strength that brings the
 partition nearest its plan. Those sizes span about two thirds of a step.
 
-The lanes are planned at no lateness. The gather partition is planned 7 ps after the top's flops, because its
+The lanes are planned at no lateness. The gather partition is planned 13 ps after the top's flops, because its
 AXI ready input comes from the top's port through the port buffer alone. That path has little room between its
 setup and hold limits at the top, and the top's deeper tree adds about 10 ps of late derate that the partition's
 own budget does not count. The gather partition's path to its pin holds delay cells where the flops' path holds
-wire, so on the extracted wires it comes out about 8 ps later than planned.
+wire, so on the extracted wires it comes out about 8 ps later than planned. The plan was 7 ps until the
+partition's SRAM clock pins moved onto branches of their own, after which its view reports its latest clock path
+about 20 ps earlier and 7 ps left ``m_axi_arready`` 2.2 ps short in run ``finish-17``.
 
 The top's hold margin is 3 ps, against 5 ps in the partitions. A margin of 10 ps padded the paths between the
 kernel and AXI ports and the partitions with hold buffers that those paths could not afford for setup, and a

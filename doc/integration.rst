@@ -11,10 +11,10 @@ the two partitions are delivered as well, for flat analyses and reviews that
 look inside the block. What the ports do is specified in the Stream load unit
 interface.
 
-Measured figures come from the layouts of runs ``finish-9`` (lane),
-``finish-13`` (gather partition) and ``finish-14`` (top), and from the whole
-sign-off runs and the clock report (``make clock-report``) made on those
-layouts. Each figure below names its run.
+The figures in this guide are from the final layouts. The lane and the gather
+partition are those of run ``finish-16``, the top that of run ``finish-18``, and
+the lane of the late change that of stage ``eco-5``. Each figure names the run,
+or the sign-off run on that layout, that it was read from.
 
 Views
 =====
@@ -50,9 +50,11 @@ which lists every file with its checksum.
      - constraints of each mode with every budget resolved on this layout
 
 To confirm that a revision's views are of the signed-off layouts, compare the
-DEF and GDS checksums in ``SHA256SUMS`` with the inputs that each level's whole
-sign-off run records in its ``report.json``. In the base revision they are
-equal for runs ``finish-9``, ``finish-13`` and ``finish-14``.
+DEF and GDS checksums in ``SHA256SUMS`` with the inputs that each level's
+sign-off run records in its ``report.json``. The whole runs of the lane and the
+gather partition recorded the DEF and GDS of ``finish-16``, the whole run of
+the late change's lane the DEF of ``eco-5``, and the top's slack run
+(``slu.slack18``) the DEF of ``finish-18``.
 
 The constraints in ``constraints/`` select their mode from the environment and
 count each port budget from a register that they find in the layout. The
@@ -72,17 +74,20 @@ You time those paths with the top's SDC.
 The abstracts and timing views of the two partitions are also committed under
 ``views/``. ``make views`` refreshes them from the base revision's hand-off, and
 the sign-off of each partition compares them with the ones just built
-(``[[rebuilt]]`` in its configuration). A partition whose layout changes
-therefore fails sign-off until you run ``make views`` and commit the result.
+(``[[rebuilt]]`` in its configuration). Both whole runs on ``finish-16`` found
+them equal. A partition whose layout changes therefore fails sign-off until you
+run ``make views`` and commit the result.
 
 Pins and edges
 ==============
 
 The floorplan stage places every pin. West and east pins lie on the horizontal
 layers and north and south pins on the vertical ones, as the flow's settings of
-each level list them (``flow/LEVEL.cfg.tcl``). The table gives the pins as the
-abstracts of runs ``finish-9``, ``finish-13`` and ``finish-14`` show them, with
-their span along the edge measured from the level's south-west corner.
+each level list them (``flow/LEVEL.cfg.tcl``). The table gives the pins with
+their span along the edge, measured from the level's south-west corner. The
+top's pins are from the DEF of run ``finish-18`` and the partitions' from their
+abstracts of run ``finish-16``. The late change keeps the lane's outline and
+pins, and the abstract of ``eco-5`` has the same pins as that of ``finish-16``.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +100,8 @@ their span along the edge measured from the level's south-west corner.
      - Layers
    * - ``slu``
      - south
-     - ``krd0_*`` to ``krd3_*``, each under its lane, from x = 52.1, 155.0,
-       257.8 and 360.6 um
+     - ``krd0_*`` to ``krd3_*``, each under its lane, from x = 33.4, 136.2,
+       239.1 and 341.9 um, each group 32.4 um long
      - 4 x 279
      - M5
    * - ``slu``
@@ -108,11 +113,12 @@ their span along the edge measured from the level's south-west corner.
      - west
      - ``desc_*``, ``apb_*``, ``clk_core``, ``rst_core_n``, ``pclk``,
        ``presetn``, ``scan_en``, ``scan_in[47:0]``, ``scan_out[47:0]``
+       (y = 1.0 to 285.5 um)
      - 319
      - M4, M6
    * - ``slu_lane``
      - south
-     - ``krd_*`` (x = 47.0 to 73.6 um)
+     - ``krd_*`` (x = 28.2 to 60.6 um)
      - 279
      - M5
    * - ``slu_lane``
@@ -142,7 +148,7 @@ their span along the edge measured from the level's south-west corner.
      - Layers in the abstract
    * - ``slu``
      - 412.074 x 293.490 um
-     - M1 to M9 blocked over the whole die
+     - M1 to M9 blocked, as the layout uses every layer
    * - ``slu_lane``
      - 93.096 x 184.950 um
      - M1 to M6 blocked, but for five M6 bands
@@ -153,7 +159,7 @@ their span along the edge measured from the level's south-west corner.
 The chip can route no wire across ``slu``. A lane keeps a third of its M6
 tracks free for the top's distribution bus, and its abstract leaves those five
 bands open. Each band is 12.352 um tall, and they start at y = 12.272, 49.264,
-86.256, 123.248 and 160.240 um (run ``finish-9``).
+86.256, 123.248 and 160.240 um (run ``finish-16``, and the same in ``eco-5``).
 
 Clocks
 ======
@@ -175,59 +181,59 @@ Clocks
      - 10 ns
      - the top only
 
-Each level builds its own ``clk_core`` tree, and the top balances its own
-registers against the partitions' registers, as Clock trees, section Balancing
-the top, describes. The timing views carry the insertion delay, so you balance
-the chip's registers that talk to ``slu`` against the arrival at its registers,
-not at its clock pin. The insertion delays below are in functional mode, each
-the mean arrival at the level's own registers with the earliest and latest in
-parentheses, from the clock report on runs ``finish-9``, ``finish-13`` and
-``finish-14``.
+Each partition builds its own ``clk_core`` tree, planned at an insertion delay
+of 235 ps for the lane and 250 ps for the gather partition at SS. The top
+reaches the five partition clock pins through a trunk of its own from the clock
+port, which brings them about 225 ps after the port at SS. The top's own flops
+hang on the trunk's node over lanes 0 and 1 and are held back until they come a
+partition's insertion delay after its pin. The lanes' registers are therefore
+planned at the mean arrival of the top's flops, and the gather partition's
+13 ps after it, because its AXI ready input comes from the top's port through
+the port buffer alone. Clock trees, section The top's tree, describes the
+trunk.
+
+The timing views carry the insertion delay, so you balance the chip's registers
+that talk to ``slu`` against the arrival at its registers, not at its clock
+pin. The table gives the arrival at each level's own registers in functional
+mode, as the mean with the earliest and latest in parentheses, from the
+``finish`` stage's summary of each run. The last column is the largest slew at
+any input of the clock network at SS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 22 12 26 26 14
 
-   * - Corner
-     - ``slu`` own registers
-     - every register of the unit
-     - partition clock pins at the top
-   * - SS
-     - 511.3 ps (491.2 to 532.8)
-     - 491.2 to 551.4 ps
-     - 274.0 to 285.0 ps
-   * - TT
-     - 390.4 ps (376.7 to 404.2)
-     - 376.7 to 429.5 ps
-     - 211.7 to 220.9 ps
-   * - FF
-     - 321.3 ps (310.0 to 333.7)
-     - 310.0 to 360.8 ps
-     - 175.8 to 183.8 ps
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 21 21 21 21
-
-   * - Partition
-     - Planned at SS
+   * - Registers
+     - Run
      - SS
-     - TT
      - FF
+     - Slew, SS
+   * - ``slu`` own flops
+     - ``finish-18``
+     - 470.3 ps (460.6 to 482.8)
+     - 293.2 ps (284.6 to 305.4)
+     - 57.9 ps
    * - ``slu_lane``
-     - 235 ps
-     - 231.3 ps
-     - 174.8 ps
-     - 143.0 ps
+     - ``finish-16``
+     - 230.1 ps (223.0 to 247.4)
+     - 142.1 ps (135.2 to 151.5)
+     - 46.5 ps
    * - ``slu_gather``
-     - 250 ps
-     - 236.1 ps
-     - 179.0 ps
-     - 146.7 ps
+     - ``finish-16``
+     - 236.1 ps (227.9 to 252.7)
+     - 147.0 ps (138.6 to 156.9)
+     - 43.5 ps
+   * - ``slu_lane``, late change
+     - ``eco-5``
+     - 230.1 ps (222.7 to 250.3)
+     - 142.1 ps (135.2 to 151.4)
+     - 54.7 ps
 
-The latest registers of the unit are the gather partition's few that share a
-leaf buffer with an SRAM's clock buffer. Every clock pin of the three levels
-sees at most 34.8 ps of slew at TT, against a limit of 60 ps (same report).
+The partitions' latest registers are the few that share a leaf buffer with an
+SRAM's clock buffer. Every clock pin must see at most 60 ps of slew at TT. The
+whole sign-off runs read at most 29.8 ps on the lane, 28.9 ps on the gather
+partition and 37.6 ps on the late change's lane. The top's clock pins on
+``finish-18`` await its whole run (section Open items).
 
 Resets
 ======
@@ -287,6 +293,10 @@ Clocks and timing budgets, derives the share inside.
      - 200 ps
      - 4 ns
 
+The chip must keep ``m_axi_arready`` within its budget. That input passes the
+top into the gather partition with the least setup slack of the block, +1.2 ps
+at SS in the slack run ``slu.slack18`` on ``finish-18``.
+
 The kernel and AXI pins pass the top through one port buffer and about 20 um of
 wire, so the partitions budget them 40 ps more than the top does.
 
@@ -316,50 +326,67 @@ Power
 =====
 
 The supplies are ``VDD`` and ``VSS`` at 0.7 V. The top's supply pins are its
-M9 straps, 20 shapes for each rail. A partition's supply pins are its M6
-straps outside the reserved bands (27 ``VDD`` and 26 ``VSS`` shapes in a lane,
-11 of each in the gather partition), which the top joins from M7. Shape counts
-are from the abstracts of runs ``finish-9``, ``finish-13`` and ``finish-14``.
+M9 straps, 64 of each rail, 2.0 um wide and 6.426 um apart within a rail (DEF
+of ``finish-18``). A partition's supply pins are its M6 straps outside the
+reserved bands, 26 ``VDD`` and 25 ``VSS`` shapes in a lane and 10 of each in the
+gather partition (abstracts of ``finish-16``, and the same in ``eco-5``). The
+top joins them from M7, with four straps of each rail astride each partition's
+centre line.
+
+The chip feeds the top at bumps on its M9 straps. The bumps have 16 um pads on a
+lattice of 11 rows 25 um apart, the first 12.5 um above the south edge, and 15
+columns 25.704 um apart, one of them on the gather partition's centre line at
+x = 306.342 um. The rails alternate along every row and every column, which
+gives 82 ``VDD`` and 83 ``VSS`` bumps. Each pad is joined to the two M9 straps of
+its rail under it. The specification, section Bumps, derives the plan. The
+sign-off takes the feed points from ``signoff/slu_power.toml``, which ``make
+bump-sources`` writes from the top's routed straps (820 ``VDD`` and 830 ``VSS``
+points for ``finish-18``).
 
 The static drop may reach 2.5% on each rail, divided as 1.0% inside each
-partition and 1.5% at the top, because the drops of the two levels add. The
-top is fed at bumps on its M9 straps. The specification, section Power and IR
-drop, gives the bump plan. The top's power grid is being redesigned, so take
-the bump positions from that section and the feed points from
-``signoff/slu_power.toml``, which ``make bump-sources`` writes from the top's
-routed straps, and not from an earlier layout.
+partition and 1.5% at the top, because the drops of the two levels add.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 16 16 12 20
+   :widths: 18 26 16 14 14 12
 
    * - Level
+     - Run
      - Power, workload
      - Drop on VDD
      - Drop on VSS
      - Limit
-     - Whole sign-off run on
    * - ``slu_lane``
-     - 49.5 mW
+     - whole run on ``finish-16``
+     - 49.6 mW
      - 0.44%
-     - 0.52%
+     - 0.44%
      - 1.0%
-     - ``finish-9``
    * - ``slu_gather``
-     - 89.2 mW
-     - 0.68%
-     - 0.77%
+     - whole run on ``finish-16``
+     - 89.0 mW
+     - 0.73%
+     - 0.54%
      - 1.0%
-     - ``finish-13``
+   * - ``slu_lane``, late change
+     - whole run on ``eco-5``
+     - 50.1 mW
+     - 0.47%
+     - 0.49%
+     - 1.0%
    * - ``slu``
-     - 220.7 mW
-     - 3.23%
-     - 3.58%
+     - whole run on ``finish-18``
+     - 309 mW, the unit
+     - 1.34%
+     - 1.40%
      - 1.5%
-     - ``finish-14``
 
-The top's drop is over its share. Its worst points are the lanes, each of which
-the check takes as one node that carries the lane's whole current.
+The top's figures are from the IR check of its whole run on ``finish-18``, which
+passed with 9.4 mV on ``VDD`` and 9.8 mV on ``VSS``. It counts every partition at
+the power of its own run. The grid run ``slu.ir3`` on layout ``top-grid-2``, with
+the same grid and bump plan, had read 1.34% and 1.41%. ``make ir-sum`` and
+``make ir-sum-eco`` add the top's drop to each partition's for the two
+revisions.
 
 Scan
 ====
@@ -383,61 +410,75 @@ Scan
 
 All flops are scan flops. The top has 48 chains, and each chain stays in one
 level and one clock. The lengths below are from the stitch stage of runs
-``finish-9``, ``finish-13`` and ``finish-14``.
+``finish-16`` and ``finish-18``, and from the chain list of ``eco-5`` for the
+late change, which adds its 16 new flops to the first two chains of every lane.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 20 30
+   :widths: 14 26 14 23 23
 
    * - Top chains
      - Level
      - Clock
-     - Flops
+     - Flops, base
+     - Flops, late change
    * - 0 to 7
      - ``u_lane0`` (its chains 0 to 7)
      - ``clk_core``
      - 1,321 (chain 0), 1,322
+     - 1,331 (chain 0), 1,328 (chain 1), 1,322
    * - 8 to 15
      - ``u_lane1``
      - ``clk_core``
      - 1,321 (chain 8), 1,322
+     - 1,331 (chain 8), 1,328 (chain 9), 1,322
    * - 16 to 23
      - ``u_lane2``
      - ``clk_core``
      - 1,321 (chain 16), 1,322
+     - 1,331 (chain 16), 1,328 (chain 17), 1,322
    * - 24 to 31
      - ``u_lane3``
      - ``clk_core``
      - 1,321 (chain 24), 1,322
+     - 1,331 (chain 24), 1,328 (chain 25), 1,322
    * - 32 to 39
      - ``u_gather`` (its chains 0 to 7)
      - ``clk_core``
      - 928, 929 (chain 39)
+     - as base
    * - 40 to 46
      - top
      - ``clk_core``
      - 2,779 (chain 40), 2,780
+     - as base
    * - 47
      - top
      - ``pclk``
      - 68
+     - as base
 
 The scan flops have only an inverted output, so a chain inverts at each flop.
 A bit therefore leaves a chain inverted when the chain has an odd number of
-flops, which holds for chains 0, 8, 16, 24, 39 and 40. At 10 ns the longest
-chains take 27.8 us to load.
+flops, which holds for chains 0, 8, 16, 24, 39 and 40 in both revisions. At
+10 ns the longest chains take 27.8 us to load.
 
 Revisions
 =========
 
-The design has two revisions. The base revision is the one built today. The
-ECO revision adds the late change to the lane (the specification, section Bank
-collisions in the late change), which all four lanes take. Its patches under
-``eco/`` are applied to a copy of the sources in ``build/eco/src``, and the
-lane is rebuilt to a database of its own ECO stage. The gather partition and
-the top keep their base layouts. The ECO revision's top is the base top with
-the ECO lane's views. Its GDS is merged again with the ECO lane's, and its
-timing views and SDC are written with the ECO lane's timing views.
+The design has two revisions. The ECO revision adds the late change to the lane
+(Stream load unit specification, section Bank collisions in the late change),
+which all four lanes take. ``make eco`` applies the patches in ``eco/`` to a
+copy of the sources in ``build/eco/src``, synthesizes the patched lane and
+edits the difference into the finished lane of ``finish-16``. The edited lane
+is written to ``build/eco/slu_lane/finish/``. Its outline, pins and clock tree
+are those of the base lane, and in ``eco-5`` the edit added 280 cells against a
+budget of 300, with no base cell moved. The gather partition and the top keep
+their base layouts. The ECO revision's top is the top of ``finish-18`` with the
+changed lane's views. Its GDS is merged again with the changed lane's
+(``build/eco/slu/finish/slu.gds``), and its timing views and SDC are written
+with the changed lane's timing views. You integrate both revisions in the same
+way, because they share pins, outline, supply pins and budgets.
 
 .. list-table::
    :header-rows: 1
@@ -445,43 +486,105 @@ timing views and SDC are written with the ECO lane's timing views.
 
    * - Command
      - Result
+   * - ``make eco``
+     - the late change on the finished lane, its views and netlist, the ECO
+       top's GDS and the check of the cell budget
    * - ``make handoff REVISION=base``
      - the base revision in ``build/handoff/base/``, with each level rebuilt
        first where its sources have changed
    * - ``make handoff REVISION=eco``
-     - the ECO revision in ``build/handoff/eco/``, from the ECO lane's
-       ``build/eco/slu_lane/eco/slu_lane.odb`` and ``.def``
+     - the ECO revision in ``build/handoff/eco/``, from the changed lane's
+       ``build/eco/slu_lane/finish/slu_lane.odb`` and ``.def``
    * - ``make handoff``
      - both revisions
    * - ``make views``
      - the committed partition views, from the base revision's hand-off
    * - ``make signoff``
-     - every level rebuilt, the whole sign-off of each, then the project's own
-       checks
+     - every level rebuilt and the late change made, the whole sign-off of the
+       three base levels, the changed lane and the ECO top, then the project's
+       own checks of both revisions
 
-``ECO_BUILD`` (``build/eco`` by default) and ``ECO_LANE_STAGE`` (``eco``) name
-another folder or stage for the ECO lane. The ECO lane's GDS, timing views and
-netlist, and the ECO top's merged GDS and timing views, are written under
-``ECO_BUILD``. The ECO lane is not built yet, so ``make handoff`` stops at the
-ECO revision until its database exists.
+``ECO_BUILD`` (``build/eco`` by default) and ``ECO_LANE_STAGE`` (``finish``)
+name another folder or stage for the changed lane. The changed lane's GDS,
+timing views and netlist, and the ECO top's merged GDS and timing views, are
+written under ``ECO_BUILD``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 15 15
+
+   * - Level
+     - Layout
+     - Whole sign-off run
+     - Setup, SS
+     - Hold, FF
+   * - ``slu_lane``
+     - ``finish-16``
+     - fail, on the mutant score and a fault check that stopped on an error
+     - +28.5 ps
+     - +2.0 ps
+   * - ``slu_gather``
+     - ``finish-16``
+     - pass
+     - +15.9 ps
+     - +2.7 ps
+   * - ``slu``
+     - ``finish-18``
+     - open, on the check of the partitions' runs alone (29 checks pass)
+     - +1.2 ps
+     - +3.8 ps
+   * - ``slu_lane``, late change
+     - ``eco-5``
+     - fail, on slack and on the base lane's pending row, which no longer
+       covers it
+     - -149.1 ps
+     - -0.8 ps
+   * - ``slu``, late change
+     - ``finish-18`` with ``eco-5``
+     - not finished when this guide was written, slack failed and 24 checks passed
+     - -112.4 ps
+     - see the run
+
+The top's whole run on ``finish-18`` passed 29 checks, among them slack, IR
+drop (1.40%), DRC, LVS and electrical, and left only the check of its
+partitions' runs open. An earlier whole run on the same layout stopped on write
+errors when the disk was full. The late change's top misses setup on the kernel
+inputs into the changed lanes (``krd0_req_record[0]`` at -112.4 ps), which
+follows from the changed lane's own setup miss. The lane's fault check failed because the
+run's copies of the project lacked a file that the Makefile had just begun to
+include. The same six faults, planted again on the same layout, were all
+caught.
 
 Open items
 ==========
 
-The items below are open in the base revision. Those that a check sees are
-listed in ``signoff/pending``.
+The items below are open. Those that a check sees are listed in
+``signoff/pending``.
 
-* The lane's testbench catches 20 of 30 mutants against 26, because the
-  survivors lie in the staging slots that only the late change fills. The top's
-  check of its partitions' runs cannot pass while the lane's run is open.
-* The top's static drop is 3.23% on ``VDD`` and 3.58% on ``VSS`` against 1.5%,
-  and its sum with a partition's reaches 4.35% against 2.5%. The power grid is
-  being redesigned.
-* The gather partition's scan-enable tree reaches 0.360 ns of slew at SS on 40
-  pins against 0.32 ns (whole sign-off run on ``finish-13``).
-* The top's port paths into the partitions keep only a few picoseconds of
-  setup. The top's worst setup slack is 4.1 ps at SS in its whole sign-off run
-  on ``finish-14``.
-* The ECO revision is not built, so its views do not exist yet.
-* The top's scan pins lie on the west edge, not on the east edge that the
-  interface and the specification give.
+* The late change's lane misses setup by 149.1 ps at SS on 16 endpoints in its
+  whole run on ``eco-5``. They are the claim, the entry behind the head, the
+  credit count and the distribution input's ready, which the patched RTL
+  computes from the grant's write of the same cycle. The copied logic sits in
+  the grant rooms, 15 to 40 um from the grant logic. Setup is met at TT
+  (+58.9 ps) and FF (+134.7 ps). One scan path misses hold at FF by 0.8 ps.
+  Three attempts reached -93.4 to -184.7 ps, and each went over the budget of
+  300 cells. The RTL must shorten the path from the write to the claim before
+  the ECO revision can run at 1.35 GHz at SS.
+* The lane's testbench catches 18 of 30 mutants against 26, because the
+  survivors lie in the staging logic that only the late change uses. The late
+  change's lane catches 29 of 30. The top's check of its partitions' runs
+  cannot pass while the lane's run is open.
+* Flat timing across the hierarchy on the final layouts is given in the
+  README, with the run that made it.
+* Neither revision has been handed off from the final layouts with
+  ``make handoff``.
+* The review of the late change found three faults, and none is fixed yet.
+  With 3-word records and the kernel reading one record parity in every cycle,
+  a bank can lock into a seven-cycle loop in which the lane accepts
+  1.71 words per cycle and a half fills at 0.906 beats per cycle (serious).
+  Colliding reads hold the banks near full, so the last swap comes about
+  25 cycles later than the 21 cycles that the specification gives at
+  ``STAGE_DEPTH`` 31 (moderate). The assertion that the credit count stays
+  within ``STAGE_DEPTH`` cannot fail at a depth of 31 (minor). The
+  specification's Known limits must give the first two figures for the ECO
+  revision.

@@ -50,17 +50,17 @@ Clocks, resets and scan
    * - ``scan_en``
      - in
      - 1
-     - east
+     - west
      - scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
      - 48
-     - east
+     - west
      - scan chain inputs
    * - ``scan_out``
      - out
      - 48
-     - east
+     - west
      - scan chain outputs
 
 The chain numbering is given in the specification, section Clock gating and scan.

@@ -1353,8 +1353,8 @@ the lane's bands.
    * - ``slu_lane``, each
      - 49.5 mW
      - 70.7 mA
-     - 27 VDD and 26 VSS, 92 um long
-     - 2.6 mA
+     - 26 VDD and 25 VSS, 92 um long
+     - 2.7 mA
    * - ``slu_gather``
      - 89.2 mW
      - 127.4 mA

@@ -22,19 +22,19 @@ slu,bench_colliding_kernel_stall_cycles,3068
 slu,bench_gather_requests_per_cycle,1
 slu,bench_kernel_reads_per_cycle,1
 slu,bench_strided_beats_per_cycle,1
-slu,cell_area_um2,13695.6
+slu,cell_area_um2,13517.9
 slu,core_area_um2,120179
 slu,die_area_um2,120940
 slu,excepted_endpoints,216
 slu,exceptions,7
-slu,hold_slack_ns,0.005481
+slu,hold_slack_ns,0.003839
 slu,max_delays_ns,0.7407
 slu,period_ns,0.7407
-slu,power_mw,220.725
-slu,setup_slack_ns,0.004133
+slu,power_mw,309.182
+slu,setup_slack_ns,0.001158
 slu,synth_cells,44324
 slu,timed_endpoints,83684
-slu,wire_length_um,697893
+slu,wire_length_um,678442
 slu_gather,bench_colliding_fill_beats_per_cycle,1
 slu_gather,bench_colliding_kernel_stall_cycles,3068
 slu_gather,bench_gather_requests_per_cycle,1

@@ -12,73 +12,99 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst), and
 the guide to integrating the unit and its views (`make handoff`) in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.0
+
+Release 1.0 holds two revisions of the unit, built from one tree.
+
+- The base revision, in which kernel reads lose every bank collision to the staging head. Its RTL is frozen
+  (doc/spec.rst, RTL freeze), with one later change that lets the lane fill at full rate at every staging depth.
+- The ECO revision, the late change, in which a kernel read wins a collision unless the bank's staging is within
+  two words of full or the bank has refused a write four cycles running. It is the base RTL with the patches in
+  `eco/`, made by a scripted stage on the base lane's routed database (`make eco`). The gather partition and the
+  top stay as built, and the ECO top is the base top with the ECO lane's views.
+
+**The design is not signed off.** The gather partition passes the whole sign-off (`SIGNOFF PASS`), and every
+other level has open items, listed below and in [signoff/pending](signoff/pending).
+
 ## Status
 
-The RTL is frozen (doc/spec.rst, RTL freeze). Layout figures come from runs `finish-9` (lane), `finish-13` (gather
-partition) and `finish-14` (top), made from commit `1c3f87c`, and from the whole sign-off runs on those layouts in
-[runs/signoff_slu_lane.rst](runs/signoff_slu_lane.rst), [runs/signoff_slu_gather.rst](runs/signoff_slu_gather.rst)
-and [runs/signoff_slu.rst](runs/signoff_slu.rst). The run figures are recorded in
-[runs/signoff.csv](runs/signoff.csv). Layout figures rest on the kit's typical-only SRAM models, so their timing
-and power at the macros are estimates. No level is signed off: the lane is OPEN on its mutant score, the gather
-partition fails slew on its scan-enable tree, and the top fails its IR drop and the check of its partitions' runs.
+Figures come from the whole sign-off runs on the final layouts, made from commit `4249126`: runs `finish-16` (lane and
+gather partition), `finish-18` (top) and `eco-5` (the ECO lane), recorded in
+[runs/signoff.csv](runs/signoff.csv) and in the run records
+[runs/signoff_slu_lane.rst](runs/signoff_slu_lane.rst), [runs/signoff_slu_gather.rst](runs/signoff_slu_gather.rst),
+[runs/signoff_slu.rst](runs/signoff_slu.rst) and [runs/signoff_eco.rst](runs/signoff_eco.rst). Each level was run
+whole once, in the order lane, gather partition, top, on the same GDS. The ECO top was run at the same time as the
+base top. Figures at the SRAM macros rest on the kit's typical-only models, so their timing and power are
+estimates.
 
-| Target | Specification | Lane | Gather | Top | Run |
-|---|---|---|---|---|---|
-| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +26.6 ps | +28.5 ps | +4.1 ps | sign-off |
-| Hold at FF | 8 ps uncertainty | +2.7 ps | +2.0 ps | +5.5 ps | sign-off |
-| Hold across the hierarchy, FF | 0 | - | - | +1.5 ps (func), +3.0 ps (shift) | flat-timing |
-| Setup across the hierarchy, SS | 0 | - | - | +13.8 ps (func) | flat-timing |
-| Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 27.3 ps | 29.6 ps | 28.0 ps | sign-off |
-| Port skew | at most 37 ps | 18.1 ps | 24.7 ps | 17.6 ps | sign-off |
-| Static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | 0.52% | 0.77% | 3.23% VDD, 3.58% VSS | sign-off |
-| IR drop summed over the levels | 2.5% per rail | - | - | 4.35% worst (gather VSS) | ir-sum |
-| Power, workload | - | 49.5 mW | 89.2 mW | 220.7 mW | sign-off |
-| Utilization | lanes 62%, gather 64% | 62.19% | 63.49% | - | check-targets |
-| Channels between partitions | at most 10 um | - | - | 9.82 um | check-targets |
-| Free M6 tracks over each lane | one third | 965 of 2,890 | - | 543 of 3,860 reserved tracks used | check-targets |
-| SLVT share | at most 28% of cells | 0.13% | 5.16% | 8.07% (3.68% over all levels) | check-targets |
-| Placed cells | about 265,000 in all | 29,714 (x4) | 28,338 | 82,373 | 229,567 in all |
-| Macros | 41 | 8 (x4) | 9 | 0 | |
-| Strided, gather and kernel rates | at least 0.99 a cycle | - | - | 1.00, 1.00, 1.00 | bench, workload |
-| Kernel read latency | at most 4 cycles | exactly 4 | - | - | bench, every run |
-| Line and branch coverage | 90% | 99.1% / 100% | 100% / 99.5% | 99.8% / 99.8% | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 20 / 18 | 27 / 17 | 28 / 14 | sign-off |
+| Target | Specification | Lane | Gather | Top | ECO lane | ECO top |
+|---|---|---|---|---|---|---|
+| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +28.5 ps | +15.9 ps | +1.2 ps | -149.1 ps | - |
+| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +3.8 ps | -0.8 ps | - |
+| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 28.0 ps | 37.6 ps | - |
+| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 7.2 ps | 15.2 ps | - |
+| Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.44% | 0.73% | 1.40% | 0.49% | - |
+| Power, workload | - | 49.6 mW | 89.0 mW | 309.2 mW | 50.1 mW | - |
+| Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 100.0% | - |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 29 / 20 | - |
+| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 80,929 | 30,298 (x4) | - |
+| Verdict | SIGNOFF PASS | FAIL | PASS | OPEN | FAIL | no report |
 
-The flat timing figures come from `make flat-timing` on the same layouts, with the sign-off runs' parasitics where
-a run was made from the layout, else the flow's own extraction.
+The project's own checks on the same layouts (`make check-targets clock-slew ir-sum flat-timing scan-shift xprop`
+and the ECO revision's `eco-budget ir-sum-eco flat-timing-eco`):
+
+| Check | Base revision | ECO revision |
+|---|---|---|
+| Targets (utilization, channels, pin edges, M6 third, SLVT share, grant rooms) | pass at every level | - |
+| Cell budget of the change (300 added or moved a lane) | - | pass, 280 added, 0 moved |
+| Clock-path slew at SS, TT and FF, both modes (50 ps) | pass: lane 46.4 ps, gather partition 46.6 ps (SS) | - |
+| Static IR drop summed over a partition and the top (2.5% a rail) | pass, 2.07% worst (gather, VDD) | see below |
+| Flat timing across the hierarchy | FLATBASE | FLATECO |
+| Scan shift through every chain, four-state reset check | pass (CI at `eee258f`, same layouts) | scan shift of the ECO lane not run |
 
 ## What is closed and what is open
 
-Closed at every level: the specification, interface and review table; the protocol model checks; the RTL and the
-self-checking testbench with the three throughput figures; constraints by mode; synthesis at the real clock with
-`STAGE_DEPTH` at 31 (the largest legal depth, since the unit comes out smaller than planned: see
-[runs/synthesis.rst](runs/synthesis.rst)); equivalence of the synthesized and the routed netlists with the RTL;
-the designed floorplans and their check; scan stitching with a shift simulation through all 64 chains; clock
-trees, routing, fill and GDS; the four-state reset check; coverage; gate-level simulation, crossings, DRC, LVS,
-timing and clocks in the whole sign-off runs; flat timing across the hierarchy; RTL freeze with each level's
-outline.
+Closed:
+
+- The lane fills at two words per cycle at every `STAGE_DEPTH` from 4 to 31 ([runs/stage_depth.rst](runs/stage_depth.rst)),
+  and CI runs the bench at depth 4 as well.
+- Electrical checks pass at every level, both corners and both modes: the scan-enable tree is repaired with
+  `scan_en` released, and SRAM clock pins hang on branches of their own ([runs/slew.rst](runs/slew.rst)). The
+  project's clock-path slew check (50 ps at SS, TT and FF, both modes) passes at every level.
+- The top's static IR drop, with each partition at its own run's power, and its sum with each partition's, are
+  within their shares after the grid and bump plan were derived from the current (doc/spec.rst, Power grid;
+  [runs/top_power_grid.rst](runs/top_power_grid.rst)).
+- The top's clock is a designed trunk to the partitions, 466 ps deep in place of 516 ps
+  ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)).
+- The gather partition signs off.
+- The late change is specified, reviewed (doc/design_review.rst, Review of the late change), patched, tested in
+  both shapes at depths 4 and 31, and made by a scripted stage on the base lane within its cell budget
+  ([runs/eco.rst](runs/eco.rst)). Kernel stall cycles under colliding reads: 3068 in the base revision, 215 in the
+  ECO revision (workload run, Verilator).
+- `make handoff` writes the views of both revisions, and the partitions' LEF and Liberty are committed under
+  `views/` and compared with the rebuilt ones by the sign-off. CI takes about 19 minutes
+  ([runs/ci_time.rst](runs/ci_time.rst)).
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 
-- The lane's mutants: 20 of 30 caught against 26. The survivors sit in the staging slots that only the late
-  change fills, so no test of the base revision reaches them. The top's check of its partitions' runs cannot
-  pass while the lane's run is open.
-- The top's static IR drop: 3.23% on VDD and 3.58% on VSS against 1.5%. The worst points are the lanes, each
-  reported as one node that carries the lane's whole current; the top's own cells reach 1.56% and 2.28%
-  ([runs/signoff_slu.rst](runs/signoff_slu.rst)).
-- The gather partition's scan-enable tree reaches 0.360 ns of slew at SS against 0.32 ns on 40 pins. The top's
-  route stage repairs slews with a 10% margin, and the partition's does not yet.
-- The IR drop summed over a partition and the top reaches 4.35% against 2.5%, because the top's own share is over.
-- The lane fills at full rate only from a staging depth of 6, against the requirement that the rates hold at
-  any depth from 4 to 31. The chosen depth, 31, holds it.
+- The lane's mutant score: 18 of 30 against 26 (control logic 18 of 20 passes). Every survivor needs a staged
+  word, a waiting head or a staging depth below 8, which no legal input gives in the base revision at depth 31.
+  A monitor over every run, resets in mid-fill and a larger proof patience each left the score as it was
+  ([runs/verification.rst](runs/verification.rst)). The ECO lane, which uses the staging, catches 29 of 30.
+- The top's check of its partitions' runs (levels) cannot pass while the lane's run is not PASS. The lane's whole
+  run also recorded an error in its fault check, because the Makefile changed while the fault copies were made;
+  all six faults were caught in a run of their own on the same layout.
+- The ECO lane misses setup by 149.1 ps at SS on 16 endpoints, and one scan path misses hold at FF by 0.8 ps. The
+  copied claim logic sits in the grant rooms, 15 to 40 um from the grant logic, and the repair may not add buffers
+  within the 300-cell budget. Three attempts reached -93.4 to -184.7 ps, each over the budget
+  ([runs/eco.rst](runs/eco.rst)). The ECO top therefore misses setup on the kernel inputs into the lanes.
+- The review of the late change found a kernel read pattern that locks a bank at 3-word records into a loop that
+  fills at 0.906 beats per cycle, and a longer drain of the staging while reads go on; neither has a fix within
+  the requirements' rule (doc/design_review.rst, Review of the late change).
+- Release runs (`signoff run --release`) were not made: each is a whole run, and the time went to the whole runs
+  of both revisions. `make signoff` was not run from a clean checkout in one piece; its steps were run one by one.
 - Overlapping records fill at fewer than eight words a cycle (doc/spec.rst, Known limits).
-- The top's port paths into the partitions keep about 10 ps of setup at sign-off, because the derates on the
-  top's tree still take about 35 ps of each such path. The partition trunk of run `finish-15` took the tree from
-  516 ps to 466 ps, and that layout has so far been through the sign-off's slack and clock checks alone
-  ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)).
-- The late change (ECO) is specified, and its RTL is a patch in `eco/` that the build applies to a copy
-  ([runs/eco_rtl.rst](runs/eco_rtl.rst)). It is not yet placed, routed or signed off.
 
 ## Building and testing
 
@@ -86,26 +112,26 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It builds the documents, runs the testbench and draws mutants at every level under the sign-off command,
-synthesizes every level at full size and takes it through placement, scan, clock tree and routing to GDS, checks
-the placed floorplans, runs the early sign-off checks on the placed layouts, holds the routed layouts' router
-violations and slack to [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal
-to the RTL, and runs the four-state reset check and the scan shift simulation. The steps run side by side on 15
-cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are those of a serial run. It
-takes about 20 minutes on a machine that other jobs share, three quarters of it in the top's mutants
-([runs/ci_time.rst](runs/ci_time.rst)). Other targets run one step at a time unless you give make `-j`, as in
-`make -j15 bench`. `make model` runs the protocol model checks, and `make signoff` rebuilds every level, writes
-the top's bump feed points, runs the whole sign-off on one level at a time and then the project's own checks
-(targets, clock trees, IR drop summed over the levels, flat timing, scan shift and the four-state reset check).
+It builds the documents, runs the testbench (also at a staging depth of 4, and the late change's bench at depths 4
+and 31) and draws mutants at every level under the sign-off command, synthesizes every level at full size and
+takes it through placement, scan, clock tree and routing to GDS, checks the placed floorplans, runs the early
+sign-off checks on the placed layouts, holds the routed layouts' router violations and slack to
+[signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal to the RTL, and runs the
+four-state reset check, the scan shift simulation and the bad-input cases of the own checks. The steps run side by
+side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are those of a serial
+run. A fresh clone passed in 18 min 50 s at commit `eee258f` while a whole sign-off run shared the machine.
 
-The late change is built from a patched copy. `make eco-src` writes `rtl/` and `tb/` with every patch in `eco/`
-applied to `build/eco/src/`, and `make eco-bench`, `make eco-bench-depth` and `make eco-synth` run the bench and
-synthesis on that copy.
+`make signoff` rebuilds every level, writes the top's bump feed points, makes the late change on the lane
+(`make eco`), runs the whole sign-off on one level at a time for both revisions and then the project's own checks.
+`make handoff` writes the views of both revisions under `build/handoff/`. `make eco-src` writes `rtl/` and `tb/`
+with every patch in `eco/` applied under `build/eco/src/`, and `make eco-bench-depth` runs the bench on that copy.
+`make model` runs the protocol model checks.
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off), the synthesis,
 place-and-route, simulation and equivalence tools listed in [tools/README.rst](tools/README.rst), Verilator,
-OpenROAD, KLayout, Yosys, Python 3 with docutils, GNU make, and `rumur` for the model checks. The ASAP7 platform is
-read from `$FLOW_HOME/platforms/asap7`. Build output goes to `build/`, which you can make a link to a cache folder.
+OpenROAD, KLayout, Yosys, Python 3 with docutils, GNU make 4.4 or newer, and `rumur` for the model checks. The
+ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. Build output goes to `build/`, which you can make a link
+to a cache folder.
 
 ## Layout of the repository
 
