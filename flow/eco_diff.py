@@ -246,7 +246,7 @@ class Netlist:
         return points
 
     def smt(self, net, tag, lines, leaves):
-        """Define a net's cone in SMT-LIB, with leaves shared between the netlists"""
+        """Define a net's cone in SMT-LIB, with leaves common to both netlists"""
         stack = [net]
         defined = set()
         while stack:

@@ -3,7 +3,7 @@ CI time
 
 The landing checks (``make ci``) took 31 min 16 s in CI on a fresh clone, against a target of 30 minutes. They now
 run side by side on the machine's 15 cores, and a full run from an empty build folder took 20 min 35 s on a machine
-that other layout jobs shared at the same time. Every result is the same as in a run of one step at a time. You can
+that other layout jobs used at the same time. Every result is the same as in a run of one step at a time. You can
 repeat the measurement from the repository root::
 
     rm -rf build/*
@@ -79,7 +79,7 @@ scan shift and its bad case              224            322       top 297 s, par
 Total                                    2,176          7,227     20:35, 7,488 CPU s
 =======================================  =============  ========  ==========================================
 
-The serial run took 36 min 16 s, longer than the 31 min 16 s of CI because the machine was shared: the load
+The serial run took 36 min 16 s, longer than the 31 min 16 s of CI because other jobs ran on the machine: the load
 average was 15 at the median (3 to 25), and the machine was 12.5 cores busy on average. In the parallel run the
 load average was 19 at the median (5 to 28) and the machine was 14.2 cores busy, 6.1 of them with ``make ci``.
 

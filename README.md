@@ -122,7 +122,7 @@ sign-off checks on the placed layouts, holds the routed layouts' router violatio
 [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal to the RTL, and runs the
 four-state reset check, the scan shift simulation and the bad-input cases of the own checks. The steps run side by
 side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are those of a serial
-run. A fresh clone passed in 18 min 50 s at commit `eee258f` while a whole sign-off run shared the machine.
+run. A fresh clone passed in 18 min 50 s at commit `eee258f` while a whole sign-off run used the machine too.
 
 `make signoff` rebuilds every level, writes the top's bump feed points, makes the late change on the lane
 (`make eco`), runs the whole sign-off on one level at a time for both revisions and then the project's own checks.
