@@ -541,7 +541,7 @@ written under ``ECO_BUILD``.
      - -0.8 ps
    * - ``slu``, late change
      - ``finish-18`` with ``eco-5``
-     - not finished when this guide was written, slack failed and 24 checks passed
+     - fail, on slack, its mutant score (25 of 30) and its check of the changed lane's run (27 checks pass)
      - -112.4 ps
      - see the run
 

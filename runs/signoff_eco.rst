@@ -39,3 +39,24 @@ The setup misses::
 The copied claim logic sits in the grant rooms, 15 to 40 um from the grant logic that drives it, and the setup
 repair may not add buffers within the cell budget. runs/eco.rst gives the three attempts to close it and their
 figures. The hold miss is one scan path into a credit register, which the budget-limited repair left.
+
+The late change's top
+---------------------
+
+The base top's layout with the changed lane's views and GDS went through the whole sign-off command beside the
+base top's run, in 67 minutes on six cores::
+
+    signoff run signoff/eco/eco_slu.toml -j 6 --record
+
+Verdict: ``SIGNOFF FAIL``. 27 checks pass, among them frozen (27 of 27 items, the top and gather partition as
+built), LVS, DRC, electrical and clocks. It fails on three::
+
+    fail setup/func/SS: -0.11244 ns (at least 0), krd0_req_record[0] to u_lane0/krd_req_record[0]; 23 of 40670 endpoints miss
+    fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 2 set aside)
+    fail slu_lane: no run of its own has judged this GDS
+
+The changed lane's GDS had been streamed again from the same DEF after the lane's run, which changed only its
+header dates. Its IR and power checks therefore counted the lanes from their Liberty alone (111.0 mW in all
+against 309.2 mW in the base top), so the drop of 1.40% is optimistic, and the ECO revision's IR sum was not
+run. The GDS was restored byte for byte to the file that the lane's run judged, and these checks must be run
+again.

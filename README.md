@@ -34,25 +34,25 @@ gather partition), `finish-18` (top) and `eco-5` (the ECO lane), recorded in
 [runs/signoff_slu_lane.rst](runs/signoff_slu_lane.rst), [runs/signoff_slu_gather.rst](runs/signoff_slu_gather.rst),
 [runs/signoff_slu.rst](runs/signoff_slu.rst) and [runs/signoff_eco.rst](runs/signoff_eco.rst). Each level was run
 whole once, in the order lane, gather partition, top, on the same GDS. The ECO top was run at the same time as the
-base top, and had not finished when this commit was made: 25 checks had passed, among them power, IR drop, LVS,
-electrical and clocks, and slack had failed. Its IR check counted the changed lanes without their own run's
-power, because their GDS had been streamed again after that run (it was restored byte for byte later), so its
-drop is optimistic. Figures at the SRAM macros rest on the kit's typical-only models, so their timing and power
+base top (67 minutes). It fails on slack, on its mutant score (25 of 30 on the patched RTL) and on its check of
+the changed lane's run, and 27 checks pass. Its IR and power checks counted the changed lanes without their own
+run's power, because their GDS had been streamed again after that run (it was restored byte for byte later), so
+its drop and power are optimistic. Figures at the SRAM macros rest on the kit's typical-only models, so their timing and power
 are estimates.
 
 | Target | Specification | Lane | Gather | Top | ECO lane | ECO top |
 |---|---|---|---|---|---|---|
 | Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +28.5 ps | +15.9 ps | +1.2 ps | -149.1 ps | -112.4 ps |
-| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +3.8 ps | -0.8 ps | - |
-| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 28.0 ps | 37.6 ps | - |
-| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 7.2 ps | 15.2 ps | - |
-| Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.44% | 0.73% | 1.40% | 0.49% | pass (lanes not at their run's power) |
-| Power, workload | - | 49.6 mW | 89.0 mW | 309.2 mW | 50.1 mW | - |
-| Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and not finished |
-| Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 100.0% | - |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 29 / 20 | - |
-| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 80,929 (229,077 in all) | 30,298 (x4) | - |
-| Verdict | SIGNOFF PASS | FAIL | PASS | OPEN | FAIL | not finished at this commit |
+| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +3.8 ps | -0.8 ps | +3.8 ps |
+| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 28.0 ps | 37.6 ps | 28.0 ps |
+| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 7.2 ps | 15.2 ps | 7.2 ps |
+| Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.44% | 0.73% | 1.40% | 0.49% | 1.40% (lanes not at their run's power) |
+| Power, workload | - | 49.6 mW | 89.0 mW | 309.2 mW | 50.1 mW | 111.0 mW (lanes from their Liberty only) |
+| Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 100.0% | 100.0% / 99.8% |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 29 / 20 | 25 / 19 |
+| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 80,929 (229,077 in all) | 30,298 (x4) | 80,929 |
+| Verdict | SIGNOFF PASS | FAIL | PASS | OPEN | FAIL | FAIL |
 
 The project's own checks on the same layouts (`make check-targets clock-slew ir-sum flat-timing scan-shift xprop`
 and the ECO revision's `eco-budget ir-sum-eco flat-timing-eco`):
@@ -62,7 +62,7 @@ and the ECO revision's `eco-budget ir-sum-eco flat-timing-eco`):
 | Targets (utilization, channels, pin edges, M6 third, SLVT share, grant rooms) | pass at every level | - |
 | Cell budget of the change (300 added or moved a lane) | - | pass, 280 added, 0 moved |
 | Clock-path slew at SS, TT and FF, both modes (50 ps) | pass: lane 46.4 ps, gather partition 46.6 ps (SS) | - |
-| Static IR drop summed over a partition and the top (2.5% a rail) | pass, 2.07% worst (gather, VDD) | not run, the ECO top's run had not finished |
+| Static IR drop summed over a partition and the top (2.5% a rail) | pass, 2.07% worst (gather, VDD) | not run, since the ECO top's drop left out the lanes' own power |
 | Flat timing across the hierarchy | +10.5 ps setup (func, SS), +2.0 ps hold (func, FF), +3.0 ps hold (shift, FF); shift at SS not finished at this commit | -149.1 ps setup (func, SS), -0.8 ps hold (func, FF), both inside the changed lane |
 | Scan shift through every chain, four-state reset check | pass (CI at `eee258f`, same layouts) | scan shift of the ECO lane not run |
 
@@ -101,7 +101,9 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 - The ECO lane misses setup by 149.1 ps at SS on 16 endpoints, and one scan path misses hold at FF by 0.8 ps. The
   copied claim logic sits in the grant rooms, 15 to 40 um from the grant logic, and the repair may not add buffers
   within the 300-cell budget. Three attempts reached -93.4 to -184.7 ps, each over the budget
-  ([runs/eco.rst](runs/eco.rst)). The ECO top therefore misses setup on the kernel inputs into the lanes.
+  ([runs/eco.rst](runs/eco.rst)). The ECO top therefore misses setup on the kernel inputs into the lanes
+  (-112.4 ps). Its mutant score is 25 of 30 on the patched RTL, and its IR drop has to be judged again with the
+  changed lanes at their own run's power, together with the ECO revision's IR sum.
 - The review of the late change found a kernel read pattern that locks a bank at 3-word records into a loop that
   fills at 0.906 beats per cycle, and a longer drain of the staging while reads go on; neither has a fix within
   the requirements' rule (doc/design_review.rst, Review of the late change).
