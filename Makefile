@@ -16,6 +16,15 @@ comma := ,
 CORES_FIRST = mutants-slu early-slu scan-shift-slu $(FLOW_BUILD)/%
 cores = python3 $(CURDIR)/scripts/cores.py $(if $(filter $(CORES_FIRST),$@),--first) $(if $(2),--started $(2)) $(1)
 
+# Hash a target's inputs into a stamp that is rewritten only when their content changes: stamp, inputs
+# A rule that depends on the stamp alone is redone on new content and not on new dates, as in a fresh clone.
+define content_stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 include tools/flow.mk
 include flow/flow.mk
 include scripts/checks.mk
@@ -27,13 +36,14 @@ include tools/equivalence.mk
 -include tools/xprop.mk
 include eco/eco.mk
 
-.PHONY: help docs model bench mutants coverage early ci ci-checks signoff equivalence-routed bump-sources
+.PHONY: help docs model bench mutants coverage early ci ci-checks signoff release equivalence-routed bump-sources
 
 help:
 	@echo "make ci        the landing checks: documents, bench and mutants, synthesis, placement, floorplan check, early sign-off, equivalence"
 	@echo "               (side by side on CI_CORES cores, 15 by default)"
 	@echo "make model     the protocol model checks (outside CI)"
 	@echo "make signoff   every level from a clean checkout, then the sign-off command on each"
+	@echo "make release   every level of both revisions with the release bars (RELEASE_CONFIGS for fewer)"
 	@echo "make handoff   the views of every level for integration, in both revisions (REVISION=base or eco for one)"
 	@echo "make eco       the late change on the routed lane, its views, the top's GDS with it, and the cell budget"
 
@@ -96,11 +106,13 @@ $(addprefix early-,$(LEVELS)): early-%:
 # Rebuild every level to GDS and make the late change on the lane, then run the whole sign-off one level at a
 # time, the base revision first, and the own checks of both revisions
 # A level's miss does not stop the others, but fails the target at the end.
+SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),signoff/$(level).toml) signoff/eco/eco_slu_lane.toml signoff/eco/eco_slu.toml
+
 signoff:
 	@$(MAKE) synth finish abstract pictures bump-sources
 	@$(MAKE) eco
 	@status=0; \
-	for config in $(foreach level,$(LEVELS),signoff/$(level).toml) signoff/eco/eco_slu_lane.toml signoff/eco/eco_slu.toml; do \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: $$config"; \
 	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
@@ -108,6 +120,24 @@ signoff:
 	  eco-budget ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco; do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# Run the configurations of RELEASE_CONFIGS, every level of both revisions by default, with the release bars
+# Each run has a folder and a log of its own under build/signoff/release, so that the whole runs of make signoff
+# stay. A level that is not signed off does not stop the others, but fails the target at the end.
+RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
+
+release:
+	@mkdir -p build/signoff/release
+	@status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  echo "release: $$config into build/signoff/release/$$name"; \
+	  $(SIGNOFF) run $$config --release -j $(SIGNOFF_JOBS) --out build/signoff/release/$$name \
+	    > build/signoff/release/$$name.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|ERROR|SIGNOFF)' build/signoff/release/$$name.log | sed "s/^/$$name: /" \
+	    || { tail -n 20 build/signoff/release/$$name.log; status=1; }; \
 	done; \
 	exit $$status
 
@@ -140,7 +170,9 @@ NETLIST_LEFS_slu_gather = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef $
 NETLIST_LEFS_slu = build/slu_lane/abstract/slu_lane.lef build/slu_gather/abstract/slu_gather.lef
 
 define netlist_rule
-build/$(1)/netlist/final.v: build/$(1)/finish/$(1).odb scripts/write_netlist.tcl
+$(call content_stamp,build/$(1)/netlist/inputs.sha256,build/$(1)/finish/$(1).def scripts/write_netlist.tcl $(NETLIST_LEFS_$(1)))
+
+build/$(1)/netlist/final.v: build/$(1)/netlist/inputs.sha256
 	@mkdir -p $$(@D)
 	@NETLIST_LEFS="$(NETLIST_LEFS_$(1))" NETLIST_DEF=build/$(1)/finish/$(1).def NETLIST_OUT=$$@ \
 	  openroad -no_splash -exit scripts/write_netlist.tcl > $$(@D)/write.log 2>&1 || { tail -n 20 $$(@D)/write.log; exit 1; }

@@ -83,7 +83,10 @@ eco-verilate: $(ECO_DIR)/verilator/obj/Vslu_tb
 
 # Synthesize the patched lane as the frozen one is synthesized, and compare the cell counts
 $(ECO_DIR)/slu_lane/synth/synth.v: SOURCES_slu_lane = $(ECO_LANE_SOURCES)
-$(ECO_DIR)/slu_lane/synth/synth.v: $(ECO_SRC)/patched constraints/slu_lane.sdc tools/synth.tcl
+$(eval $(call content_stamp,$(ECO_DIR)/slu_lane/synth/inputs.sha256,$(ECO_SRC)/patched $(ECO_LANE_SOURCES) constraints/slu_lane.sdc \
+  tools/synth.tcl))
+$(ECO_LANE_SOURCES): $(ECO_SRC)/patched
+$(ECO_DIR)/slu_lane/synth/synth.v: $(ECO_DIR)/slu_lane/synth/inputs.sha256
 	$(call synthesize,slu_lane,$(@D))
 
 eco-synth: $(ECO_DIR)/slu_lane/synth/synth.v build/slu_lane/synth/synth.v

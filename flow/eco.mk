@@ -16,12 +16,13 @@ eco-top: $(ECO_BUILD)/slu/finish/slu.gds
 
 # List the cells and connections that take the base layout to the changed netlist, and map the copied
 # cones again for area as one module
-$(ECO_LANE)/diff/changes.txt: build/slu_lane/netlist/final.v $(ECO_LANE)/synth/synth.v flow/eco_diff.py flow/eco_patch.py \
-  tools/eco_patch.tcl
+$(eval $(call content_stamp,$(ECO_LANE)/diff/inputs.sha256,build/slu_lane/netlist/final.v $(ECO_LANE)/synth/synth.v \
+  flow/eco_diff.py flow/eco_patch.py tools/eco_patch.tcl))
+$(ECO_LANE)/diff/changes.txt: $(ECO_LANE)/diff/inputs.sha256
 	@mkdir -p $(@D)
 	@echo "eco: comparing the base layout's netlist with the changed one"
 	@python3 flow/eco_diff.py $(addprefix --liberty ,$(ECO_LIBERTY)) --scan-output 'scan_out*' \
-	  $(word 1,$^) $(word 2,$^) $(@D)/copied.txt > $(@D)/diff.log 2>&1 || { tail -n 20 $(@D)/diff.log; exit 1; }
+	  build/slu_lane/netlist/final.v $(ECO_LANE)/synth/synth.v $(@D)/copied.txt > $(@D)/diff.log 2>&1 || { tail -n 20 $(@D)/diff.log; exit 1; }
 	@grep -E '^eco_diff: ([0-9]+ (changed|cells|gates|nets)|feed)' $(@D)/diff.log
 	@python3 flow/eco_patch.py $(addprefix --liberty ,$(ECO_LIBERTY)) write $(@D)/copied.txt $(@D)/patch.v
 	$(call synthesize_patch,$(@D)/patch.v,$(@D)/patch_mapped.v)
@@ -32,45 +33,51 @@ ECO_STAGE = $(ECO_LANE)/finish/slu_lane.odb $(ECO_LANE)/finish/slu_lane.def
 $(ECO_STAGE): export ECO_CHANGES = $(ECO_LANE)/diff/changes.txt
 $(ECO_STAGE): export ECO_CHAINS = build/slu_lane/stitch/chains.txt
 $(ECO_STAGE): export ECO_BUDGET := $(ECO_BUDGET)
-$(ECO_STAGE) &: build/slu_lane/finish/slu_lane.odb $(ECO_LANE)/diff/changes.txt build/slu_lane/stitch/chains.txt \
-  flow/eco.tcl flow/platform.tcl flow/slu_lane.cfg.tcl constraints/slu_lane.sdc $(PNR_ROUTED_REPAIR)
+$(eval $(call content_stamp,$(ECO_LANE)/finish/inputs.sha256,build/slu_lane/finish/slu_lane.odb $(ECO_LANE)/diff/changes.txt \
+  build/slu_lane/stitch/chains.txt flow/eco.tcl flow/platform.tcl flow/slu_lane.cfg.tcl constraints/slu_lane.sdc $(PNR_ROUTED_REPAIR)))
+$(ECO_STAGE) &: $(ECO_LANE)/finish/inputs.sha256
 	$(call pnr_stage,eco,slu_lane,build/slu_lane/finish/slu_lane.odb,$(ECO_LANE)/finish)
 
 # Stream the changed lane to GDS
-$(ECO_LANE)/finish/slu_lane.gds: $(ECO_LANE)/finish/slu_lane.def flow/stream.py
+$(eval $(call content_stamp,$(ECO_LANE)/finish/stream.sha256,$(ECO_LANE)/finish/slu_lane.def flow/stream.py))
+$(ECO_LANE)/finish/slu_lane.gds: $(ECO_LANE)/finish/stream.sha256
 	@echo "stream: slu_lane into $@"
 	@klayout -zz -r flow/stream.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd lef_files="$(abspath $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEFS) $(MACRO_LEFS_slu_lane))" \
-	  -rd gds_files="$(abspath $(PLATFORM_GDS))" -rd def_file=$< -rd top_name=slu_lane \
+	  -rd gds_files="$(abspath $(PLATFORM_GDS))" -rd def_file=$(ECO_LANE)/finish/slu_lane.def -rd top_name=slu_lane \
 	  -rd allow_empty='fake(ram|regfile).*' -rd out_file=$@ > $(@D)/stream.log 2>&1 \
 	  || { tail -n 20 $(@D)/stream.log; exit 1; }
 
 # Write the changed lane's abstract and a timing view of each corner, one corner a session
-$(ECO_LANE)/abstract/slu_lane.lef $(ECO_LANE)/abstract/slu_lane_slow.lib $(ECO_LANE)/abstract/slu_lane_slow.spef &: $(ECO_LANE)/finish/slu_lane.odb flow/abstract.tcl
-	$(call pnr_stage,abstract,slu_lane,$<,$(@D),slow)
+$(eval $(call content_stamp,$(ECO_LANE)/abstract/inputs.sha256,$(ECO_LANE)/finish/slu_lane.odb flow/abstract.tcl \
+  $(FLOW_COMMON) flow/slu_lane.cfg.tcl constraints/slu_lane.sdc))
+$(ECO_LANE)/abstract/slu_lane.lef $(ECO_LANE)/abstract/slu_lane_slow.lib $(ECO_LANE)/abstract/slu_lane_slow.spef &: $(ECO_LANE)/abstract/inputs.sha256
+	$(call pnr_stage,abstract,slu_lane,$(ECO_LANE)/finish/slu_lane.odb,$(@D),slow)
 
-$(ECO_LANE)/abstract/slu_lane_fast.lib $(ECO_LANE)/abstract/slu_lane_fast.spef &: $(ECO_LANE)/finish/slu_lane.odb flow/abstract.tcl
-	$(call pnr_stage,abstract,slu_lane,$<,$(@D),fast)
+$(ECO_LANE)/abstract/slu_lane_fast.lib $(ECO_LANE)/abstract/slu_lane_fast.spef &: $(ECO_LANE)/abstract/inputs.sha256
+	$(call pnr_stage,abstract,slu_lane,$(ECO_LANE)/finish/slu_lane.odb,$(@D),fast)
 
-$(ECO_LANE)/abstract/slu_lane_typical.lib $(ECO_LANE)/abstract/slu_lane_typical.spef &: $(ECO_LANE)/finish/slu_lane.odb flow/abstract.tcl
-	$(call pnr_stage,abstract,slu_lane,$<,$(@D),typical)
+$(ECO_LANE)/abstract/slu_lane_typical.lib $(ECO_LANE)/abstract/slu_lane_typical.spef &: $(ECO_LANE)/abstract/inputs.sha256
+	$(call pnr_stage,abstract,slu_lane,$(ECO_LANE)/finish/slu_lane.odb,$(@D),typical)
 
 # Write the changed lane's final netlist
-$(ECO_LANE)/netlist/final.v: $(ECO_LANE)/finish/slu_lane.def scripts/write_netlist.tcl
+$(eval $(call content_stamp,$(ECO_LANE)/netlist/inputs.sha256,$(ECO_LANE)/finish/slu_lane.def scripts/write_netlist.tcl))
+$(ECO_LANE)/netlist/final.v: $(ECO_LANE)/netlist/inputs.sha256
 	@mkdir -p $(@D)
-	@NETLIST_LEFS="$(NETLIST_LEFS_slu_lane)" NETLIST_DEF=$< NETLIST_OUT=$@ \
+	@NETLIST_LEFS="$(NETLIST_LEFS_slu_lane)" NETLIST_DEF=$(ECO_LANE)/finish/slu_lane.def NETLIST_OUT=$@ \
 	  openroad -no_splash -exit scripts/write_netlist.tcl > $(@D)/write.log 2>&1 || { tail -n 20 $(@D)/write.log; exit 1; }
 
 # Stream the base top with the changed lane in each lane's place
-$(ECO_BUILD)/slu/finish/slu.gds: build/slu/finish/slu.def $(ECO_LANE)/finish/slu_lane.gds $(ECO_LANE)/abstract/slu_lane.lef \
-  build/slu_gather/finish/slu_gather.gds build/slu_gather/abstract/slu_gather.lef flow/stream.py
+$(eval $(call content_stamp,$(ECO_BUILD)/slu/finish/stream.sha256,build/slu/finish/slu.def $(ECO_LANE)/finish/slu_lane.gds \
+  $(ECO_LANE)/abstract/slu_lane.lef build/slu_gather/finish/slu_gather.gds build/slu_gather/abstract/slu_gather.lef flow/stream.py))
+$(ECO_BUILD)/slu/finish/slu.gds: $(ECO_BUILD)/slu/finish/stream.sha256
 	@mkdir -p $(@D)
 	@echo "stream: slu with the changed lane into $@"
 	@klayout -zz -r flow/stream.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd lef_files="$(abspath $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEFS) $(ECO_LANE)/abstract/slu_lane.lef \
 	    build/slu_gather/abstract/slu_gather.lef)" \
 	  -rd gds_files="$(abspath $(PLATFORM_GDS) $(ECO_LANE)/finish/slu_lane.gds build/slu_gather/finish/slu_gather.gds)" \
-	  -rd def_file=$< -rd top_name=slu -rd allow_empty='fake(ram|regfile).*' -rd out_file=$@ > $(@D)/stream.log 2>&1 \
+	  -rd def_file=build/slu/finish/slu.def -rd top_name=slu -rd allow_empty='fake(ram|regfile).*' -rd out_file=$@ > $(@D)/stream.log 2>&1 \
 	  || { tail -n 20 $(@D)/stream.log; exit 1; }
 
 # Hold the changed lane to the cell budget against the base lane, by cell name and place

@@ -102,11 +102,13 @@ PLATFORM_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_
 STREAM_GDS_slu = $(foreach level,$(PARTITIONS),$(FLOW_BUILD)/$(level)/finish/$(level).gds)
 
 define stream_rule
-$(FLOW_BUILD)/$(1)/finish/$(1).gds: $(FLOW_BUILD)/$(1)/finish/$(1).def flow/stream.py $(STREAM_GDS_$(1))
+$(call content_stamp,$(FLOW_BUILD)/$(1)/finish/stream.sha256,$(FLOW_BUILD)/$(1)/finish/$(1).def flow/stream.py $(MACRO_LEFS_$(1)) $(STREAM_GDS_$(1)))
+
+$(FLOW_BUILD)/$(1)/finish/$(1).gds: $(FLOW_BUILD)/$(1)/finish/stream.sha256
 	@echo "stream: $(1) into $$@"
 	@klayout -zz -r flow/stream.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd lef_files="$(abspath $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEFS) $(MACRO_LEFS_$(1)))" \
-	  -rd gds_files="$(abspath $(PLATFORM_GDS) $(STREAM_GDS_$(1)))" -rd def_file=$$< -rd top_name=$(1) \
+	  -rd gds_files="$(abspath $(PLATFORM_GDS) $(STREAM_GDS_$(1)))" -rd def_file=$(FLOW_BUILD)/$(1)/finish/$(1).def -rd top_name=$(1) \
 	  -rd allow_empty='fake(ram|regfile).*' -rd out_file=$$@ > $$(@D)/stream.log 2>&1 \
 	  || { tail -n 20 $$(@D)/stream.log; exit 1; }
 endef

@@ -43,13 +43,15 @@ $(foreach level,$(PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),\
 # Write the views of a layout that the abstract stage does not cover: level,
 # database, output folder, folder of the partitions' views, more inputs
 define view_rule
-$(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_slow.spef &: $(2) flow/abstract.tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(SDC_$(1)) $(5)
+$(call content_stamp,$(3)/inputs.sha256,$(2) flow/abstract.tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(SDC_$(1)) $(5))
+
+$(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_slow.spef &: $(3)/inputs.sha256
 	$$(call pnr_stage,abstract,$(1),$(2),$(3),slow,$(4))
 
-$(3)/$(1)_fast.lib $(3)/$(1)_fast.spef &: $(2) flow/abstract.tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(SDC_$(1)) $(5)
+$(3)/$(1)_fast.lib $(3)/$(1)_fast.spef &: $(3)/inputs.sha256
 	$$(call pnr_stage,abstract,$(1),$(2),$(3),fast,$(4))
 
-$(3)/$(1)_typical.lib $(3)/$(1)_typical.spef &: $(2) flow/abstract.tcl $(FLOW_COMMON) flow/$(1).cfg.tcl $(SDC_$(1)) $(5)
+$(3)/$(1)_typical.lib $(3)/$(1)_typical.spef &: $(3)/inputs.sha256
 	$$(call pnr_stage,abstract,$(1),$(2),$(3),typical,$(4))
 endef
 
@@ -60,19 +62,6 @@ $(eval $(call view_rule,slu,$(HANDOFF_LAYOUT_eco_slu).odb,$(HANDOFF_VIEWS_eco_sl
 $(ECO_BUILD)/slu_gather/abstract/%: $(FLOW_BUILD)/slu_gather/abstract/%
 	@mkdir -p $(@D)
 	@cp $< $@
-
-# Stream a layout that the flow does not stream: level, DEF, GDS, macro
-# LEFs, partitions' GDS
-define stream_layout
-$(3): $(2) flow/stream.py $(4) $(5)
-	@echo "stream: $(1) into $$@"
-	@mkdir -p $$(@D)
-	@klayout -zz -r flow/stream.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  -rd lef_files="$$(abspath $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEFS) $(4))" \
-	  -rd gds_files="$$(abspath $(PLATFORM_GDS) $(5))" -rd def_file=$(2) -rd top_name=$(1) \
-	  -rd allow_empty='fake(ram|regfile).*' -rd out_file=$$@ > $$(@D)/stream.log 2>&1 \
-	  || { tail -n 20 $$(@D)/stream.log; exit 1; }
-endef
 
 # Macro LEFs of each level's netlist, by revision
 $(foreach revision,$(REVISIONS),$(foreach level,$(PARTITIONS),$(eval HANDOFF_MACROS_$(revision)_$(level) = $(MACRO_LEFS_$(level)))))
@@ -128,9 +117,12 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc: $(HANDOFF_BUILD_$(1))/$(2)/sdc/%/$(2).sdc
 	$$(copy_file)
 
 # Write the netlist from the DEF, without taps and fill
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(HANDOFF_LAYOUT_$(1)_$(2)).def scripts/write_netlist.tcl $(HANDOFF_MACROS_$(1)_$(2))
+$(call content_stamp,$(HANDOFF_DIR)/$(1)/logs/$(2)_netlist.sha256,$(HANDOFF_LAYOUT_$(1)_$(2)).def scripts/write_netlist.tcl \
+  $(HANDOFF_MACROS_$(1)_$(2)))
+
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(HANDOFF_DIR)/$(1)/logs/$(2)_netlist.sha256
 	@mkdir -p $$(@D) $(HANDOFF_DIR)/$(1)/logs
-	@NETLIST_LEFS="$(HANDOFF_MACROS_$(1)_$(2))" NETLIST_DEF=$$< NETLIST_OUT=$$@ \
+	@NETLIST_LEFS="$(HANDOFF_MACROS_$(1)_$(2))" NETLIST_DEF=$(HANDOFF_LAYOUT_$(1)_$(2)).def NETLIST_OUT=$$@ \
 	  openroad -no_splash -exit scripts/write_netlist.tcl > $(HANDOFF_DIR)/$(1)/logs/$(2)_netlist.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/$(1)/logs/$(2)_netlist.log; exit 1; }
 	@echo "handoff: $$@"
@@ -139,9 +131,11 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(HANDOFF_LAYOUT_$(1)_$(2)).def scripts/write_n
 # SDC_MODE stays private, so that a stage rebuilt on the way reads its own.
 HANDOFF_SDC_$(1)_$(2) = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD_$(1))/$(2)/sdc/$(mode)/$(2).sdc)
 $$(HANDOFF_SDC_$(1)_$(2)): private export SDC_MODE = $$(notdir $$(@D))
-$$(HANDOFF_SDC_$(1)_$(2)): $(HANDOFF_BUILD_$(1))/$(2)/sdc/%/$(2).sdc: $(HANDOFF_LAYOUT_$(1)_$(2)).odb flow/write_sdc.tcl $(FLOW_COMMON) flow/$(2).cfg.tcl \
-  $(SDC_$(2)) $(if $(filter slu,$(2)),$(HANDOFF_BLOCKS_$(1)))
-	$$(call pnr_stage,write_sdc,$(2),$$<,$$(@D),,$(HANDOFF_BUILD_$(1)))
+$(call content_stamp,$(HANDOFF_BUILD_$(1))/$(2)/sdc/inputs.sha256,$(HANDOFF_LAYOUT_$(1)_$(2)).odb flow/write_sdc.tcl \
+  $(FLOW_COMMON) flow/$(2).cfg.tcl $(SDC_$(2)) $(if $(filter slu,$(2)),$(HANDOFF_BLOCKS_$(1))))
+
+$$(HANDOFF_SDC_$(1)_$(2)): $(HANDOFF_BUILD_$(1))/$(2)/sdc/%/$(2).sdc: $(HANDOFF_BUILD_$(1))/$(2)/sdc/inputs.sha256
+	$$(call pnr_stage,write_sdc,$(2),$(HANDOFF_LAYOUT_$(1)_$(2)).odb,$$(@D),,$(HANDOFF_BUILD_$(1)))
 endef
 
 $(foreach revision,$(REVISIONS),$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))

@@ -52,5 +52,9 @@ if missing:
     print(f"stream: no layout for {', '.join(sorted(missing))}")
     sys.exit(1)
 
-final.write(out_file)
+# Leave the dates out of the library header, so that the same layout always
+# streams to the same file and a sign-off run's record of it stays valid
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(out_file, save_options)
 print(f"stream: wrote {out_file}")
