@@ -668,6 +668,59 @@ proc hold_unchanged {held} {
   }
 }
 
+# Swap the logic cells of setup paths under a slack to SLVT in place, until no path gains
+# The kit's threshold flavours share footprint and pins, so a swap moves no cell and keeps every wire. A cell
+# with less than the guard of hold slack at any pin stays, and a swap that takes the worst hold slack below
+# the floor is taken back, since several faster cells on one short path add up.
+proc swap_to_slvt {corner slack guard} {
+  set db [ord::get_db]
+  set floor [expr {min([sta::worst_slack -min], 2.0)}]
+  set swapped 0
+  for {set round 0} {$round < 8} {incr round} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 400 -endpoint_path_count 4 \
+      -slack_max $slack] {
+      foreach point [get_property $path points] {
+        set inst [get_property [get_property $point pin] instance]
+        if {$inst ne ""} {
+          dict set candidates [get_full_name $inst] $inst
+        }
+      }
+    }
+    set count 0
+    dict for {name inst} $candidates {
+      set cell [get_property $inst ref_name]
+      if {![regexp {^(.*)_ASAP7_75t_[LR]$} $cell -> base] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $cell]} {
+        continue
+      }
+      if {[$db findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+        continue
+      }
+      set hold_slack [expr {1e9}]
+      foreach pin [get_pins -of_objects $inst] {
+        set pin_slack [get_property $pin slack_min]
+        if {$pin_slack ne "" && $pin_slack < $hold_slack} {
+          set hold_slack $pin_slack
+        }
+      }
+      if {$hold_slack < $guard} {
+        continue
+      }
+      replace_cell $inst ${base}_ASAP7_75t_SL
+      if {[sta::worst_slack -min] < $floor} {
+        replace_cell $inst $cell
+      } else {
+        incr count
+      }
+    }
+    incr swapped $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
 # Time the placed edit
 estimate_parasitics -placement
 set edit_setup [sta::worst_slack -max]
@@ -684,6 +737,30 @@ lock_base LOCKED
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -sequence {unbuffer size swap vt_swap}
 repair_timing -hold -hold_margin $hold_margin
+
+# Give the failing paths SLVT cells, unchanged cells among them, and size the changed cells again
+# A cell keeps its threshold where any pin has less than 10 ps of hold slack.
+set vt_hold_guard 10
+hold_unchanged 0
+set slvt_placed [swap_to_slvt slow 0 $vt_hold_guard]
+hold_unchanged 1
+repair_timing -setup -setup_margin $setup_margin -sequence {size swap}
+puts [format "eco: %d cells swapped to SLVT on the placed edit, setup %.1f ps, hold %.1f ps" \
+  $slvt_placed [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Let hold repair buffer the unchanged nets into endpoints with less than 2 ps of hold, since the new flops
+# load their clock leaves and make some unchanged hold paths shorter than the clock
+set freed 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -slack_max 2.0] {
+  set net [sta::sta_to_db_net [get_nets -of_objects [get_property $path endpoint]]]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+repair_timing -hold -hold_margin $hold_margin
+puts [format "eco: hold repair with %d unchanged nets freed, setup %.1f ps, hold %.1f ps" \
+  $freed [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Let the resized cells find room, since a larger size may overlap a neighbour. The repair may have
 # taken buffers out, so cells are looked up by name.
@@ -765,8 +842,16 @@ global_connect
 check_placement
 write_stage
 
-# Time the routed change at both corners
+# Time the routed change at both corners, and give the paths with less than 5 ps of setup slack SLVT cells on
+# the routed wires
+set routed_setup_margin 5
 read_routed_parasitics $output/$level.spef
+set slvt_routed [swap_to_slvt slow $routed_setup_margin $vt_hold_guard]
+puts [format "eco: %d cells swapped to SLVT on the routed change, setup %.1f ps, hold %.1f ps" \
+  $slvt_routed [sta::worst_slack -max] [sta::worst_slack -min]]
+if {$slvt_routed > 0} {
+  write_stage
+}
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
@@ -777,4 +862,5 @@ write_summary $reports/summary.txt [concat [list \
   eco_gates_removed [expr {$dead + $removed}] \
   eco_flops_added [dict size $new_flops] \
   eco_edit_setup_ps [format %.1f $edit_setup] \
-  eco_edit_hold_ps [format %.1f $edit_hold]] [clock_figures {slow fast}]]
+  eco_edit_hold_ps [format %.1f $edit_hold] \
+  eco_slvt_swapped [expr {$slvt_placed + $slvt_routed}]] [clock_figures {slow fast}]]
