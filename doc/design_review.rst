@@ -312,11 +312,16 @@ base revision does. The faults below come from the remaining cases.
        would break it, but that changes the rule. Unless the rule changes,
        Known limits must give the figure for the ECO revision, and the choice
        of the late change must weigh it.
-     - ``+test=workload`` on the ECO revision at ``STAGE_DEPTH`` 4 and 31, with
-       a colliding pass of 3-word records whose kernel reads one record parity
-       in every cycle and switches it once early in the fill. It must report
-       each lane's words accepted per cycle and the cycles from the first beat
-       to the last ``fill_done``, not only AXI beats.
+     - ``+test=workload`` on the ECO revision, in ``make eco-bench-depth`` at
+       ``STAGE_DEPTH`` 4 and 31 and in ``make eco-review``. A full half of
+       3-word records fills while the kernel reads odd records for 28 cycles
+       from the first beat and then even records. At depth 31 the lanes took
+       their 768 words in 424 to 427 cycles (1.80 to 1.81 words per cycle)
+       while the AXI port took a beat in every cycle, and the last
+       ``fill_done`` came 542 cycles after the first beat, against 384 to 385
+       and 399 cycles in the base revision. At depth 4 the ECO revision filled
+       as the base revision does. Known limits gives the figures at each
+       depth.
    * - 2
      - 8-word records at ``STAGE_DEPTH`` 31 while the kernel reads even records
        in each cycle. The reads hold each bank near 29 words, which must drain
@@ -332,9 +337,13 @@ base revision does. The faults below come from the remaining cases.
        reads fill. Known limits must give the ECO revision's last swap with
        colliding reads at each listed depth.
      - ``+test=workload`` on the ECO revision at ``STAGE_DEPTH`` 4, 5, 16 and
-       31. The kernel reads one record parity in every cycle until the last
-       beat and then asks for the swap, and the run reports the cycles from the
-       last beat to the last swap.
+       31 (``make eco-review``). The kernel reads even records in every cycle
+       until the last beat and then asks for the swap. The last swap came 43
+       cycles (2-word records) and 45 cycles (8-word records) after the last
+       beat at depth 31, and 28 and 30 at depth 16. At 4 and 5 it came after
+       21 and 24 cycles, as in the base revision. With reads until the swap it
+       came after 105 cycles at 31 and 59 at 16. Known limits gives the
+       figures.
    * - 3
      - The new lane assertion that the credit count stays within
        ``STAGE_DEPTH`` compares the five-bit ``credit_q`` with
@@ -346,6 +355,13 @@ base revision does. The faults below come from the remaining cases.
      - Check the step that would pass the limit instead. No cycle may have
        ``credit_q`` at ``STAGE_DEPTH``, a word for the bank in the placement
        register and no write. The grant does not change.
-     - The lane assertions in the ECO revision's bench at ``STAGE_DEPTH`` 31,
-       seen to fail once on a patched copy whose ``dist_ready`` ignores the
-       credit count.
+     - A check that the bench binds into every bank
+       (``credit_step_within_depth``) in ``make eco-bench`` and ``make
+       eco-bench-depth``, since the sign-off bench may not reach inside the
+       design. It passed in every run at ``STAGE_DEPTH`` 4 and 31, where the
+       highest credit count in the workload was 2 and 30. A copy whose
+       ``dist_ready`` ignores the credit count also passed every run, because
+       the claim at two words from full drains the bank first. With the
+       claim's credit term removed as well, the check failed at depth 31 two
+       cycles before the staging overflowed, while the assertion on
+       ``credit_q`` stayed silent.

@@ -586,5 +586,6 @@ The items below are open. Those that a check sees are listed in
   25 cycles later than the 21 cycles that the specification gives at
   ``STAGE_DEPTH`` 31 (moderate). The assertion that the credit count stays
   within ``STAGE_DEPTH`` cannot fail at a depth of 31 (minor). The
-  specification's Known limits must give the first two figures for the ECO
-  revision.
+  specification's Known limits gives the first two figures for the ECO
+  revision at each depth, and a check in the late change's own bench runs
+  covers the third.

@@ -951,6 +951,13 @@ These lane assertions check the ECO revision.
 * The credit count never exceeds ``STAGE_DEPTH``, and no word is pushed into a
   full staging FIFO.
 
+At ``STAGE_DEPTH`` 31 the five-bit credit count holds no value above the depth,
+so the bench also checks the step that would pass it. No cycle may have the
+credit count at ``STAGE_DEPTH``, a word for the bank in the placement register
+and no write, since the count would then wrap to 0 and read as an empty bank. The
+check is bound into every bank by the late change's own bench runs, because the
+sign-off bench may not reach inside the design.
+
 Swap order and misuse
 ---------------------
 
@@ -1037,9 +1044,9 @@ in that mode must last at least 50 ns. Shorter pulses are not supported.
 Known limits
 ============
 
-The design has one known limit. Overlapping records fill at fewer than eight
-words per cycle, because each of their segments is a separate token (section
-Overlapping records).
+The base revision has one known limit. Overlapping records fill at fewer than
+eight words per cycle, because each of their segments is a separate token
+(section Overlapping records).
 
 The fill rate holds at every staging depth. The table gives the strided figure of
 the workload run and the number of cycles by which the last lane swaps after the
@@ -1064,6 +1071,79 @@ last beat of a dense stream of 2-word records.
    * - 31
      - 1.0000
      - 21 cycles
+
+Kernel reads in the ECO revision
+--------------------------------
+
+The ECO revision adds two limits, both under kernel reads that need the macro of
+a bank's staging head in every cycle. Below the claim threshold each such read
+wins, so the staging fills to within two words of full and stays there while the
+reads go on.
+
+* At some depths a bank locks into a loop in which it writes fewer words than it
+  receives, and ``dist_ready`` then holds the lane below two words per cycle.
+  The AXI port still takes a beat in every cycle, because the lane FIFOs and the
+  reorder buffer absorb the difference, so only the lane ports show the loss.
+* The staging must drain after the last word, so the lanes finish and swap
+  later.
+
+The workload run measures both on full halves. In the first pass the kernel of
+every lane reads odd records (shape 0) for 28 cycles from the first beat of
+1,024 dense 3-word records, and then even records until every lane has pulsed
+``fill_done``. Each lane takes 768 words, and the pass gives its words per cycle
+at the lane port from its first word to its last, and the cycles from the first
+beat to the last ``fill_done``. In the other passes the kernel reads even records
+in every cycle until the last beat of a full half of 2- or 8-word records and
+then asks for the swap, or reads on until the swap. They give the cycles from the
+last beat to the last ``krdN_swap_ready``. ``make eco-review`` runs the workload
+alone at each depth of the table. The base revision, run with the same bench,
+gives the first row at every depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 16 16 16
+
+   * - ``STAGE_DEPTH``
+     - Words per cycle at the lane ports
+     - First beat to last ``fill_done``
+     - Last swap after the last beat, 2-word records
+     - Last swap after the last beat, 8-word records
+     - The same with reads until the swap
+   * - base revision
+     - 1.9948 to 2.0000
+     - 399 cycles
+     - 21 cycles
+     - 24 cycles
+     - 24 cycles
+   * - 4
+     - 1.9948 to 2.0000
+     - 399 cycles
+     - 21 cycles
+     - 24 cycles
+     - 24 cycles
+   * - 5
+     - 1.9948 to 2.0000
+     - 403 cycles
+     - 21 cycles
+     - 24 cycles
+     - 25 cycles
+   * - 16
+     - 1.7534 to 1.7655
+     - 498 cycles
+     - 28 cycles
+     - 30 cycles
+     - 59 cycles
+   * - 31
+     - 1.7986 to 1.8113
+     - 542 cycles
+     - 43 cycles
+     - 45 cycles
+     - 105 cycles
+
+At ``STAGE_DEPTH`` 16 and 31 a lane takes its 768 words in 424 to 438 cycles,
+where the base revision takes 384 or 385. The AXI port takes the 384 beats in
+384 cycles at every depth. At 4 and 5 the ECO revision fills as the base
+revision does.
 
 Floorplan
 =========

@@ -4,11 +4,12 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_LANE_SOURCES := $(addprefix $(ECO_SRC)/,$(SOURCES_slu_lane))
-ECO_BENCH_FILES = $(foreach file,$(BENCH_FILES),$(if $(filter sim/%,$(file)),$(file),$(ECO_SRC)/$(file)))
+ECO_BENCH_FILES = $(foreach file,$(BENCH_FILES),$(if $(filter sim/%,$(file)),$(file),$(ECO_SRC)/$(file))) \
+  $(ECO_SRC)/tb/slu_tb_bind.sv
 ECO_BENCH_DEPTHS ?= 4 31
 VERILATOR ?= verilator
 
-.PHONY: eco-src eco-bench eco-bench-depth eco-verilate eco-synth
+.PHONY: eco-src eco-bench eco-bench-depth eco-review eco-verilate eco-synth
 
 # Hash the copy's inputs, so that it is made again on a change of their content and not of their dates
 $(ECO_DIR)/inputs.sha256: FORCE $(shell find rtl tb -type f) $(ECO_PATCHES) eco/eco.mk
@@ -37,10 +38,18 @@ $(ECO_SRC)/patched: $(ECO_DIR)/inputs.sha256
 
 eco-src: $(ECO_SRC)/patched
 
+# Fail a run whose workload log does not show the probes and checks in every lane and bank
+# A bind that finds no instance leaves its checker out without a message.
+eco_bound = $(if $(filter test=workload,$(BENCH_RUNS)),if ! grep -q 'lane probes in 4 lanes$(comma) credit checks in 16 banks' \
+  $(1); then echo "  the lane probes and credit checks are not bound$(comma) log $(1)"; status=1; fi,true)
+
 # Run the bench on the patched RTL at the design's depth, or at each depth of ECO_BENCH_DEPTHS
 # A failing run does not stop the others, but fails the target at the end.
 eco-bench: $(ECO_SRC)/patched
-	@$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(ECO_DIR)/bench BENCH_FILES="$(ECO_BENCH_FILES)"
+	@status=0; \
+	$(MAKE) --no-print-directory bench-sim BENCH_DIR=$(ECO_DIR)/bench BENCH_FILES="$(ECO_BENCH_FILES)" || status=1; \
+	$(call eco_bound,$(ECO_DIR)/bench/test-workload.log); \
+	exit $$status
 
 eco-bench-depth: $(ECO_SRC)/patched
 	@status=0; \
@@ -48,6 +57,20 @@ eco-bench-depth: $(ECO_SRC)/patched
 	  echo "eco: bench at STAGE_DEPTH $$depth"; \
 	  $(MAKE) --no-print-directory bench-depth BENCH_DIR=$(ECO_DIR)/bench BENCH_DEPTH=$$depth \
 	    BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_DEPTH_FILE=$(ECO_SRC)/tb/slu_tb_depth.sv || status=1; \
+	  $(call eco_bound,$(ECO_DIR)/bench/depth_$$depth/test-workload.log); \
+	done; \
+	exit $$status
+
+# Run the workload alone at each depth of ECO_REVIEW_DEPTHS, for the figures of the change's known limits
+ECO_REVIEW_DEPTHS ?= 4 5 16 31
+
+eco-review: $(ECO_SRC)/patched
+	@status=0; \
+	for depth in $(ECO_REVIEW_DEPTHS); do \
+	  echo "eco: workload at STAGE_DEPTH $$depth"; \
+	  $(MAKE) --no-print-directory bench-depth BENCH_DIR=$(ECO_DIR)/review BENCH_DEPTH=$$depth BENCH_RUNS=test=workload \
+	    BENCH_FILES="$(ECO_BENCH_FILES)" BENCH_DEPTH_FILE=$(ECO_SRC)/tb/slu_tb_depth.sv || status=1; \
+	  $(call eco_bound,$(ECO_DIR)/review/depth_$$depth/test-workload.log); \
 	done; \
 	exit $$status
 
@@ -63,7 +86,7 @@ $(ECO_DIR)/verilator/obj/Vslu_tb: $(ECO_SRC)/patched
 	@echo "  $$(grep -c '^%Warning' $(ECO_DIR)/verilator/lint.log || true) warnings, log $(ECO_DIR)/verilator/lint.log"
 	@echo "eco: building the bench, which takes about 20 minutes"
 	@$(VERILATOR) --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --top-module slu_tb \
-	  --Mdir $(@D) $(ECO_BENCH_FILES) > $(ECO_DIR)/verilator/build.log 2>&1 \
+	  -I$(ECO_SRC)/tb --Mdir $(@D) $(ECO_BENCH_FILES) > $(ECO_DIR)/verilator/build.log 2>&1 \
 	  || { tail -n 20 $(ECO_DIR)/verilator/build.log; exit 1; }
 
 eco-verilate: $(ECO_DIR)/verilator/obj/Vslu_tb

@@ -130,6 +130,8 @@ run. A fresh clone passed in 18 min 50 s at commit `eee258f` while a whole sign-
 (`make eco`), runs the whole sign-off on one level at a time for both revisions and then the project's own checks.
 `make handoff` writes the views of both revisions under `build/handoff/`. `make eco-src` writes `rtl/` and `tb/`
 with every patch in `eco/` applied under `build/eco/src/`, and `make eco-bench-depth` runs the bench on that copy.
+`make eco-review` runs its workload at `STAGE_DEPTH` 4, 5, 16 and 31 for the figures of the late change's known
+limits.
 `make model` runs the protocol model checks.
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off), the synthesis,
