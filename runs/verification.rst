@@ -256,3 +256,6 @@ Open items
 
 * The lane's mutant check fails at 18 of 30 in the full draw, because no legal input reaches its survivors.
 * The gate-level runs were not repeated with the new tests.
+* In the late change's bench, a copy whose ``dist_ready`` ignores the credit count passes every run at
+  ``STAGE_DEPTH`` 4 and 31, because the claim at two words from full drains the bank before the count matters.
+  It was found with the bad-input copies of the credit check, and no test reaches it yet.
