@@ -108,6 +108,11 @@ $(addprefix early-,$(LEVELS)): early-%:
 # A level's miss does not stop the others, but fails the target at the end.
 SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),signoff/$(level).toml) signoff/eco/eco_slu_lane.toml signoff/eco/eco_slu.toml
 
+# Own checks of both revisions, which read the whole runs and run side by side
+SIGNOFF_CHECKS = check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop \
+  eco-budget ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco
+SIGNOFF_CHECK_JOBS ?= 3
+
 signoff:
 	@$(MAKE) synth finish abstract pictures bump-sources
 	@$(MAKE) eco
@@ -116,11 +121,8 @@ signoff:
 	  echo "signoff: $$config"; \
 	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
-	for check in check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop \
-	  eco-budget ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco; do \
-	  echo "signoff: $$check"; \
-	  $(MAKE) $$check || status=1; \
-	done; \
+	echo "signoff: $(SIGNOFF_CHECKS)"; \
+	$(MAKE) --no-print-directory --keep-going -j $(SIGNOFF_CHECK_JOBS) --output-sync=target $(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # Run the configurations of RELEASE_CONFIGS, every level of both revisions by default, with the release bars
