@@ -113,13 +113,16 @@ SIGNOFF_CHECKS = check-targets clock-report clock-slew ir-sum flat-timing scan-s
   eco-budget ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco
 SIGNOFF_CHECK_JOBS ?= 3
 
+# Whole runs write their figures to runs/signoff.csv, to be committed, and a release run compares with them
+SIGNOFF_RECORD ?= --record
+
 signoff:
 	@$(MAKE) synth finish abstract pictures bump-sources
 	@$(MAKE) eco
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: $$config"; \
-	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	done; \
 	echo "signoff: $(SIGNOFF_CHECKS)"; \
 	$(MAKE) --no-print-directory --keep-going -j $(SIGNOFF_CHECK_JOBS) --output-sync=target $(SIGNOFF_CHECKS) || status=1; \
