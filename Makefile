@@ -106,7 +106,10 @@ $(addprefix early-,$(LEVELS)): early-%:
 # Rebuild every level to GDS and make the late change on the lane, then run the whole sign-off one level at a
 # time, the base revision first, and the own checks of both revisions
 # A level's miss does not stop the others, but fails the target at the end.
-SIGNOFF_CONFIGS = $(foreach level,$(LEVELS),signoff/$(level).toml) signoff/eco/eco_slu_lane.toml signoff/eco/eco_slu.toml
+# Each top follows the runs of its partitions, which its check of the levels reads. The late change comes
+# before the base top, so that its figures are recorded early for its release runs.
+SIGNOFF_CONFIGS = signoff/slu_lane.toml signoff/slu_gather.toml signoff/eco/eco_slu_lane.toml signoff/eco/eco_slu.toml \
+  signoff/slu.toml
 
 # Own checks of both revisions, which read the whole runs and run side by side
 SIGNOFF_CHECKS = check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop \
