@@ -226,3 +226,32 @@ The 126 unchanged cells resized in place are threshold swaps, which move nothing
 cells added or moved. SLVT cells make up 1.0% of the lane, against the limit of 28%. The sign-off run of slack,
 frozen, electrical and goals passed every item but the pending row that the miss no longer needs, which is
 removed. The whole run of the changed lane is recorded in ``runs/signoff_eco.rst``.
+
+The changed top
+~~~~~~~~~~~~~~~
+
+With the swapped lane's views the changed top misses setup by 29.8 ps at SS on 9 endpoints (sign-off's slack
+check alone, before the whole run), against -112.4 ps with the first patch. The lane meets its own port
+budgets, but two of its boundaries got later than the base lane's, by the lane's own timing at SS on each
+run's extraction:
+
+=====================  ==============  ==============  ==========
+Port                   Base lane       Changed lane    Change
+=====================  ==============  ==============  ==========
+``dist_ready``         +279.5 ps       +233.6 ps       -45.9 ps
+``krd_req_record[2]``  +57.9 ps        +15.8 ps        -42.2 ps
+``krd_req_word[0]``    +65.7 ps        +24.3 ps        -41.5 ps
+``krd_req_shape``      +58.9 ps        +19.3 ps        -39.6 ps
+``krd_req_ready``      +67.0 ps        +35.1 ps        -32.0 ps
+=====================  ==============  ==============  ==========
+
+``dist_ready`` leaves ``u_distribution.ready_q``, which now drives one load more (9.7 fF in place of 6.3 fF,
+clock-to-output 121 ps in place of 96 ps), and whose clock leaf took three new flops. Behind it the top's lane
+FIFO computes its occupancy in 430 ps, so the base top had only about 16 ps there. The kernel inputs pass the
+new loss prediction logic on their way to ``loss_q``.
+
+A third attempt, in a scratch session of the stage, tightened every port's delay by its base slack less 5 ps,
+so that the repairs and the swaps would keep the boundary, and let the swap take flops too. The swap then
+restored ``dist_ready``, but the kernel inputs still missed the tightened budget by 43.1 ps (already on SLVT
+cells from the port to ``loss_q``), the ready path inside the lane fell to -19.4 ps, and hold broke at -7.6 ps,
+so it was not kept. The changed top's setup stays open with the second attempt's -29.8 ps.
