@@ -113,7 +113,7 @@ SIGNOFF_CONFIGS = signoff/slu_lane.toml signoff/slu_gather.toml signoff/eco/eco_
 
 # Own checks of both revisions, which read the whole runs and run side by side
 SIGNOFF_CHECKS = check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop \
-  eco-budget ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco
+  eco-budget clock-slew-eco ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco
 SIGNOFF_CHECK_JOBS ?= 3
 
 # Whole runs write their figures to runs/signoff.csv, to be committed, and a release run compares with them

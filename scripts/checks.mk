@@ -10,7 +10,7 @@ CLOCK_MODES = func shift
 CHECK_PHYSICAL = TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 quiet = grep -v -E '^\[(INFO|WARNING)|^Warning'
 
-.PHONY: check-targets check-targets-bad clock-report clock-report-bad clock-slew clock-slew-bad clock-slew-weak ir-sum ir-sum-bad flat-timing \
+.PHONY: check-targets check-targets-bad clock-report clock-report-bad clock-slew clock-slew-bad clock-slew-weak clock-slew-eco ir-sum ir-sum-bad flat-timing \
   flat-timing-bad flat-timing-eco ir-sum-eco
 
 # Check the targets on each level's layout
@@ -93,6 +93,17 @@ clock-slew:
 	  for mode in $(CLOCK_MODES); do \
 	    grep -h -E '^(PASS|FAIL) ' $(CHECK_DIR)/$$level/$(CHECK_STAGE)/clock_slew_$$mode.log | sed "s/^/  $$level: /"; \
 	  done; \
+	done; \
+	exit $$failed
+
+# Hold the changed lane's clock tree to the same limit, with the parasitics of its own whole run
+clock-slew-eco:
+	@failed=0; \
+	mkdir -p $(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE); \
+	for mode in $(CLOCK_MODES); do \
+	  $(call clock_slew,slu_lane,$$mode,SLEW_BUILD=$(ECO_BUILD) SLEW_SIGNOFF=$(FLOW_BUILD)/signoff/eco_%s \
+	    SLEW_OUT=$(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE)) 2>&1 | $(quiet) \
+	    | tee $(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE)/clock_slew_$$mode.log || failed=1; \
 	done; \
 	exit $$failed
 
