@@ -207,7 +207,7 @@ the gain: swapping 172 cells took setup from -149.0 ps to -39.7 ps, and the four
 ``loss_q`` and ``ready_q`` behind the kernel request inputs.
 
 ==============================================  ============  ==========  ==========  ==========
-Layout (``make eco`` at ``0248447``)            Cells added   Setup, SS   Hold, FF    Cells swapped
+Layout (``make eco`` at ``0248447``, eco-6)     Cells added   Setup, SS   Hold, FF    Cells swapped
                                                 or moved                              to SLVT
 ==============================================  ============  ==========  ==========  ==========
 First patch, rooms, flow's extraction           280           -161.7 ps   -1.1 ps     0

@@ -69,3 +69,5 @@ finish-18,slu,finish,0.0028,0.000,0.0034,11,0,80929,13517.9,make finish-slu (gat
 eco-5,slu_lane,eco,-0.1617,-1.2605,-0.0011,,0,30298,,make eco-lane on finish-16 (first patch; 280 cells added; whole run -149.1 ps setup)
 top-grid-1,slu,finish,-0.0010,-0.0015,0.0053,,0,82368,13637.2,make finish-slu (M8 1.7 um every 5.4 um; M9 2.0 um every 6.426 um; an M7 pair on each partition's centre line; IR 1.69% VDD and 1.89% VSS in slu.ir2)
 top-grid-2,slu,finish,0.0006,0.000,0.0038,,0,84231,13841.3,make finish-slu (four M7 straps of each rail on each partition's centre line; IR 1.34% VDD and 1.41% VSS in slu.ir3)
+eco-6,slu_lane,eco,0.0033,0.000,0.0027,,0,30301,5903.8,make eco-lane on finish-16 (threshold swap in place; 283 cells added; 177 swapped to SLVT; sign-off slack check +14.3 ps setup and +2.0 ps hold)
+eco-6-boundary,slu_lane,eco,-0.0431,,-0.0076,,0,,,scratch session of the eco stage with every port tightened by its base slack less 5 ps (not kept)
