@@ -251,6 +251,98 @@ pipeline.
 
 The bench check passes at all three levels on the current RTL.
 
+Mutants of the late change's top
+--------------------------------
+
+The late change's top caught 25 of 30 mutants in the full draw of its whole run, one short of the bar, and 19 of 20
+in control logic. Four of the six survivors sit in the claim logic of the changed banks. The lane's own check,
+which draws other mutants in ``u_lane0``, catches 29 of 30 with the same bench. The kernel run filled all four
+lanes alike, but it judged the stalls of its full-rate passes only by their number and by the cycle of the first.
+A claim taken from the wrong staging entry, or a sure write counted in the wrong cycle, moves a stall by a cycle
+or two, which those checks allow.
+
+The kernel run now compares the lanes with each other. The four lanes are one partition, and in a dense fill at
+one beat per cycle each lane receives its records in the same beat pattern as lane 0, a few cycles later. Each
+lane's kernel agent starts its read runs at the beat of the lane's first record, so that every lane meets the
+same reads at the same point of its records. Each lane's stall cycles, counted from that beat, must then equal
+lane 0's. The check fails on a lane that stalls in another cycle, and on a fill whose lanes did not start the
+expected number of cycles apart. The full-rate passes gained two fills, and a third pass was added.
+
+* 32-word records against reads in runs of four, in which a bank's sure write decides ``dist_ready``.
+* 4-word records read in shape 1. The words staged in a bank then change macro from one to the next, so the
+  present head and the entry behind it claim different macros.
+* 3-word records against reads of record 1 in every cycle, switched to record 0 sixty cycles into the fill. This
+  is the loop of 3-word records that the design review describes in its review of the late change. Bank 0 of
+  each lane claims at two words from full, and a retry meets the next head's claim while the room sum is at its
+  limit. Only lanes 0 and 3 receive 3-word records in the same beat pattern, so only these two are compared.
+
+The tests are in ``eco/22-mutants.patch``, which applies after the other testbench patches, and the base bench is
+unchanged. The check was run alone on each level::
+
+    signoff run signoff/eco/eco_slu.toml --only mutants -j 4 --out build/signoff/eco_slu.mutants
+    signoff run signoff/eco/eco_slu_lane.toml --only mutants -j 4 --out build/signoff/eco_lane.mutants
+
+The top's draw is the same as in the whole run, and every mutant that was caught before is still caught::
+
+    FAIL  mutants      2 of 3 items passed, 712 s
+            fail pending/*: nothing fails under the pending row eco_slu:mutants: remove the row
+
+The row has been removed from ``signoff/pending``.
+
+====  ======================================================================  ==========  ==========
+No.   Change                                                                  Before      After
+====  ======================================================================  ==========  ==========
+0     ``slu_lane_fifo.sv:226``, lane 1's room limit for four arriving words   survived    survived
+      is 53 pending words instead of 52
+1     ``slu_lane_bank.sv:249``, lane 1 bank 1 takes the entry behind the      survived    kernel
+      head from the wrong position
+25    ``slu_lane_bank.sv:303``, lane 0 bank 1 never counts the claimed        survived    kernel
+      head's write as sure
+28    ``slu_lane_bank.sv:176``, lane 2 bank 1 reads macro 1 for the second    survived    survived
+      staging slot
+32    ``slu_lane_bank.sv:303``, lane 3 bank 0 compares a retry with the       survived    kernel
+      other macro of the claim
+97    ``slu_lane_read.sv:72``, lane 0's read valid pipeline has no reset      survived    survived
+      (control)
+====  ======================================================================  ==========  ==========
+
+=============  =======  ===========  ===========
+Level          Draw     Whole run    After
+=============  =======  ===========  ===========
+ECO top        all      25 of 30     28 of 30
+ECO top        control  19 of 20     19 of 20
+ECO lane       all      29 of 30     29 of 30
+ECO lane       control  20 of 20     20 of 20
+=============  =======  ===========  ===========
+
+The lane's check keeps the survivor of its whole run, mutant 21, in which bank 1 inverts the part of a
+candidate's valid bit that covers the staging entries and the input register.
+
+Three survivors remain.
+
+* Mutant 0 admits a 4-word beat for lane 1 at 53 pending words. The lane FIFO overruns only if an 8-word beat
+  follows and lane 1 sends nothing for four cycles running. Its ``dist_ready`` does not stay low that long,
+  because a head within two words of full claims and is written in at least one of any two cycles.
+  A monitor bound into the top, in separate runs of the simulator that are not kept, found a lane's
+  ``dist_ready`` low with words in its FIFO in 36 cycles of all eleven runs, each time for one cycle alone and
+  all in the kernel run.
+* Mutant 28 changes the macro of a claim only when the entry in the second staging slot claims, which needs a
+  credit count of at least ``STAGE_DEPTH - 1`` with the head written in two cycles running, and holds macro 0.
+  Of all the fills tried, only the 3-word loop gives that. With the fill started at word 3 of a line, lane 2 bank 1
+  claimed so 41 times, and the mutated top stalled in the same cycles as the unmutated one. Lane 2 never receives
+  3-word records in the same beat pattern as another lane of the same fill, so the kernel run cannot compare it.
+* Mutant 97 takes the reset off ``valid_q``. A legal reset holds the lane's reset for at least four cycles, and
+  the read request register clears in the first of them, so the two-stage pipeline is empty before the reset
+  ends. Only a reset that the lane sees for a single cycle, far below the 40 ns minimum, would let a stale
+  response through.
+
+The bench check passes on both levels (``--only lock,design,bench``), and ``make eco-bench eco-bench-depth``
+passes at the design's depth and at depths 4 and 31. The kernel run now simulates 18 us instead of 16 us. The
+eleven runs took 8.0 s together at the top (``rtl_simulation_s``, 8.1 s at the lane) against the limit of 40 s,
+and 17.2 s on the mutated top. ``bench_colliding_kernel_stall_cycles`` stays at 215, since the workload run is
+unchanged. Each new comparison was seen to fail once: on mutants 1, 25 and 32, and on a copy of the bench whose
+memory held back R beats, where lanes 0 and 3 of the 32-word fill started 14 cycles apart instead of 12.
+
 Open items
 ----------
 
