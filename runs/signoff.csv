@@ -21,20 +21,23 @@ eco_slu_lane,bench_colliding_fill_beats_per_cycle,1
 eco_slu_lane,bench_colliding_kernel_stall_cycles,215
 eco_slu_lane,bench_gather_requests_per_cycle,1
 eco_slu_lane,bench_kernel_reads_per_cycle,1
+eco_slu_lane,bench_parity_swap_after_last_beat_2_word,43
+eco_slu_lane,bench_parity_swap_after_last_beat_8_word,45
+eco_slu_lane,bench_parity_swap_after_last_beat_8_word_reads_on,105
 eco_slu_lane,bench_strided_beats_per_cycle,1
-eco_slu_lane,cell_area_um2,5902.9
-eco_slu_lane,cells_added_or_moved,280
+eco_slu_lane,cell_area_um2,5903.78
+eco_slu_lane,cells_added_or_moved,283
 eco_slu_lane,core_area_um2,16919
 eco_slu_lane,die_area_um2,17218.1
 eco_slu_lane,excepted_endpoints,0
 eco_slu_lane,exceptions,1
-eco_slu_lane,hold_slack_ns,-0.000803
+eco_slu_lane,hold_slack_ns,0.001964
 eco_slu_lane,period_ns,0.7407
-eco_slu_lane,power_mw,50.1116
-eco_slu_lane,setup_slack_ns,-0.149095
+eco_slu_lane,power_mw,50.3151
+eco_slu_lane,setup_slack_ns,0.014335
 eco_slu_lane,synth_cells,19474
 eco_slu_lane,timed_endpoints,44356
-eco_slu_lane,wire_length_um,217072
+eco_slu_lane,wire_length_um,217060
 slu,bench_colliding_fill_beats_per_cycle,1
 slu,bench_colliding_kernel_stall_cycles,3068
 slu,bench_gather_requests_per_cycle,1
