@@ -13,7 +13,7 @@ interface.
 
 The figures in this guide are from the final layouts. The lane and the gather
 partition are those of run ``finish-16``, the top that of run ``finish-18``, and
-the lane of the late change that of stage ``eco-5``. Each figure names the run,
+the lane of the late change that of stage ``eco-6``. Each figure names the run,
 or the sign-off run on that layout, that it was read from.
 
 Views
@@ -53,8 +53,8 @@ To confirm that a revision's views are of the signed-off layouts, compare the
 DEF and GDS checksums in ``SHA256SUMS`` with the inputs that each level's
 sign-off run records in its ``report.json``. The whole runs of the lane and the
 gather partition recorded the DEF and GDS of ``finish-16``, the whole run of
-the late change's lane the DEF of ``eco-5``, and the top's slack run
-(``slu.slack18``) the DEF of ``finish-18``.
+the late change's lane the DEF and GDS of ``eco-6``, and the whole runs of the
+two tops the DEF of ``finish-18`` and their merged GDS.
 
 The constraints in ``constraints/`` select their mode from the environment and
 count each port budget from a register that they find in the layout. The
@@ -87,7 +87,7 @@ each level list them (``flow/LEVEL.cfg.tcl``). The table gives the pins with
 their span along the edge, measured from the level's south-west corner. The
 top's pins are from the DEF of run ``finish-18`` and the partitions' from their
 abstracts of run ``finish-16``. The late change keeps the lane's outline and
-pins, and the abstract of ``eco-5`` has the same pins as that of ``finish-16``.
+pins, and the abstract of ``eco-6`` has the same pins as that of ``finish-16``.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ pins, and the abstract of ``eco-5`` has the same pins as that of ``finish-16``.
 The chip can route no wire across ``slu``. A lane keeps a third of its M6
 tracks free for the top's distribution bus, and its abstract leaves those five
 bands open. Each band is 12.352 um tall, and they start at y = 12.272, 49.264,
-86.256, 123.248 and 160.240 um (run ``finish-16``, and the same in ``eco-5``).
+86.256, 123.248 and 160.240 um (run ``finish-16``, and the same in ``eco-6``).
 
 Clocks
 ======
@@ -224,16 +224,18 @@ any input of the clock network at SS.
      - 147.0 ps (138.6 to 156.9)
      - 43.5 ps
    * - ``slu_lane``, late change
-     - ``eco-5``
-     - 230.1 ps (222.7 to 250.3)
+     - ``eco-6``
+     - 230.1 ps (222.8 to 250.0)
      - 142.1 ps (135.2 to 151.4)
-     - 54.7 ps
+     - 53.3 ps
 
 The partitions' latest registers are the few that share a leaf buffer with an
 SRAM's clock buffer. Every clock pin must see at most 60 ps of slew at TT. The
 whole sign-off runs read at most 29.8 ps on the lane, 28.9 ps on the gather
-partition and 37.6 ps on the late change's lane. The top's clock pins on
-``finish-18`` await its whole run (section Open items).
+partition, 36.6 ps on the late change's lane and 28.0 ps on the top's own
+flops. The flow holds every pin of a clock tree to 50 ps at SS, and the late
+change's lane reaches 53.3 ps at SS on 18 pins, where its new flops joined
+leaves of the frozen tree (section Open items).
 
 Resets
 ======
@@ -369,14 +371,20 @@ partition and 1.5% at the top, because the drops of the two levels add.
      - 0.54%
      - 1.0%
    * - ``slu_lane``, late change
-     - whole run on ``eco-5``
-     - 50.1 mW
-     - 0.47%
-     - 0.49%
+     - whole run on ``eco-6``
+     - 50.3 mW
+     - 0.46%
+     - 0.50%
      - 1.0%
    * - ``slu``
      - whole run on ``finish-18``
      - 309 mW, the unit
+     - 1.34%
+     - 1.40%
+     - 1.5%
+   * - ``slu``, late change
+     - whole run on ``finish-18`` with ``eco-6``
+     - 313 mW, the unit
      - 1.34%
      - 1.40%
      - 1.5%
@@ -410,7 +418,7 @@ Scan
 
 All flops are scan flops. The top has 48 chains, and each chain stays in one
 level and one clock. The lengths below are from the stitch stage of runs
-``finish-16`` and ``finish-18``, and from the chain list of ``eco-5`` for the
+``finish-16`` and ``finish-18``, and from the chain list of ``eco-6`` for the
 late change, which adds its 16 new flops to the first two chains of every lane.
 
 .. list-table::
@@ -472,8 +480,10 @@ which all four lanes take. ``make eco`` applies the patches in ``eco/`` to a
 copy of the sources in ``build/eco/src``, synthesizes the patched lane and
 edits the difference into the finished lane of ``finish-16``. The edited lane
 is written to ``build/eco/slu_lane/finish/``. Its outline, pins and clock tree
-are those of the base lane, and in ``eco-5`` the edit added 280 cells against a
-budget of 300, with no base cell moved. The gather partition and the top keep
+are those of the base lane, and in ``eco-6`` the edit added 283 cells against a
+budget of 300, with no base cell moved. The stage also gives 177 cells on the
+failing setup paths the kit's SLVT flavour in place, 126 of them unchanged
+cells, which keeps their footprint, pins and wires. The gather partition and the top keep
 their base layouts. The ECO revision's top is the top of ``finish-18`` with the
 changed lane's views. Its GDS is merged again with the changed lane's
 (``build/eco/slu/finish/slu.gds``), and its timing views and SDC are written
@@ -515,17 +525,17 @@ written under ``ECO_BUILD``.
 
    * - Level
      - Layout
-     - Whole sign-off run
+     - Whole sign-off run of ``make signoff``
      - Setup, SS
      - Hold, FF
    * - ``slu_lane``
      - ``finish-16``
-     - fail, on the mutant score and a fault check that stopped on an error
+     - open, on the mutant score alone (29 checks pass)
      - +28.5 ps
      - +2.0 ps
    * - ``slu_gather``
      - ``finish-16``
-     - pass
+     - pass, with the release bars too
      - +15.9 ps
      - +2.7 ps
    * - ``slu``
@@ -534,26 +544,23 @@ written under ``ECO_BUILD``.
      - +1.2 ps
      - +3.8 ps
    * - ``slu_lane``, late change
-     - ``eco-5``
-     - fail, on slack and on the base lane's pending row, which no longer
-       covers it
-     - -149.1 ps
-     - -0.8 ps
+     - ``eco-6``
+     - pass, with the release bars too
+     - +14.3 ps
+     - +2.0 ps
    * - ``slu``, late change
-     - ``finish-18`` with ``eco-5``
-     - fail, on slack, its mutant score (25 of 30) and its check of the changed lane's run (27 checks pass)
-     - -112.4 ps
-     - see the run
+     - ``finish-18`` with ``eco-6``
+     - open, on slack and its mutant score (28 checks pass)
+     - -29.8 ps
+     - +3.8 ps
 
-The top's whole run on ``finish-18`` passed 29 checks, among them slack, IR
-drop (1.40%), DRC, LVS and electrical, and left only the check of its
-partitions' runs open. An earlier whole run on the same layout stopped on write
-errors when the disk was full. The late change's top misses setup on the kernel
-inputs into the changed lanes (``krd0_req_record[0]`` at -112.4 ps), which
-follows from the changed lane's own setup miss. The lane's fault check failed because the
-run's copies of the project lacked a file that the Makefile had just begun to
-include. The same six faults, planted again on the same layout, were all
-caught.
+The runs are those of one ``make signoff`` from a clean checkout of commit
+``f8b21b2``, in the order lane, gather partition, late change's lane, late
+change's top and top, on the same GDS. The late change's top misses setup on
+the paths from the changed lanes' ``dist_ready`` into the top's lane FIFOs and
+from the kernel inputs into the changed lanes, since the changed lane's
+boundary is later there than the base lane's. The Release 1.0 sign-off record
+in ``runs/release.rst`` gives every verdict, with the release runs.
 
 Open items
 ==========
@@ -561,31 +568,27 @@ Open items
 The items below are open. Those that a check sees are listed in
 ``signoff/pending``.
 
-* The late change's lane misses setup by 149.1 ps at SS on 16 endpoints in its
-  whole run on ``eco-5``. They are the claim, the entry behind the head, the
-  credit count and the distribution input's ready, which the patched RTL
-  computes from the grant's write of the same cycle. The copied logic sits in
-  the grant rooms, 15 to 40 um from the grant logic. Setup is met at TT
-  (+58.9 ps) and FF (+134.7 ps). One scan path misses hold at FF by 0.8 ps.
-  Three attempts reached -93.4 to -184.7 ps, and each went over the budget of
-  300 cells. The RTL must shorten the path from the write to the claim before
-  the ECO revision can run at 1.35 GHz at SS.
+* The late change's top misses setup by 29.8 ps at SS on 9 endpoints. The
+  changed lane's ``dist_ready`` leaves 46 ps later than the base lane's, where
+  the new logic loads ``ready_q`` and new flops load its clock leaf, and its
+  kernel inputs pass the new loss prediction. The top had 16 ps and 28 ps on
+  those paths. Setup is met at TT (+84.3 ps) and FF.
+* The late change's lane reaches 53.3 ps of clock-path slew at SS on 18 pins,
+  against the flow's 50 ps, where its new flops joined leaves of the frozen
+  tree. The 60 ps limit at TT holds.
 * The lane's testbench catches 18 of 30 mutants against 26, because the
   survivors lie in the staging logic that only the late change uses. The late
   change's lane catches 29 of 30. The top's check of its partitions' runs
   cannot pass while the lane's run is open.
 * Flat timing across the hierarchy on the final layouts is given in the
   README, with the run that made it.
-* Neither revision has been handed off from the final layouts with
-  ``make handoff``.
-* The review of the late change found three faults, and none is fixed yet.
-  With 3-word records and the kernel reading one record parity in every cycle,
-  a bank can lock into a seven-cycle loop in which the lane accepts
-  1.71 words per cycle and a half fills at 0.906 beats per cycle (serious).
-  Colliding reads hold the banks near full, so the last swap comes about
-  25 cycles later than the 21 cycles that the specification gives at
-  ``STAGE_DEPTH`` 31 (moderate). The assertion that the credit count stays
-  within ``STAGE_DEPTH`` cannot fail at a depth of 31 (minor). The
-  specification's Known limits gives the first two figures for the ECO
-  revision at each depth, and a check in the late change's own bench runs
-  covers the third.
+* The review of the late change found two faults that have no fix within the
+  rule of the requirements. With 3-word records and the kernel reading one
+  record parity in every cycle, a bank can lock into a loop in which a lane
+  accepts 1.80 words per cycle at ``STAGE_DEPTH`` 31, while the AXI port keeps
+  a beat in every cycle (serious). Colliding reads hold the banks near full, so
+  the last swap comes 43 to 105 cycles after the last beat at depth 31, against
+  21 to 24 in the base revision (moderate). The specification's Known limits
+  gives both figures at depths 4, 5, 16 and 31. The third finding, an assertion
+  on the credit count that cannot fail at depth 31, is covered by a check of
+  its last step in the late change's own bench runs.

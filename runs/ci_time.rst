@@ -115,3 +115,12 @@ Not checked
 worktree with its build folder rather than a fresh clone. The time depends on what else the machine runs, and no
 run was made on an idle machine. ``scripts/cores.py`` needs GNU make 4.4 or newer, whose job server is a named
 pipe. With an older make, each tool run takes a single slot, and the thread count is no longer held to 15.
+
+Later runs
+----------
+
+``.ci/run`` on a fresh clone of commit ``8b2153f``, with an empty home and build folder, printed::
+
+    ci: every landing check passed in 17 min 28 s
+
+Two whole sign-off runs of the top used the machine at the same time.

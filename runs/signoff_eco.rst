@@ -1,6 +1,9 @@
 Whole sign-off of the late change
 =================================
 
+This record is of stage ``eco-5``. The ECO lane of stage ``eco-6``, which meets setup, and the whole and release
+runs of both revisions from ``make signoff`` and ``make release`` are in ``runs/release.rst``.
+
 The late change's lane (stage ``eco-5``, made by ``make eco-lane`` on the base lane of ``finish-16`` with the
 patch ``eco/01_lane_grant.patch``) went through the whole sign-off command in 18 minutes on eight cores::
 

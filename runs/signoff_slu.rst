@@ -1,6 +1,9 @@
 Whole sign-off of the top
 =========================
 
+The same layout was judged again by ``make signoff`` from a clean checkout and by its release run, with the same
+figures; those runs are in ``runs/release.rst``.
+
 The top's layout of run ``finish-18`` (commit ``4249126``: the partition clock trunk, the dense M8 and M9 mesh
 with its bump plan, and the gather partition planned 13 ps late), on the lane and gather partition of
 ``finish-16``, went through the whole sign-off command after the partitions' own runs on the same GDS. It took

@@ -1,6 +1,9 @@
 Whole sign-off of the gather partition
 ======================================
 
+The same layout was judged again by ``make signoff`` from a clean checkout and by its release run, with the same
+figures; those runs are in ``runs/release.rst``.
+
 The gather partition's layout of run ``finish-16`` (the RTL of commit ``43a1cab``, with the scan-enable repair
 and the SRAM clock branches of commit ``7d956b4``) went through the whole sign-off command in 18 minutes on
 eight cores, after the lane's run on its own final layout::

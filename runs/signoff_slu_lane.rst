@@ -1,6 +1,9 @@
 Whole sign-off of the lane
 ==========================
 
+The same layout was judged again by ``make signoff`` from a clean checkout and by its release run, with the same
+figures; those runs are in ``runs/release.rst``.
+
 The lane partition's layout of run ``finish-16`` (the final base RTL of commit ``43a1cab``, with the scan-enable
 repair and the SRAM clock branches of commit ``7d956b4``) went through the whole sign-off command, which took
 26 minutes on eight cores and wrote the record of its figures::
