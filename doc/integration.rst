@@ -573,6 +573,11 @@ The items below are open. Those that a check sees are listed in
   the new logic loads ``ready_q`` and new flops load its clock leaf, and its
   kernel inputs pass the new loss prediction. The top had 16 ps and 28 ps on
   those paths. Setup is met at TT (+84.3 ps) and FF.
+* The top's clock trunk reaches 84.0 ps of slew at SS at the inputs of its
+  repeaters, against the flow's clock-path limit of 50 ps. The clock pins of
+  the top's flops see at most 28.0 ps at TT, within the 60 ps limit.
+* Flat timing of the ECO revision misses setup by 0.9 ps at SS on the kernel
+  input ``krd0_req_record[2]`` into ``u_lane0``.
 * The late change's lane reaches 53.3 ps of clock-path slew at SS on 18 pins,
   against the flow's 50 ps, where its new flops joined leaves of the frozen
   tree. The 60 ps limit at TT holds.
