@@ -18,11 +18,12 @@ The release runs (``make release``, which passes ``--release``) judged the same 
   release run under ``signoff/release/`` but, when the ECO top's run started, nothing at
   ``signoff/eco_slu_lane``, the path of the lane's run that the ECO top's configuration names. The ECO top's
   power, IR and levels checks therefore could not run, and its record check missed the power figure. The link
-  was added during that run, too late for it. ``make signoff``'s run of the same layout passed all four checks,
-  and the ECO top's release run has to be made again.
+  was added during that run, too late for it. ``make signoff``'s run of the same layout passed all four checks.
+  The ECO top's release run was then made again at commit ``528ce5f`` on the idle machine, with the link in place,
+  in 54 minutes on 14 cores.
 
 A release run compares its figures with ``runs/signoff.csv``, which ``make signoff`` wrote. That check passed at
-every level but the ECO top, where the power figure was not measured.
+every level, in the ECO top's second release run too.
 
 Verdicts
 --------
@@ -34,8 +35,8 @@ Level                      ``make signoff``                Release run
 ``slu_gather``             PASS, 30 pass                   PASS, 31 pass
 ``slu``                    OPEN, 29 pass, levels open      FAIL, 30 pass, levels
 ``slu_lane``, late change  PASS, 29 pass                   PASS, 30 pass
-``slu``, late change       OPEN, 28 pass, mutants and      FAIL, 26 pass, slack, and power,
-                           slack open                      IR, levels and record (above)
+``slu``, late change       OPEN, 28 pass, mutants and      FAIL, 30 pass, slack
+                           slack open                      (run again, see above)
 =========================  ==============================  ==============================
 
 The verdict lines of ``make signoff``::
@@ -53,6 +54,7 @@ and of the release runs::
     slu: SIGNOFF FAIL slu (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, rebuilt
     eco_slu_lane: SIGNOFF PASS eco_slu_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
     eco_slu: SIGNOFF FAIL eco_slu (not signed off): 26 passed; failed: power, ir, slack, levels, record; not applicable: antenna, rebuilt, faults
+    eco_slu: SIGNOFF FAIL eco_slu (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, faults   (run again)
 
 The release runs read the pending list as empty, so every open item fails there. The record check, which
 ``--record`` leaves out of ``make signoff``, passes in each release run.
@@ -156,5 +158,5 @@ Not run or not judged
   configurations are the same.
 * ``make clock-slew-eco`` is not part of ``make signoff`` at ``f8b21b2``. It was run once on its own on the ECO
   lane of ``eco-6`` (section Own checks).
-* The ECO top's release run could not judge power, IR drop and its partitions' runs (section above), so no release
-  run of the ECO top with every check judged exists yet.
+* The ECO top's first release run could not judge power, IR drop and its partitions' runs (section above). The
+  second one judged every check.

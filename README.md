@@ -33,7 +33,7 @@ Figures come from `make signoff`, run once from a clean clone of commit `f8b21b2
 cache, in which no stage was redone. It ran the whole sign-off of the lane, the gather partition, the ECO lane, the
 ECO top and the top, in that order and on the same GDS, and then the project's own checks. The layouts are those
 of runs `finish-16` (lane and gather partition), `finish-18` (top) and `eco-6` (ECO lane). The release runs judged
-the same layouts, the base levels at commit `39c535d` and the ECO levels at `b8a571a` and `8b2153f`, which
+the same layouts, the base levels at commit `39c535d` and the ECO levels at `b8a571a` and `528ce5f`, which
 add the ECO top's better tests. [runs/release.rst](runs/release.rst) gives the verdicts, report lines and own
 checks, and [runs/signoff.csv](runs/signoff.csv) the recorded figures. Figures at the SRAM macros rest on the
 kit's typical-only models, so their timing and power are estimates.
@@ -111,9 +111,9 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 - The ECO top's mutant score in `make signoff` was 25 of 30, before the kernel run compared the lanes with each
   other. With that comparison its release run caught 28 of 30 (19 of 20 in control logic), which passes, so the
   pending row was removed.
-- The ECO top's release run failed on slack, and could not judge its power, IR drop and partitions' runs, because
-  its build folder lacked the ECO lane's run at the path that its configuration names. `make signoff`'s run of the
-  same layout passed those checks. The release run has to be made again ([runs/release.rst](runs/release.rst)).
+- The ECO top's release run fails on slack (30 checks pass). A first release run could not judge its power,
+  IR drop and partitions' runs, because its build folder lacked the ECO lane's run at the path that its
+  configuration names; the second run, at `528ce5f`, judged every check ([runs/release.rst](runs/release.rst)).
 - The top's clock trunk reaches 84.0 ps of slew at SS (71.9 ps at TT) at the inputs of its repeaters, against the
   flow's clock-path limit of 50 ps, so `make signoff` fails its clock-path slew check. The trunk's BUFx12f
   repeaters stand about 100 um apart (`trunk_spacing` in `flow/slu.cfg.tcl`); shorter segments or stronger
