@@ -9,9 +9,10 @@ file mkdir $reports
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Aim the tree at the clock-pin slew limit at the slow corner, so that the
-# typical corner, where it is judged, keeps a margin
-set_max_transition -clock_path $clock_slew_limit [all_clocks]
+# Aim the tree at the clock-pin slew limit at the slow corner, or under it
+# where the level sets a target of its own for the builder
+set_max_transition -clock_path [expr {[info exists clock_tree_slew] ? $clock_tree_slew : $clock_slew_limit}] \
+  [all_clocks]
 
 # Take the SRAM clock pins off the clock net. The builder would put them on a
 # tree of their own, clocked well before the registers that talk to them, and
@@ -153,6 +154,36 @@ dict for {driver_name iterms} $groups {
   incr branch
 }
 
+# Split the long spurs of the leaf nets where the level asks for it. A
+# clock gate 52 um from its leaf buffer read 57.5 ps of slew at SS on the
+# routed wires, 30 ps of it in its own wire, while the placement's estimate
+# read 41 ps. Each load farther than the reach gets a buffer halfway.
+if {[info exists clock_spur_reach]} {
+  set spurs 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {double([$box xCenter]) / $dbu}]
+    set y [expr {double([$box yCenter]) / $dbu}]
+    foreach iterm [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
+      set box [$iterm getBBox]
+      set load_x [expr {double([$box xCenter]) / $dbu}]
+      set load_y [expr {double([$box yCenter]) / $dbu}]
+      if {abs($load_x - $x) + abs($load_y - $y) > $clock_spur_reach} {
+        insert_buffer -buffer_cell $clock_spur_buffer -net [$net getName] \
+          -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+          -location [list [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]] \
+          -buffer_name clkbuf_spur_$spurs -net_name clknet_spur_$spurs
+        incr spurs
+      }
+    }
+  }
+  puts "split $spurs spurs of the leaf nets"
+}
+
 # Trunk for the partitions, where the level has one. Each partition's clock
 # pin gets a buffer beside it, so that the long wires end on buffers and are
 # routed on the clock layers. The buffers of the partitions in the row are
@@ -194,6 +225,42 @@ proc trunk_split {net leaves y} {
       set node [trunk_buffer_at $net $members $x $y]
       trunk_split [[$node findITerm Y] getNet] $members $y
     }
+  }
+}
+
+# Split a trunk node's long branches with repeaters, and isolate its
+# longest branches behind a buffer at the node while it drives more than two
+# reaches of wire. A node that drove three branches of 54 to 104 um read
+# 84 ps of slew at SS at the far end, against the 50 ps limit.
+proc trunk_relieve {node} {
+  global trunk_spacing trunk_reach
+  set net [[$node findITerm Y] getNet]
+  lassign [pin_place [$node findITerm Y]] x y
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set limit [expr {[llength $loads] > 1 ? $trunk_reach : $trunk_spacing}]
+  set branches {}
+  set total 0.0
+  foreach load $loads {
+    lassign [pin_place $load] load_x load_y
+    set length [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    set hops [expr {max(1, int(ceil($length / $limit)))}]
+    set target $load
+    for {set hop [expr {$hops - 1}]} {$hop >= 1} {incr hop -1} {
+      set share [expr {double($hop) / $hops}]
+      set repeater [trunk_buffer_at $net [list $target] [expr {$x + $share * ($load_x - $x)}] \
+        [expr {$y + $share * ($load_y - $y)}]]
+      set target [$repeater findITerm A]
+    }
+    lappend branches [list $target [expr {$length / $hops}]]
+    set total [expr {$total + $length / $hops}]
+  }
+  foreach branch [lsort -real -decreasing -index 1 $branches] {
+    if {$total <= 2 * $trunk_reach || [llength $branches] < 2} {
+      break
+    }
+    lassign $branch target length
+    trunk_buffer_at $net [list $target] $x $y
+    set total [expr {$total - $length}]
   }
 }
 
@@ -255,6 +322,13 @@ if {[llength $trunk_pins] > 0} {
     set load [$inst findITerm A]
   }
 
+  # Relieve the nodes that the level's reach calls for
+  if {[info exists trunk_reach]} {
+    foreach node $trunk_nodes {
+      trunk_relieve $node
+    }
+  }
+
   # Give the trunk's nets the routing rule of the builder's upper levels
   create_ndr -name trunk {*}$trunk_rule
   foreach inst $trunk_nodes {
@@ -307,6 +381,17 @@ if {[llength $trunk_pins] > 0} {
     odb::dbNet_destroy $net
   }
   puts [format "registers' tree hung on %s at %.1f ps" [$hang getName] $hang_arrival]
+
+  # Relieve the node that took the registers' tree, and route the new
+  # repeaters like the rest of the trunk
+  if {[info exists trunk_reach]} {
+    set count [llength $trunk_nodes]
+    trunk_relieve $hang
+    foreach inst [lrange $trunk_nodes $count end] {
+      assign_ndr -ndr trunk -net [[[$inst findITerm Y] getNet] getName]
+    }
+    puts "trunk of [llength $trunk_nodes] buffers"
+  }
 
   # Hold the registers' tree back with delay buffers at its first branch
   # until the latest partition's registers come no earlier than their

@@ -73,6 +73,19 @@ set trunk_spacing 100.0
 set trunk_row_offset [expr {$upper_channel / 2}]
 set trunk_rule {-spacing *2}
 
+# A trunk node with several branches drives at most 55 um of wire on each
+# and twice that in all, which keeps the far ends under 45 ps at SS. The
+# repeaters that carry the port to the top node drive one branch each.
+set trunk_reach 55.0
+
+# Aim the builder 8 ps under the limit. Its estimate read a gated branch's
+# 160 um of wire at 44 ps, which came out at 54 ps on the routed wires.
+set clock_tree_slew 42
+
+# Buffer a leaf net's load that lies more than 45 um from its leaf buffer
+set clock_spur_reach 45.0
+set clock_spur_buffer BUFx4_ASAP7_75t_L
+
 # Clock the gather partition a little after the top's registers. The AXI
 # ready input reaches it through the top's port buffer alone, and the top's
 # deeper tree costs that path about 10 ps more late derate than the
