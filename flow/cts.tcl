@@ -507,7 +507,9 @@ report_checks -path_delay min -digits 1 > $reports/hold_before_repair.rpt
 # Repair setup at the slow corner and hold at both, keeping a hold margin
 # for the routed wires
 repair_design
+reserve_setup on
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+reserve_setup off
 detailed_placement
 check_placement
 

@@ -76,6 +76,23 @@ proc read_constraints {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 }
 
+# Slow the arcs of the level's reserved cells down for setup repair, where
+# the level names them, and restore the common derate after it
+proc reserve_setup {state} {
+  global reserve_cells reserve_delay_derate reserve_check_derate
+  if {![info exists reserve_cells]} {
+    return
+  }
+  set cells [get_cells $reserve_cells]
+  if {$state eq "on"} {
+    set_timing_derate -late -cell_delay $reserve_delay_derate $cells
+    set_timing_derate -late -cell_check $reserve_check_derate $cells
+  } else {
+    set_timing_derate -late -cell_delay 1.05 $cells
+    set_timing_derate -late -cell_check 1.0 $cells
+  }
+}
+
 # Write a stage's database and DEF
 proc write_stage {} {
   global level

@@ -94,6 +94,13 @@ set clock_spur_buffer BUFx4_ASAP7_75t_L
 # earlier, and 7 ps left that input 2.2 ps short.
 set balance_lateness {slu_lane 0 slu_gather 13}
 
+# Repair the top's paths through the lanes with setup to spare. The late
+# change's lane gives dist_ready 46 ps later and takes 40 ps more setup on
+# the kernel inputs, and its top is this one with the new lane's views.
+set reserve_cells u_lane*
+set reserve_delay_derate 1.10
+set reserve_check_derate 1.25
+
 # Routing
 # Keep half of M2 for pin access from the cells' M1 pins, and less of the
 # layers above for the detailed router's detours
