@@ -70,14 +70,22 @@ Its nets keep the builder's double spacing. A buffer at the port and repeaters a
 clock to a top node in the channel over the lanes, midway between the outer lane pins. The lanes are paired off
 below it into an H, with a node midway between lanes 0 and 1 and one midway between lanes 2 and 3. Every
 partition pin has a buffer of its own beside it, so that the long wires end on buffers and are routed on the
-clock layers. The gather partition's buffer hangs on the top node. A lane pin is six buffers from the port.
+clock layers. The gather partition's buffer hangs on the top node.
+
+A trunk node with several branches drives at most 55 um of wire on each and 110 um in all. A longer branch gets
+repeaters, and the longest branches go behind a buffer beside the node until the rest fits. Three branches of 54
+to 104 um on one ``BUFx12f`` gave 84 ps of slew at SS at their far ends, and two of 51 um about 40 ps. The
+builder aims its own tree at 42 ps, and a leaf net's load more than 45 um from its leaf buffer gets a buffer
+halfway, because the placement's estimate reads such a spur's wire well under the routed one (41 against
+57.5 ps on one clock gate). The trunk has 19 buffers. A lane pin is nine buffers from the port, its delay
+buffer included, and the gather partition's pin ten.
 
 The lane 3 pin lies 431 um of wire from the clock port, and a buffered wire on the clock layers costs about
 0.45 ps per um at SS. That sets the partitions' pin arrival near 225 ps, and the top's flops, which must come a
 lane's 235 ps later, near 460 ps.
 
-The flops' tree is hung on the latest trunk node within 100 um of its first branch, which is the node over
-lanes 0 and 1, and the builder's buffers ahead of that branch are removed. The flops then share the trunk's long
+The flops' tree is hung on the latest trunk node within 100 um of its first branch, and the builder's buffers
+ahead of that branch are removed. That node is then relieved like the others. The flops then share the trunk's long
 wires with the partitions. The placement's estimate reads those wires about 8% slower than the extracted routes,
 and the global routes read them 10 to 20% slower still. A trunk with no wire in common with the flops moved the
 partitions against the flops by about 35 ps from one estimate to the next, and the route stage padded the port
@@ -111,14 +119,14 @@ Measured results
 ================
 
 The figures are from the ``finish`` stage, on extracted wires, in the functional mode (the lane from run
-``finish-9``, the gather partition from ``finish-12`` and the top from ``finish-15``).
+``finish-9``, the gather partition from ``finish-12`` and the top from ``finish-21``).
 
 ==========  ============  ================  ============  =============  =========  =========
 Level       Insertion SS  Earliest-latest   Insertion FF  Clock slew SS  Setup WNS  Hold WNS
 ==========  ============  ================  ============  =============  =========  =========
 slu_lane    231.2 ps      222.8-249.8 ps    143.0 ps      43.6 ps        +22.5 ps   +3.1 ps
 slu_gather  240.4 ps      230.7-262.5 ps    149.8 ps      41.0 ps        +22.7 ps   +3.7 ps
-slu         460.6 ps      442.0-477.9 ps    288.8 ps      41.1 ps        +17.5 ps   +4.6 ps
+slu         485.6 ps      471.2-528.7 ps    301.7 ps      39.4 ps        +6.2 ps    +4.1 ps
 ==========  ============  ================  ============  =============  =========  =========
 
 The whole sign-off runs measure the clock-pin slew at TT and the port registers' spread around their mean at

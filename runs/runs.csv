@@ -71,3 +71,6 @@ top-grid-1,slu,finish,-0.0010,-0.0015,0.0053,,0,82368,13637.2,make finish-slu (M
 top-grid-2,slu,finish,0.0006,0.000,0.0038,,0,84231,13841.3,make finish-slu (four M7 straps of each rail on each partition's centre line; IR 1.34% VDD and 1.41% VSS in slu.ir3)
 eco-6,slu_lane,eco,0.0033,0.000,0.0027,,0,30301,5903.8,make eco-lane on finish-16 (threshold swap in place; 283 cells added; 177 swapped to SLVT; sign-off slack check +14.3 ps setup and +2.0 ps hold)
 eco-6-boundary,slu_lane,eco,-0.0431,,-0.0076,,0,,,scratch session of the eco stage with every port tightened by its base slack less 5 ps (not kept)
+finish-19,slu,finish,0.0064,0.000,0.0014,,0,82173,13635.8,make finish-slu (trunk nodes relieved at 55 um a branch; leaf spurs over 45 um buffered; clock-path slew 53.7 ps at SS on the flow's extraction)
+finish-20,slu,finish,-0.0004,-0.0004,0.0047,,0,81974,13618.1,make finish-slu (finish-19 with the builder aimed at 42 ps; clock-path slew 41.6 ps at SS; sign-off slack +1.0 ps setup and +4.6 ps hold in slu.slack20)
+finish-21,slu,finish,0.0062,0.000,0.0041,,0,82461,13679.7,make finish-slu (finish-20 with setup reserved on the lanes' arcs; sign-off slack +0.6 ps setup and +4.1 ps hold in slu.slack21; late change's top -8.1 ps on the lane of eco-6)

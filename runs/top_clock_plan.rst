@@ -148,3 +148,69 @@ No whole sign-off run was made on ``finish-15``, so its IR drop, DRC, LVS and th
 the new tree, and the trunk forms other than ``finish-15`` went through the flow alone. The global routes read the
 long data wires from the top's logic to lane 3 far slower than the extracted wires (setup from a top register into
 lane 3 of -43 ps on the global routes, over 60 ps extracted), and the route stage's repair spends buffers on them.
+
+Clock-path slew on the trunk
+----------------------------
+
+The whole run of ``finish-18`` read 84.0 ps of clock-path slew at SS on the trunk (``make clock-slew``, with the
+run's parasitics), against the flow's limit of 50 ps. Seven pins were over the limit. Six of them lay on the
+trunk: the H's top node drove three branches of 54, 102 and 104 um, and the node over lanes 0 and 1 drove
+branches of 51, 51 and 84 um once the registers' tree was hung on it. The seventh was the clock gate of lane 2's
+FIFO channel, which the builder had put on a leaf 52 um from its buffer. That spur read 57.5 ps on the routed
+wires, 30 ps of it in its own wire, and 41 ps on the placement's estimate, so the builder saw no fault there.
+A larger leaf buffer took it only to 52.0 ps. A repeater spacing of 100 um was right for the port's chain, where
+each repeater drives one branch of about 88 um and its far end reads about 45 ps.
+
+The clock tree stage now does three things on the top alone:
+
+* A trunk node with several branches drives at most 55 um on each and 110 um in all (``trunk_reach``). A longer
+  branch gets repeaters, and the longest branches are put behind a buffer beside the node until the rest fits.
+  The node that takes the registers' tree is relieved again once it has them.
+* A leaf net's load more than 45 um from its leaf buffer gets a ``BUFx4`` halfway (``clock_spur_reach``).
+* The builder aims at 42 ps (``clock_tree_slew``). With the first two steps alone (``finish-19``), a gated branch
+  of 160 um on one ``BUFx12f``, which the builder's estimate read at 44 ps, came out at 53.7 ps.
+
+Worst clock-path slew of the top in ps, func and shift alike. ``finish-18`` is timed on its whole run's
+parasitics, the others on the flow's extraction.
+
+=========  =====================================  ======  ======  =========  ================
+Run        Worst pin at SS                        SS      TT      FF         Pins over 50 ps
+=========  =====================================  ======  ======  =========  ================
+finish-18  ``clkbuf_trunk_710013/A``              84.0    71.9    67.2       7 at SS
+finish-19  ``clkbuf_leaf_4__20111_/A``            53.7    49.4    48.1       2 at SS
+finish-20  ``clkbuf_leaf_3__20239_/A``            41.6    37.2    36.1       0
+finish-21  ``clkbuf_trunk_1210022/A``             45.9    38.3    35.1       0
+=========  =====================================  ======  ======  =========  ================
+
+The trunk now has 19 buffers against 11, and each lane's pin has one delay buffer in front of it, nine buffers
+from the port in all. The
+partitions' clock pins come at 264 to 267 ps on the placement's estimate in ``finish-21``, and the top's
+registers follow them, so the flow's mean insertion delay at SS went from 460.6 ps in ``finish-15`` to 483.3 ps
+in ``finish-20`` and 485.6 ps in ``finish-21``. At 5% a side, the derates on the paths between the ports and the
+partitions grow by about 1 ps with it.
+
+Setup reserved for the late change
+----------------------------------
+
+The late change's top is this layout with the changed lane's views, so every path through a lane that the change
+makes slower must find its margin here. The changed lane of ``eco-6`` gives ``dist_ready`` 46 ps later and takes
+about 40 ps more setup on the kernel inputs, and the changed top missed by 29.8 ps behind ``dist_ready`` in the
+lane FIFOs' occupancy logic. The top's setup repair in the clock tree and route stages now slows the lanes' delay
+arcs by 10% (about 50 ps on ``dist_ready``) and their check arcs by 25%, and restores the common derate after it
+(``reserve_cells`` and the two derates in ``flow/slu.cfg.tcl``). Sign-off and the flow's own reports time the
+layout with the common derate alone.
+
+====================================================  ============  ============
+Sign-off's slack check (``--only slack``)             finish-20     finish-21
+====================================================  ============  ============
+Base top, setup at SS                                 +1.0 ps       +0.6 ps
+Base top, hold at FF                                  +4.6 ps       +4.1 ps
+Late change's top on the lane of ``eco-6``, setup     not run       -8.1 ps
+Flow's setup at SS on its extraction                  -0.4 ps       +6.2 ps
+Cells                                                 81,974        82,461
+====================================================  ============  ============
+
+The base top's worst setup is the AXI ready input into the gather partition, as before. That path holds only
+the port's input buffer, an SLVT ``BUFx12f``, so the reserve cannot help it. On the late change's top the
+kernel inputs into lane 0 still miss by 5.9 ps with the input buffer already an SLVT ``BUFx4f``, and
+``dist_ready`` into the occupancy logic misses by 8.1 ps, so the rest must come from the changed lane.
