@@ -95,6 +95,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: base layout of [dict size $base_places] cells"
 
+# Find the boundary registers, which launch the output ports
+# The top times these ports from the lane's own clock arrival and clock-to-output, so the edit keeps new loads
+# and new flops off these registers and their clock leaves.
+set boundary_registers [dict create]
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 -endpoint_path_count 16 \
+  -unique_paths_to_endpoint] {
+  set start [get_property $path startpoint]
+  if {![get_property $start is_port]} {
+    set inst [$block findInst [get_full_name [get_property $start instance]]]
+    dict set boundary_registers [$inst getName] $inst
+  }
+}
+puts "eco: [dict size $boundary_registers] boundary registers launch the output ports"
+
 # Take the fill out and open an incremental routing session
 remove_fillers
 global_route -start_incremental
@@ -352,6 +366,76 @@ dict for {name net} $touched {
   }
 }
 
+# Collect the boundary nets: the outputs of the boundary registers, and each input's net behind its port
+# buffer and the hold buffers after it
+set boundary_nets [dict create]
+dict for {name inst} $boundary_registers {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set boundary_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  while 1 {
+    dict set boundary_nets [$net getName] $net
+    set loads [loads_of $net]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [master_of [[lindex $loads 0] getInst]]]} {
+      break
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+}
+
+# Move the new loads of each boundary net behind a buffer of their own, placed beside the net's driver
+# A new load on a boundary net slows the port's old path, so the buffer keeps the net's load as in the base
+# lane and the new logic takes the delay.
+set new_lookup [dict create]
+foreach inst $new_cells {
+  dict set new_lookup [$inst getName] 1
+}
+set boundary_master [$db findMaster BUFx2_ASAP7_75t_R]
+set boundary_buffers {}
+set boundary_names [dict create]
+set targets [dict create]
+dict for {name net} $boundary_nets {
+  set driver [driver_of $net]
+  set moved {}
+  set kept 0
+  foreach load [loads_of $net] {
+    if {[dict exists $new_lookup [[$load getInst] getName]]} {
+      lappend moved $load
+    } else {
+      incr kept
+    }
+  }
+  if {$driver eq "NULL" || [llength $moved] == 0 || $kept == 0} {
+    continue
+  }
+  set index [llength $boundary_buffers]
+  set buffer [odb::dbInst_create $block $boundary_master ecoboundary$index]
+  set branch [odb::dbNet_create $block eco_net_boundary$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach load $moved {
+    $load disconnect
+    $load connect $branch
+  }
+  touch $net
+  touch $branch
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set targets $buffer [list $x $y]
+  lappend boundary_buffers $buffer
+  dict set boundary_names [$buffer getName] 1
+  puts "eco: [llength $moved] new loads of $name behind [$buffer getName], beside [[$driver getInst] getName]"
+}
+
 # Find the grant rooms that the floorplan kept free beside the macros' enable pins
 set rooms {}
 foreach blockage [$block getBlockages] {
@@ -364,9 +448,8 @@ if {[llength $rooms] == 0} {
   error "the layout has no grant rooms"
 }
 
-# Aim each new cell at the placed cells that it connects to. Passes let cells that meet only new cells
-# follow those aimed before them.
-set targets [dict create]
+# Aim each new cell at the placed cells and boundary buffers that it connects to. Passes let cells that
+# meet only new cells follow those aimed before them.
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_cells {
     set xs {}
@@ -400,7 +483,11 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 
 # Put each new cell in the room nearest its aim, at the room's point nearest that aim
+# A cell whose aim lies more than 10 um from every room is placed at its aim. The rooms serve the grants, and
+# the request unit's loss logic, placed in a room, put some 45 um of wire on the kernel inputs' way to loss_q.
+set room_reach [expr {10 * $dbu}]
 set room_use [dict create]
+set at_aim 0
 foreach inst $new_cells {
   if {![dict exists $targets $inst]} {
     error "new cell [$inst getName] connects to no placed cell"
@@ -418,10 +505,16 @@ foreach inst $new_cells {
       set best_point [list $px $py]
     }
   }
-  dict incr room_use $best
+  if {$best_distance > $room_reach} {
+    incr at_aim
+    set best_point [list $x $y]
+  } else {
+    dict incr room_use $best
+  }
   $inst setLocation {*}$best_point
   $inst setPlacementStatus PLACED
 }
+puts "eco: $at_aim cells placed at their aim, farther than [microns $room_reach] um from every room"
 dict for {room count} $room_use {
   lassign $room x0 y0 x1 y1
   puts "eco: $count cells in the room at ([microns $x0] [microns $y0]) to ([microns $x1] [microns $y1])"
@@ -433,10 +526,14 @@ detailed_placement
 lock_base PLACED
 check_placement
 
-# Join each new flop to the nearest leaf of its own clock in its bank: the net of a leaf buffer or of a
-# clock gate's output that clocks other flops of the bank, and whose driver or flops come nearest the new
-# flop, so that the leaf's wire grows least. Each new flop already on a leaf counts as 10 um more, since
-# a few far flops on one leaf break the 50 ps slew target of the tree.
+# Count the boundary buffers with the new cells
+set new_cells [concat $new_cells $boundary_buffers]
+
+# Join each new flop to a leaf of its own clock in its bank: the net of a leaf buffer or of a clock gate's
+# output that clocks other flops of the bank. The nearest leaf whose clock pins stay within 45 ps of slew at
+# the placement estimate takes the flop, which leaves room for the routed wires under the tree's 50 ps. A
+# leaf that clocks a boundary register takes no new flop, because its later and slower clock reaches the
+# output ports.
 proc clock_root {net} {
   while 1 {
     if {[llength [$net getBTerms]] > 0} {
@@ -454,7 +551,16 @@ proc clock_root {net} {
   }
 }
 
+proc leaf_slew {net} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  return $slew
+}
+
 set leaves [dict create]
+set boundary_leaves [dict create]
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst] || [dict exists $new_flops $inst]} {
     continue
@@ -463,9 +569,14 @@ foreach inst [$block getInsts] {
   if {[driver_of $net] ne "NULL"} {
     dict lappend leaves [list [clock_root $net] [bank_of [$inst getName]]] $net
   }
+  if {[dict exists $boundary_registers [$inst getName]]} {
+    dict set boundary_leaves [$net getName] 1
+  }
 }
 
-set leaf_use [dict create]
+# Measure each candidate with the flop on it, nearest first
+set leaf_slew_target 45.0
+estimate_parasitics -placement
 dict for {inst root} $new_flops {
   if {[regexp {^pin:(.*)/(\w+)$} $root -> gate pin]} {
     set root pin:[db_name $gate]/$pin
@@ -475,24 +586,50 @@ dict for {inst root} $new_flops {
     error "no leaf of $root clocks the bank of [$inst getName]"
   }
   lassign [$inst getLocation] x y
-  set best ""
+  set candidates {}
   foreach net [lsort -unique [dict get $leaves $key]] {
-    set uses [expr {[dict exists $leaf_use [$net getName]] ? [dict get $leaf_use [$net getName]] : 0}]
-    set extra [expr {10 * $dbu * $uses}]
+    if {[dict exists $boundary_leaves [$net getName]]} {
+      continue
+    }
+    set nearest ""
     foreach iterm [$net getITerms] {
       lassign [[$iterm getInst] getLocation] px py
       set distance [expr {abs($px - $x) + abs($py - $y)}]
-      if {$best eq "" || $distance + $extra < $best_cost} {
-        set best $net
-        set best_cost [expr {$distance + $extra}]
-        set best_distance $distance
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
       }
     }
+    lappend candidates [list $nearest $net]
   }
-  [$inst findITerm CLK] connect $best
-  dict incr leaf_use [$best getName]
+  if {[llength $candidates] == 0} {
+    error "every leaf of $root in the bank of [$inst getName] clocks a boundary register"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set best ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance net
+    $clock_pin connect $net
+    set slew [leaf_slew $net]
+    if {$slew <= $leaf_slew_target} {
+      set best $net
+      set best_slew $slew
+      set best_distance $distance
+      break
+    }
+    if {$best eq "" || $slew < $best_slew} {
+      set best $net
+      set best_slew $slew
+      set best_distance $distance
+    }
+    $clock_pin disconnect
+  }
+  if {[$clock_pin getNet] eq "NULL"} {
+    $clock_pin connect $best
+    puts "eco: no leaf keeps [$inst getName] within [format %.0f $leaf_slew_target] ps, so it takes the leaf of least slew"
+  }
   touch $best
-  puts "eco: [$inst getName] on clock leaf [$best getName], [microns $best_distance] um from its nearest pin"
+  puts [format "eco: %s on clock leaf %s, %s um from its nearest pin, %.1f ps of slew" \
+    [$inst getName] [$best getName] [microns $best_distance] $best_slew]
 }
 
 # Insert each new flop into a scan chain behind the nearest flop of its bank that has a successor,
@@ -668,6 +805,14 @@ proc hold_unchanged {held} {
   }
 }
 
+# Hold the boundary buffers through each setup repair that may take buffers out
+proc hold_boundary {held} {
+  global boundary_buffers
+  foreach buffer $boundary_buffers {
+    $buffer setDoNotTouch $held
+  }
+}
+
 # Swap the logic cells of setup paths under a slack to SLVT in place, until no path gains
 # The kit's threshold flavours share footprint and pins, so a swap moves no cell and keeps every wire. A cell
 # with less than the guard of hold slack at any pin stays, and a swap that takes the worst hold slack below
@@ -721,6 +866,82 @@ proc swap_to_slvt {corner slack guard} {
   return $swapped
 }
 
+# Give the changed logic cells of paths from the input ports and to the output ports under a slack a larger
+# drive, SLVT or both, one cell at a time. The best variant that gains at the cell's output is kept, unless it
+# takes the worst setup slack below zero or below where it was, or hold below the floor. Only threshold swaps
+# are tried where the cells may not change footprint.
+proc size_port_paths {slack guard resize} {
+  global changed_cells variants boundary_names
+  set floor [expr {min([sta::worst_slack -min], 2.0)}]
+  set paths [concat \
+    [find_timing_paths -path_delay max -corner slow -from [all_inputs] -group_path_count 400 -endpoint_path_count 4 \
+      -slack_max $slack] \
+    [find_timing_paths -path_delay max -corner slow -to [all_outputs] -group_path_count 400 -endpoint_path_count 4 \
+      -slack_max $slack]]
+  set cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set inst [get_property [get_property $point pin] instance]
+      if {$inst ne "" && [dict exists $changed_cells [get_full_name $inst]]
+          && ![dict exists $boundary_names [get_full_name $inst]]} {
+        dict set cells [get_full_name $inst] $inst
+      }
+    }
+  }
+  set changed 0
+  dict for {name inst} $cells {
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(.*?)x(\d+)f?_ASAP7_75t_(L|R|SL)$} $cell -> function drive vt] || [regexp {^(DFF|SDF|ICG|DHL|DLL|HB)} $cell]} {
+      continue
+    }
+    set out_pin [get_pins -of_objects $inst -filter "direction==output"]
+    if {[llength $out_pin] != 1} {
+      continue
+    }
+    set hold_slack [expr {1e9}]
+    foreach pin [get_pins -of_objects $inst] {
+      set pin_slack [get_property $pin slack_min]
+      if {$pin_slack ne "" && $pin_slack < $hold_slack} {
+        set hold_slack $pin_slack
+      }
+    }
+    if {$hold_slack < $guard} {
+      continue
+    }
+    set worst [sta::worst_slack -max]
+    set best $cell
+    set best_slack [get_property $out_pin slack_max]
+    foreach variant [dict get $variants $function] {
+      lassign $variant other_drive other_vt other
+      if {$other eq $cell || $other_drive < $drive || ($other_vt ne $vt && $other_vt ne "SL")
+          || (!$resize && $other_drive != $drive)} {
+        continue
+      }
+      replace_cell $inst $other
+      set gain [get_property $out_pin slack_max]
+      if {$gain > $best_slack + 0.5 && [sta::worst_slack -max] >= min($worst, 0.0) && [sta::worst_slack -min] >= $floor} {
+        set best $other
+        set best_slack $gain
+      }
+    }
+    replace_cell $inst $best
+    if {$best ne $cell} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# List the drives and thresholds of each logic function of the kit
+set variants [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.*?)x(\d+)f?_ASAP7_75t_(L|R|SL)$} [$master getName] -> function drive vt]} {
+      dict lappend variants $function [list $drive $vt [$master getName]]
+    }
+  }
+}
+
 # Time the placed edit
 estimate_parasitics -placement
 set edit_setup [sta::worst_slack -max]
@@ -735,7 +956,9 @@ set edit_names [lmap inst $new_cells {$inst getName}]
 hold_unchanged 1
 lock_base LOCKED
 repair_design -slew_margin $slew_margin
+hold_boundary 1
 repair_timing -setup -setup_margin $setup_margin -sequence {unbuffer size swap vt_swap}
+hold_boundary 0
 repair_timing -hold -hold_margin $hold_margin
 
 # Give the failing paths SLVT cells, unchanged cells among them, and size the changed cells again
@@ -747,6 +970,50 @@ hold_unchanged 1
 repair_timing -setup -setup_margin $setup_margin -sequence {size swap}
 puts [format "eco: %d cells swapped to SLVT on the placed edit, setup %.1f ps, hold %.1f ps" \
   $slvt_placed [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Size the changed cells of the port paths toward the base lane's margin
+# The top was closed against the base lane, which had 55 ps or more on every kernel input. With 16 ps left
+# in the lane the top's kernel path missed by 14 ps, so the ports are sized toward 40 ps.
+set port_slack_target 40
+hold_unchanged 0
+set port_sized [size_port_paths $port_slack_target $vt_hold_guard 1]
+hold_unchanged 1
+puts [format "eco: %d cells of the port paths sized or swapped, setup %.1f ps, hold %.1f ps" \
+  $port_sized [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Take out the hold buffers of this stage that later buffers upstream made needless, each where its own
+# hold slack less its delay stays 3 ps over the margin. The hold repair that follows puts back any that
+# were needed after all. Every such buffer costs its delay on the setup paths through it.
+set pruned 0
+hold_unchanged 0
+foreach inst [$block getInsts] {
+  if {[dict exists $base_places [$inst getName]] || ![string match hold* [$inst getName]]
+      || ![string match BUF* [master_of $inst]]} {
+    continue
+  }
+  set buffer_in [[$inst findITerm A] getNet]
+  set buffer_out [[$inst findITerm Y] getNet]
+  if {[llength [$buffer_out getBTerms]] > 0} {
+    continue
+  }
+  set pin_a [get_pins [$inst getName]/A]
+  set pin_y [get_pins [$inst getName]/Y]
+  set delay [expr {[get_property $pin_y arrival_min] - [get_property $pin_a arrival_min]}]
+  if {[get_property $pin_y slack_min] - $delay < $hold_margin + 3} {
+    continue
+  }
+  foreach load [loads_of $buffer_out] {
+    $load disconnect
+    $load connect $buffer_in
+  }
+  touch $buffer_in
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $buffer_out
+  incr pruned
+}
+hold_unchanged 1
+puts [format "eco: %d needless hold buffers taken out, setup %.1f ps, hold %.1f ps" \
+  $pruned [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Let hold repair buffer the unchanged nets into endpoints with less than 2 ps of hold, since the new flops
 # load their clock leaves and make some unchanged hold paths shorter than the clock
@@ -761,6 +1028,67 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
 repair_timing -hold -hold_margin $hold_margin
 puts [format "eco: hold repair with %d unchanged nets freed, setup %.1f ps, hold %.1f ps" \
   $freed [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Move each hold buffer of this stage from a register's data pin to the input of the gate before it that the
+# short path enters by, where the long path enters by another input. At the data pin the buffer delays the
+# long path too, which on the kernel inputs' way to loss_q cost some 45 ps.
+set shifted 0
+hold_unchanged 0
+foreach inst [$block getInsts] {
+  if {[dict exists $base_places [$inst getName]] || ![string match hold* [$inst getName]]
+      || ![string match BUF* [master_of $inst]]} {
+    continue
+  }
+  set buffer_in [[$inst findITerm A] getNet]
+  set buffer_out [[$inst findITerm Y] getNet]
+  set loads [loads_of $buffer_out]
+  set gate_pin [driver_of $buffer_in]
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D" || $gate_pin eq "NULL"
+      || [llength [loads_of $buffer_in]] != 1 || [is_leaf [$gate_pin getInst]]} {
+    continue
+  }
+  set gate [$gate_pin getInst]
+  set short ""
+  set long ""
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [get_pins [$gate getName]/[[$iterm getMTerm] getName]]
+    set hold_slack [get_property $pin slack_min]
+    set setup_slack [get_property $pin slack_max]
+    if {$short eq "" || $hold_slack < $short_hold} {
+      set short $iterm
+      set short_hold $hold_slack
+    }
+    if {$long eq "" || $setup_slack < $long_setup} {
+      set long $iterm
+      set long_setup $setup_slack
+    }
+  }
+  if {$short eq $long} {
+    continue
+  }
+  set register_pin [lindex $loads 0]
+  set short_net [$short getNet]
+  $register_pin disconnect
+  $register_pin connect $buffer_in
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $short_net
+  $short disconnect
+  $short connect $buffer_out
+  $inst setLocation {*}[$gate getLocation]
+  $inst setPlacementStatus PLACED
+  touch $short_net
+  touch $buffer_in
+  touch $buffer_out
+  incr shifted
+  puts "eco: [$inst getName] moved from [[$register_pin getInst] getName] to [$gate getName]/[[$short getMTerm] getName]"
+}
+hold_unchanged 1
+repair_timing -hold -hold_margin $hold_margin
+puts [format "eco: %d hold buffers moved off the long paths, setup %.1f ps, hold %.1f ps" \
+  $shifted [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Let the resized cells find room, since a larger size may overlap a neighbour. The repair may have
 # taken buffers out, so cells are looked up by name.
@@ -822,9 +1150,11 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer 
 set routed_hold_margin 2
 if {[info exists ::env(FLOW_ROUTED_REPAIR)] && $::env(FLOW_ROUTED_REPAIR) ne ""} {
   hold_unchanged 1
+  hold_boundary 1
   lock_base LOCKED
   source $::env(FLOW_ROUTED_REPAIR)
   lock_base PLACED
+  hold_boundary 0
   hold_unchanged 0
 }
 
@@ -849,7 +1179,12 @@ read_routed_parasitics $output/$level.spef
 set slvt_routed [swap_to_slvt slow $routed_setup_margin $vt_hold_guard]
 puts [format "eco: %d cells swapped to SLVT on the routed change, setup %.1f ps, hold %.1f ps" \
   $slvt_routed [sta::worst_slack -max] [sta::worst_slack -min]]
-if {$slvt_routed > 0} {
+
+# Swap the port paths' cells to SLVT on the routed wires, where their hold slack is now known
+set port_swapped [size_port_paths $port_slack_target $vt_hold_guard 0]
+puts [format "eco: %d cells of the port paths swapped to SLVT on the routed change, setup %.1f ps, hold %.1f ps" \
+  $port_swapped [sta::worst_slack -max] [sta::worst_slack -min]]
+if {$slvt_routed + $port_swapped > 0} {
   write_stage
 }
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
@@ -863,4 +1198,5 @@ write_summary $reports/summary.txt [concat [list \
   eco_flops_added [dict size $new_flops] \
   eco_edit_setup_ps [format %.1f $edit_setup] \
   eco_edit_hold_ps [format %.1f $edit_hold] \
-  eco_slvt_swapped [expr {$slvt_placed + $slvt_routed}]] [clock_figures {slow fast}]]
+  eco_slvt_swapped [expr {$slvt_placed + $slvt_routed}] \
+  eco_port_cells_sized [expr {$port_sized + $port_swapped}]] [clock_figures {slow fast}]]

@@ -255,3 +255,115 @@ so that the repairs and the swaps would keep the boundary, and let the swap take
 restored ``dist_ready``, but the kernel inputs still missed the tightened budget by 43.1 ps (already on SLVT
 cells from the port to ``loss_q``), the ready path inside the lane fell to -19.4 ps, and hold broke at -7.6 ps,
 so it was not kept. The changed top's setup stays open with the second attempt's -29.8 ps.
+
+Boundary of the changed lane
+----------------------------
+
+Run eco-7 keeps the first patch and the threshold swap, and works on the two boundaries that the changed top
+missed on. Its causes sit in the stage, so every fix is made there, and the RTL patch, the
+clock tree and the budget stay as they were.
+
+``dist_ready`` left ``ready_q`` late because ``ready_q`` drove the new adder's carry input in a grant room and
+because leaf 35 took three new flops, one of them 33 um away. The leaf of each new flop is now chosen by its
+slew as well as its distance. The stage estimates the wires of the placed edit, puts the flop on each leaf of
+its bank in order of distance and keeps the first leaf whose clock pins stay within 45 ps, which leaves room
+under the tree's 50 ps for the routed wires. If no leaf stays within 45 ps, the flop takes the leaf of least
+slew. A leaf that clocks a boundary register (one of the 276 registers that launch an output port,
+``ready_q`` and ``loss_q`` among them) takes no new flop. The new loads of each boundary net, which is a
+boundary register's output or an input's net behind its port buffer, are moved behind one ``BUFx2`` placed
+beside the net's driver. Seven nets have such loads: ``ready_q``, ``running_q``, the four ``loss_q`` bits and
+``krd_req_valid``. The buffers are held do-not-touch through each setup repair that may remove buffers,
+because the first run without that lost the buffer on ``ready_q`` again.
+
+The kernel inputs lost their margin on the way to ``loss_q``. The loss prediction sat in the grant room at
+(68.3, 89.9), some 45 um of wire from ``_21886_`` and ``loss_q``, and the hold repair had put two buffers on
+``loss_q[1]/D``, which the long path had to pass as well (SS, flow's extraction, eco-6)::
+
+    _21886_/Y (AO331x1_ASAP7_75t_SL)       3   11.0  124.2   76.4  713.8
+    ecopatch403/Y (AND3x2_ASAP7_75t_SL)    1    3.8   33.6   33.6  840.3
+    hold10659/Y (BUFx4_ASAP7_75t_SL)       1    0.7   12.0   28.6  868.9
+    hold10660/Y (BUFx4_ASAP7_75t_R)        1    0.7   13.9   33.1  902.0
+    u_request.loss_q[1]$_SDFF_PP0_/D                                 15.9   slack
+
+Four steps of the stage shorten these paths:
+
+* A new cell whose aim lies more than 10 um from every grant room is placed at its aim (235 of the 259
+  cells), since the rooms serve the grants.
+* The changed cells of paths from the inputs and to the outputs with less than 40 ps are given a larger drive
+  or SLVT, one at a time, on the placed edit, and SLVT again on the routed wires. A variant is kept only if it
+  gains at the cell's output and keeps the worst setup slack and the worst hold slack above their floors. The
+  40 ps come from the top, which missed by 14 ps with 16 ps in the lane.
+* Hold buffers of the stage that later buffers upstream made needless are taken out when their own hold
+  slack less their delay stays 3 ps over the margin (five in this run).
+* A hold buffer of the stage at a register's ``D`` pin is moved to the input of the gate before it that the
+  short path enters by, where the long path enters by another pin. ``hold10677`` at ``loss_q[3]/D`` cost
+  48 ps on the kernel inputs, while its hold path came in from ``krd_req_valid`` on another pin of
+  ``ecopatch397``. Three buffers were moved.
+
+The worst kernel input path after the change, from ``krd_req_shape``, is base logic into the new cells (SS,
+flow's extraction, eco-7)::
+
+    _21883_/Y (AO21x2_ASAP7_75t_SL)        6   18.0   78.9   52.4  743.8
+    ecopatch404/Y (OR3x2_ASAP7_75t_SL)     2    6.4   38.1   48.6  830.5
+    ecopatch406/Y (AND3x4_ASAP7_75t_SL)    1   10.3   43.4   37.3  884.7
+    u_request.loss_q[0]$_SDFF_PP0_/D                                 22.8   slack
+
+The ports' slack in the lane at SS, each from the flow's extraction of its own run:
+
+=====================  ==============  ==============  ==============
+Port                   Base lane       eco-6           eco-7
+                       (finish-16)
+=====================  ==============  ==============  ==============
+``dist_ready``         +275.8 ps       +228.1 ps       +271.3 ps
+``krd_req_record[2]``  +55.4 ps        +12.1 ps        +37.8 ps
+``krd_req_word[0]``    +61.4 ps        +20.6 ps        +27.2 ps
+``krd_req_shape``      +54.9 ps        +15.9 ps        +22.8 ps
+``krd_req_ready``      +63.0 ps        +26.2 ps        +72.9 ps
+=====================  ==============  ==============  ==============
+
+``ready_q`` is clocked at 250.0 ps with 30.7 ps of slew (249.7 ps and 30.5 ps in the base lane, 260.4 ps and
+52.3 ps in eco-6), and its output carries 7.0 fF (6.5 fF and 10.1 fF), so its clock-to-output is 99.4 ps
+against the base lane's 97.4 ps and eco-6's 123.4 ps.
+
+==========================================  ==============  ==============
+Figure                                      eco-6           eco-7
+==========================================  ==============  ==============
+Lane setup at SS, sign-off                  +14.3 ps        +13.5 ps
+Lane hold at FF, sign-off                   +2.0 ps         +0.8 ps
+Changed top's setup at SS, sign-off         -29.8 ps        +0.1 ps
+Worst clock-pin slew at SS                  53.3 ps         46.6 ps
+Cells added or moved (budget check)         283             296
+SLVT share of the lane                      1.0%            0.7%
+==========================================  ==============  ==============
+
+The sign-off figures are from ``--only`` runs (slack, electrical and frozen on the lane, slack on the top),
+and every check that was run passes on the lane. The clock slew is the flow's extraction in eco-6 and
+``make clock-slew-eco`` on the flow's extraction in eco-7, where no pin is over 50 ps. The worst pin is a
+base clock gate (46.6 ps), and the worst new flop is ``u_bank3.refusal_q[0]`` at 45.3 ps. The budget check
+counts 292 cells added and 4 base cells moved, which are the base gates of the kernel paths that the sizing
+made larger::
+
+    eco_budget: 292 added, 4 moved, 113 removed, 61 resized in place
+    PASS eco_budget: 296 cells added or moved, within the budget of 300
+
+The changed top now meets setup at SS, by 0.1 ps at ``u_lane0/krd_req_word[0]``. Seven of its eight worst
+endpoints are kernel inputs of the lanes (up to +8.4 ps), and the eighth is the gather partition's
+``m_axi_arready`` (+1.2 ps, as before the change). The ``dist_ready`` paths that missed by up to 29.8 ps no
+longer come near the worst. Hold at FF is +3.8 ps as before. With the top's slack met, the pending
+row for it is removed. All eight scan chains of eco-7 shift a pattern through the new flops
+(``make eco-scan-shift``).
+
+Open
+~~~~
+
+* The changed top's margin on the kernel inputs is 0.1 ps. The worst path is base logic (``_21883_``, an
+  ``AO21x2`` with 18 fF) that now also drives the new loss prediction. Moving the new loads of every net in
+  the inputs' logic behind a buffer of their own, tried once, took seven buffers more (296 cells added) and
+  left the kernel inputs 5 to 8 ps worse, so it was not kept.
+* Five new flops of banks 0 and 3 find no leaf within 45 ps at the placement estimate and take the leaf of
+  least slew (45.2 ps to 51.2 ps at the estimate, at most 45.3 ps on the routed wires).
+* The budget leaves 4 cells.
+* Only the slack, electrical and frozen checks were run on the lane, and only slack on the top. No whole
+  sign-off run was made of eco-7, so the figures of the release tables still belong to eco-6. The
+  equivalence check proves eco-7's routed netlist equal to the patched RTL (``make equivalence-eco``), and
+  ``make eco-budget-bad`` fails on both bad inputs as it must.

@@ -74,3 +74,6 @@ eco-6-boundary,slu_lane,eco,-0.0431,,-0.0076,,0,,,scratch session of the eco sta
 finish-19,slu,finish,0.0064,0.000,0.0014,,0,82173,13635.8,make finish-slu (trunk nodes relieved at 55 um a branch; leaf spurs over 45 um buffered; clock-path slew 53.7 ps at SS on the flow's extraction)
 finish-20,slu,finish,-0.0004,-0.0004,0.0047,,0,81974,13618.1,make finish-slu (finish-19 with the builder aimed at 42 ps; clock-path slew 41.6 ps at SS; sign-off slack +1.0 ps setup and +4.6 ps hold in slu.slack20)
 finish-21,slu,finish,0.0062,0.000,0.0041,,0,82461,13679.7,make finish-slu (finish-20 with setup reserved on the lanes' arcs; sign-off slack +0.6 ps setup and +4.1 ps hold in slu.slack21; late change's top -8.1 ps on the lane of eco-6)
+eco-7,slu_lane,eco,0.0005,0.000,0.0007,,0,30310,5904.9,make eco-lane on finish-16 (new flops on leaves by slew and off boundary leaves; boundary nets' new loads buffered; far cells at aim; port paths sized; 296 cells added or moved; sign-off slack check +13.5 ps setup and +0.8 ps hold)
+eco-7,slu,eco,0.0001,0.000,0.0038,,,,,signoff --only slack of the changed top with the eco-7 lane (worst u_lane0/krd_req_word[0])
+eco-7-cone,slu_lane,eco,0.0008,0.000,0.0004,,0,,,make eco-lane as eco-7 with the new loads of every net of the inputs' logic buffered (296 cells added; kernel inputs 5 to 8 ps worse; not kept)
