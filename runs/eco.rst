@@ -353,10 +353,17 @@ longer come near the worst. Hold at FF is +3.8 ps as before. With the top's slac
 row for it is removed. All eight scan chains of eco-7 shift a pattern through the new flops
 (``make eco-scan-shift``).
 
+Those top figures are on the base top of ``finish-18``. The base top of ``finish-21`` repairs its paths through
+the lanes with setup reserved for the late change (run record on the top's clock plan, section Setup reserved
+for the late change). On it the changed top with eco-7 meets setup by +0.6 ps at ``m_axi_arready``, the base
+top's own worst path, and by +6.2 ps on the kernel inputs (``krd1_req_shape``), with +4.1 ps of hold at FF
+(``signoff run signoff/eco/eco_slu.toml --only slack``, run ``eco_slu.slack22``).
+
 Open
 ~~~~
 
-* The changed top's margin on the kernel inputs is 0.1 ps. The worst path is base logic (``_21883_``, an
+* The changed top's margin on the kernel inputs is 0.1 ps on the base top of ``finish-18`` and 6.2 ps on
+  that of ``finish-21``. The worst path is base logic (``_21883_``, an
   ``AO21x2`` with 18 fF) that now also drives the new loss prediction. Moving the new loads of every net in
   the inputs' logic behind a buffer of their own, tried once, took seven buffers more (296 cells added) and
   left the kernel inputs 5 to 8 ps worse, so it was not kept.
