@@ -28,37 +28,37 @@ eco_slu_lane,bench_parity_swap_after_last_beat_2_word,43
 eco_slu_lane,bench_parity_swap_after_last_beat_8_word,45
 eco_slu_lane,bench_parity_swap_after_last_beat_8_word_reads_on,105
 eco_slu_lane,bench_strided_beats_per_cycle,1
-eco_slu_lane,cell_area_um2,5903.78
-eco_slu_lane,cells_added_or_moved,283
+eco_slu_lane,cell_area_um2,5904.87
+eco_slu_lane,cells_added_or_moved,296
 eco_slu_lane,core_area_um2,16919
 eco_slu_lane,die_area_um2,17218.1
 eco_slu_lane,excepted_endpoints,0
 eco_slu_lane,exceptions,1
-eco_slu_lane,hold_slack_ns,0.001964
+eco_slu_lane,hold_slack_ns,0.000752
 eco_slu_lane,period_ns,0.7407
-eco_slu_lane,power_mw,50.3151
-eco_slu_lane,setup_slack_ns,0.014335
+eco_slu_lane,power_mw,50.2936
+eco_slu_lane,setup_slack_ns,0.013526
 eco_slu_lane,synth_cells,19474
 eco_slu_lane,timed_endpoints,44356
-eco_slu_lane,wire_length_um,217060
+eco_slu_lane,wire_length_um,213982
 slu,bench_colliding_fill_beats_per_cycle,1
 slu,bench_colliding_kernel_stall_cycles,3068
 slu,bench_gather_requests_per_cycle,1
 slu,bench_kernel_reads_per_cycle,1
 slu,bench_strided_beats_per_cycle,1
-slu,cell_area_um2,13517.9
+slu,cell_area_um2,13679.7
 slu,core_area_um2,120179
 slu,die_area_um2,120940
 slu,excepted_endpoints,216
 slu,exceptions,7
-slu,hold_slack_ns,0.003839
+slu,hold_slack_ns,0.004068
 slu,max_delays_ns,0.7407
 slu,period_ns,0.7407
-slu,power_mw,309.182
-slu,setup_slack_ns,0.001158
+slu,power_mw,309.798
+slu,setup_slack_ns,0.000623
 slu,synth_cells,44324
 slu,timed_endpoints,83684
-slu,wire_length_um,678442
+slu,wire_length_um,681973
 slu_gather,bench_colliding_fill_beats_per_cycle,1
 slu_gather,bench_colliding_kernel_stall_cycles,3068
 slu_gather,bench_gather_requests_per_cycle,1
