@@ -7,19 +7,19 @@ eco_slu,bench_parity_swap_after_last_beat_2_word,43
 eco_slu,bench_parity_swap_after_last_beat_8_word,45
 eco_slu,bench_parity_swap_after_last_beat_8_word_reads_on,105
 eco_slu,bench_strided_beats_per_cycle,1
-eco_slu,cell_area_um2,13517.9
+eco_slu,cell_area_um2,13679.7
 eco_slu,core_area_um2,120179
 eco_slu,die_area_um2,120940
 eco_slu,excepted_endpoints,216
 eco_slu,exceptions,7
-eco_slu,hold_slack_ns,0.003839
+eco_slu,hold_slack_ns,0.004068
 eco_slu,max_delays_ns,0.7407
 eco_slu,period_ns,0.7407
-eco_slu,power_mw,312.689
-eco_slu,setup_slack_ns,-0.029799
+eco_slu,power_mw,313.227
+eco_slu,setup_slack_ns,0.000623
 eco_slu,synth_cells,44324
 eco_slu,timed_endpoints,83684
-eco_slu,wire_length_um,678442
+eco_slu,wire_length_um,681973
 eco_slu_lane,bench_colliding_fill_beats_per_cycle,1
 eco_slu_lane,bench_colliding_kernel_stall_cycles,215
 eco_slu_lane,bench_gather_requests_per_cycle,1
