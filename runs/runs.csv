@@ -77,3 +77,7 @@ finish-21,slu,finish,0.0062,0.000,0.0041,,0,82461,13679.7,make finish-slu (finis
 eco-7,slu_lane,eco,0.0005,0.000,0.0007,,0,30310,5904.9,make eco-lane on finish-16 (new flops on leaves by slew and off boundary leaves; boundary nets' new loads buffered; far cells at aim; port paths sized; 296 cells added or moved; sign-off slack check +13.5 ps setup and +0.8 ps hold)
 eco-7,slu,eco,0.0001,0.000,0.0038,,,,,signoff --only slack of the changed top with the eco-7 lane (worst u_lane0/krd_req_word[0])
 eco-7-cone,slu_lane,eco,0.0008,0.000,0.0004,,0,,,make eco-lane as eco-7 with the new loads of every net of the inputs' logic buffered (296 cells added; kernel inputs 5 to 8 ps worse; not kept)
+whole-21,slu,signoff,0.0006,,0.0041,,0,82461,13679.7,signoff run signoff/slu.toml -j 8 --record on finish-21 (OPEN on levels alone; 28 checks pass; clock-path slew 47.4 ps at SS in make clock-slew)
+whole-eco-7,slu_lane,signoff,0.0135,,0.0008,,0,30310,5904.9,signoff run signoff/eco/eco_slu_lane.toml -j 6 --record on eco-7 (SIGNOFF PASS; 28 checks pass)
+whole-eco-7,slu,signoff,0.0006,,0.0041,,0,82461,13679.7,signoff run signoff/eco/eco_slu.toml -j 8 --record on finish-21 with eco-7 (SIGNOFF PASS; 29 checks pass)
+flat-21,slu,flat,0.0101,,-0.0005,,,,,make flat-timing on the whole runs of finish-16 and finish-21 (hold -0.53 ps at FF in func mode on scan_in[4] into u_lane0; ECO revision -0.46 ps on the same path)
