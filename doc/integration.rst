@@ -12,8 +12,8 @@ look inside the block. What the ports do is specified in the Stream load unit
 interface.
 
 The figures in this guide are from the final layouts. The lane and the gather
-partition are those of run ``finish-16``, the top that of run ``finish-18``, and
-the lane of the late change that of stage ``eco-6``. Each figure names the run,
+partition are those of run ``finish-16``, the top that of run ``finish-21``, and
+the lane of the late change that of stage ``eco-7``. Each figure names the run,
 or the sign-off run on that layout, that it was read from.
 
 Views
@@ -53,8 +53,8 @@ To confirm that a revision's views are of the signed-off layouts, compare the
 DEF and GDS checksums in ``SHA256SUMS`` with the inputs that each level's
 sign-off run records in its ``report.json``. The whole runs of the lane and the
 gather partition recorded the DEF and GDS of ``finish-16``, the whole run of
-the late change's lane the DEF and GDS of ``eco-6``, and the whole runs of the
-two tops the DEF of ``finish-18`` and their merged GDS.
+the late change's lane the DEF and GDS of ``eco-7``, and the whole runs of the
+two tops the DEF of ``finish-21`` and their merged GDS.
 
 The constraints in ``constraints/`` select their mode from the environment and
 count each port budget from a register that they find in the layout. The
@@ -85,9 +85,9 @@ The floorplan stage places every pin. West and east pins lie on the horizontal
 layers and north and south pins on the vertical ones, as the flow's settings of
 each level list them (``flow/LEVEL.cfg.tcl``). The table gives the pins with
 their span along the edge, measured from the level's south-west corner. The
-top's pins are from the DEF of run ``finish-18`` and the partitions' from their
+top's pins are from the DEF of run ``finish-21`` and the partitions' from their
 abstracts of run ``finish-16``. The late change keeps the lane's outline and
-pins, and the abstract of ``eco-6`` has the same pins as that of ``finish-16``.
+pins, and the abstract of ``eco-7`` has the same pins as that of ``finish-16``.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ pins, and the abstract of ``eco-6`` has the same pins as that of ``finish-16``.
 The chip can route no wire across ``slu``. A lane keeps a third of its M6
 tracks free for the top's distribution bus, and its abstract leaves those five
 bands open. Each band is 12.352 um tall, and they start at y = 12.272, 49.264,
-86.256, 123.248 and 160.240 um (run ``finish-16``, and the same in ``eco-6``).
+86.256, 123.248 and 160.240 um (run ``finish-16``, and the same in ``eco-7``).
 
 Clocks
 ======
@@ -184,9 +184,9 @@ Clocks
 Each partition builds its own ``clk_core`` tree, planned at an insertion delay
 of 235 ps for the lane and 250 ps for the gather partition at SS. The top
 reaches the five partition clock pins through a trunk of its own from the clock
-port, which brings them about 225 ps after the port at SS. The top's own flops
-hang on the trunk's node over lanes 0 and 1 and are held back until they come a
-partition's insertion delay after its pin. The lanes' registers are therefore
+port, which brings them about 250 ps after the port at SS. The top's own flops
+hang on the trunk node nearest their first branch and are held back until they
+come a partition's insertion delay after its pin. The lanes' registers are therefore
 planned at the mean arrival of the top's flops, and the gather partition's
 13 ps after it, because its AXI ready input comes from the top's port through
 the port buffer alone. Clock trees, section The top's tree, describes the
@@ -209,10 +209,10 @@ any input of the clock network at SS.
      - FF
      - Slew, SS
    * - ``slu`` own flops
-     - ``finish-18``
-     - 470.3 ps (460.6 to 482.8)
-     - 293.2 ps (284.6 to 305.4)
-     - 57.9 ps
+     - ``finish-21``
+     - 485.6 ps (471.2 to 528.7)
+     - 301.7 ps (290.8 to 328.0)
+     - 39.4 ps
    * - ``slu_lane``
      - ``finish-16``
      - 230.1 ps (223.0 to 247.4)
@@ -224,18 +224,18 @@ any input of the clock network at SS.
      - 147.0 ps (138.6 to 156.9)
      - 43.5 ps
    * - ``slu_lane``, late change
-     - ``eco-6``
-     - 230.1 ps (222.8 to 250.0)
+     - ``eco-7``
+     - 230.1 ps (222.9 to 247.3)
      - 142.1 ps (135.2 to 151.4)
-     - 53.3 ps
+     - 46.5 ps
 
 The partitions' latest registers are the few that share a leaf buffer with an
 SRAM's clock buffer. Every clock pin must see at most 60 ps of slew at TT. The
 whole sign-off runs read at most 29.8 ps on the lane, 28.9 ps on the gather
-partition, 36.6 ps on the late change's lane and 28.0 ps on the top's own
-flops. The flow holds every pin of a clock tree to 50 ps at SS, and the late
-change's lane reaches 53.3 ps at SS on 18 pins, where its new flops joined
-leaves of the frozen tree (section Open items).
+partition, 31.0 ps on the late change's lane and 24.5 ps on the top's own
+flops. The flow holds every pin of a clock tree, buffers and gates included, to
+50 ps at SS in both modes, and ``make clock-slew`` and ``make clock-slew-eco``
+check it on the whole runs' parasitics.
 
 Resets
 ======
@@ -296,8 +296,8 @@ Clocks and timing budgets, derives the share inside.
      - 4 ns
 
 The chip must keep ``m_axi_arready`` within its budget. That input passes the
-top into the gather partition with the least setup slack of the block, +1.2 ps
-at SS in the slack run ``slu.slack18`` on ``finish-18``.
+top into the gather partition with the least setup slack of the block, +0.6 ps
+at SS in the whole run on ``finish-21``.
 
 The kernel and AXI pins pass the top through one port buffer and about 20 um of
 wire, so the partitions budget them 40 ps more than the top does.
@@ -329,9 +329,9 @@ Power
 
 The supplies are ``VDD`` and ``VSS`` at 0.7 V. The top's supply pins are its
 M9 straps, 64 of each rail, 2.0 um wide and 6.426 um apart within a rail (DEF
-of ``finish-18``). A partition's supply pins are its M6 straps outside the
+of ``finish-21``). A partition's supply pins are its M6 straps outside the
 reserved bands, 26 ``VDD`` and 25 ``VSS`` shapes in a lane and 10 of each in the
-gather partition (abstracts of ``finish-16``, and the same in ``eco-5``). The
+gather partition (abstracts of ``finish-16``, and the same in ``eco-7``). The
 top joins them from M7, with four straps of each rail astride each partition's
 centre line.
 
@@ -343,7 +343,7 @@ gives 82 ``VDD`` and 83 ``VSS`` bumps. Each pad is joined to the two M9 straps o
 its rail under it. The specification, section Bumps, derives the plan. The
 sign-off takes the feed points from ``signoff/slu_power.toml``, which ``make
 bump-sources`` writes from the top's routed straps (820 ``VDD`` and 830 ``VSS``
-points for ``finish-18``).
+points for ``finish-21``).
 
 The static drop may reach 2.5% on each rail, divided as 1.0% inside each
 partition and 1.5% at the top, because the drops of the two levels add.
@@ -371,25 +371,25 @@ partition and 1.5% at the top, because the drops of the two levels add.
      - 0.54%
      - 1.0%
    * - ``slu_lane``, late change
-     - whole run on ``eco-6``
+     - whole run on ``eco-7``
      - 50.3 mW
      - 0.46%
      - 0.50%
      - 1.0%
    * - ``slu``
-     - whole run on ``finish-18``
-     - 309 mW, the unit
+     - whole run on ``finish-21``
+     - 310 mW, the unit
      - 1.34%
      - 1.40%
      - 1.5%
    * - ``slu``, late change
-     - whole run on ``finish-18`` with ``eco-6``
+     - whole run on ``finish-21`` with ``eco-7``
      - 313 mW, the unit
      - 1.34%
      - 1.40%
      - 1.5%
 
-The top's figures are from the IR check of its whole run on ``finish-18``, which
+The top's figures are from the IR check of its whole run on ``finish-21``, which
 passed with 9.4 mV on ``VDD`` and 9.8 mV on ``VSS``. It counts every partition at
 the power of its own run. The grid run ``slu.ir3`` on layout ``top-grid-2``, with
 the same grid and bump plan, had read 1.34% and 1.41%. ``make ir-sum`` and
@@ -418,8 +418,9 @@ Scan
 
 All flops are scan flops. The top has 48 chains, and each chain stays in one
 level and one clock. The lengths below are from the stitch stage of runs
-``finish-16`` and ``finish-18``, and from the chain list of ``eco-6`` for the
-late change, which adds its 16 new flops to the first two chains of every lane.
+``finish-16`` and ``finish-21``, and from the chain list of ``eco-7`` for the
+late change, which adds its 16 new flops to the first three chains of every
+lane.
 
 .. list-table::
    :header-rows: 1
@@ -434,22 +435,26 @@ late change, which adds its 16 new flops to the first two chains of every lane.
      - ``u_lane0`` (its chains 0 to 7)
      - ``clk_core``
      - 1,321 (chain 0), 1,322
-     - 1,331 (chain 0), 1,328 (chain 1), 1,322
+     - 1,324 (chain 0), 1,329 (chain 1), 1,328 (chain 2),
+       1,322
    * - 8 to 15
      - ``u_lane1``
      - ``clk_core``
      - 1,321 (chain 8), 1,322
-     - 1,331 (chain 8), 1,328 (chain 9), 1,322
+     - 1,324 (chain 8), 1,329 (chain 9), 1,328 (chain 10),
+       1,322
    * - 16 to 23
      - ``u_lane2``
      - ``clk_core``
      - 1,321 (chain 16), 1,322
-     - 1,331 (chain 16), 1,328 (chain 17), 1,322
+     - 1,324 (chain 16), 1,329 (chain 17), 1,328 (chain 18),
+       1,322
    * - 24 to 31
      - ``u_lane3``
      - ``clk_core``
      - 1,321 (chain 24), 1,322
-     - 1,331 (chain 24), 1,328 (chain 25), 1,322
+     - 1,324 (chain 24), 1,329 (chain 25), 1,328 (chain 26),
+       1,322
    * - 32 to 39
      - ``u_gather`` (its chains 0 to 7)
      - ``clk_core``
@@ -468,7 +473,8 @@ late change, which adds its 16 new flops to the first two chains of every lane.
 
 The scan flops have only an inverted output, so a chain inverts at each flop.
 A bit therefore leaves a chain inverted when the chain has an odd number of
-flops, which holds for chains 0, 8, 16, 24, 39 and 40 in both revisions. At
+flops, which holds for chains 0, 8, 16, 24, 39 and 40 in the base revision and
+for chains 1, 9, 17, 25, 39 and 40 in the ECO revision. At
 10 ns the longest chains take 27.8 us to load.
 
 Revisions
@@ -480,12 +486,12 @@ which all four lanes take. ``make eco`` applies the patches in ``eco/`` to a
 copy of the sources in ``build/eco/src``, synthesizes the patched lane and
 edits the difference into the finished lane of ``finish-16``. The edited lane
 is written to ``build/eco/slu_lane/finish/``. Its outline, pins and clock tree
-are those of the base lane, and in ``eco-6`` the edit added 283 cells against a
-budget of 300, with no base cell moved. The stage also gives 177 cells on the
-failing setup paths the kit's SLVT flavour in place, 126 of them unchanged
-cells, which keeps their footprint, pins and wires. The gather partition and the top keep
-their base layouts. The ECO revision's top is the top of ``finish-18`` with the
-changed lane's views. Its GDS is merged again with the changed lane's
+are those of the base lane, and in ``eco-7`` the edit added 292 cells and moved
+4 base cells that it made larger, 296 against a budget of 300. The stage also
+gives 80 cells on the failing setup paths the kit's SLVT flavour in place, which
+keeps their footprint, pins and wires, and 61 base cells are resized in place.
+The gather partition and the top keep their base layouts. The ECO revision's top
+is the top of ``finish-21`` with the changed lane's views. Its GDS is merged again with the changed lane's
 (``build/eco/slu/finish/slu.gds``), and its timing views and SDC are written
 with the changed lane's timing views. You integrate both revisions in the same
 way, because they share pins, outline, supply pins and budgets.
@@ -525,7 +531,7 @@ written under ``ECO_BUILD``.
 
    * - Level
      - Layout
-     - Whole sign-off run of ``make signoff``
+     - Whole sign-off run
      - Setup, SS
      - Hold, FF
    * - ``slu_lane``
@@ -539,28 +545,31 @@ written under ``ECO_BUILD``.
      - +15.9 ps
      - +2.7 ps
    * - ``slu``
-     - ``finish-18``
-     - open, on the check of the partitions' runs alone (29 checks pass)
-     - +1.2 ps
-     - +3.8 ps
+     - ``finish-21``
+     - open, on the check of the partitions' runs alone (28 checks pass)
+     - +0.6 ps
+     - +4.1 ps
    * - ``slu_lane``, late change
-     - ``eco-6``
+     - ``eco-7``
      - pass, with the release bars too
-     - +14.3 ps
-     - +2.0 ps
+     - +13.5 ps
+     - +0.8 ps
    * - ``slu``, late change
-     - ``finish-18`` with ``eco-6``
-     - open, on slack and its mutant score (28 checks pass)
-     - -29.8 ps
-     - +3.8 ps
+     - ``finish-21`` with ``eco-7``
+     - pass, with the release bars too
+     - +0.6 ps
+     - +4.1 ps
 
-The runs are those of one ``make signoff`` from a clean checkout of commit
-``f8b21b2``, in the order lane, gather partition, late change's lane, late
-change's top and top, on the same GDS. The late change's top misses setup on
-the paths from the changed lanes' ``dist_ready`` into the top's lane FIFOs and
-from the kernel inputs into the changed lanes, since the changed lane's
-boundary is later there than the base lane's. The Release 1.0 sign-off record
-in ``runs/release.rst`` gives every verdict, with the release runs.
+The runs of the lane and the gather partition are those of one ``make signoff``
+from a clean checkout of commit ``f8b21b2``. The top, the late change's lane
+and the late change's top were laid out again after it and went through the
+whole sign-off in that order, on the same GDS of the lane and the gather
+partition. The late change's top meets setup with the base top's own worst
+path, the AXI ready input into the gather partition, because the base top's
+setup repair reserves margin on its paths through the lanes (run record on the
+top's clock plan, section Setup reserved for the late change). The record of
+the final layouts' sign-off in ``runs/`` gives every verdict and the release
+runs.
 
 Open items
 ==========
@@ -568,25 +577,18 @@ Open items
 The items below are open. Those that a check sees are listed in
 ``signoff/pending``.
 
-* The late change's top misses setup by 29.8 ps at SS on 9 endpoints. The
-  changed lane's ``dist_ready`` leaves 46 ps later than the base lane's, where
-  the new logic loads ``ready_q`` and new flops load its clock leaf, and its
-  kernel inputs pass the new loss prediction. The top had 16 ps and 28 ps on
-  those paths. Setup is met at TT (+84.3 ps) and FF.
-* The top's clock trunk reaches 84.0 ps of slew at SS at the inputs of its
-  repeaters, against the flow's clock-path limit of 50 ps. The clock pins of
-  the top's flops see at most 28.0 ps at TT, within the 60 ps limit.
-* Flat timing of the ECO revision misses setup by 0.9 ps at SS on the kernel
-  input ``krd0_req_record[2]`` into ``u_lane0``.
-* The late change's lane reaches 53.3 ps of clock-path slew at SS on 18 pins,
-  against the flow's 50 ps, where its new flops joined leaves of the frozen
-  tree. The 60 ps limit at TT holds.
+* Flat timing of both revisions misses hold at FF in the functional mode by
+  0.5 ps on one path, from ``scan_in[4]`` through the top's port buffer to the
+  scan input of a register in ``u_lane0``. The functional mode does not select
+  that input, and in the shift mode every hold path has +6.9 ps or more. The
+  top's sign-off, which times the lane by its view, passes the path, because
+  the view reads the lane's scan-input hold about 10 ps better than flat
+  timing does. The path lies inside ``slu``, so the block's own timing views
+  do not show it.
 * The lane's testbench catches 18 of 30 mutants against 26, because the
   survivors lie in the staging logic that only the late change uses. The late
   change's lane catches 29 of 30. The top's check of its partitions' runs
   cannot pass while the lane's run is open.
-* Flat timing across the hierarchy on the final layouts is given in the
-  README, with the run that made it.
 * The review of the late change found two faults that have no fix within the
   rule of the requirements. With 3-word records and the kernel reading one
   record parity in every cycle, a bank can lock into a loop in which a lane
