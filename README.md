@@ -23,47 +23,52 @@ Release 1.0 holds two revisions of the unit, built from one tree.
   `eco/`, made by a scripted stage on the base lane's routed database (`make eco`). The gather partition and the
   top stay as built, and the ECO top is the base top with the ECO lane's views.
 
-**The design is not signed off.** With the release bars (`signoff run --release`), the gather partition and the
-ECO lane pass, and the lane, the top and the ECO top fail on the items listed under Open below and in
+**The base revision is not signed off.** The lane's run stays open on its mutant score, and the top's check of
+its partitions' runs with it. **The ECO revision is signed off:** its lane, the gather partition and its top
+pass the whole sign-off and the release runs (`signoff run --release`). Both revisions miss the project's own flat
+timing check by 0.5 ps of hold on one path. The items are listed under Open below and in
 [signoff/pending](signoff/pending).
 
 ## Status
 
-Figures come from `make signoff`, run once from a clean clone of commit `f8b21b2` with `build/` linked to a filled
-cache, in which no stage was redone. It ran the whole sign-off of the lane, the gather partition, the ECO lane, the
-ECO top and the top, in that order and on the same GDS, and then the project's own checks. The layouts are those
-of runs `finish-16` (lane and gather partition), `finish-18` (top) and `eco-6` (ECO lane). The release runs judged
-the same layouts, the base levels at commit `39c535d` and the ECO levels at `b8a571a` and `528ce5f`, which
-add the ECO top's better tests. [runs/release.rst](runs/release.rst) gives the verdicts, report lines and own
-checks, and [runs/signoff.csv](runs/signoff.csv) the recorded figures. Figures at the SRAM macros rest on the
-kit's typical-only models, so their timing and power are estimates.
+The lane and the gather partition keep the layouts of run `finish-16`, judged by `make signoff` from a clean
+clone of commit `f8b21b2`. The top was then laid out again as run `finish-21` and the late change made again as
+stage `eco-7`, and these went through the whole sign-off one level at a time, with `--record`, on the same GDS:
+the top at commit `57071e1`, the ECO lane and the ECO top at `75f78a0`. The project's own checks ran on these
+runs' layouts and parasitics at `82094e3` (base revision) and `00f5abb` (ECO revision), and the release runs at
+`82094e3` (ECO lane) and `00f5abb` (top and ECO top).
+[runs/signoff_final.rst](runs/signoff_final.rst) gives the verdicts, report lines and own checks of the final
+layouts, [runs/release.rst](runs/release.rst) those of `make signoff` and the first release runs, and
+[runs/signoff.csv](runs/signoff.csv) the recorded figures. Figures at the SRAM macros rest on the kit's
+typical-only models, so their timing and power are estimates.
 
 | Target | Specification | Lane | Gather | Top | ECO lane | ECO top |
 |---|---|---|---|---|---|---|
-| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +28.5 ps | +15.9 ps | +1.2 ps | +14.3 ps | -29.8 ps |
-| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +3.8 ps | +2.0 ps | +3.8 ps |
-| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 28.0 ps | 36.6 ps | 28.0 ps |
-| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 7.2 ps | 15.1 ps | 7.2 ps |
+| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +28.5 ps | +15.9 ps | +0.6 ps | +13.5 ps | +0.6 ps |
+| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +4.1 ps | +0.8 ps | +4.1 ps |
+| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 24.5 ps | 31.0 ps | 24.5 ps |
+| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 11.8 ps | 14.7 ps | 11.8 ps |
 | Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.44% | 0.73% | 1.40% | 0.50% | 1.40% |
-| Power, workload | - | 49.6 mW | 89.0 mW | 309.2 mW | 50.3 mW | 312.7 mW |
+| Power, workload | - | 49.6 mW | 89.0 mW | 309.8 mW | 50.3 mW | 313.2 mW |
 | Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 | Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 100.0% | 100.0% / 100.0% |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 29 / 20 | 25 / 19 (28 / 19 in the release run) |
-| Cells added or moved by the change | at most 300 | - | - | - | 283 | - |
-| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 80,929 (229,077 in all) | 30,301 (x4) | 80,929 |
-| `make signoff` verdict | SIGNOFF PASS | OPEN | PASS | OPEN | PASS | OPEN |
-| Release verdict | SIGNOFF PASS | FAIL | PASS | FAIL | PASS | FAIL |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 29 / 20 | 28 / 19 |
+| Cells added or moved by the change | at most 300 | - | - | - | 296 | - |
+| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 82,461 (230,609 in all) | 30,310 (x4) | 82,461 |
+| Layout | - | `finish-16` | `finish-16` | `finish-21` | `eco-7` | `finish-21` with `eco-7` |
+| Whole run | SIGNOFF PASS | OPEN (`f8b21b2`) | PASS (`f8b21b2`) | OPEN (`57071e1`) | PASS (`75f78a0`) | PASS (`75f78a0`) |
+| Release run | SIGNOFF PASS | FAIL (`39c535d`) | PASS (`39c535d`) | FAIL (`00f5abb`) | PASS (`82094e3`) | PASS (`00f5abb`) |
 
-The project's own checks from the same `make signoff`, on the same layouts:
+The project's own checks on the same layouts:
 
 | Check | Base revision | ECO revision |
 |---|---|---|
 | Targets (utilization, channels, pin edges, M6 third, SLVT share, grant rooms) | pass at every level | - |
-| Cell budget of the change (300 added or moved a lane) | - | pass, 283 added, 0 moved, 126 resized in place |
+| Cell budget of the change (300 added or moved a lane) | - | pass, 292 added, 4 moved, 61 resized in place |
 | Clock report (insertion, skew, clock-pin slew at most 60 ps at TT) | pass at every level | - |
-| Clock-path slew at SS, TT and FF, both modes (50 ps) | lane 46.4 ps and gather 46.6 ps pass; the top fails, 84.0 ps at SS on its trunk (`clkbuf_trunk_710013/A`, 7 pins over) | the ECO lane fails, 53.3 ps at SS on 18 pins (`make clock-slew-eco`, run on its own at `fa244cc`) |
+| Clock-path slew at SS, TT and FF, both modes (50 ps) | pass: lane 46.4 ps, gather 46.6 ps, top 47.4 ps at SS | pass: ECO lane 46.4 ps at SS |
 | Static IR drop summed over a partition and the top (2.5% a rail) | pass, 2.07% worst (gather, VDD) | pass, 2.07% worst (gather, VDD), ECO lane 1.90% |
-| Flat timing across the hierarchy | pass: +10.5 ps setup (func, SS), +2.0 ps hold (func, FF), +6.9 ps hold (shift, FF) | fails by 0.9 ps of setup (func, SS) on `krd0_req_record[2]` into `u_lane0`, hold +2.0 ps (func, FF) |
+| Flat timing across the hierarchy | fails by 0.5 ps of hold (func, FF) on `scan_in[4]` into `u_lane0`; +10.1 ps setup (func, SS), +6.9 ps hold (shift, FF) | fails by 0.5 ps of hold (func, FF) on the same path; +9.3 ps setup (func, SS) |
 | Scan shift through every chain | pass at every level, 48 chains at the top | pass, the ECO lane's 8 chains with its new flops |
 | Four-state reset check, RTL and netlist | pass at every level | - |
 | Equivalence of the routed netlist with the RTL | - | the ECO lane proved equivalent to the patched RTL |
@@ -74,27 +79,31 @@ Closed:
 
 - The lane fills at two words per cycle at every `STAGE_DEPTH` from 4 to 31 ([runs/stage_depth.rst](runs/stage_depth.rst)),
   and CI runs the bench at depth 4 as well.
-- Electrical checks pass at every level of both revisions, both corners and both modes. The project's clock-path
-  slew check (50 ps at SS, TT and FF, both modes) passes on the lane and the gather partition
-  ([runs/slew.rst](runs/slew.rst)); the top's and the ECO lane's are open below.
+- Electrical checks pass at every level of both revisions, all corners and both modes. The project's clock-path
+  slew check (50 ps at SS, TT and FF, both modes) passes at every level of both revisions. The top's trunk, which
+  read 84.0 ps, now drives at most 55 um a branch, its leaf spurs are buffered and its builder aims at 42 ps
+  ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)). The ECO lane's new flops join leaves with slew to spare
+  ([runs/eco.rst](runs/eco.rst)).
 - The top's static IR drop, with each partition at its own run's power, and its sum with each partition's, are
   within their shares in both revisions after the grid and bump plan were derived from the current (doc/spec.rst,
   Power grid; [runs/top_power_grid.rst](runs/top_power_grid.rst)).
-- The top's clock is a designed trunk to the partitions, 466 ps deep in place of 516 ps
-  ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)). The slew on the trunk is open below.
-- The gather partition and the ECO lane sign off, with the release bars too. The ECO lane meets setup at SS with
-  +14.3 ps after the late change's stage gives the failing paths SLVT cells in place, within 283 of its 300 cells
-  ([runs/eco.rst](runs/eco.rst)).
+- The top's clock is a designed trunk to the partitions ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)), and
+  the top's setup repair keeps margin on its paths through the lanes for the late change.
+- The ECO revision signs off at every level, in the whole runs and the release runs. The ECO top meets setup with
+  +0.6 ps on the base top's own worst path, where it missed by 29.8 ps. The ECO stage keeps the ECO lane's
+  `dist_ready` and kernel inputs near the base lane's, within 296 of its 300 cells, and the base top reserves
+  setup on the lanes' arcs ([runs/eco.rst](runs/eco.rst)).
+- The gather partition signs off, with the release bars too.
 - The late change is specified, reviewed (doc/design_review.rst, Review of the late change), patched, tested in
   both shapes at depths 4 and 31, and made by a scripted stage on the base lane. Its known limits are measured at
   depths 4, 5, 16 and 31 (doc/spec.rst, Known limits). Kernel stall cycles under colliding reads: 3068 in the base
   revision, 215 in the ECO revision (workload run).
-- `make signoff` ran from a clean checkout in one piece, `make release` ran every level of both revisions, and
-  `make handoff` wrote the views of both revisions from the final layouts (39 files each). The partitions' LEF and
-  Liberty are committed under `views/` and compared with the rebuilt ones by the sign-off. A fresh clone with a
-  filled cache redoes no stage, since streams, netlists and the late change's steps follow their inputs' content.
-- CI took 17 min 28 s on a fresh clone at commit `8b2153f`, beside whole sign-off runs
-  ([runs/ci_time.rst](runs/ci_time.rst)).
+- `make signoff` ran from a clean checkout in one piece at `f8b21b2`, and `make handoff` wrote the views of both
+  revisions from the final layouts (39 files each). The partitions' LEF and Liberty are committed under `views/`
+  and compared with the rebuilt ones by the sign-off. A fresh clone with a filled cache redoes no stage, since
+  streams, netlists and the late change's steps follow their inputs' content.
+- CI took 17 min 8 s on a fresh clone at commit `ff09cb8`, beside a release run of the top
+  ([runs/ci_time.rst](runs/ci_time.rst) describes how its steps share the cores).
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 
@@ -103,32 +112,24 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
   A monitor over every run, resets in mid-fill and a larger proof patience each left the score as it was
   ([runs/verification.rst](runs/verification.rst)). The ECO lane, which uses the staging, catches 29 of 30.
 - The top's check of its partitions' runs (levels) cannot pass while the lane's run is OPEN.
-- The ECO top misses setup by 29.8 ps at SS on 9 endpoints. The ECO lane meets its own port budgets, but its
-  `dist_ready` leaves 46 ps later than the base lane's and its kernel inputs need about 40 ps more, while the top
-  had 16 and 28 ps there. Three attempts: the first patch (-112.4 ps), the SLVT swap (-29.8 ps, kept), and port
-  budgets tightened to the base lane's slack, which restored `dist_ready` but not the kernel inputs
-  ([runs/eco.rst](runs/eco.rst)).
-- The ECO top's mutant score in `make signoff` was 25 of 30, before the kernel run compared the lanes with each
-  other. With that comparison its release run caught 28 of 30 (19 of 20 in control logic), which passes, so the
-  pending row was removed.
-- The ECO top's release run fails on slack (30 checks pass). A first release run could not judge its power,
-  IR drop and partitions' runs, because its build folder lacked the ECO lane's run at the path that its
-  configuration names; the second run, at `528ce5f`, judged every check ([runs/release.rst](runs/release.rst)).
-- The top's clock trunk reaches 84.0 ps of slew at SS (71.9 ps at TT) at the inputs of its repeaters, against the
-  flow's clock-path limit of 50 ps, so `make signoff` fails its clock-path slew check. The trunk's BUFx12f
-  repeaters stand about 100 um apart (`trunk_spacing` in `flow/slu.cfg.tcl`); shorter segments or stronger
-  repeaters need the top's layout to be run again. The clock pins of the top's flops see at most 28.0 ps at TT.
-- The ECO lane's clock tree reaches 53.3 ps of slew at SS on 18 pins against the flow's 50 ps, where the new
-  flops joined leaves of the frozen tree (`make clock-slew-eco`, run on its own). The sign-off's limit of 60 ps at
-  TT holds (36.6 ps).
-- Flat timing of the ECO revision misses setup by 0.9 ps at SS on `krd0_req_record[2]` into `u_lane0`, the same
-  kernel input paths as the ECO top's slack item.
+- Flat timing of both revisions misses hold at FF in the functional mode by 0.5 ps on one path, from `scan_in[4]`
+  through the top's port buffer to the scan input of a register in `u_lane0`. The functional mode does not select
+  that input, and in the shift mode every hold path has +6.9 ps or more. The lane's register is clocked at 321.6 ps
+  (late) against 280.9 ps (early) at the top's reference register, and the lane's scan inputs keep no hold margin
+  inside. The top's own timing reads the path at +9.4 ps through the lane's view, about 10 ps better than flat
+  timing. Slowing the lanes' check arcs by 6% in the top's hold repair, tried in a scratch build, left the path
+  at -0.3 ps. A margin of about 12 ps on the top's paths into the lanes' scan inputs, or hold margin on those
+  inputs inside the lane, would close it, and either needs new layouts and whole runs
+  ([runs/signoff_final.rst](runs/signoff_final.rst)).
+- `make signoff` was not run again in one piece on the final layouts. Its steps were run one by one on the same
+  cache, and the lock check, which CI runs on every landing, was not judged in those whole runs because they ran
+  from a second checkout.
 - The review of the late change found a kernel read pattern that locks a bank at 3-word records into a loop that
   fills at 1.80 words per cycle at depth 31, and a longer drain of the staging while reads go on; neither has a fix
   within the requirements' rule (doc/design_review.rst, Review of the late change). In the late change's bench a
   `dist_ready` that ignores the credit count is not caught.
 - Overlapping records fill at fewer than eight words a cycle (doc/spec.rst, Known limits).
-- The unit holds 229,077 placed cells against the planned 265,000 at the largest legal `STAGE_DEPTH` of 31.
+- The unit holds 230,609 placed cells against the planned 265,000 at the largest legal `STAGE_DEPTH` of 31.
 
 ## Building and testing
 
@@ -143,7 +144,7 @@ sign-off checks on the placed layouts, holds the routed layouts' router violatio
 [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal to the RTL, and runs the
 four-state reset check, the scan shift simulation and the bad-input cases of the own checks. The steps run side by
 side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are those of a serial
-run. A fresh clone passed in 17 min 28 s at commit `8b2153f` while whole sign-off runs used the machine too.
+run. A fresh clone passed in 17 min 8 s at commit `ff09cb8` while a release run used the machine too.
 
 `make signoff` rebuilds every level, writes the top's bump feed points, makes the late change on the lane
 (`make eco`), runs the whole sign-off on one level at a time for both revisions, recording each run's figures in
