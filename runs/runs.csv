@@ -82,3 +82,6 @@ whole-eco-7,slu_lane,signoff,0.0135,,0.0008,,0,30310,5904.9,signoff run signoff/
 whole-eco-7,slu,signoff,0.0006,,0.0041,,0,82461,13679.7,signoff run signoff/eco/eco_slu.toml -j 8 --record on finish-21 with eco-7 (SIGNOFF PASS; 29 checks pass)
 flat-21,slu,flat,0.0101,,-0.0005,,,,,make flat-timing on the whole runs of finish-16 and finish-21 (hold -0.53 ps at FF in func mode on scan_in[4] into u_lane0; ECO revision -0.46 ps on the same path)
 hold-reserve-1,slu,finish,0.0020,0.000,0.0054,,0,82508,13689.0,make finish-slu in a scratch build with the lanes' check arcs also slowed by 6% for hold repair (flat hold -0.33 ps at FF func on the flow's extraction on scan_in[4] into u_lane0; not kept)
+release-22,slu_lane,release,0.0135,,0.0008,,0,30310,5904.9,signoff run signoff/eco/eco_slu_lane.toml --release on eco-7 at 82094e3 (SIGNOFF PASS; 30 checks pass)
+release-22,slu,release,0.0006,,0.0041,,0,82461,13679.7,signoff run signoff/eco/eco_slu.toml --release on finish-21 with eco-7 at 00f5abb (SIGNOFF PASS; 31 checks pass)
+release-22,slu,release,0.0006,,0.0041,,0,82461,13679.7,signoff run signoff/slu.toml --release on finish-21 at 00f5abb (SIGNOFF FAIL on levels alone; 30 checks pass)
