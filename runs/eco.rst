@@ -370,7 +370,8 @@ Open
 * Five new flops of banks 0 and 3 find no leaf within 45 ps at the placement estimate and take the leaf of
   least slew (45.2 ps to 51.2 ps at the estimate, at most 45.3 ps on the routed wires).
 * The budget leaves 4 cells.
-* Only the slack, electrical and frozen checks were run on the lane, and only slack on the top. No whole
-  sign-off run was made of eco-7, so the figures of the release tables still belong to eco-6. The
-  equivalence check proves eco-7's routed netlist equal to the patched RTL (``make equivalence-eco``), and
-  ``make eco-budget-bad`` fails on both bad inputs as it must.
+* The figures above come from ``--only`` runs of the slack, electrical and frozen checks on the lane and of
+  slack on the top. The whole runs and release runs of eco-7 and of the changed top on ``finish-21``, which
+  all pass, are recorded in ``runs/signoff_final.rst``. The equivalence check proves eco-7's routed netlist
+  equal to the patched RTL (``make equivalence-eco``), and ``make eco-budget-bad`` fails on both bad inputs
+  as it must.
