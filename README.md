@@ -102,7 +102,7 @@ Closed:
   revisions from the final layouts (39 files each). The partitions' LEF and Liberty are committed under `views/`
   and compared with the rebuilt ones by the sign-off. A fresh clone with a filled cache redoes no stage, since
   streams, netlists and the late change's steps follow their inputs' content.
-- CI took 17 min 8 s on a fresh clone at commit `ff09cb8`, beside a release run of the top
+- CI took 16 min 22 s on a fresh clone at commit `841922a`, on an otherwise idle machine
   ([runs/ci_time.rst](runs/ci_time.rst) describes how its steps share the cores).
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
@@ -144,7 +144,7 @@ sign-off checks on the placed layouts, holds the routed layouts' router violatio
 [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal to the RTL, and runs the
 four-state reset check, the scan shift simulation and the bad-input cases of the own checks. The steps run side by
 side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are those of a serial
-run. A fresh clone passed in 17 min 8 s at commit `ff09cb8` while a release run used the machine too.
+run. A fresh clone passed in 16 min 22 s at commit `841922a`.
 
 `make signoff` rebuilds every level, writes the top's bump feed points, makes the late change on the lane
 (`make eco`), runs the whole sign-off on one level at a time for both revisions, recording each run's figures in
