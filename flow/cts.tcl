@@ -508,8 +508,10 @@ report_checks -path_delay min -digits 1 > $reports/hold_before_repair.rpt
 # for the routed wires
 repair_design
 reserve_setup on
+reserve_hold on
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 reserve_setup off
+reserve_hold off
 detailed_placement
 check_placement
 

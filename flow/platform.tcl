@@ -93,6 +93,35 @@ proc reserve_setup {state} {
   }
 }
 
+# Raise the hold uncertainty at each partition's clock pin for hold repair,
+# where the level names a reserve, and take it back after it. A timing view
+# folds the partition's clock tree and its inside data paths into one hold
+# arc, which the common 5% derates don't reach, so it reads hold better than
+# flat timing by 5% of the tree's insertion delay and 5% of the inside path.
+proc reserve_hold {state} {
+  global partition_hold_reserve core_clock
+  if {![info exists partition_hold_reserve]} {
+    return
+  }
+  set sdc [open $::env(FLOW_SDC)]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp "set_clock_uncertainty\\s+-hold\\s+(\[0-9.\]+)\\s+\\\[get_clocks\\s+$core_clock\\\]" $text -> common]} {
+    error "no hold uncertainty of $core_clock in $::env(FLOW_SDC)"
+  }
+  foreach {pattern reserve} $partition_hold_reserve {
+    set pins [get_pins $pattern/$core_clock]
+    if {[llength $pins] == 0} {
+      error "no partition clock pin matches $pattern/$core_clock"
+    }
+    if {$state eq "on"} {
+      set_clock_uncertainty -hold [expr {$common + $reserve}] $pins
+    } else {
+      unset_clock_uncertainty -hold $pins
+    }
+  }
+}
+
 # Write a stage's database and DEF
 proc write_stage {} {
   global level

@@ -34,8 +34,10 @@ set_case_analysis $scan_enable_value $scan_enable
 # Repair setup at the slow corner and hold at both, keeping a hold margin
 # for the detailed routes
 reserve_setup on
+reserve_hold on
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 reserve_setup off
+reserve_hold off
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -55,12 +55,16 @@ set slew_margin 10
 set hold_margin 3
 
 # Delay buffer in front of a partition's clock pin, about 14 ps at SS, and
-# the sizes that the last one may take
+# the sizes that the last one may take. The LVT sizes alone left steps of
+# 4 to 7 ps at the gather partition's pin, and the RVT ones fall between.
 set balance_buffer BUFx12f_ASAP7_75t_L
 set balance_step 14.0
 set balance_trim_cells {}
 foreach size {3 4 4f 5 6f 8 10 12f 16f 24} {
   lappend balance_trim_cells BUFx${size}_ASAP7_75t_L
+}
+foreach size {2 3 4 4f 5} {
+  lappend balance_trim_cells BUFx${size}_ASAP7_75t_R
 }
 
 # Clock the partitions through a trunk of their own from the clock port.
@@ -91,8 +95,10 @@ set clock_spur_buffer BUFx4_ASAP7_75t_L
 # deeper tree costs that path about 10 ps more late derate than the
 # partition's own budget counts. Since its SRAM clock pins moved onto
 # branches, the partition's view reports its latest clock path about 20 ps
-# earlier, and 7 ps left that input 2.2 ps short.
-set balance_lateness {slu_lane 0 slu_gather 13}
+# earlier, and 7 ps left that input 2.2 ps short. With hold repaired into
+# the partitions as well, 13 ps left it 0.1 ps short at sign-off, while the
+# gather partition's outputs to the AXI ports kept 11 ps or more: 16 ps.
+set balance_lateness {slu_lane 0 slu_gather 16}
 
 # Repair the top's paths through the lanes with setup to spare. The late
 # change's lane gives dist_ready 46 ps later and takes 40 ps more setup on
@@ -100,6 +106,13 @@ set balance_lateness {slu_lane 0 slu_gather 13}
 set reserve_cells u_lane*
 set reserve_delay_derate 1.10
 set reserve_check_derate 1.25
+
+# Repair hold into the partitions with 10% of each one's latest insertion
+# delay at FF on top of the common uncertainty (finish-16: lane 151.5 ps,
+# gather partition 156.9 ps). A view reads a partition's hold without the 5%
+# derates on its tree and its inside paths: flat timing of finish-21 read
+# the lane's scan input 9.9 ps worse than its view did.
+set partition_hold_reserve {u_lane* 15 u_gather 16}
 
 # Routing
 # Keep half of M2 for pin access from the cells' M1 pins, and less of the
