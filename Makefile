@@ -103,13 +103,16 @@ $(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/place/$(level).d
 $(addprefix early-,$(LEVELS)): early-%:
 	$(call signoff_level,$*,early,--early build/$*/place/$*.def)
 
-# Rebuild every level to GDS and make the late change on the lane, then run the whole sign-off one level at a
-# time, the base revision first, and the own checks of both revisions
-# A level's miss does not stop the others, but fails the target at the end.
-# Each top follows the runs of its partitions, which its check of the levels reads. The late change comes
-# before the base top, so that its figures are recorded early for its release runs.
-SIGNOFF_CONFIGS = signoff/slu_lane.toml signoff/slu_gather.toml signoff/eco/eco_slu_lane.toml signoff/eco/eco_slu.toml \
-  signoff/slu.toml
+# Rebuild every level to GDS and make the late change on the lane, then run the whole sign-off of every level,
+# and the own checks of both revisions
+# The partitions of both revisions run side by side, and then the two tops side by side, since each top's check of
+# the levels reads its partitions' runs. A level's miss does not stop the others, but fails the target at the end.
+# Each run's log is build/signoff/NAME.log, and its summary is printed when the group ends.
+SIGNOFF_PARTITION_CONFIGS = signoff/slu_lane.toml signoff/slu_gather.toml signoff/eco/eco_slu_lane.toml
+SIGNOFF_TOP_CONFIGS = signoff/eco/eco_slu.toml signoff/slu.toml
+SIGNOFF_CONFIGS = $(SIGNOFF_PARTITION_CONFIGS) $(SIGNOFF_TOP_CONFIGS)
+SIGNOFF_PARTITION_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 6
 
 # Own checks of both revisions, which read the whole runs and run side by side
 SIGNOFF_CHECKS = check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop \
@@ -119,16 +122,42 @@ SIGNOFF_CHECK_JOBS ?= 3
 # Whole runs write their figures to runs/signoff.csv, to be committed, and a release run compares with them
 SIGNOFF_RECORD ?= --record
 
+# Run a group of configurations side by side: configurations, thread count of each
+define signoff_group
+	@mkdir -p build/signoff
+	@status=0; pids=""; \
+	for config in $(1); do \
+	  name=$$(basename $$config .toml); \
+	  echo "signoff: $$config, -j $(2), log in build/signoff/$$name.log"; \
+	  $(SIGNOFF) run $$config -j $(2) $(SIGNOFF_RECORD) > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(1); do \
+	  name=$$(basename $$config .toml); \
+	  grep -E '^(FAIL|ERROR|SIGNOFF)' build/signoff/$$name.log | sed "s/^/$$name: /" \
+	    || { tail -n 20 build/signoff/$$name.log; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: signoff-partitions signoff-tops signoff-checks
+signoff-partitions:
+	$(call signoff_group,$(SIGNOFF_PARTITION_CONFIGS),$(SIGNOFF_PARTITION_JOBS))
+
+signoff-tops:
+	$(call signoff_group,$(SIGNOFF_TOP_CONFIGS),$(SIGNOFF_TOP_JOBS))
+
+signoff-checks:
+	@$(MAKE) --no-print-directory --keep-going -j $(SIGNOFF_CHECK_JOBS) --output-sync=target $(SIGNOFF_CHECKS)
+
 signoff:
 	@$(MAKE) synth finish abstract pictures bump-sources
 	@$(MAKE) eco
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  echo "signoff: $$config"; \
-	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	done; \
+	$(MAKE) --no-print-directory signoff-partitions || status=1; \
+	$(MAKE) --no-print-directory signoff-tops || status=1; \
 	echo "signoff: $(SIGNOFF_CHECKS)"; \
-	$(MAKE) --no-print-directory --keep-going -j $(SIGNOFF_CHECK_JOBS) --output-sync=target $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
 # Run the configurations of RELEASE_CONFIGS, every level of both revisions by default, with the release bars
