@@ -100,33 +100,44 @@ at the top's own flops. ``BUFx12f`` delay buffers (about 14 ps each at SS) first
 first branch, until no partition's registers come later than planned, and the last of them is sized to bring the
 flops nearest that point. A partition that then comes out early gets delay buffers in front of its clock pin,
 one for every step of about 14 ps from three quarters of a step on. The last delay buffer, or the trunk's buffer
-beside the pin where none went in, is then sized (``BUFx3`` to ``BUFx24``) to the strength that brings the
-partition nearest its plan. Those sizes span about two thirds of a step.
+beside the pin where none went in, is then sized (``BUFx3`` to ``BUFx24`` in LVT, ``BUFx2`` to ``BUFx5`` in RVT)
+to the strength that brings the partition nearest its plan. Those sizes span about two thirds of a step. The LVT
+sizes alone stepped 3 to 7 ps at the gather partition's pin, and the RVT ones fall between them.
 
-The lanes are planned at no lateness. The gather partition is planned 13 ps after the top's flops, because its
+The lanes are planned at no lateness. The gather partition is planned 16 ps after the top's flops, because its
 AXI ready input comes from the top's port through the port buffer alone. That path has little room between its
 setup and hold limits at the top, and the top's deeper tree adds about 10 ps of late derate that the partition's
 own budget does not count. The gather partition's path to its pin holds delay cells where the flops' path holds
 wire, so on the extracted wires it comes out about 8 ps later than planned. The plan was 7 ps until the
 partition's SRAM clock pins moved onto branches of their own, after which its view reports its latest clock path
-about 20 ps earlier and 7 ps left ``m_axi_arready`` 2.2 ps short in run ``finish-17``.
+about 20 ps earlier and 7 ps left ``m_axi_arready`` 2.2 ps short in run ``finish-17``. Once hold was repaired
+into the partitions with a reserve (below), 13 ps left it 0.1 ps short at sign-off in run ``finish-22``, while the
+partition's outputs to the AXI address ports kept 11 ps or more, so run ``finish-23`` plans 16 ps.
 
 The top's hold margin is 3 ps, against 5 ps in the partitions. A margin of 10 ps padded the paths between the
 kernel and AXI ports and the partitions with hold buffers that those paths could not afford for setup, and a
 margin of 0 left flop-to-flop paths of the top a picosecond short of hold after routing.
 
+A partition's timing view folds its tree and the paths from its pins to its registers into one hold arc, which
+the 5% derates do not reach, so the view reads hold into the partition better than flat timing does, by 5% of
+the tree's insertion delay and 5% of the inside path (9.4 ps at a lane's scan input). During the top's hold
+repair the hold uncertainty at each partition's clock pin is therefore raised by 10% of the partition's latest
+insertion delay at FF: 15 ps for a lane and 16 ps for the gather partition, over the common 8 ps. The flow's
+reports and the views read the constraints as written. Run record: Hold into the partitions, views against
+flat timing.
+
 Measured results
 ================
 
 The figures are from the ``finish`` stage, on extracted wires, in the functional mode (the lane from run
-``finish-9``, the gather partition from ``finish-12`` and the top from ``finish-21``).
+``finish-9``, the gather partition from ``finish-12`` and the top from ``finish-23``).
 
 ==========  ============  ================  ============  =============  =========  =========
 Level       Insertion SS  Earliest-latest   Insertion FF  Clock slew SS  Setup WNS  Hold WNS
 ==========  ============  ================  ============  =============  =========  =========
 slu_lane    231.2 ps      222.8-249.8 ps    143.0 ps      43.6 ps        +22.5 ps   +3.1 ps
 slu_gather  240.4 ps      230.7-262.5 ps    149.8 ps      41.0 ps        +22.7 ps   +3.7 ps
-slu         485.6 ps      471.2-528.7 ps    301.7 ps      39.4 ps        +6.2 ps    +4.1 ps
+slu         483.8 ps      470.3-522.3 ps    300.7 ps      39.3 ps        +7.6 ps    +3.8 ps
 ==========  ============  ================  ============  =============  =========  =========
 
 The whole sign-off runs measure the clock-pin slew at TT and the port registers' spread around their mean at

@@ -85,3 +85,7 @@ hold-reserve-1,slu,finish,0.0020,0.000,0.0054,,0,82508,13689.0,make finish-slu i
 release-22,slu_lane,release,0.0135,,0.0008,,0,30310,5904.9,signoff run signoff/eco/eco_slu_lane.toml --release on eco-7 at 82094e3 (SIGNOFF PASS; 30 checks pass)
 release-22,slu,release,0.0006,,0.0041,,0,82461,13679.7,signoff run signoff/eco/eco_slu.toml --release on finish-21 with eco-7 at 00f5abb (SIGNOFF PASS; 31 checks pass)
 release-22,slu,release,0.0006,,0.0041,,0,82461,13679.7,signoff run signoff/slu.toml --release on finish-21 at 00f5abb (SIGNOFF FAIL on levels alone; 30 checks pass)
+finish-22,slu,finish,0.0040,0.000,0.0043,,,82203,13659.6,make finish (top: hold repair into the partitions with 15 ps more hold uncertainty at the lanes' clock pins and 16 ps at the gather partition's; sign-off slack -0.08 ps setup on m_axi_arready into u_gather and +3.8 ps hold)
+flat-22,slu,flat,0.0110,,0.0020,,,,,make flat-timing and make flat-timing-eco on finish-22 with the flow's extraction of the top (hold +1.97 ps in the base revision and +0.75 ps in the late change's at FF func; was -0.53 and -0.46 ps)
+finish-23,slu,finish,0.0076,0.000,0.0038,,0,82199,13633.6,make finish (finish-22 with the gather partition planned 16 ps late and RVT sizes in the trim of the partitions' clock pins; sign-off slack +3.0 ps setup and +3.2 ps hold for both tops)
+flat-23,slu,flat,0.0139,,0.0020,,,,,make flat-timing on finish-23 with the flow's extraction of the top (hold +1.97 ps at FF func on a scan hop inside a lane; setup +13.87 ps at SS)
