@@ -7,19 +7,19 @@ eco_slu,bench_parity_swap_after_last_beat_2_word,43
 eco_slu,bench_parity_swap_after_last_beat_8_word,45
 eco_slu,bench_parity_swap_after_last_beat_8_word_reads_on,105
 eco_slu,bench_strided_beats_per_cycle,1
-eco_slu,cell_area_um2,13679.7
+eco_slu,cell_area_um2,13633.6
 eco_slu,core_area_um2,120179
 eco_slu,die_area_um2,120940
 eco_slu,excepted_endpoints,216
 eco_slu,exceptions,7
-eco_slu,hold_slack_ns,0.004068
+eco_slu,hold_slack_ns,0.003234
 eco_slu,max_delays_ns,0.7407
 eco_slu,period_ns,0.7407
-eco_slu,power_mw,313.227
-eco_slu,setup_slack_ns,0.000623
+eco_slu,power_mw,313.189
+eco_slu,setup_slack_ns,0.00304
 eco_slu,synth_cells,44324
 eco_slu,timed_endpoints,83684
-eco_slu,wire_length_um,681973
+eco_slu,wire_length_um,680542
 eco_slu_lane,bench_colliding_fill_beats_per_cycle,1
 eco_slu_lane,bench_colliding_kernel_stall_cycles,215
 eco_slu_lane,bench_gather_requests_per_cycle,1
@@ -46,19 +46,19 @@ slu,bench_colliding_kernel_stall_cycles,3068
 slu,bench_gather_requests_per_cycle,1
 slu,bench_kernel_reads_per_cycle,1
 slu,bench_strided_beats_per_cycle,1
-slu,cell_area_um2,13679.7
+slu,cell_area_um2,13633.6
 slu,core_area_um2,120179
 slu,die_area_um2,120940
 slu,excepted_endpoints,216
 slu,exceptions,7
-slu,hold_slack_ns,0.004068
+slu,hold_slack_ns,0.003234
 slu,max_delays_ns,0.7407
 slu,period_ns,0.7407
-slu,power_mw,309.798
-slu,setup_slack_ns,0.000623
+slu,power_mw,309.763
+slu,setup_slack_ns,0.00304
 slu,synth_cells,44324
 slu,timed_endpoints,83684
-slu,wire_length_um,681973
+slu,wire_length_um,680542
 slu_gather,bench_colliding_fill_beats_per_cycle,1
 slu_gather,bench_colliding_kernel_stall_cycles,3068
 slu_gather,bench_gather_requests_per_cycle,1
