@@ -12,7 +12,7 @@ look inside the block. What the ports do is specified in the Stream load unit
 interface.
 
 The figures in this guide are from the final layouts. The lane and the gather
-partition are those of run ``finish-16``, the top that of run ``finish-21``, and
+partition are those of run ``finish-16``, the top that of run ``finish-23``, and
 the lane of the late change that of stage ``eco-7``. Each figure names the run,
 or the sign-off run on that layout, that it was read from.
 
@@ -54,7 +54,7 @@ DEF and GDS checksums in ``SHA256SUMS`` with the inputs that each level's
 sign-off run records in its ``report.json``. The whole runs of the lane and the
 gather partition recorded the DEF and GDS of ``finish-16``, the whole run of
 the late change's lane the DEF and GDS of ``eco-7``, and the whole runs of the
-two tops the DEF of ``finish-21`` and their merged GDS.
+two tops the DEF of ``finish-23`` and their merged GDS.
 
 The constraints in ``constraints/`` select their mode from the environment and
 count each port budget from a register that they find in the layout. The
@@ -85,7 +85,7 @@ The floorplan stage places every pin. West and east pins lie on the horizontal
 layers and north and south pins on the vertical ones, as the flow's settings of
 each level list them (``flow/LEVEL.cfg.tcl``). The table gives the pins with
 their span along the edge, measured from the level's south-west corner. The
-top's pins are from the DEF of run ``finish-21`` and the partitions' from their
+top's pins are from the DEF of run ``finish-23`` and the partitions' from their
 abstracts of run ``finish-16``. The late change keeps the lane's outline and
 pins, and the abstract of ``eco-7`` has the same pins as that of ``finish-16``.
 
@@ -188,7 +188,7 @@ port, which brings them about 250 ps after the port at SS. The top's own flops
 hang on the trunk node nearest their first branch and are held back until they
 come a partition's insertion delay after its pin. The lanes' registers are therefore
 planned at the mean arrival of the top's flops, and the gather partition's
-13 ps after it, because its AXI ready input comes from the top's port through
+16 ps after it, because its AXI ready input comes from the top's port through
 the port buffer alone. Clock trees, section The top's tree, describes the
 trunk.
 
@@ -209,10 +209,10 @@ any input of the clock network at SS.
      - FF
      - Slew, SS
    * - ``slu`` own flops
-     - ``finish-21``
-     - 485.6 ps (471.2 to 528.7)
-     - 301.7 ps (290.8 to 328.0)
-     - 39.4 ps
+     - ``finish-23``
+     - 483.8 ps (470.3 to 522.3)
+     - 300.7 ps (290.8 to 323.5)
+     - 39.3 ps
    * - ``slu_lane``
      - ``finish-16``
      - 230.1 ps (223.0 to 247.4)
@@ -296,8 +296,8 @@ Clocks and timing budgets, derives the share inside.
      - 4 ns
 
 The chip must keep ``m_axi_arready`` within its budget. That input passes the
-top into the gather partition with the least setup slack of the block, +0.6 ps
-at SS in the whole run on ``finish-21``.
+top into the gather partition with the least setup slack of the block, +3.0 ps
+at SS in the whole run on ``finish-23``.
 
 The kernel and AXI pins pass the top through one port buffer and about 20 um of
 wire, so the partitions budget them 40 ps more than the top does.
@@ -329,7 +329,7 @@ Power
 
 The supplies are ``VDD`` and ``VSS`` at 0.7 V. The top's supply pins are its
 M9 straps, 64 of each rail, 2.0 um wide and 6.426 um apart within a rail (DEF
-of ``finish-21``). A partition's supply pins are its M6 straps outside the
+of ``finish-23``). A partition's supply pins are its M6 straps outside the
 reserved bands, 26 ``VDD`` and 25 ``VSS`` shapes in a lane and 10 of each in the
 gather partition (abstracts of ``finish-16``, and the same in ``eco-7``). The
 top joins them from M7, with four straps of each rail astride each partition's
@@ -343,7 +343,7 @@ gives 82 ``VDD`` and 83 ``VSS`` bumps. Each pad is joined to the two M9 straps o
 its rail under it. The specification, section Bumps, derives the plan. The
 sign-off takes the feed points from ``signoff/slu_power.toml``, which ``make
 bump-sources`` writes from the top's routed straps (820 ``VDD`` and 830 ``VSS``
-points for ``finish-21``).
+points for ``finish-23``).
 
 The static drop may reach 2.5% on each rail, divided as 1.0% inside each
 partition and 1.5% at the top, because the drops of the two levels add.
@@ -377,19 +377,19 @@ partition and 1.5% at the top, because the drops of the two levels add.
      - 0.50%
      - 1.0%
    * - ``slu``
-     - whole run on ``finish-21``
+     - whole run on ``finish-23``
      - 310 mW, the unit
      - 1.34%
      - 1.40%
      - 1.5%
    * - ``slu``, late change
-     - whole run on ``finish-21`` with ``eco-7``
+     - whole run on ``finish-23`` with ``eco-7``
      - 313 mW, the unit
      - 1.34%
      - 1.40%
      - 1.5%
 
-The top's figures are from the IR check of its whole run on ``finish-21``, which
+The top's figures are from the IR check of its whole run on ``finish-23``, which
 passed with 9.4 mV on ``VDD`` and 9.8 mV on ``VSS``. It counts every partition at
 the power of its own run. The grid run ``slu.ir3`` on layout ``top-grid-2``, with
 the same grid and bump plan, had read 1.34% and 1.41%. ``make ir-sum`` and
@@ -418,7 +418,7 @@ Scan
 
 All flops are scan flops. The top has 48 chains, and each chain stays in one
 level and one clock. The lengths below are from the stitch stage of runs
-``finish-16`` and ``finish-21``, and from the chain list of ``eco-7`` for the
+``finish-16`` and ``finish-23``, and from the chain list of ``eco-7`` for the
 late change, which adds its 16 new flops to the first three chains of every
 lane.
 
@@ -491,7 +491,7 @@ are those of the base lane, and in ``eco-7`` the edit added 292 cells and moved
 gives 80 cells on the failing setup paths the kit's SLVT flavour in place, which
 keeps their footprint, pins and wires, and 61 base cells are resized in place.
 The gather partition and the top keep their base layouts. The ECO revision's top
-is the top of ``finish-21`` with the changed lane's views. Its GDS is merged again with the changed lane's
+is the top of ``finish-23`` with the changed lane's views. Its GDS is merged again with the changed lane's
 (``build/eco/slu/finish/slu.gds``), and its timing views and SDC are written
 with the changed lane's timing views. You integrate both revisions in the same
 way, because they share pins, outline, supply pins and budgets.
@@ -541,35 +541,33 @@ written under ``ECO_BUILD``.
      - +2.0 ps
    * - ``slu_gather``
      - ``finish-16``
-     - pass, with the release bars too
+     - pass (30 checks)
      - +15.9 ps
      - +2.7 ps
    * - ``slu``
-     - ``finish-21``
-     - open, on the check of the partitions' runs alone (28 checks pass)
-     - +0.6 ps
-     - +4.1 ps
+     - ``finish-23``
+     - open, on the check of the partitions' runs alone (29 checks pass)
+     - +3.0 ps
+     - +3.2 ps
    * - ``slu_lane``, late change
      - ``eco-7``
-     - pass, with the release bars too
+     - pass (29 checks)
      - +13.5 ps
      - +0.8 ps
    * - ``slu``, late change
-     - ``finish-21`` with ``eco-7``
-     - pass, with the release bars too
-     - +0.6 ps
-     - +4.1 ps
+     - ``finish-23`` with ``eco-7``
+     - pass (30 checks)
+     - +3.0 ps
+     - +3.2 ps
 
-The runs of the lane and the gather partition are those of one ``make signoff``
-from a clean checkout of commit ``f8b21b2``. The top, the late change's lane
-and the late change's top were laid out again after it and went through the
-whole sign-off in that order, on the same GDS of the lane and the gather
-partition. The late change's top meets setup with the base top's own worst
-path, the AXI ready input into the gather partition, because the base top's
-setup repair reserves margin on its paths through the lanes (run record on the
-top's clock plan, section Setup reserved for the late change). The record of
-the final layouts' sign-off in ``runs/`` gives every verdict and the release
-runs.
+The runs are those of one ``make signoff`` from a clean checkout of commit
+``6365277``, which ran the three partition runs side by side and then the two
+tops side by side, on the same GDS of the lane and the gather partition. The
+late change's top meets setup with the base top's own worst path, the AXI ready
+input into the gather partition, because the base top's setup repair reserves
+margin on its paths through the lanes (run record on the top's clock plan,
+section Setup reserved for the late change). The record of the final layouts'
+sign-off in ``runs/`` gives every verdict, the own checks and the release runs.
 
 Open items
 ==========
@@ -577,14 +575,6 @@ Open items
 The items below are open. Those that a check sees are listed in
 ``signoff/pending``.
 
-* Flat timing of both revisions misses hold at FF in the functional mode by
-  0.5 ps on one path, from ``scan_in[4]`` through the top's port buffer to the
-  scan input of a register in ``u_lane0``. The functional mode does not select
-  that input, and in the shift mode every hold path has +6.9 ps or more. The
-  top's sign-off, which times the lane by its view, passes the path, because
-  the view reads the lane's scan-input hold about 10 ps better than flat
-  timing does. The path lies inside ``slu``, so the block's own timing views
-  do not show it.
 * The lane's testbench catches 18 of 30 mutants against 26, because the
   survivors lie in the staging logic that only the late change uses. The late
   change's lane catches 29 of 30. The top's check of its partitions' runs

@@ -357,7 +357,10 @@ Those top figures are on the base top of ``finish-18``. The base top of ``finish
 the lanes with setup reserved for the late change (run record on the top's clock plan, section Setup reserved
 for the late change). On it the changed top with eco-7 meets setup by +0.6 ps at ``m_axi_arready``, the base
 top's own worst path, and by +6.2 ps on the kernel inputs (``krd1_req_shape``), with +4.1 ps of hold at FF
-(``signoff run signoff/eco/eco_slu.toml --only slack``, run ``eco_slu.slack22``).
+(``signoff run signoff/eco/eco_slu.toml --only slack``, run ``eco_slu.slack22``). On the base top of
+``finish-23``, whose hold repair keeps a reserve at the partitions' clock pins (run record Hold into the
+partitions, views against flat timing), the changed top meets setup by +3.0 ps at the same input and hold by
++3.2 ps in its whole run.
 
 Open
 ~~~~
@@ -371,7 +374,7 @@ Open
   least slew (45.2 ps to 51.2 ps at the estimate, at most 45.3 ps on the routed wires).
 * The budget leaves 4 cells.
 * The figures above come from ``--only`` runs of the slack, electrical and frozen checks on the lane and of
-  slack on the top. The whole runs and release runs of eco-7 and of the changed top on ``finish-21``, which
-  all pass, are recorded in ``runs/signoff_final.rst``. The equivalence check proves eco-7's routed netlist
+  slack on the top. The whole runs and release runs of eco-7 and of the changed top on ``finish-21`` and
+  ``finish-23`` are recorded in ``runs/signoff_final.rst``. The equivalence check proves eco-7's routed netlist
   equal to the patched RTL (``make equivalence-eco``), and ``make eco-budget-bad`` fails on both bad inputs
   as it must.

@@ -2,8 +2,8 @@ Release 1.0 sign-off
 ====================
 
 This record is of the layouts ``finish-16``, ``finish-18`` and ``eco-6``. The top and the ECO lane were then laid
-out again as ``finish-21`` and ``eco-7``, and their whole runs, release runs and own checks are in
-``runs/signoff_final.rst``. The lane's and the gather partition's runs below stand for the final layouts.
+out again as ``finish-21`` and ``eco-7``, and the top once more as ``finish-23``. The whole runs, release runs and
+own checks of the final layouts are in ``runs/signoff_final.rst``.
 
 ``make signoff`` was run once from a clean clone of commit ``f8b21b2``, with ``build/`` linked to the filled
 cache. No stage was redone: the content stamps of every stage, stream, netlist and the late change's steps matched,
