@@ -89,3 +89,15 @@ finish-22,slu,finish,0.0040,0.000,0.0043,,,82203,13659.6,make finish (top: hold 
 flat-22,slu,flat,0.0110,,0.0020,,,,,make flat-timing and make flat-timing-eco on finish-22 with the flow's extraction of the top (hold +1.97 ps in the base revision and +0.75 ps in the late change's at FF func; was -0.53 and -0.46 ps)
 finish-23,slu,finish,0.0076,0.000,0.0038,,0,82199,13633.6,make finish (finish-22 with the gather partition planned 16 ps late and RVT sizes in the trim of the partitions' clock pins; sign-off slack +3.0 ps setup and +3.2 ps hold for both tops)
 flat-23,slu,flat,0.0139,,0.0020,,,,,make flat-timing on finish-23 with the flow's extraction of the top (hold +1.97 ps at FF func on a scan hop inside a lane; setup +13.87 ps at SS)
+whole-23,slu_lane,signoff,0.0285,,0.0020,,0,30131,5884.3,make signoff from a clean clone at 6365277 (partitions side by side at -j 4; SIGNOFF OPEN on mutants alone; 29 checks pass)
+whole-23,slu_gather,signoff,0.0159,,0.0027,,0,27624,4664.1,make signoff from a clean clone at 6365277 (SIGNOFF PASS; 30 checks pass)
+whole-23,slu_lane,signoff,0.0135,,0.0008,,0,30310,5904.9,make signoff from a clean clone at 6365277 on eco-7 (SIGNOFF PASS; 29 checks pass)
+whole-23,slu,signoff,0.0030,,0.0032,,0,82199,13633.6,make signoff from a clean clone at 6365277 on finish-23 with eco-7 (tops side by side at -j 6; late change's top SIGNOFF PASS; 30 checks pass)
+whole-23,slu,signoff,0.0030,,0.0032,,0,82199,13633.6,make signoff from a clean clone at 6365277 on finish-23 (SIGNOFF OPEN on levels alone; 29 checks pass)
+checks-23,slu,checks,0.0127,,0.0020,,,,,make signoff's own checks at 6365277 (all pass; flat hold +1.97 ps base and +0.75 ps late change at FF func; clock-path slew 46.0 ps at SS at the top; IR sum 2.07%)
+release-23,slu_lane,release,0.0285,,0.0020,,0,30131,5884.3,signoff run signoff/slu_lane.toml --release -j 2 on finish-16 at f2f3498 (SIGNOFF FAIL on mutants alone; 30 checks pass)
+release-23,slu_gather,release,0.0159,,0.0027,,0,27624,4664.1,signoff run signoff/slu_gather.toml --release -j 2 on finish-16 at f2f3498 (SIGNOFF PASS; 31 checks pass)
+release-23,slu_lane,release,0.0135,,0.0008,,0,30310,5904.9,signoff run signoff/eco/eco_slu_lane.toml --release -j 2 on eco-7 at f2f3498 (SIGNOFF PASS; 30 checks pass)
+release-23,slu,release,0.0030,,0.0032,,0,82199,13633.6,signoff run signoff/eco/eco_slu.toml --release -j 4 on finish-23 with eco-7 at f2f3498 (SIGNOFF PASS; 31 checks pass)
+release-23,slu,release,0.0030,,0.0032,,0,82199,13633.6,signoff run signoff/slu.toml --release -j 4 on finish-23 at f2f3498 (SIGNOFF FAIL on levels alone; 30 checks pass)
+handoff-23,slu,handoff,,,,,,,,make handoff from the clean clone at 6365277 (39 files in each revision)

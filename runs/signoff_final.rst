@@ -1,52 +1,41 @@
 Sign-off of the final layouts
 =============================
 
-The top was laid out again as run ``finish-21`` (run record on the top's clock plan, sections Clock-path slew
-on the trunk and Setup reserved for the late change), and the late change as stage ``eco-7`` (run record on the
-late change, section Boundary of the changed lane). The lane and the gather partition keep the layouts of
-``finish-16``, whose whole runs from ``make signoff`` at ``f8b21b2`` judged the same GDS and stand. Every run below
-used ``build/`` linked to the same cache, in the order top, ECO lane and ECO top, so that the ECO top's check of
-its partitions' runs read the ECO lane's new run::
+The final layouts are the lane and the gather partition of run ``finish-16``, the top of run ``finish-23`` (run
+record Hold into the partitions, views against flat timing) and the late change's lane of stage ``eco-7``. One
+``make signoff`` from a clean clone of commit ``6365277`` judged them all, with ``build/`` linked to a copy of the
+cache, so that it redid no layout stage::
 
-    signoff run signoff/slu.toml -j 8 --record                     # at 57071e1, 74 minutes
-    signoff run signoff/eco/eco_slu_lane.toml -j 6 --record        # at 75f78a0, 22 minutes
-    signoff run signoff/eco/eco_slu.toml -j 8 --record             # at 75f78a0, 61 minutes
+    git clone /work/main /work/rel && cd /work/rel && ln -s CACHE build && make signoff
 
-The three whole runs ran from a second checkout of the repository beside the first, where the sign-off command
-finds no lock folder, so their lock check reads not applicable. The lock copies are unchanged since the last
-run that judged them, and CI checks them on every landing. The release runs below ran from a checkout where the
-lock is found.
+It started at 16:47 and ended at 19:12 (2 h 25 min). The three partition runs ran side by side on four threads
+each (33 minutes), then the two tops side by side on six threads each (78 minutes), then the project's own checks
+of both revisions, three at a time (33 minutes). Every whole run ran with ``--record``, and the lock check passed
+in each, since the clone sits beside the specification's lock. The release runs followed at ``f2f3498``, which
+adds the records of these runs to ``6365277``, and are in the section Release runs.
 
 Verdicts
 --------
 
-=========================  ==========================================  ======================================
-Level                      Whole run                                   Release run
-=========================  ==========================================  ======================================
-``slu``                    OPEN, 28 pass, levels open                  FAIL, 30 pass, levels
-``slu_lane``, late change  PASS, 28 pass                               PASS, 30 pass
-``slu``, late change       PASS, 29 pass                               PASS, 31 pass
-=========================  ==========================================  ======================================
+=========================  ==============  ================================================  ======================
+Level                      Layout          Whole run (``make signoff`` at ``6365277``)       Release (``f2f3498``)
+=========================  ==============  ================================================  ======================
+``slu_lane``               ``finish-16``   OPEN, 29 pass, mutants open                       FAIL, 30 pass
+``slu_gather``             ``finish-16``   PASS, 30 pass                                     PASS, 31 pass
+``slu``                    ``finish-23``   OPEN, 29 pass, levels open                        FAIL, 30 pass
+``slu_lane``, late change  ``eco-7``       PASS, 29 pass                                     PASS, 30 pass
+``slu``, late change       ``finish-23``   PASS, 30 pass                                     PASS, 31 pass
+=========================  ==============  ================================================  ======================
 
-The verdict lines::
+The verdict lines, as ``make signoff`` printed them::
 
-    SIGNOFF OPEN slu (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, record
-    SIGNOFF PASS eco_slu_lane: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS eco_slu: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    slu_lane: SIGNOFF OPEN slu_lane (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, levels, record
+    slu_gather: SIGNOFF PASS slu_gather: 30 passed; not applicable: frozen, antenna, levels, record
+    eco_slu_lane: SIGNOFF PASS eco_slu_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    eco_slu: SIGNOFF PASS eco_slu: 30 passed; not applicable: antenna, rebuilt, faults, record
+    slu: SIGNOFF OPEN slu (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, record
 
-and of the release runs::
-
-    SIGNOFF PASS eco_slu_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SIGNOFF PASS eco_slu: 31 passed; not applicable: antenna, rebuilt, faults
-    SIGNOFF FAIL slu (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, rebuilt
-
-The release runs ran at ``82094e3`` (ECO lane) and ``00f5abb`` (top and ECO top), which add only run records to
-the commits of the whole runs, and each compared its figures with the records of its whole run in
-``runs/signoff.csv``, with every record item passing. The top's release run took 108 minutes on four cores
-beside the ECO top's and CI. The lane's and the gather partition's release runs at ``39c535d`` judged the GDS that
-stands (``runs/release.rst``).
-
-The top's only open item is still its check of the partitions' runs, which reads the lane's run::
+The top's only open item is its check of the partitions' runs, which reads the lane's run::
 
     OPEN  levels       1 of 2 items passed, 0 s
             fail slu_lane: build/signoff/slu_lane/report.json says OPEN
@@ -54,103 +43,106 @@ The top's only open item is still its check of the partitions' runs, which reads
 Figures
 -------
 
-=============================  ==============  ==============  ==============
-Figure (whole runs)            Top             ECO lane        ECO top
-=============================  ==============  ==============  ==============
-Setup slack, func SS           +0.6 ps         +13.5 ps        +0.6 ps
-Hold slack, FF                 +4.1 ps         +0.8 ps         +4.1 ps
-Clock-pin slew, TT             24.5 ps         31.0 ps         24.5 ps
-Port skew                      11.8 ps         14.7 ps         11.8 ps
-Static IR drop, worst rail     1.40%           0.50%           1.40%
-Power, workload                309.8 mW        50.3 mW         313.2 mW
-Router and DRC violations      0 and 0         0 and 0         0 and 0
-Line and branch coverage       99.8%, 99.8%    100%, 100%      100%, 100%
-Mutants, all and control       28, 14          29, 20          28, 19
-Placed cells                   82,461          30,310          82,461
-Cells added or moved           -               296 of 300      -
-=============================  ==============  ==============  ==============
+=============================  ============  ============  ============  ============  ============
+Figure (whole runs)            Lane          Gather        Top           ECO lane      ECO top
+=============================  ============  ============  ============  ============  ============
+Setup slack, func SS           +28.5 ps      +15.9 ps      +3.0 ps       +13.5 ps      +3.0 ps
+Hold slack, FF                 +2.0 ps       +2.7 ps       +3.2 ps       +0.8 ps       +3.2 ps
+Clock-pin slew, TT             29.8 ps       28.9 ps       24.0 ps       31.0 ps       24.0 ps
+Port skew                      14.3 ps       9.9 ps        12.4 ps       14.7 ps       12.4 ps
+Static IR drop, worst rail     0.44%         0.73%         1.40%         0.50%         1.40%
+Power, workload                49.6 mW       89.0 mW       309.8 mW      50.3 mW       313.2 mW
+Router and DRC violations      0 and 0       0 and 0       0 and 0       0 and 0       0 and 0
+Line and branch coverage       99.0, 100%    100, 99.5%    99.8, 99.8%   100, 100%     100, 100%
+Mutants, all and control       18, 18        26, 17        28, 14        29, 20        28, 19
+Placed cells                   30,131        27,624        82,199        30,310        82,199
+Cells added or moved           -             -             -             296 of 300    -
+=============================  ============  ============  ============  ============  ============
 
-Against the runs of ``make signoff`` at ``f8b21b2`` (top ``finish-18``, ECO lane ``eco-6``), the top's setup
-went from +1.2 to +0.6 ps on the same AXI ready input into the gather partition, its clock-pin slew at TT from
-28.0 to 24.5 ps and its port skew from 7.2 to 11.8 ps. The ECO top's setup went from -29.8 to +0.6 ps, its worst
-path now the base top's own. The ECO lane's hold went from +2.0 to +0.8 ps at FF, on a scan path into a credit
-register.
+The worst setup path of both tops is the AXI ready input into the gather partition (+3.0 ps), then the lanes'
+kernel request inputs (+8.5 ps and up). The partitions' figures are those of their earlier runs on the same GDS.
+Against the runs of ``finish-21`` (section The runs of finish-21), both tops' setup went from +0.6 to +3.0 ps,
+hold from +4.1 to +3.2 ps, clock-pin slew at TT from 24.5 to 24.0 ps and port skew from 11.8 to 12.4 ps.
 
 Own checks
 ----------
 
-The project's own checks ran on these runs' layouts and parasitics::
+``make signoff`` ran the project's own checks on these runs' layouts and parasitics::
 
-    make --keep-going -j 3 check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop
-    make --keep-going -j 3 clock-slew-eco ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco eco-budget
+    make --keep-going -j 3 check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop \
+      eco-budget clock-slew-eco ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco
+
+Every one passed:
 
 =============================================  ==============================================================
 Check                                          Result
 =============================================  ==============================================================
 ``check-targets``                              pass at every level (utilization, channels, pin edges, M6
-                                               third, SLVT share 3.54% over all levels, grant rooms)
+                                               third, SLVT share 3.40% over all levels, grant rooms)
 ``clock-report``                               pass at every level and mode (clock pins at most 35.4 ps at TT)
 ``clock-slew``                                 pass at every level, both modes and every corner: lane
-                                               46.4 ps, gather 46.6 ps and top 47.4 ps at SS
+                                               46.4 ps, gather 46.6 ps and top 46.0 ps at SS
 ``ir-sum``                                     pass, 2.07% worst (gather partition, VDD)
-``flat-timing``                                fails by 0.5 ps of hold at FF (func), +10.1 ps setup at SS
-                                               (func), +6.9 ps hold at FF (shift)
-``scan-shift``                                 pass at every level, 48 chains at the top
+``flat-timing``                                pass: +12.68 ps setup at SS (func), +1.97 ps hold at FF (func),
+                                               +6.91 ps hold at FF (shift)
+``scan-shift``                                 pass at every level, 48 of 48 chains at the top
 ``xprop``                                      pass at every level on RTL and netlist
 ``eco-budget``                                 pass, 292 added, 4 moved, 113 removed, 61 resized in place
 ``clock-slew-eco``                             pass, both modes and every corner, 46.4 ps at SS
 ``ir-sum-eco``                                 pass, 2.07% worst (gather partition, VDD), the ECO lane 1.90%
-``flat-timing-eco``                            fails by 0.5 ps of hold at FF (func) on the same path as the
-                                               base revision, +9.3 ps setup at SS (func)
+``flat-timing-eco``                            pass: +11.65 ps setup at SS (func), +0.75 ps hold at FF (func),
+                                               +6.91 ps hold at FF (shift)
 ``eco-scan-shift``                             pass, 8 of 8 chains with the new flops
 ``equivalence-eco``                            the ECO lane's routed netlist is equivalent to the patched RTL
 =============================================  ==============================================================
 
-The top's clock-path slew, which failed at 84.0 ps on ``finish-18``, now passes on the whole run's parasitics::
+Flat timing of both revisions, which missed hold by 0.5 ps on ``finish-21``, passes::
 
-    slu: PASS clock_slew/func/SS: worst 47.4 ps at clkbuf_trunk_1210022/A (buffer), 0 pins over 50 ps
-    slu: PASS clock_slew/func/TT: worst 40.1 ps at clkbuf_trunk_1210022/A (buffer), 0 pins over 50 ps
-    slu: PASS clock_slew/func/FF: worst 37.1 ps at clkbuf_trunk_1210022/A (buffer), 0 pins over 50 ps
+    Worst slack of the flat design (ps)
+      mode   corner      setup       hold  unannotated
+      func   SS          12.68      14.21            0
+      func   FF         135.19       1.97            0
+      shift  SS         175.50      20.81            0
+      shift  FF         390.51       6.91            0
+    flat_timing: finish PASS
 
-Flat timing of both revisions misses hold at FF in the functional mode by 0.5 ps, on the same path into the
-base lane's and the ECO lane's ``u_lane0`` alike (base revision shown)::
+The base revision's worst flat hold is a scan hop inside a lane's bank; the ECO revision's (+0.75 ps) is inside
+the ECO lane, where its own run reads +0.8 ps.
 
-    mode   corner      setup       hold  unannotated
-    func   SS          10.11      15.90            0
-    func   FF         135.30      -0.53            0
-    shift  SS         174.15      20.91            0
-    shift  FF         390.09       6.91            0
+Release runs
+------------
 
-    scan_in[4] (in)                                              0.7  281.6
-    input8269/Y (BUFx2_ASAP7_75t_L)                             12.2  293.8
-    u_lane0/hold4256/Y (BUFx2_ASAP7_75t_R)                      13.0  306.8
-    u_lane0/hold4257/Y (BUFx2_ASAP7_75t_R)                      11.7  318.5
-    u_lane0/hold4258/Y (BUFx4_ASAP7_75t_R)                      16.3  334.9
-    u_lane0/u_distribution.input_data_q[64]$_DFF_P_/SI                 334.9
-                                                                       -0.5   slack (VIOLATED)
+The release runs ran from a clean clone of commit ``f2f3498`` with ``build/`` linked to the same cache as
+``make signoff``, the two tops side by side on four threads each from 18:39, and the three partitions side by
+side on two threads each from 19:13, once the own checks had ended::
 
-The next paths have +2.0 ps in the base revision and +0.8 ps in the ECO revision. The ECO revision's flat setup
-is +9.3 ps at SS, where ``eco-6`` missed by 0.9 ps. The path ends on the scan input of a scan flop, which the functional mode's
-``scan_en`` of 0 does not select, and in the shift mode, where it carries the chain, every hold path has +6.9 ps
-or more. The top's sign-off, which times the lane by its timing view, passes the same path with the rest of the
-top at +4.1 ps or more. Views read a partition's hold a few picoseconds better than flat timing, and the lane's
-scan inputs have no hold margin inside the partition, while the top's hold margin is 3 ps. The lane's register
-is clocked at 321.6 ps (late) and the top's reference register at 280.9 ps (early), and the kernel inputs have
-40 ps of hold margin inside the lane for that spread, which the scan inputs lack. On ``finish-18`` the worst flat
-hold was +2.0 ps, inside the gather partition.
+    signoff run signoff/eco/eco_slu.toml --release -j 4 --out build/signoff/release/eco_slu       # 90 minutes
+    signoff run signoff/slu.toml --release -j 4 --out build/signoff/release/slu                   # 104 minutes
+    signoff run signoff/slu_lane.toml --release -j 2 --out build/signoff/release/slu_lane         # 53 minutes
+    signoff run signoff/slu_gather.toml --release -j 2 --out build/signoff/release/slu_gather     # 39 minutes
+    signoff run signoff/eco/eco_slu_lane.toml --release -j 2 --out build/signoff/release/eco_slu_lane  # 45 minutes
 
-The top's own timing reads the same path at +9.4 ps at FF through the lane's view, on the flow's extraction, with
-a hold arc of 111.0 ps at ``u_lane0/scan_in[4]``. The view therefore reads the lane's scan-input hold about 10 ps
-better than flat timing does. A trial in a scratch build slowed the lanes' check arcs by 6% in the top's hold
-repair as well (``reserve_hold_derate`` of 1.06, not kept). It left the path as it was, since 6% of the 111 ps
-arc stays under the 9.4 ps of slack, and flat timing on the flow's extraction read -0.3 ps there. A hold margin
-of about 12 ps on the top's paths into the lanes' scan inputs, or hold margin on the scan inputs inside the
-lane as its kernel inputs have, would close it. Both change layouts whose whole runs, and those of the ECO top,
-would have to be made again, so the item is left open.
+Their verdict lines::
 
-Not run or not judged
+    SIGNOFF FAIL slu_lane (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
+    SIGNOFF PASS slu_gather: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS eco_slu_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS eco_slu: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL slu (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, rebuilt
+
+Each compared its figures with the records of its whole run in ``runs/signoff.csv``, and every record item
+passed. A release run allows nothing open, so the lane's mutant score and the base top's check of the
+partitions' runs, OPEN in the whole runs, fail there. The ECO revision passes at every level.
+
+The runs of finish-21
 ---------------------
 
-* The lock check was not judged in the three whole runs (section above).
-* ``make signoff`` was not run again from a clean checkout on these layouts. Its steps were run one by one,
-  as listed above, on the same cache.
+Before ``finish-23``, the top of ``finish-21`` and the ECO lane of ``eco-7`` went through whole runs one level at
+a time (top at ``57071e1``, ECO lane and ECO top at ``75f78a0``) from a second checkout where the lock check
+reads not applicable, and through release runs at ``82094e3`` (ECO lane) and ``00f5abb`` (top and ECO top). The
+base top was OPEN on levels alone in its whole run (28 pass) and FAIL on levels alone at release (30 pass). The
+ECO lane passed its whole run with 28 checks and its release run with 30, the ECO top with 29 and 31. Both tops had +0.6 ps of setup and +4.1 ps of hold. Flat
+timing of both revisions missed hold at FF in the functional mode by 0.5 ps on ``scan_in[4]`` into ``u_lane0``
+(-0.53 ps base, -0.46 ps ECO), the cause and fix of which the run record Hold into the partitions, views
+against flat timing gives. ``runs/runs.csv`` lists these runs as ``whole-21``, ``whole-eco-7``, ``flat-21`` and
+``release-22``.

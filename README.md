@@ -25,51 +25,48 @@ Release 1.0 holds two revisions of the unit, built from one tree.
 
 **The base revision is not signed off.** The lane's run stays open on its mutant score, and the top's check of
 its partitions' runs with it. **The ECO revision is signed off:** its lane, the gather partition and its top
-pass the whole sign-off and the release runs (`signoff run --release`). Both revisions miss the project's own flat
-timing check by 0.5 ps of hold on one path. The items are listed under Open below and in
-[signoff/pending](signoff/pending).
+pass the whole sign-off and the release runs (`signoff run --release`). The project's own checks pass in both
+revisions. The open items are listed under Open below and in [signoff/pending](signoff/pending).
 
 ## Status
 
-The lane and the gather partition keep the layouts of run `finish-16`, judged by `make signoff` from a clean
-clone of commit `f8b21b2`. The top was then laid out again as run `finish-21` and the late change made again as
-stage `eco-7`, and these went through the whole sign-off one level at a time, with `--record`, on the same GDS:
-the top at commit `57071e1`, the ECO lane and the ECO top at `75f78a0`. The project's own checks ran on these
-runs' layouts and parasitics at `82094e3` (base revision) and `00f5abb` (ECO revision), and the release runs at
-`82094e3` (ECO lane) and `00f5abb` (top and ECO top).
-[runs/signoff_final.rst](runs/signoff_final.rst) gives the verdicts, report lines and own checks of the final
-layouts, [runs/release.rst](runs/release.rst) those of `make signoff` and the first release runs, and
+The final layouts are the lane and the gather partition of run `finish-16`, the top of run `finish-23` and the
+ECO lane of stage `eco-7`. Every figure below is from one `make signoff` from a clean clone of commit `6365277`
+(2 h 25 min), which ran the whole sign-off of all five levels with `--record` and then the project's own checks of
+both revisions, and the release runs from a clean clone of commit `f2f3498`, which adds those runs' records.
+[runs/signoff_final.rst](runs/signoff_final.rst) gives the verdicts, report lines, own checks and release runs,
+[runs/partition_hold.rst](runs/partition_hold.rst) the last change to the top, and
 [runs/signoff.csv](runs/signoff.csv) the recorded figures. Figures at the SRAM macros rest on the kit's
 typical-only models, so their timing and power are estimates.
 
 | Target | Specification | Lane | Gather | Top | ECO lane | ECO top |
 |---|---|---|---|---|---|---|
-| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +28.5 ps | +15.9 ps | +0.6 ps | +13.5 ps | +0.6 ps |
-| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +4.1 ps | +0.8 ps | +4.1 ps |
-| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 24.5 ps | 31.0 ps | 24.5 ps |
-| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 11.8 ps | 14.7 ps | 11.8 ps |
+| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +28.5 ps | +15.9 ps | +3.0 ps | +13.5 ps | +3.0 ps |
+| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +3.2 ps | +0.8 ps | +3.2 ps |
+| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 24.0 ps | 31.0 ps | 24.0 ps |
+| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 12.4 ps | 14.7 ps | 12.4 ps |
 | Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.44% | 0.73% | 1.40% | 0.50% | 1.40% |
 | Power, workload | - | 49.6 mW | 89.0 mW | 309.8 mW | 50.3 mW | 313.2 mW |
 | Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
 | Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 100.0% | 100.0% / 100.0% |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 29 / 20 | 28 / 19 |
 | Cells added or moved by the change | at most 300 | - | - | - | 296 | - |
-| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 82,461 (230,609 in all) | 30,310 (x4) | 82,461 |
-| Layout | - | `finish-16` | `finish-16` | `finish-21` | `eco-7` | `finish-21` with `eco-7` |
-| Whole run | SIGNOFF PASS | OPEN (`f8b21b2`) | PASS (`f8b21b2`) | OPEN (`57071e1`) | PASS (`75f78a0`) | PASS (`75f78a0`) |
-| Release run | SIGNOFF PASS | FAIL (`39c535d`) | PASS (`39c535d`) | FAIL (`00f5abb`) | PASS (`82094e3`) | PASS (`00f5abb`) |
+| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 82,199 (230,347 in all) | 30,310 (x4) | 82,199 (231,063 in all) |
+| Layout | - | `finish-16` | `finish-16` | `finish-23` | `eco-7` | `finish-23` with `eco-7` |
+| Whole run (`6365277`) | SIGNOFF PASS | OPEN | PASS | OPEN | PASS | PASS |
+| Release run (`f2f3498`) | SIGNOFF PASS | FAIL | PASS | FAIL | PASS | PASS |
 
-The project's own checks on the same layouts:
+The project's own checks, run by the same `make signoff` on the whole runs' layouts and parasitics:
 
 | Check | Base revision | ECO revision |
 |---|---|---|
 | Targets (utilization, channels, pin edges, M6 third, SLVT share, grant rooms) | pass at every level | - |
 | Cell budget of the change (300 added or moved a lane) | - | pass, 292 added, 4 moved, 61 resized in place |
 | Clock report (insertion, skew, clock-pin slew at most 60 ps at TT) | pass at every level | - |
-| Clock-path slew at SS, TT and FF, both modes (50 ps) | pass: lane 46.4 ps, gather 46.6 ps, top 47.4 ps at SS | pass: ECO lane 46.4 ps at SS |
+| Clock-path slew at SS, TT and FF, both modes (50 ps) | pass: lane 46.4 ps, gather 46.6 ps, top 46.0 ps at SS | pass: ECO lane 46.4 ps at SS |
 | Static IR drop summed over a partition and the top (2.5% a rail) | pass, 2.07% worst (gather, VDD) | pass, 2.07% worst (gather, VDD), ECO lane 1.90% |
-| Flat timing across the hierarchy | fails by 0.5 ps of hold (func, FF) on `scan_in[4]` into `u_lane0`; +10.1 ps setup (func, SS), +6.9 ps hold (shift, FF) | fails by 0.5 ps of hold (func, FF) on the same path; +9.3 ps setup (func, SS) |
-| Scan shift through every chain | pass at every level, 48 chains at the top | pass, the ECO lane's 8 chains with its new flops |
+| Flat timing across the hierarchy | pass: +12.7 ps setup (func, SS), +1.97 ps hold (func, FF), +6.9 ps hold (shift, FF) | pass: +11.7 ps setup (func, SS), +0.75 ps hold (func, FF) |
+| Scan shift through every chain | pass at every level, 48 of 48 chains at the top | pass, the ECO lane's 8 chains with its new flops |
 | Four-state reset check, RTL and netlist | pass at every level | - |
 | Equivalence of the routed netlist with the RTL | - | the ECO lane proved equivalent to the patched RTL |
 
@@ -90,7 +87,7 @@ Closed:
 - The top's clock is a designed trunk to the partitions ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)), and
   the top's setup repair keeps margin on its paths through the lanes for the late change.
 - The ECO revision signs off at every level, in the whole runs and the release runs. The ECO top meets setup with
-  +0.6 ps on the base top's own worst path, where it missed by 29.8 ps. The ECO stage keeps the ECO lane's
+  +3.0 ps on the base top's own worst path, where it missed by 29.8 ps. The ECO stage keeps the ECO lane's
   `dist_ready` and kernel inputs near the base lane's, within 296 of its 300 cells, and the base top reserves
   setup on the lanes' arcs ([runs/eco.rst](runs/eco.rst)).
 - The gather partition signs off, with the release bars too.
@@ -98,8 +95,12 @@ Closed:
   both shapes at depths 4 and 31, and made by a scripted stage on the base lane. Its known limits are measured at
   depths 4, 5, 16 and 31 (doc/spec.rst, Known limits). Kernel stall cycles under colliding reads: 3068 in the base
   revision, 215 in the ECO revision (workload run).
-- `make signoff` ran from a clean checkout in one piece at `f8b21b2`, and `make handoff` wrote the views of both
-  revisions from the final layouts (39 files each). The partitions' LEF and Liberty are committed under `views/`
+- Flat timing across the hierarchy passes in both revisions, where it missed hold by 0.5 ps on a lane's scan
+  input: the top's hold repair now keeps a reserve at each partition's clock pin for the derates that a timing
+  view leaves out ([runs/partition_hold.rst](runs/partition_hold.rst)).
+- `make signoff` ran from a clean checkout in one piece at `6365277` on the final layouts, with the lock check
+  judged in every whole run, and every own check passed in it. `make handoff` wrote the views of both
+  revisions (39 files each). The partitions' LEF and Liberty are committed under `views/`
   and compared with the rebuilt ones by the sign-off. A fresh clone with a filled cache redoes no stage, since
   streams, netlists and the late change's steps follow their inputs' content.
 - CI took 16 min 22 s on a fresh clone at commit `841922a`, on an otherwise idle machine
@@ -112,24 +113,12 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
   A monitor over every run, resets in mid-fill and a larger proof patience each left the score as it was
   ([runs/verification.rst](runs/verification.rst)). The ECO lane, which uses the staging, catches 29 of 30.
 - The top's check of its partitions' runs (levels) cannot pass while the lane's run is OPEN.
-- Flat timing of both revisions misses hold at FF in the functional mode by 0.5 ps on one path, from `scan_in[4]`
-  through the top's port buffer to the scan input of a register in `u_lane0`. The functional mode does not select
-  that input, and in the shift mode every hold path has +6.9 ps or more. The lane's register is clocked at 321.6 ps
-  (late) against 280.9 ps (early) at the top's reference register, and the lane's scan inputs keep no hold margin
-  inside. The top's own timing reads the path at +9.4 ps through the lane's view, about 10 ps better than flat
-  timing. Slowing the lanes' check arcs by 6% in the top's hold repair, tried in a scratch build, left the path
-  at -0.3 ps. A margin of about 12 ps on the top's paths into the lanes' scan inputs, or hold margin on those
-  inputs inside the lane, would close it, and either needs new layouts and whole runs
-  ([runs/signoff_final.rst](runs/signoff_final.rst)).
-- `make signoff` was not run again in one piece on the final layouts. Its steps were run one by one on the same
-  cache, and the lock check, which CI runs on every landing, was not judged in those whole runs because they ran
-  from a second checkout.
 - The review of the late change found a kernel read pattern that locks a bank at 3-word records into a loop that
   fills at 1.80 words per cycle at depth 31, and a longer drain of the staging while reads go on; neither has a fix
   within the requirements' rule (doc/design_review.rst, Review of the late change). In the late change's bench a
   `dist_ready` that ignores the credit count is not caught.
 - Overlapping records fill at fewer than eight words a cycle (doc/spec.rst, Known limits).
-- The unit holds 230,609 placed cells against the planned 265,000 at the largest legal `STAGE_DEPTH` of 31.
+- The unit holds 230,347 placed cells against the planned 265,000 at the largest legal `STAGE_DEPTH` of 31.
 
 ## Building and testing
 
@@ -147,8 +136,9 @@ side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread count, so t
 run. A fresh clone passed in 16 min 22 s at commit `841922a`.
 
 `make signoff` rebuilds every level, writes the top's bump feed points, makes the late change on the lane
-(`make eco`), runs the whole sign-off on one level at a time for both revisions, recording each run's figures in
-`runs/signoff.csv`, and then the project's own checks side by side. `make release` runs every level of both
+(`make eco`), runs the whole sign-off of both revisions, the three partition runs side by side and then the two
+tops side by side (each top reads its partitions' runs), recording each run's figures in `runs/signoff.csv`, and
+then the project's own checks side by side. `make release` runs every level of both
 revisions with the release bars, each into its own folder under `build/signoff/release/`.
 `make handoff` writes the views of both revisions under `build/handoff/`. `make eco-src` writes `rtl/` and `tb/`
 with every patch in `eco/` applied under `build/eco/src/`, and `make eco-bench-depth` runs the bench on that copy.
