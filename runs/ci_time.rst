@@ -124,3 +124,10 @@ Later runs
     ci: every landing check passed in 17 min 28 s
 
 Two whole sign-off runs of the top used the machine at the same time.
+
+``.ci/run`` on a fresh clone of commit ``dc69a8a`` (top ``finish-23``), with an empty home and build folder and
+the environment cleared to ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT``, printed::
+
+    ci: every landing check passed in 15 min 57 s
+
+Nothing else ran on the machine at the time.

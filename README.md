@@ -103,7 +103,7 @@ Closed:
   revisions (39 files each). The partitions' LEF and Liberty are committed under `views/`
   and compared with the rebuilt ones by the sign-off. A fresh clone with a filled cache redoes no stage, since
   streams, netlists and the late change's steps follow their inputs' content.
-- CI took 16 min 22 s on a fresh clone at commit `841922a`, on an otherwise idle machine
+- CI took 15 min 57 s on a fresh clone at commit `dc69a8a`, on an otherwise idle machine
   ([runs/ci_time.rst](runs/ci_time.rst) describes how its steps share the cores).
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
@@ -133,7 +133,7 @@ sign-off checks on the placed layouts, holds the routed layouts' router violatio
 [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal to the RTL, and runs the
 four-state reset check, the scan shift simulation and the bad-input cases of the own checks. The steps run side by
 side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are those of a serial
-run. A fresh clone passed in 16 min 22 s at commit `841922a`.
+run. A fresh clone passed in 15 min 57 s at commit `dc69a8a`.
 
 `make signoff` rebuilds every level, writes the top's bump feed points, makes the late change on the lane
 (`make eco`), runs the whole sign-off of both revisions, the three partition runs side by side and then the two
