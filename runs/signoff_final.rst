@@ -6,7 +6,7 @@ record Hold into the partitions, views against flat timing) and the late change'
 ``make signoff`` from a clean clone of commit ``6365277`` judged them all, with ``build/`` linked to a copy of the
 cache, so that it redid no layout stage::
 
-    git clone /work/main /work/rel && cd /work/rel && ln -s CACHE build && make signoff
+    git clone REPOSITORY rel && cd rel && ln -s CACHE build && make signoff
 
 It started at 16:47 and ended at 19:12 (2 h 25 min). The three partition runs ran side by side on four threads
 each (33 minutes), then the two tops side by side on six threads each (78 minutes), then the project's own checks
