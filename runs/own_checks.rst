@@ -223,8 +223,10 @@ copies its input over the built file. Its command is the check itself, which
 must pass on the clean copy and print the expected line on the planted one.
 Make's ``-o`` option stops a check's target from rebuilding the layout stages
 that it depends on in the copy. The IR sum is planted on sample reports within
-the limits (``tests/ir_sum/``), because the sum of the real runs is over, and a
-patch raises the lane's drop on VDD. Flat timing loses the lane's parasitics.
+the limits (``tests/cases/ir_sum/``), so that the fault needs no whole run's
+reports, and a patch raises the lane's drop on VDD. The sample reports were
+written when the sum of the real runs was still over. Flat timing loses the
+lane's parasitics.
 
 .. list-table::
    :header-rows: 1

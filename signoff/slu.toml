@@ -119,8 +119,8 @@ reason = "held from the acknowledge toggle's change until the next request, and 
 # IR drop summed over the levels, on sample reports within the limits
 [[fault]]
 name = "ir_sum_over"
-patch = "tests/faults/ir_sum_over.patch"
-command = "make ir-sum IR_REPORTS='tests/ir_sum/{level}/report.json'"
+patch = "tests/cases/faults/ir_sum_over.patch"
+command = "make ir-sum IR_REPORTS='tests/cases/ir_sum/{level}/report.json'"
 says = "ir_sum: FAIL"
 
 # Flat timing without the lane's parasitics, from the sign-off run or the flow. The copy holds no sign-off run,
