@@ -36,7 +36,7 @@ include tools/equivalence.mk
 -include tools/xprop.mk
 include eco/eco.mk
 
-.PHONY: help docs model bench mutants coverage early ci ci-checks signoff release equivalence-routed bump-sources
+.PHONY: help docs model bench overlap-rate mutants coverage early ci ci-checks signoff release equivalence-routed bump-sources
 
 help:
 	@echo "make ci        the landing checks: documents, bench and mutants, synthesis, placement, floorplan check, early sign-off, equivalence"
@@ -89,6 +89,10 @@ bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	$(call signoff_level,$*,bench,--only lock$(comma)design$(comma)bench)
+
+# Measure the fill rate of overlapping strided records, which the sign-off runs leave out
+overlap-rate:
+	@$(MAKE) --no-print-directory bench-sim BENCH_DIR=build/bench/overlap BENCH_RUNS=test=overlap
 
 # Draw mutants at every level
 mutants: $(addprefix mutants-,$(LEVELS))

@@ -1046,7 +1046,41 @@ Known limits
 
 The base revision has one known limit. Overlapping records fill at fewer than
 eight words per cycle, because each of their segments is a separate token
-(section Overlapping records).
+(section Overlapping records). The R port still takes a beat in every cycle, so
+the stream moves at one beat per cycle, but a beat then carries only the words of
+one segment. ``make overlap-rate`` fills a full half of each case below with the
+memory ready in every cycle and reads it back. The figure is record words per
+cycle at the R port, from the first beat to the last, where a dense stream gives
+8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Record length
+     - Stride of one word
+     - Stride of half a record
+     - Stride of zero
+   * - 2 words
+     - 1.78
+     - 1.78
+     - 2.00
+   * - 3 words
+     - 2.40
+     - 2.40
+     - 3.00
+   * - 8 words
+     - 4.27
+     - 5.33
+     - 4.00
+   * - 13 words
+     - 5.20
+     - 5.20
+     - 6.50
+
+Every case took exactly one beat per cycle. A record that starts off a line
+boundary and spans two lines takes two beats, which is why 8-word records at zero
+stride give 4.00, since the run placed their base off a line boundary.
 
 The fill rate holds at every staging depth. The table gives the strided figure of
 the workload run and the number of cycles by which the last lane swaps after the

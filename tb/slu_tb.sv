@@ -901,6 +901,48 @@ module slu_tb;
     check_registers();
   endtask
 
+  // Overlapping records, measured apart from the sign-off runs
+
+  // Each record's segments are separate tokens, so a record that spans two lines takes two beats. The figure is
+  // record words per cycle at the R port, from the first beat to the last, where a dense stream gives 8.
+  task automatic test_overlap();
+    descriptor d;
+    int lengths[4];
+    string kinds[3];
+    bit [39:0] stride;
+    int count;
+    int span;
+    real rate;
+    real lowest;
+    lengths = '{2, 3, 8, 13};
+    kinds = '{"one word on", "half a record on", "zero stride"};
+
+    progress("overlapping strided records, no kernel reads");
+    memory_setting(20, 20, 0, 100, 100);
+    lowest = 1.0e9;
+    foreach (lengths[n])
+      foreach (kinds[k]) begin
+        case (k)
+          0: stride = 40'd8;
+          1: stride = 40'(8 * ((lengths[n] + 1) / 2));
+          default: stride = 40'd0;
+        endcase
+        count = 4096 / round_up_power(lengths[n]);
+        d = strided(random_line() + 40'(8 * rng.below(8)), stride, lengths[n], count, fill_half());
+        send(d);
+        wait_fetched(d, 100000);
+        span = int'(d.last_r_cycle - d.first_r_cycle + 1);
+        rate = real'(lengths[n] * count) / real'(span);
+        progress($sformatf("%0d-word records, %s: %0d records, %0d beats in %0d cycles, %0.4f words per cycle",
+                           lengths[n], kinds[k], count, d.r_beats, span, rate));
+        if (rate < lowest)
+          lowest = rate;
+        swap_lanes(4'hF, 20000);
+        sweep(0);
+      end
+    $display("FIGURE overlap_words_per_cycle %0.4f", lowest);
+  endtask
+
   // Strided streams
 
   task automatic test_strided();
@@ -1827,6 +1869,7 @@ module slu_tb;
       "reset": test_reset();
       "crossing": test_crossing();
       "random": test_random();
+      "overlap": test_overlap();
       default: abort_run($sformatf("unknown test %s", test_name));
     endcase
     kernel_stop();
