@@ -107,15 +107,15 @@ $(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/place/$(level).d
 $(addprefix early-,$(LEVELS)): early-%:
 	$(call signoff_level,$*,early,--early build/$*/place/$*.def)
 
-# Rebuild every level to GDS and make the late change on the lane, then run the whole sign-off of every level,
-# and the own checks of both revisions
+# Rebuild every level to GDS, make the late change on the lane and write the hand-off views that the runs compare
+# with the committed ones, then run the whole sign-off of every level, and the own checks of both revisions
 # The partitions of both revisions run side by side, and then the two tops side by side, since each top's check of
 # the levels reads its partitions' runs. A level's miss does not stop the others, but fails the target at the end.
 # Each run's log is build/signoff/NAME.log, and its summary is printed when the group ends.
-SIGNOFF_PARTITION_CONFIGS = signoff/slu_lane.toml signoff/slu_gather.toml signoff/eco/eco_slu_lane.toml
+SIGNOFF_PARTITION_CONFIGS = signoff/slu_lane.toml signoff/slu_gather.toml signoff/eco/eco_slu_lane.toml signoff/eco/eco_slu_gather.toml
 SIGNOFF_TOP_CONFIGS = signoff/eco/eco_slu.toml signoff/slu.toml
 SIGNOFF_CONFIGS = $(SIGNOFF_PARTITION_CONFIGS) $(SIGNOFF_TOP_CONFIGS)
-SIGNOFF_PARTITION_JOBS ?= 4
+SIGNOFF_PARTITION_JOBS ?= 3
 SIGNOFF_TOP_JOBS ?= 6
 
 # Own checks of both revisions, which read the whole runs and run side by side
@@ -157,6 +157,7 @@ signoff-checks:
 signoff:
 	@$(MAKE) synth finish abstract pictures bump-sources
 	@$(MAKE) eco
+	@$(MAKE) handoff
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-partitions || status=1; \
 	$(MAKE) --no-print-directory signoff-tops || status=1; \

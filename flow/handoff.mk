@@ -158,14 +158,16 @@ handoff: $(addprefix handoff-,$(REVISION))
 VIEW_FILES = $(foreach level,$(PARTITIONS),$(level)/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(level)/$(level)_$(corner).lib))
 abstract: $(addprefix $(HANDOFF_DIR)/base/,$(VIEW_FILES))
 
-# Commit the partitions' abstracts and timing views of the base revision
-views: $(addprefix $(HANDOFF_DIR)/base/,$(VIEW_FILES))
-	@for file in $(VIEW_FILES); do \
+# Commit the partitions' abstracts and timing views of the base revision, and the changed lane's under eco/
+ECO_VIEW_FILES = slu_lane/slu_lane.lef $(foreach corner,$(HANDOFF_CORNERS),slu_lane/slu_lane_$(corner).lib)
+views: $(addprefix $(HANDOFF_DIR)/base/,$(VIEW_FILES)) $(addprefix $(HANDOFF_DIR)/eco/,$(ECO_VIEW_FILES))
+	@for file in $(VIEW_FILES) $(addprefix eco/,$(ECO_VIEW_FILES)); do \
+	  case $$file in eco/*) built=$(HANDOFF_DIR)/$$file ;; *) built=$(HANDOFF_DIR)/base/$$file ;; esac; \
 	  mkdir -p views/$$(dirname $$file); \
-	  if cmp -s $(HANDOFF_DIR)/base/$$file views/$$file; then \
+	  if cmp -s $$built views/$$file; then \
 	    echo "views: views/$$file unchanged"; \
 	  else \
-	    cp $(HANDOFF_DIR)/base/$$file views/$$file; \
+	    cp $$built views/$$file; \
 	    echo "views: views/$$file refreshed"; \
 	  fi; \
 	done

@@ -18,6 +18,12 @@ keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_ord
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the late change is made inside the lane partition alone, whose abstract keeps the base lane's outline and pins"
 
+# The late change adds or moves no cell of this level
+[[goal]]
+figure = "cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slu.sdc"]
@@ -38,6 +44,7 @@ name = "slu_gather"
 lef = "build/slu_gather/abstract/slu_gather.lef"
 gds = "build/slu_gather/finish/slu_gather.gds"
 lib = { slow = "build/slu_gather/abstract/slu_gather_slow.lib", fast = "build/slu_gather/abstract/slu_gather_fast.lib", typical = "build/slu_gather/abstract/slu_gather_typical.lib" }
+report = "build/signoff/eco_slu_gather/report.json"
 
 [[macro]]
 name = "fakeram_256x64"

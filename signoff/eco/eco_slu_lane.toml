@@ -89,3 +89,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Committed views of the changed lane against the hand-off views that make handoff writes from its layout
+[[rebuilt]]
+committed = "views/eco/slu_lane/*.lef"
+built = "build/handoff/eco/slu_lane/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/slu_lane/*.lib"
+built = "build/handoff/eco/slu_lane/*.lib"
