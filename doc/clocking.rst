@@ -129,20 +129,23 @@ flat timing.
 Measured results
 ================
 
-The figures are from the ``finish`` stage, on extracted wires, in the functional mode (the lane from run
-``finish-9``, the gather partition from ``finish-12`` and the top from ``finish-23``).
+The figures are from the ``finish`` stage's summary of the final layouts, on extracted wires, in the functional
+mode (the lane and the gather partition from run ``finish-16``, the top from ``finish-23``).
 
 ==========  ============  ================  ============  =============  =========  =========
 Level       Insertion SS  Earliest-latest   Insertion FF  Clock slew SS  Setup WNS  Hold WNS
 ==========  ============  ================  ============  =============  =========  =========
-slu_lane    231.2 ps      222.8-249.8 ps    143.0 ps      43.6 ps        +22.5 ps   +3.1 ps
-slu_gather  240.4 ps      230.7-262.5 ps    149.8 ps      41.0 ps        +22.7 ps   +3.7 ps
+slu_lane    230.1 ps      223.0-247.4 ps    142.1 ps      46.5 ps        +24.9 ps   +2.7 ps
+slu_gather  236.1 ps      227.9-252.7 ps    147.0 ps      43.5 ps        +23.6 ps   +3.4 ps
 slu         483.8 ps      470.3-522.3 ps    300.7 ps      39.3 ps        +7.6 ps    +3.8 ps
 ==========  ============  ================  ============  =============  =========  =========
 
 The whole sign-off runs measure the clock-pin slew at TT and the port registers' spread around their mean at
-SS (the limit is 37 ps). Their figures are in the sign-off records in ``runs/``. The partitions' latest
-registers are the few that share a leaf with an SRAM's buffer.
+SS (the limit is 37 ps). On the final layouts they read 29.8 ps and 14.3 ps on the lane, 28.9 ps and 9.9 ps on
+the gather partition and 24.0 ps and 12.4 ps on the top (``make signoff`` at ``6365277``, run record Sign-off of
+the final layouts). The project's clock-path slew check, on the same runs' parasitics, reads at most 46.4 ps on
+the lane, 46.6 ps on the gather partition and 46.0 ps on the top at SS. The partitions' latest registers are
+the few that share a leaf with an SRAM's buffer.
 
 The top's insertion delay is about twice a partition's, because its flops must wait for the trunk and the
 partitions' trees. Its 5% derate costs the paths that cross a partition's edge about 23 ps, which the partitions'

@@ -232,7 +232,7 @@ any input of the clock network at SS.
 The partitions' latest registers are the few that share a leaf buffer with an
 SRAM's clock buffer. Every clock pin must see at most 60 ps of slew at TT. The
 whole sign-off runs read at most 29.8 ps on the lane, 28.9 ps on the gather
-partition, 31.0 ps on the late change's lane and 24.5 ps on the top's own
+partition, 31.0 ps on the late change's lane and 24.0 ps on the top's own
 flops. The flow holds every pin of a clock tree, buffers and gates included, to
 50 ps at SS in both modes, and ``make clock-slew`` and ``make clock-slew-eco``
 check it on the whole runs' parasitics.
@@ -561,13 +561,19 @@ written under ``ECO_BUILD``.
      - +3.2 ps
 
 The runs are those of one ``make signoff`` from a clean checkout of commit
-``6365277``, which ran the three partition runs side by side and then the two
-tops side by side, on the same GDS of the lane and the gather partition. The
+``6365277``, with its build folder a copy of the filled build cache, which ran
+the three partition runs side by side and then the two tops side by side, on
+the same GDS of the lane and the gather partition. The
 late change's top meets setup with the base top's own worst path, the AXI ready
 input into the gather partition, because the base top's setup repair reserves
 margin on its paths through the lanes (run record on the top's clock plan,
-section Setup reserved for the late change). The record of the final layouts'
-sign-off in ``runs/`` gives every verdict, the own checks and the release runs.
+section Setup reserved for the late change). The run record Sign-off of the
+final layouts gives every verdict, the own checks and the release runs.
+
+The ECO revision passes the whole sign-off and the release runs at every level,
+and its own checks pass, but it is not signed off in full. Its lane fills at
+1.80 words per cycle (0.90 beats per cycle) at ``STAGE_DEPTH`` 31 while kernel
+reads collide in every cycle, against the required 2 (Open items).
 
 Open items
 ==========
@@ -586,6 +592,13 @@ The items below are open. Those that a check sees are listed in
   a beat in every cycle (serious). Colliding reads hold the banks near full, so
   the last swap comes 43 to 105 cycles after the last beat at depth 31, against
   21 to 24 in the base revision (moderate). The specification's Known limits
-  gives both figures at depths 4, 5, 16 and 31. The third finding, an assertion
-  on the credit count that cannot fail at depth 31, is covered by a check of
-  its last step in the late change's own bench runs.
+  gives both figures at depths 4, 5, 16 and 31. The first stands in
+  ``signoff/pending`` as ``eco_fill_rate``. The third finding, an assertion on
+  the credit count that cannot fail at depth 31, is partly covered. A check of
+  the step that would pass the limit runs in the late change's own bench runs,
+  but a ``dist_ready`` that ignores the credit count still passes every run at
+  depths 4 and 31, because the claim at two words from full drains the bank
+  before the count matters (Design review, section Review of the late change).
+* Overlapping records fill at fewer than eight words per cycle in both
+  revisions (Stream load unit specification, section Known limits). The item
+  stands in ``signoff/pending`` as ``overlap_fill_rate``.

@@ -1646,11 +1646,20 @@ them.
 Measured at first synthesis
 ===========================
 
-The first synthesis replaces the estimates above. This table is filled from its
-reports and from the first placement. The figures given so far come from a trial
-synthesis before placement, optimized for area, with the lane at a
-``STAGE_DEPTH`` of 28. The sizing record in ``runs/`` will give the final
-figures.
+The first synthesis and the first placement replaced the estimates of section
+Sizes (run records First synthesis and First placement). The lane was then at a
+``STAGE_DEPTH`` of 28. A trial synthesis before them, optimized for area, had
+counted 17,884 cells in the lane, 17,880 in the gather partition and 47,962 in
+the top's own logic. Every flop becomes a scan flop in the placement's scan swap.
+The power grid was built at first placement but not analysed, so the first IR
+drop figures come from the whole sign-off runs.
+
+The last rows give the final layouts (lane and gather partition of run
+``finish-16``, top of run ``finish-23``, lane at ``STAGE_DEPTH`` 31), from the
+whole sign-off runs of ``make signoff`` at commit ``6365277`` and its own target
+check (run record Sign-off of the final layouts). Their utilization counts the
+macros and the scan-swapped cells before the clock tree and repair, with the
+routed standard cells in parentheses. Section RTL freeze gives the outlines.
 
 .. list-table::
    :header-rows: 1
@@ -1660,42 +1669,58 @@ figures.
      - ``slu_lane``
      - ``slu_gather``
      - ``slu`` own logic
-   * - cells, trial synthesis
-     - 17,884
-     - 17,880
-     - 47,962
-   * - flops, trial synthesis
+   * - cells, first synthesis
+     - 17,897
+     - 18,058
+     - 44,290
+   * - flops, first synthesis
      - 9,675
      - 7,425
-     - 19,505, of which the lane FIFOs hold 16,640
-   * - clock gates, trial synthesis
+     - 19,527, of which the lane FIFOs hold 16,640
+   * - clock gates, first synthesis
      - 124
-     - not yet measured
-     - not yet measured
-   * - scan flops
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - standard-cell area
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - core outline
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - utilization
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - worst setup slack, placed
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - static IR drop
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 132
+     - 264
+   * - standard-cell area, first synthesis
+     - 3,770 um\ :sup:`2`
+     - 3,277 um\ :sup:`2`
+     - 8,802 um\ :sup:`2`
+   * - core outline, first placement
+     - 90.180 x 180.360 um
+     - 189.972 x 52.650 um
+     - 403.650 x 290.520 um
+   * - utilization, first placement
+     - 62.06%
+     - 64.25%
+     - no target (74.6%, partitions counted as macros)
+   * - worst setup slack, first placement (ideal clocks)
+     - +71.0 ps
+     - +37.5 ps
+     - +80.8 ps
+   * - scan flops, final layout
+     - 10,575
+     - 7,425
+     - 19,527
+   * - placed cells, final layout
+     - 30,131
+     - 27,624
+     - 82,199
+   * - standard-cell area, final layout
+     - 5,884 um\ :sup:`2`
+     - 4,664 um\ :sup:`2`
+     - 13,634 um\ :sup:`2`
+   * - utilization, final layout
+     - 62.12% (67.98%)
+     - 63.46% (72.71%)
+     - no target
+   * - worst setup slack at SS, sign-off
+     - +28.5 ps
+     - +15.9 ps
+     - +3.0 ps
+   * - static IR drop, worst rail, sign-off
+     - 0.44%
+     - 0.73%
+     - 1.40%
 
 RTL freeze
 ==========

@@ -131,3 +131,11 @@ the environment cleared to ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT``, printed::
     ci: every landing check passed in 15 min 57 s
 
 Nothing else ran on the machine at the time.
+
+``.ci/run`` on a fresh clone of commit ``0d7209b``, from an empty build folder, printed::
+
+    ci: every landing check passed in 16 min 22 s
+
+Its finish DEFs of all three levels are byte for byte those of the build cache that ``make signoff`` used at
+``6365277`` (run record Sign-off of the final layouts). The load of the machine during this run was not
+recorded.

@@ -225,7 +225,7 @@ The budget check and the sign-off's ``frozen`` check agree::
 The 126 unchanged cells resized in place are threshold swaps, which move nothing, and the budget counts only
 cells added or moved. SLVT cells make up 1.0% of the lane, against the limit of 28%. The sign-off run of slack,
 frozen, electrical and goals passed every item but the pending row that the miss no longer needs, which is
-removed. The whole run of the changed lane is recorded in ``runs/signoff_eco.rst``.
+removed. The whole run of the changed lane is recorded in the run record Whole sign-off of the late change.
 
 The changed top
 ~~~~~~~~~~~~~~~
@@ -375,6 +375,6 @@ Open
 * The budget leaves 4 cells.
 * The figures above come from ``--only`` runs of the slack, electrical and frozen checks on the lane and of
   slack on the top. The whole runs and release runs of eco-7 and of the changed top on ``finish-21`` and
-  ``finish-23`` are recorded in ``runs/signoff_final.rst``. The equivalence check proves eco-7's routed netlist
-  equal to the patched RTL (``make equivalence-eco``), and ``make eco-budget-bad`` fails on both bad inputs
-  as it must.
+  ``finish-23`` are recorded in the run record Sign-off of the final layouts. The equivalence check proves
+  eco-7's routed netlist equal to the patched RTL (``make equivalence-eco``), and ``make eco-budget-bad`` fails
+  on both bad inputs as it must.

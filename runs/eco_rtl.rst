@@ -1,10 +1,10 @@
 Late change RTL
 ===============
 
-The late change (doc/spec.rst, Bank collisions in the late change) is written as one patch on the lane's bank,
-``eco/01_lane_grant.patch``. The frozen RTL stays as it is, and ``make eco-src`` copies ``rtl/`` and ``tb/`` into
-``build/eco/src/`` and applies every patch in ``eco/`` in name order. A hunk that is rejected or needs fuzz stops
-the copy::
+The late change (Stream load unit specification, section Bank collisions in the late change) is written as one
+patch on the lane's bank, ``eco/01_lane_grant.patch``. The frozen RTL stays as it is, and ``make eco-src`` copies
+``rtl/`` and ``tb/`` into ``build/eco/src/`` and applies every patch in ``eco/`` in name order. A hunk that is
+rejected or needs fuzz stops the copy::
 
     eco: applying eco/01_lane_grant.patch
       Hunk #1 FAILED at 32.

@@ -77,4 +77,4 @@ Top cells                               82,461          82,203          82,199
 The flat figures of ``finish-22`` and ``finish-23`` take the partitions from their whole runs and the top from
 the flow's extraction, since no sign-off run of these layouts existed yet. On ``finish-23`` the worst flat hold
 (+2.0 ps) is a scan hop inside a lane's bank, and ``u_lane0/scan_in[4]`` is no longer among the worst paths.
-The figures of the whole runs of ``finish-23`` are in ``runs/signoff_final.rst``.
+The figures of the whole runs of ``finish-23`` are in the run record Sign-off of the final layouts.

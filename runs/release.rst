@@ -3,7 +3,7 @@ Release 1.0 sign-off
 
 This record is of the layouts ``finish-16``, ``finish-18`` and ``eco-6``. The top and the ECO lane were then laid
 out again as ``finish-21`` and ``eco-7``, and the top once more as ``finish-23``. The whole runs, release runs and
-own checks of the final layouts are in ``runs/signoff_final.rst``.
+own checks of the final layouts are in the run record Sign-off of the final layouts.
 
 ``make signoff`` was run once from a clean clone of commit ``f8b21b2``, with ``build/`` linked to the filled
 cache. No stage was redone: the content stamps of every stage, stream, netlist and the late change's steps matched,
@@ -87,7 +87,8 @@ control logic, which passes::
 
     PASS  mutants      2 of 2 items passed, 4378 s
 
-Its two survivors are mutants 0 and 28 (``runs/verification.rst``, Mutants of the late change's top).
+Its two survivors are mutants 0 and 28 (run record Coverage and mutants, section Mutants of the late change's
+top).
 
 The top's open item is its check of the partitions' runs::
 

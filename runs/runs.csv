@@ -16,6 +16,14 @@ route-1,slu_gather,route,,,,17,837,26363,,make route-slu_gather (macro_channel 8
 route-2,slu_gather,route,0.0069,0.000,0.0106,59,0,26499,4604.5,make route-slu_gather (macro_channel 14.0)
 route-3,slu_gather,route,-0.0088,-0.0178,0.0093,,0,27435,4653.6,make route-slu_gather (setup then hold repair)
 route-4,slu_gather,route,0.0162,0.000,0.0102,,0,27498,4657.9,make route-slu_gather (joint repair)
+xprop-1,slu_lane,xprop,,,,,,,,make xprop at 434974a (RTL and netlist 0e7e9949 pass; 8 outputs known from cycle 1 to 2)
+xprop-1,slu_gather,xprop,,,,,,,,make xprop at 434974a (RTL and netlist 9fcabe11 pass; 15 outputs known from cycle 1 to 2 on the RTL and 2 on the netlist)
+xprop-1,slu,xprop,,,,,,,,make xprop at 434974a (RTL and netlist f24637ad pass; 28 outputs known from cycle 1 to 4 on the RTL and 3 to 4 on the netlist)
+xprop-bad,slu_lane,xprop,,,,,,,,make xprop-bad at 434974a (lane netlist with u_swap.half_q written without its reset: krd_half unknown in 352 of 352 cycles; fails as it must)
+scan-1,slu_lane,scan,0.0752,,-0.0085,,,,,make scan-stitch scan-shift on netlist 46bf3c4c (8 chains of 1321 to 1322 flops; shift passes; slack after stitching with ideal clocks)
+scan-1,slu_gather,scan,0.0166,,-0.0112,,,,,make scan-stitch scan-shift on netlist 74de37e4 (8 chains of 928 to 929 flops; shift passes; slack after stitching with ideal clocks)
+scan-1,slu,scan,0.0299,,0.0122,,,,,make scan-stitch scan-shift on netlist 257710dd (48 chains with 40 through the partitions; shift passes; slack after stitching with ideal clocks)
+scan-bad,slu_gather,scan,,,,,,,,make scan-shift-bad (gather chain 3 opened in a copy of the netlist: that chain fails with 481 of 993 bits wrong and the other seven pass)
 finish-1,slu,finish,-0.0029,-0.0029,0.0092,,0,70079,12716.5,make finish-slu (BUFx4 delay at partition pins)
 finish-2,slu,finish,-0.0072,-0.0072,0.0050,,0,70359,12729.8,make finish-slu (BUFx12f delay at partition pins)
 finish-3,slu,finish,-0.0341,-0.3015,0.0014,,0,82857,13679.2,make finish-slu (partition trunk of its own)
@@ -41,6 +49,9 @@ finish-12,slu,finish,0.0092,0.000,0.0052,206,0,83659,13756.6,make finish-slu
 finish-13,slu_gather,finish,0.0265,0.000,0.0027,49,0,28338,4709.3,make finish-slu_gather (M5 power straps at 2.7 um)
 finish-13,slu,finish,-0.0023,-0.0023,0.0047,129,0,86376,13956.8,make finish-slu (krd2_req_shape setup miss at the lane's padded kernel input)
 finish-14,slu,finish,0.0104,0.000,0.0055,186,0,82373,13695.6,make finish-slu (M6 straps in the top's grid; slew margin 10%)
+whole-9,slu_lane,signoff,0.0266,,0.0027,,,,,signoff run signoff/slu_lane.toml on finish-9 of 1c3f87c (SIGNOFF OPEN; 26 checks pass; IR 0.52%; 49.5 mW; 20 of 30 mutants)
+whole-13,slu_gather,signoff,0.0285,,0.0020,,,,,signoff run signoff/slu_gather.toml on finish-13 of 1c3f87c (SIGNOFF FAIL on electrical: scan_en slew; 26 checks pass; IR 0.77%; 89.2 mW; 27 of 30 mutants)
+whole-13,slu,signoff,-0.0033,,,,,,,signoff run signoff/slu.toml on finish-13 (first whole run of the top; structure and crossings and electrical and slack and ir fail; worst setup krd2_req_shape into lane 2)
 depth-4,slu,bench,,,,,,,,make bench-depth BENCH_DEPTH=4 (strided 1.0000 beats per cycle; all 11 runs pass)
 mutants-1,slu_lane,mutants,,,,,,,,signoff run signoff/slu_lane.toml --only mutants (18 of 30 caught and 18 of 20 in control logic after the dist_ready change)
 mutants-2,slu_lane,mutants,,,,,,,,signoff run signoff/slu_lane.toml --only mutants with patience = 10 (the same 18 of 30 and the same outcome for every proof)
@@ -64,12 +75,33 @@ eco-4-copied,slu_lane,eco,-0.0934,-0.9155,0.0001,,,,,make eco as eco-4 with the 
 ci-1,slu,ci,0.0104,0.000,0.0055,,0,82373,13695.6,make ci (steps side by side on 15 cores: 20 min 35 s against 36 min 16 s one step at a time)
 finish-16,slu_lane,finish,0.0249,0.000,0.0027,,0,30131,5884.3,make finish-slu_lane (final base RTL; scan_en released for the route stage's repair; SRAM clock pins on branches)
 finish-16,slu_gather,finish,0.0236,0.000,0.0034,,0,27624,4664.1,make finish-slu_gather (scan_en released for the route stage's repair; SRAM clock pins on branches)
+whole-16,slu_lane,signoff,0.0285,,0.0020,,0,30131,,signoff run signoff/slu_lane.toml -j 8 --record on finish-16 (SIGNOFF FAIL; 28 checks pass; mutants open; faults stopped on an error and passed 6 of 6 in runs of its own)
+whole-16,slu_gather,signoff,0.0159,,0.0027,,0,27624,,signoff run signoff/slu_gather.toml -j 8 --record on finish-16 (SIGNOFF PASS; 30 checks pass)
 finish-17,slu,finish,-0.0022,-0.0022,0.0030,,0,,,make finish-slu (partition trunk; dense M8 and M9 mesh; m_axi_arready short with the gather partition planned 7 ps late)
 finish-18,slu,finish,0.0028,0.000,0.0034,11,0,80929,13517.9,make finish-slu (gather partition planned 13 ps late)
 eco-5,slu_lane,eco,-0.1617,-1.2605,-0.0011,,0,30298,,make eco-lane on finish-16 (first patch; 280 cells added; whole run -149.1 ps setup)
+whole-18,slu,signoff,,,,,,,,signoff run signoff/slu.toml on finish-18 (stopped at 20 minutes when the disk was full; no verdict)
+whole-18,slu,signoff,0.0012,,0.0038,,0,80929,,signoff run signoff/slu.toml -j 8 --record on finish-18 of 4249126 (SIGNOFF OPEN on levels alone; 29 checks pass; IR 1.40%; 309.2 mW)
+whole-eco-5,slu_lane,signoff,-0.1491,,-0.0008,,,,,signoff run signoff/eco/eco_slu_lane.toml -j 8 --record on eco-5 (SIGNOFF FAIL; 27 checks pass; slack open; mutants fail only on the base lane's pending row with 29 of 30 caught; 280 cells added)
+whole-eco-5,slu,signoff,-0.1124,,,,,,,signoff run signoff/eco/eco_slu.toml -j 6 --record on finish-18 with eco-5 (SIGNOFF FAIL; 27 checks pass; slack and mutants 25 of 30 and levels fail)
 top-grid-1,slu,finish,-0.0010,-0.0015,0.0053,,0,82368,13637.2,make finish-slu (M8 1.7 um every 5.4 um; M9 2.0 um every 6.426 um; an M7 pair on each partition's centre line; IR 1.69% VDD and 1.89% VSS in slu.ir2)
 top-grid-2,slu,finish,0.0006,0.000,0.0038,,0,84231,13841.3,make finish-slu (four M7 straps of each rail on each partition's centre line; IR 1.34% VDD and 1.41% VSS in slu.ir3)
 eco-6,slu_lane,eco,0.0033,0.000,0.0027,,0,30301,5903.8,make eco-lane on finish-16 (threshold swap in place; 283 cells added; 177 swapped to SLVT; sign-off slack check +14.3 ps setup and +2.0 ps hold)
+signoff-18,slu_lane,signoff,0.0285,,0.0020,,0,30131,,make signoff from a clean clone at f8b21b2 on finish-16 (SIGNOFF OPEN on mutants alone; 29 checks pass)
+signoff-18,slu_gather,signoff,0.0159,,0.0027,,0,27624,,make signoff from a clean clone at f8b21b2 on finish-16 (SIGNOFF PASS; 30 checks pass)
+signoff-18,slu_lane,signoff,0.0143,,0.0020,,0,30301,,make signoff from a clean clone at f8b21b2 on eco-6 (SIGNOFF PASS; 29 checks pass)
+signoff-18,slu,signoff,-0.0298,,0.0038,,0,80929,,make signoff from a clean clone at f8b21b2 on finish-18 with eco-6 (late change's top SIGNOFF OPEN on mutants and slack; 28 checks pass; u_lane1/dist_ready)
+signoff-18,slu,signoff,0.0012,,0.0038,,0,80929,,make signoff from a clean clone at f8b21b2 on finish-18 (SIGNOFF OPEN on levels alone; 29 checks pass)
+checks-18,slu,checks,0.0105,,0.0020,,,,,make signoff's own checks at f8b21b2 (clock-slew fails on the top's trunk at 84.0 ps; flat-timing-eco fails at -0.9 ps setup; the others pass)
+slew-eco-6,slu_lane,checks,,,,,,,,make clock-slew-eco on eco-6 with the parasitics of the ECO lane's whole run (FAIL at SS: 53.3 ps with 18 pins over 50 ps; TT passes at 37.5 ps)
+release-18,slu_lane,release,,,,,,,,make release on finish-16 at 39c535d (SIGNOFF FAIL on mutants alone; 30 checks pass)
+release-18,slu_gather,release,,,,,,,,make release on finish-16 at 39c535d (SIGNOFF PASS; 31 checks pass)
+release-18,slu,release,,,,,,,,make release on finish-18 at 39c535d (stopped by the machine's memory limit 58 minutes in; no verdict)
+release-18,slu,release,,,,,,,,make release on finish-18 at 39c535d (SIGNOFF FAIL on levels alone; 30 checks pass)
+release-18,slu_lane,release,,,,,,,,make release on eco-6 at b8a571a (SIGNOFF PASS; 30 checks pass)
+release-18,slu,release,,,,,,,,make release on finish-18 with eco-6 at 8b2153f (SIGNOFF FAIL; 26 checks pass; power and ir and slack and levels and record fail since the lane's run was not at the path its configuration names)
+release-18,slu,release,,,,,,,,make release on finish-18 with eco-6 at 528ce5f (SIGNOFF FAIL on slack alone; 30 checks pass; 28 of 30 mutants; 54 minutes on 14 cores)
+ci-2,slu,ci,,,,,,,,.ci/run on a fresh clone of 8b2153f with an empty home and build folder (every landing check passes in 17 min 28 s; two whole sign-off runs of the top on the machine)
 eco-6-boundary,slu_lane,eco,-0.0431,,-0.0076,,0,,,scratch session of the eco stage with every port tightened by its base slack less 5 ps (not kept)
 finish-19,slu,finish,0.0064,0.000,0.0014,,0,82173,13635.8,make finish-slu (trunk nodes relieved at 55 um a branch; leaf spurs over 45 um buffered; clock-path slew 53.7 ps at SS on the flow's extraction)
 finish-20,slu,finish,-0.0004,-0.0004,0.0047,,0,81974,13618.1,make finish-slu (finish-19 with the builder aimed at 42 ps; clock-path slew 41.6 ps at SS; sign-off slack +1.0 ps setup and +4.6 ps hold in slu.slack20)
@@ -101,3 +133,5 @@ release-23,slu_lane,release,0.0135,,0.0008,,0,30310,5904.9,signoff run signoff/e
 release-23,slu,release,0.0030,,0.0032,,0,82199,13633.6,signoff run signoff/eco/eco_slu.toml --release -j 4 on finish-23 with eco-7 at f2f3498 (SIGNOFF PASS; 31 checks pass)
 release-23,slu,release,0.0030,,0.0032,,0,82199,13633.6,signoff run signoff/slu.toml --release -j 4 on finish-23 at f2f3498 (SIGNOFF FAIL on levels alone; 30 checks pass)
 handoff-23,slu,handoff,,,,,,,,make handoff from the clean clone at 6365277 (39 files in each revision)
+ci-3,slu,ci,,,,,,,,.ci/run on a fresh clone of dc69a8a with an empty home and build folder on finish-23 (every landing check passes in 15 min 57 s; idle machine)
+ci-4,slu,ci,0.0076,0.000,0.0038,,,82199,13633.6,.ci/run on a fresh clone of 0d7209b with an empty build folder (finish DEFs of all three levels byte for byte those of make signoff's cache at 6365277; every landing check passes in 16 min 22 s)

@@ -116,6 +116,12 @@ Not checked
 -----------
 
 The shift was simulated without delays and before the clock tree, so hold on the shift paths rests on the later
-stages' repair. Capture, shift timing in the shift mode (10 ns) and test coverage were not run. The layout checks
-and the equivalence check have not yet been run on the stitched netlists. Where the flow's ``stitch`` stage runs
-the script, its outputs go to ``build/LEVEL/stitch/`` with a copy of the chain list under ``build/scan/LEVEL/``.
+stages' repair. Capture, shift timing in the shift mode (10 ns) and test coverage were not run in this record.
+Later runs made the layout and equivalence checks on layouts that hold the chains. The flow's stitch stage carries
+them into every later stage, and the whole
+sign-off runs of ``make signoff`` at commit ``6365277`` passed their equivalence, LVS and DRC checks on the final
+layouts of every level, while ``make ci`` proves the routed netlists equal to the RTL. The scan shift of the same
+``make signoff`` passed every chain at every level, 48 of 48 at the top (run record Sign-off of the final
+layouts). The slack check of those whole runs times the shift mode at SS, TT and FF, and it passed. Where the
+flow's ``stitch`` stage runs the script, its outputs go to ``build/LEVEL/stitch/`` with a copy of the chain list
+under ``build/scan/LEVEL/``.

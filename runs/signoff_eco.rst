@@ -2,7 +2,7 @@ Whole sign-off of the late change
 =================================
 
 This record is of stage ``eco-5``. The ECO lane of stage ``eco-6``, which meets setup, and the whole and release
-runs of both revisions from ``make signoff`` and ``make release`` are in ``runs/release.rst``.
+runs of both revisions from ``make signoff`` and ``make release`` are in the run record Release 1.0 sign-off.
 
 The late change's lane (stage ``eco-5``, made by ``make eco-lane`` on the base lane of ``finish-16`` with the
 patch ``eco/01_lane_grant.patch``) went through the whole sign-off command in 18 minutes on eight cores::
@@ -40,8 +40,9 @@ The setup misses::
       u_bank1.credit_q[4]$_DFFE_PP_/SI; 1 of 21910 endpoints miss
 
 The copied claim logic sits in the grant rooms, 15 to 40 um from the grant logic that drives it, and the setup
-repair may not add buffers within the cell budget. runs/eco.rst gives the three attempts to close it and their
-figures. The hold miss is one scan path into a credit register, which the budget-limited repair left.
+repair may not add buffers within the cell budget. The run record Late change on the routed lane gives the three
+attempts to close it and their figures. The hold miss is one scan path into a credit register, which the
+budget-limited repair left.
 
 The late change's top
 ---------------------

@@ -14,6 +14,12 @@ of both revisions, three at a time (33 minutes). Every whole run ran with ``--re
 in each, since the clone sits beside the specification's lock. The release runs followed at ``f2f3498``, which
 adds the records of these runs to ``6365277``, and are in the section Release runs.
 
+This run therefore judged the cached layouts and rebuilt none of them. CI checks the rebuild: ``.ci/run`` on a
+fresh clone of commit ``0d7209b``, from an empty build folder, laid out every level again and wrote finish DEFs
+byte for byte equal to those of the cache that ``make signoff`` used (SHA-256 ``7dc1173b...`` for the lane,
+``dcd1f6b6...`` for the gather partition and ``3b6fd1b5...`` for the top). The top's flow summary gave +7.6 ps of
+setup, +3.8 ps of hold and 82,199 cells in both.
+
 Verdicts
 --------
 
@@ -132,7 +138,13 @@ Their verdict lines::
 
 Each compared its figures with the records of its whole run in ``runs/signoff.csv``, and every record item
 passed. A release run allows nothing open, so the lane's mutant score and the base top's check of the
-partitions' runs, OPEN in the whole runs, fail there. The ECO revision passes at every level.
+partitions' runs, OPEN in the whole runs, fail there. The ECO revision passes at every level, but it is not
+signed off in full. Under kernel reads that collide in every cycle its lane fills at 1.80 words per cycle (0.90
+beats per cycle) at ``STAGE_DEPTH`` 31, against 2 (Design review, section Review of the late change, finding 1),
+while the sign-off's bench, whose colliding reads are random, records 1 beat per cycle
+(``bench_colliding_fill_beats_per_cycle``). The miss stands in ``signoff/pending`` as ``eco_fill_rate``, beside
+``overlap_fill_rate``, the lower fill rate of overlapping records (Stream load unit
+specification, section Known limits).
 
 The runs of finish-21
 ---------------------

@@ -2,7 +2,7 @@ Whole sign-off of the top
 =========================
 
 The same layout was judged again by ``make signoff`` from a clean checkout and by its release run, with the same
-figures; those runs are in ``runs/release.rst``.
+figures. Those runs are in the run record Release 1.0 sign-off.
 
 The top's layout of run ``finish-18`` (commit ``4249126``: the partition clock trunk, the dense M8 and M9 mesh
 with its bump plan, and the gather partition planned 13 ps late), on the lane and gather partition of

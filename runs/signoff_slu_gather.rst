@@ -2,7 +2,7 @@ Whole sign-off of the gather partition
 ======================================
 
 The same layout was judged again by ``make signoff`` from a clean checkout and by its release run, with the same
-figures; those runs are in ``runs/release.rst``.
+figures. Those runs are in the run record Release 1.0 sign-off.
 
 The gather partition's layout of run ``finish-16`` (the RTL of commit ``43a1cab``, with the scan-enable repair
 and the SRAM clock branches of commit ``7d956b4``) went through the whole sign-off command in 18 minutes on
@@ -34,7 +34,7 @@ Placed cells               27,624           -
 
 The electrical check, which failed on ``finish-13`` with 40 scan-enable pins at 0.360 ns against 0.32 ns at SS,
 passes: the route stage now repairs the scan-enable tree with ``scan_en`` released from its case analysis
-(runs/slew.rst). The worst clock pin reads 46.6 ps at SS against the flow's 50 ps, after the SRAM clock pins
+(run record Slew of the scan enable and clock trees). The worst clock pin reads 46.6 ps at SS against the flow's 50 ps, after the SRAM clock pins
 moved onto branches of their own. The committed views (``views/slu_gather``) match the rebuilt ones, and the
 scan-shift fault was caught.
 

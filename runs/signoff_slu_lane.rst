@@ -2,7 +2,7 @@ Whole sign-off of the lane
 ==========================
 
 The same layout was judged again by ``make signoff`` from a clean checkout and by its release run, with the same
-figures; those runs are in ``runs/release.rst``.
+figures. Those runs are in the run record Release 1.0 sign-off.
 
 The lane partition's layout of run ``finish-16`` (the final base RTL of commit ``43a1cab``, with the scan-enable
 repair and the SRAM clock branches of commit ``7d956b4``) went through the whole sign-off command, which took
@@ -47,8 +47,9 @@ The open mutants::
             fail all: 60 % (at least 85), 18 of 30 caught (2 others proved equivalent)
 
 Every survivor needs a staged word, a waiting head or a staging depth below 8, which no legal input gives in
-the base revision at ``STAGE_DEPTH`` 31 (runs/verification.rst). The late change's lane, which uses the
-staging, catches 29 of 30 (runs/signoff_eco.rst).
+the base revision at ``STAGE_DEPTH`` 31 (run record Coverage and mutants, section Lane draw after the dist_ready
+change). The late change's lane, which uses the staging, catches 29 of 30 (run record Whole sign-off of the late
+change).
 
 Earlier run
 -----------
@@ -56,4 +57,5 @@ Earlier run
 On ``finish-9`` (commit ``1c3f87c``, before the ``dist_ready`` change and the slew fixes) the run was
 ``SIGNOFF OPEN`` with 26 checks passing: setup +26.6 ps, hold +2.7 ps, IR drop 0.52%, 49.5 mW, mutants 20 of 30.
 The scan-enable tree then read 0.355 ns of slew at SS on 147 pins in a quick run on the first layout of the new
-RTL, which the scan-enable repair of commit ``7d956b4`` mended (runs/slew.rst).
+RTL, which the scan-enable repair of commit ``7d956b4`` mended (run record Slew of the scan enable and clock
+trees).

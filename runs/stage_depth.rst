@@ -9,8 +9,8 @@ cycles in the count (the input register, then the head), a bank holds one word m
 Fix
 ---
 
-``dist_ready`` now counts the words actually on their way to each bank (doc/spec.rst, Lane fill and word
-placement). The port register's word counts only for its own bank, the head's write counts out of the credit in
+``dist_ready`` now counts the words actually on their way to each bank (Stream load unit specification, section
+Lane fill and word placement). The port register's word counts only for its own bank, the head's write counts out of the credit in
 the cycle before it happens when the claim makes it sure, and one word of the port is left out because a
 staging head never waits two cycles in a row. Three lane assertions hold the reasoning: ``head_waits_once``,
 ``sure_write_taken`` and the existing ``staging_overflow``. The late change's rule ("within two words of full")

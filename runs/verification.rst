@@ -180,7 +180,7 @@ The survivors were traced in the RTL and change nothing at the unit's ports:
 Lane draw after the dist_ready change
 -------------------------------------
 
-The ``dist_ready`` change recorded in ``runs/stage_depth.rst`` rewrote the bank's ready logic, and the lane's
+The ``dist_ready`` change (run record Fill rate at every staging depth) rewrote the bank's ready logic, and the lane's
 draw moved with it. On the current RTL the lane's check catches 18 of 30 in the full draw, where it caught 20 of
 30 before, and still 18 of 20 in control logic. Two mutants of the new draw were proved equivalent and replaced.
 The bench is unchanged.
@@ -343,11 +343,20 @@ and 17.2 s on the mutated top. ``bench_colliding_kernel_stall_cycles`` stays at 
 unchanged. Each new comparison was seen to fail once: on mutants 1, 25 and 32, and on a copy of the bench whose
 memory held back R beats, where lanes 0 and 3 of the 32-word fill started 14 cycles apart instead of 12.
 
+Gate-level runs
+---------------
+
+The new tests ran at gate level in the whole runs of ``make signoff`` at commit ``6365277``. The lane
+comparison of the late change's kernel run (``eco/22-mutants.patch``) landed in commit ``3bc00c2``, an ancestor
+of ``6365277``, and the base bench last changed in ``43a1cab``. In each of the five whole runs the gate-level check (``gatesim``) simulated the
+eleven bench runs on the synthesized and on the final netlist, each from four initial states, and passed
+22 of 22 items. The late change's two runs simulated the bench of ``build/eco/src``, which carries every
+patch in ``eco/``.
+
 Open items
 ----------
 
 * The lane's mutant check fails at 18 of 30 in the full draw, because no legal input reaches its survivors.
-* The gate-level runs were not repeated with the new tests.
 * In the late change's bench, a copy whose ``dist_ready`` ignores the credit count passes every run at
   ``STAGE_DEPTH`` 4 and 31, because the claim at two words from full drains the bank before the count matters.
   It was found with the bad-input copies of the credit check, and no test reaches it yet.

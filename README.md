@@ -8,36 +8,43 @@ partition `slu_lane` (four instances), the gather partition `slu_gather` and the
 
 ![Routed top level](runs/slu_routed.png)
 
-The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst), the design review in [doc/design_review.rst](doc/design_review.rst), and
-the guide to integrating the unit and its views (`make handoff`) in [doc/integration.rst](doc/integration.rst).
+The [specification](doc/spec.rst) describes the design, the [interface](doc/interface.rst) its ports and
+registers, and the [design review](doc/design_review.rst) the review of the design and of the late change. The
+guide to integrating the unit and its views (`make handoff`) is [Chip integration](doc/integration.rst).
 
 ## Release 1.0
 
 Release 1.0 holds two revisions of the unit, built from one tree.
 
 - The base revision, in which kernel reads lose every bank collision to the staging head. Its RTL is frozen
-  (doc/spec.rst, RTL freeze), with one later change that lets the lane fill at full rate at every staging depth.
+  ([specification](doc/spec.rst), section RTL freeze), with one later change that lets the lane fill at full rate
+  at every staging depth.
 - The ECO revision, the late change, in which a kernel read wins a collision unless the bank's staging is within
   two words of full or the bank has refused a write four cycles running. It is the base RTL with the patches in
   `eco/`, made by a scripted stage on the base lane's routed database (`make eco`). The gather partition and the
   top stay as built, and the ECO top is the base top with the ECO lane's views.
 
 **The base revision is not signed off.** The lane's run stays open on its mutant score, and the top's check of
-its partitions' runs with it. **The ECO revision is signed off:** its lane, the gather partition and its top
-pass the whole sign-off and the release runs (`signoff run --release`). The project's own checks pass in both
-revisions. The open items are listed under Open below and in [signoff/pending](signoff/pending).
+its partitions' runs with it. **The ECO revision is not signed off in full.** Its lane, the gather partition and
+its top pass the whole sign-off and the release runs (`signoff run --release`), and its own checks pass, but its
+lane misses the required fill rate when kernel reads collide in every cycle: 1.80 words per cycle (0.90 beats
+per cycle) at `STAGE_DEPTH` 31, against 2 ([design review](doc/design_review.rst), section Review of the late
+change, finding 1). The base revision's own checks pass too. The open items are listed under Open below
+and in [signoff/pending](signoff/pending), where the fill rate stands as `eco_fill_rate`.
 
 ## Status
 
 The final layouts are the lane and the gather partition of run `finish-16`, the top of run `finish-23` and the
 ECO lane of stage `eco-7`. Every figure below is from one `make signoff` from a clean clone of commit `6365277`
 (2 h 25 min), which ran the whole sign-off of all five levels with `--record` and then the project's own checks of
-both revisions, and the release runs from a clean clone of commit `f2f3498`, which adds those runs' records.
-[runs/signoff_final.rst](runs/signoff_final.rst) gives the verdicts, report lines, own checks and release runs,
-[runs/partition_hold.rst](runs/partition_hold.rst) the last change to the top, and
-[runs/signoff.csv](runs/signoff.csv) the recorded figures. Figures at the SRAM macros rest on the kit's
-typical-only models, so their timing and power are estimates.
+both revisions, and the release runs from a clean clone of commit `f2f3498`, which adds those runs' records. The
+clone's build folder was a copy of the filled build cache, so `make signoff` redid no layout stage. CI on a fresh
+clone of commit `0d7209b`, from an empty build folder, rebuilt the layouts and wrote finish DEFs of all three
+levels byte for byte equal to those of that cache. The run record
+[Sign-off of the final layouts](runs/signoff_final.rst) gives the verdicts, report lines, own checks, release
+runs and that comparison, the run record [Hold into the partitions](runs/partition_hold.rst) the last change to
+the top, and [runs/signoff.csv](runs/signoff.csv) the recorded figures. Figures at the SRAM macros rest on the
+kit's typical-only models, so their timing and power are estimates.
 
 | Target | Specification | Lane | Gather | Top | ECO lane | ECO top |
 |---|---|---|---|---|---|---|
@@ -52,9 +59,27 @@ typical-only models, so their timing and power are estimates.
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 29 / 20 | 28 / 19 |
 | Cells added or moved by the change | at most 300 | - | - | - | 296 | - |
 | Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 82,199 (230,347 in all) | 30,310 (x4) | 82,199 (231,063 in all) |
+| Strided fill rate | one 512-bit beat per cycle | 1.00 beats per cycle | 1.00 | 1.00 | 1.00 | 1.00 |
+| Indexed gather request rate | one request per cycle | 1.00 requests per cycle | 1.00 | 1.00 | 1.00 | 1.00 |
+| Kernel read rate | one 256-bit read per lane per cycle | 1.00 reads per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 |
+| Lane read latency | at most 4 cycles | 4 cycles, no figure recorded | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
+| SLVT share | at most 28% of cells | 0.30% | 2.99% | 8.09% (3.40% over all levels) | 0.7% (`eco-7`, `75f78a0`) | not measured |
+| Utilization before the clock tree and repair | lane 62%, gather 64% | 62.12% | 63.46% | - | not measured | - |
+| Channels between partitions | at most 10 um | - | - | 9.822 um, widest of 5 | - | not measured |
 | Layout | - | `finish-16` | `finish-16` | `finish-23` | `eco-7` | `finish-23` with `eco-7` |
 | Whole run (`6365277`) | SIGNOFF PASS | OPEN | PASS | OPEN | PASS | PASS |
 | Release run (`f2f3498`) | SIGNOFF PASS | FAIL | PASS | FAIL | PASS | PASS |
+
+The three rates are the bench figures of the whole runs (`bench_strided_beats_per_cycle`,
+`bench_gather_requests_per_cycle` and `bench_kernel_reads_per_cycle` in each `report.json` and in
+[runs/signoff.csv](runs/signoff.csv)). Every level runs the unit's testbench, so each level gives the unit's rates.
+The bench's colliding reads are random, and the ECO lane's lower fill rate under reads that collide in every cycle
+is listed under Open. The read latency is not recorded as a figure. The testbench fails any kernel response that
+does not come exactly four cycles after its read was accepted, and every bench run passed, on the RTL and in the
+gate-level check on the synthesized and final netlists of each whole run. The SLVT share, utilization and
+channels come from the own target check (`make check-targets`) of the same `make signoff`, which judges the base
+layouts only. The ECO lane's SLVT share is from its stage `eco-7` at commit `75f78a0` (run record
+[Late change on the routed lane](runs/eco.rst)).
 
 The project's own checks, run by the same `make signoff` on the whole runs' layouts and parasitics:
 
@@ -74,50 +99,55 @@ The project's own checks, run by the same `make signoff` on the whole runs' layo
 
 Closed:
 
-- The lane fills at two words per cycle at every `STAGE_DEPTH` from 4 to 31 ([runs/stage_depth.rst](runs/stage_depth.rst)),
-  and CI runs the bench at depth 4 as well.
+- The lane fills at two words per cycle at every `STAGE_DEPTH` from 4 to 31 (run record
+  [Fill rate at every staging depth](runs/stage_depth.rst)), and CI runs the bench at depth 4 as well.
 - Electrical checks pass at every level of both revisions, all corners and both modes. The project's clock-path
   slew check (50 ps at SS, TT and FF, both modes) passes at every level of both revisions. The top's trunk, which
   read 84.0 ps, now drives at most 55 um a branch, its leaf spurs are buffered and its builder aims at 42 ps
-  ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)). The ECO lane's new flops join leaves with slew to spare
-  ([runs/eco.rst](runs/eco.rst)).
+  ([The top's clock plan](runs/top_clock_plan.rst)). The ECO lane's new flops join leaves with slew to spare
+  ([Late change on the routed lane](runs/eco.rst)).
 - The top's static IR drop, with each partition at its own run's power, and its sum with each partition's, are
-  within their shares in both revisions after the grid and bump plan were derived from the current (doc/spec.rst,
-  Power grid; [runs/top_power_grid.rst](runs/top_power_grid.rst)).
-- The top's clock is a designed trunk to the partitions ([runs/top_clock_plan.rst](runs/top_clock_plan.rst)), and
+  within their shares in both revisions after the grid and bump plan were derived from the current
+  ([specification](doc/spec.rst), section Power grid, and run record
+  [Power grid of the top](runs/top_power_grid.rst)).
+- The top's clock is a designed trunk to the partitions ([The top's clock plan](runs/top_clock_plan.rst)), and
   the top's setup repair keeps margin on its paths through the lanes for the late change.
-- The ECO revision signs off at every level, in the whole runs and the release runs. The ECO top meets setup with
+- The ECO revision passes the whole sign-off and the release runs at every level. The ECO top meets setup with
   +3.0 ps on the base top's own worst path, where it missed by 29.8 ps. The ECO stage keeps the ECO lane's
   `dist_ready` and kernel inputs near the base lane's, within 296 of its 300 cells, and the base top reserves
-  setup on the lanes' arcs ([runs/eco.rst](runs/eco.rst)).
+  setup on the lanes' arcs ([Late change on the routed lane](runs/eco.rst)).
 - The gather partition signs off, with the release bars too.
-- The late change is specified, reviewed (doc/design_review.rst, Review of the late change), patched, tested in
-  both shapes at depths 4 and 31, and made by a scripted stage on the base lane. Its known limits are measured at
-  depths 4, 5, 16 and 31 (doc/spec.rst, Known limits). Kernel stall cycles under colliding reads: 3068 in the base
-  revision, 215 in the ECO revision (workload run).
+- The late change is specified, reviewed ([design review](doc/design_review.rst), section Review of the late
+  change), patched, tested in both shapes at depths 4 and 31, and made by a scripted stage on the base lane. Its
+  known limits are measured at depths 4, 5, 16 and 31 ([specification](doc/spec.rst), section Known limits).
+  Kernel stall cycles under colliding reads: 3068 in the base revision, 215 in the ECO revision (workload run).
 - Flat timing across the hierarchy passes in both revisions, where it missed hold by 0.5 ps on a lane's scan
   input: the top's hold repair now keeps a reserve at each partition's clock pin for the derates that a timing
-  view leaves out ([runs/partition_hold.rst](runs/partition_hold.rst)).
-- `make signoff` ran from a clean checkout in one piece at `6365277` on the final layouts, with the lock check
-  judged in every whole run, and every own check passed in it. `make handoff` wrote the views of both
-  revisions (39 files each). The partitions' LEF and Liberty are committed under `views/`
-  and compared with the rebuilt ones by the sign-off. A fresh clone with a filled cache redoes no stage, since
-  streams, netlists and the late change's steps follow their inputs' content.
+  view leaves out ([Hold into the partitions](runs/partition_hold.rst)).
+- `make signoff` ran in one piece from a clean clone of `6365277` on the final layouts, on a copy of the filled
+  build cache (see Status), with the lock check judged in every whole run, and every own check passed in it.
+  `make handoff` wrote the views of both revisions (39 files each). The partitions' LEF and Liberty are committed
+  under `views/` and compared with the rebuilt ones by the sign-off. A fresh clone with a filled cache redoes no
+  stage, since streams, netlists and the late change's steps follow their inputs' content.
 - CI took 15 min 57 s on a fresh clone at commit `dc69a8a`, on an otherwise idle machine
-  ([runs/ci_time.rst](runs/ci_time.rst) describes how its steps share the cores).
+  (run record [CI time](runs/ci_time.rst) describes how its steps share the cores).
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 
 - The lane's mutant score: 18 of 30 against 26 (control logic 18 of 20 passes). Every survivor needs a staged
   word, a waiting head or a staging depth below 8, which no legal input gives in the base revision at depth 31.
   A monitor over every run, resets in mid-fill and a larger proof patience each left the score as it was
-  ([runs/verification.rst](runs/verification.rst)). The ECO lane, which uses the staging, catches 29 of 30.
+  ([Coverage and mutants](runs/verification.rst)). The ECO lane, which uses the staging, catches 29 of 30.
 - The top's check of its partitions' runs (levels) cannot pass while the lane's run is OPEN.
-- The review of the late change found a kernel read pattern that locks a bank at 3-word records into a loop that
-  fills at 1.80 words per cycle at depth 31, and a longer drain of the staging while reads go on; neither has a fix
-  within the requirements' rule (doc/design_review.rst, Review of the late change). In the late change's bench a
-  `dist_ready` that ignores the credit count is not caught.
-- Overlapping records fill at fewer than eight words a cycle (doc/spec.rst, Known limits).
+- The ECO revision's fill rate (`eco_fill_rate`). The review of the late change found a kernel read pattern that
+  locks a bank at 3-word records into a loop. The ECO lane then fills at 1.80 words per cycle (0.90 beats per
+  cycle) at depth 31 while kernel reads collide in every cycle, against 2. The review also found a longer drain of
+  the staging while reads go on. Neither has a fix within the requirements' rule
+  ([design review](doc/design_review.rst), section Review of the late change, findings 1 and 2, and
+  [specification](doc/spec.rst), section Known limits). In the late change's bench a `dist_ready` that ignores the
+  credit count is not caught (finding 3).
+- Overlapping records fill at fewer than eight words a cycle (`overlap_fill_rate`, from the
+  [specification](doc/spec.rst), section Known limits).
 - The unit holds 230,347 placed cells against the planned 265,000 at the largest legal `STAGE_DEPTH` of 31.
 
 ## Building and testing
@@ -159,6 +189,7 @@ to a cache folder.
 | `rtl/` | SystemVerilog RTL, one module per file: `lane/`, `gather/`, `top/`, and `common/` for the wrappers |
 | `sim/` | behavioural models of the three macro types, with the LEF pin names |
 | `tb/` | the self-checking top-level testbench and its reference model |
+| `tests/` | the project's own test inputs (`cases/`), and the four-state (`xprop/`) and scan shift (`scan/`) testbenches |
 | `model/` | the Murphi models of the AXI messages and the reorder buffer pipeline |
 | `constraints/` | timing constraints of every level, by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and finishing scripts |
