@@ -71,6 +71,27 @@ module slu_lane_xprop_tb;
     sample("krd_half", cycle, krd_half);
   end
 
+`ifdef XPROP_REGISTERS
+  // Judge the registers that the late change adds from the second edge, the
+  // first on which their reset acts. An idle register without a reset would
+  // still be known an edge later, once its inputs have left reset.
+  localparam int REGISTER_CYCLES = 2;
+
+  // Judge a field (behind_macro_q) during reset, and after it only while its
+  // valid is high, since it takes idle data while its valid is low.
+  function automatic void sample_register(string name, logic [63:0] value, logic valid = 1'b1);
+    register_names[name] = 1'b1;
+    if (rst_core_n !== 1'b1 || valid === 1'b1)
+      sample(name, cycle, value, REGISTER_CYCLES);
+    else
+      declare(name);
+  endfunction
+
+  always @(negedge clk_core) begin
+    `include "xprop_registers.svh"
+  end
+`endif
+
   // Hold the reset for 40 ns, release it between edges, then stay idle
   initial begin
     $display("xprop: slu_lane %s: reset for %0d cycles of %0.4f ns, checks from cycle %0d",

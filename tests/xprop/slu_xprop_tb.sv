@@ -147,6 +147,27 @@ module slu_xprop_tb;
     sample("krd3_half", core_cycle, krd3_half);
   end
 
+`ifdef XPROP_REGISTERS
+  // Judge the registers that the late change adds in each lane from the fourth
+  // core edge, the first on which the lane's reset acts: two synchronizer
+  // stages, the lane's reset register, then the registers.
+  localparam int REGISTER_CYCLES = 4;
+
+  // Judge a field (behind_macro_q) during reset, and after it only while its
+  // valid is high, since it takes idle data while its valid is low.
+  function automatic void sample_register(string name, logic [63:0] value, logic valid = 1'b1);
+    register_names[name] = 1'b1;
+    if (rst_core_n !== 1'b1 || valid === 1'b1)
+      sample(name, core_cycle, value, REGISTER_CYCLES);
+    else
+      declare(name);
+  endfunction
+
+  always @(negedge clk_core) begin
+    `include "xprop_registers.svh"
+  end
+`endif
+
   // Check the APB outputs in the middle of each APB cycle
   always @(negedge pclk) begin
     sample("apb_pready", apb_cycle, apb_pready);

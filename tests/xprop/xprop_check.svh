@@ -1,6 +1,7 @@
 // Unknown-output bookkeeping
 
 string output_names [$];
+bit    register_names [string];
 int    checked_cycles [string];
 int    unknown_cycles [string];
 int    first_unknown [string];
@@ -28,14 +29,15 @@ function automatic void declare(string name);
   end
 endfunction
 
-// Sample one output in one cycle. Before EFFECT_CYCLES an unknown value is
-// only noted, to give the cycle from which the output is known.
-function automatic void sample(string name, int cycle, logic [63:0] value);
+// Sample one output in one cycle. Before cycle FIRST (EFFECT_CYCLES by
+// default) an unknown value is only noted, to give the cycle from which the
+// output is known.
+function automatic void sample(string name, int cycle, logic [63:0] value, int first = EFFECT_CYCLES);
   declare(name);
   last_sampled[name] = cycle;
   if ($isunknown(value))
     last_unknown[name] = cycle;
-  if (cycle < EFFECT_CYCLES)
+  if (cycle < first)
     return;
   checked_cycles[name]++;
   if ($isunknown(value)) begin
@@ -57,15 +59,25 @@ endfunction
 // Print the table and the verdict
 function automatic void summarize(string level);
   string unknown_names = "";
+  string counted;
   int failed = 0;
-  $display("xprop: %s checked  unknown  known from  first unknown", pad("output", 20));
+  int width = 20;
+  foreach (output_names[index])
+    if (output_names[index].len() > width)
+      width = output_names[index].len();
+  if (register_names.size() == 0)
+    counted = $sformatf("%0d outputs", output_names.size());
+  else
+    counted = $sformatf("%0d outputs and %0d registers", output_names.size() - register_names.size(),
+                        register_names.size());
+  $display("xprop: %s checked  unknown  known from  first unknown", pad("output", width));
   foreach (output_names[index]) begin
     automatic string name = output_names[index];
     automatic string known = checked_cycles[name] == 0 ? "-"
                            : last_unknown[name] == last_sampled[name] ? "never"
                            : $sformatf("%0d", last_unknown[name] + 1);
     automatic string first = unknown_cycles[name] == 0 ? "-" : $sformatf("%0d", first_unknown[name]);
-    $display("xprop: %s %7d  %7d  %10s  %s", pad(name, 20), checked_cycles[name], unknown_cycles[name], known,
+    $display("xprop: %s %7d  %7d  %10s  %s", pad(name, width), checked_cycles[name], unknown_cycles[name], known,
              first);
     if (unknown_cycles[name] != 0) begin
       failed++;
@@ -73,8 +85,7 @@ function automatic void summarize(string level);
     end
   end
   if (failed == 0)
-    $display("XPROP PASS %s %s: %0d outputs, none unknown", level, view, output_names.size());
+    $display("XPROP PASS %s %s: %s, none unknown", level, view, counted);
   else
-    $error("XPROP FAIL %s %s: %0d of %0d outputs unknown:%s", level, view, failed, output_names.size(),
-           unknown_names);
+    $error("XPROP FAIL %s %s: %0d of %s unknown:%s", level, view, failed, counted, unknown_names);
 endfunction
