@@ -120,7 +120,7 @@ SIGNOFF_TOP_JOBS ?= 6
 
 # Own checks of both revisions, which read the whole runs and run side by side
 SIGNOFF_CHECKS = check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop \
-  eco-budget clock-slew-eco ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco
+  eco-budget clock-slew-eco ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco xprop-eco
 SIGNOFF_CHECK_JOBS ?= 3
 
 # Whole runs write their figures to runs/signoff.csv, to be committed, and a release run compares with them
@@ -243,5 +243,5 @@ ci:
 	exit $$status
 
 ci-checks: mutants-slu synth place early finish abstract docs bench bench-depth eco-bench-depth mutants check-floorplan \
-  check-floorplan-bad check-routed check-routed-bad equivalence equivalence-routed xprop xprop-bad scan-shift scan-shift-bad \
+  check-floorplan-bad check-routed check-routed-bad equivalence equivalence-routed xprop xprop-bad xprop-final-bad scan-shift scan-shift-bad \
   clock-slew-bad
