@@ -62,6 +62,7 @@ model:
 # The bench and the partitions' early checks keep about one core busy. The top's mutants are the longest step of
 # make ci, so they take the most.
 SIGNOFF_JOBS_bench ?= 1
+SIGNOFF_JOBS_coverage ?= 1
 SIGNOFF_JOBS_mutants ?= 4
 SIGNOFF_JOBS_mutants_slu ?= 6
 SIGNOFF_JOBS_early ?= 1
@@ -82,7 +83,7 @@ define signoff_level
 	exit $$status
 endef
 
-.PHONY: $(foreach level,$(LEVELS),bench-$(level) mutants-$(level) early-$(level))
+.PHONY: $(foreach level,$(LEVELS),bench-$(level) coverage-$(level) mutants-$(level) early-$(level))
 
 # Run the bench on the RTL at every level
 bench: $(addprefix bench-,$(LEVELS))
@@ -93,6 +94,14 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 # Measure the fill rate of overlapping strided records, which the sign-off runs leave out
 overlap-rate:
 	@$(MAKE) --no-print-directory bench-sim BENCH_DIR=build/bench/overlap BENCH_RUNS=test=overlap
+
+# Measure the bench's line and branch coverage at every level
+# Coverage runs beside the bench and not in the same sign-off run, because the run simulates every test twice, once
+# with coverage, and the top's bench would then be the longest step of make ci.
+coverage: $(addprefix coverage-,$(LEVELS))
+
+$(addprefix coverage-,$(LEVELS)): coverage-%:
+	$(call signoff_level,$*,coverage,--only coverage)
 
 # Draw mutants at every level
 mutants: $(addprefix mutants-,$(LEVELS))
@@ -187,22 +196,30 @@ release:
 bump-sources: build/slu/finish/slu.def
 	@python3 scripts/bump_sources.py $< signoff/slu_power.toml
 
-# Hold each routed level's router violations and slack to the pending list
+# Hold each routed level's router violations, slack and unrouted nets to the pending list
 check-routed: $(foreach level,$(LEVELS),build/$(level)/finish/$(level).odb)
 	@python3 scripts/check_routed.py $(LEVELS)
 
-# Give the lane a router violation and negative slack, and expect the gate to fail
+# Give the lane a router violation, negative slack, an unrouted net and no router report, and expect the gate to
+# fail on each
 check-routed-bad: build/slu_lane/finish/slu_lane.odb
 	@mkdir -p build/routed_check/slu_lane/route/reports build/routed_check/slu_lane/finish/reports
 	@sed 's/^router_violations .*/router_violations 3/' build/slu_lane/route/reports/summary.txt \
 	  > build/routed_check/slu_lane/route/reports/summary.txt
 	@sed 's/^wns_ps .*/wns_ps -12.5/' build/slu_lane/finish/reports/summary.txt \
 	  > build/routed_check/slu_lane/finish/reports/summary.txt
+	@rm -f build/routed_check/slu_lane/route/reports/drc.rpt
+	@awk '$$1 == "-" && $$2 == "rst_core_n" && $$3 == "(" { print $$0 " ;"; cut = 1; next } \
+	  cut { if (/;[[:space:]]*$$/) cut = 0; next } { print }' build/slu_lane/finish/slu_lane.def \
+	  > build/routed_check/slu_lane/finish/slu_lane.def
 	@if CHECK_BUILD=build/routed_check CHECK_PENDING=/dev/null python3 scripts/check_routed.py slu_lane \
 	  > build/routed_check/bad.log 2>&1; then \
 	  cat build/routed_check/bad.log; echo "check_routed: passed a bad layout"; exit 1; \
 	fi
+	@grep -E '^FAIL' build/routed_check/bad.log || true
 	@grep -q '^FAIL slu_lane:routing' build/routed_check/bad.log && grep -q '^FAIL slu_lane:slack:setup' build/routed_check/bad.log \
+	  && grep -q '^FAIL slu_lane:drc_report' build/routed_check/bad.log \
+	  && grep -q -E '^FAIL slu_lane:unrouted: 1 of .*: rst_core_n$$' build/routed_check/bad.log \
 	  || { echo "check_routed: the bad layout failed for another reason"; cat build/routed_check/bad.log; exit 1; }
 	@echo "check_routed: failed on the bad layout, as it must"
 
@@ -242,6 +259,6 @@ ci:
 	echo "ci: $$verdict $$(( seconds / 60 )) min $$(( seconds % 60 )) s"; \
 	exit $$status
 
-ci-checks: mutants-slu synth place early finish abstract docs bench bench-depth eco-bench-depth mutants check-floorplan \
+ci-checks: mutants-slu synth place early finish abstract docs bench coverage bench-depth eco-bench-depth mutants check-floorplan \
   check-floorplan-bad check-routed check-routed-bad equivalence equivalence-routed xprop xprop-bad xprop-final-bad scan-shift scan-shift-bad \
   clock-slew-bad

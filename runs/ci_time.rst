@@ -36,6 +36,7 @@ are those of the serial flow, so the results do not change. The sign-off command
 Sign-off subset     -j    Reason
 ==================  ====  =============================================================
 bench               1     each run kept about one core busy at ``-j 2``
+coverage            1     a run of its own beside the bench, described below
 mutants             4     as before
 mutants, top        6     the longest step
 early, partitions   1     each run kept about one core busy at ``-j 2``
@@ -139,3 +140,47 @@ Nothing else ran on the machine at the time.
 Its finish DEFs of all three levels are byte for byte those of the build cache that ``make signoff`` used at
 ``6365277`` (run record Sign-off of the final layouts). The load of the machine during this run was not
 recorded.
+
+Coverage
+--------
+
+``make ci`` now runs the sign-off's coverage check at every level. ``make coverage`` runs the same targets
+(``coverage-slu_lane``, ``coverage-slu_gather`` and ``coverage-slu``), each of which calls
+``signoff run signoff/LEVEL.toml --only coverage -j 1`` into ``build/signoff/LEVEL.coverage``. The bench targets
+are unchanged.
+
+A sign-off run that holds both the bench and coverage simulates every test twice, once for the bench and once with
+coverage, and does so one test after another at ``-j 1``. Each level was run in this way, one level at a time on a
+machine with a load average of 3 to 11, to see what coverage adds::
+
+    signoff run signoff/LEVEL.toml --only lock,design,bench,coverage -j 1 --out build/signoff/LEVEL.cov
+
+==========  ======================  ======================  ========  =======  ===================
+Level       Lines                   Branches                Wall s    CPU s    Bench alone s
+==========  ======================  ======================  ========  =======  ===================
+slu_lane    99.03% (204 of 206)     100% (99 of 99)         402       404      126
+slu_gather  100% (385 of 385)       99.46% (183 of 184)     392       395      126
+slu         99.79% (937 of 939)     99.76% (416 of 417)     400       402      130
+==========  ======================  ======================  ========  =======  ===================
+
+The last column is the serial time of the bench in the results above. Every level passes the 90% bar. The
+unreached points are the staging slot registers of ``slu_lane_bank`` (lines 153 and 154) and the stalled arm of
+``slu_gather_realign`` (line 109), as in the record of coverage and mutants.
+
+With coverage in the bench's run, each level's bench would take about 400 s instead of 130 s, and the top's bench,
+which ran from 8:18 to 13:01 in the parallel run, would probably end after the top's mutants (15:35). The coverage runs therefore
+take a job slot each beside the bench, and add about 270 s of CPU time a level (roughly 810 s in all) to the 7,227
+CPU s of ``make ci``. ``make ci`` used 6.1 of its 15 cores on average, so the extra runs are expected to fit in the
+free slots.
+
+A whole ``make ci`` with the coverage targets was not timed, and a ``--only coverage`` run on its own was not
+timed either. The 270 s a level is the wall time of the combined run less the bench's serial time, which was
+measured on another day under another load.
+
+Routed gate
+-----------
+
+The routed gate now also reads each level's final DEF and the router's report, as described in "Own checks of
+the targets" under "Routed gate". ``make check-routed`` took 5.4 s on one core, most of it in the top's DEF of
+176 MB, and ``make check-routed-bad`` took 1.7 s, against 2 s for both before. Both were timed by hand, outside
+``make ci``.

@@ -193,6 +193,51 @@ In scan shift the timer sees only the falling edge at the clock pins behind
 clock gates, whose test enable is then held high (10,138 pins in a lane). The
 report takes the falling edge's latency there and counts those pins.
 
+Routed gate
+-----------
+
+``make check-routed`` runs ``scripts/check_routed.py`` on the finished layout
+of every level, and ``make ci`` runs it with its bad-input twin. It prints one
+line for each item and ends with ``check_routed: PASS`` or ``FAIL``. A failed
+item is held open by a row of ``signoff/pending`` with its key, except a
+missing router report, which always fails.
+
+==================  ========================  ==========================================
+Item                Key                       Fails when
+==================  ========================  ==========================================
+router report       ``LEVEL:drc_report``      ``build/LEVEL/route/reports/drc.rpt`` is
+                                              missing
+router violations   ``LEVEL:routing``         the route stage's summary or the router's
+                                              report gives a violation
+setup and hold      ``LEVEL:slack:setup``,    ``wns_ps`` or ``hold_ps`` of the finish
+                    ``LEVEL:slack:hold``      stage's summary is negative
+unrouted nets       ``LEVEL:unrouted:NET``    a net of ``build/LEVEL/finish/LEVEL.def``
+                                              with two or more connections has no
+                                              wiring
+==================  ========================  ==========================================
+
+The router writes its report, empty, when it finds no violation. The route
+stage writes 0 violations to its summary when the report is missing, so the
+gate reads the report itself and counts its lines that begin with
+``violation type``. Power and ground nets are left out of the unrouted count,
+and a row ``LEVEL:unrouted`` holds every net of a level open. The script stops
+with an error on a missing summary or DEF, on a line of either that it cannot
+read, on a report that holds lines but no violation, and when the NETS section
+holds another number of nets than its header gives.
+
+On the finished layouts every level passed in 5.4 s, most of it spent on the
+top's DEF of 176 MB. A connected net below has two or more connections.
+
+==============================  ==============  ==============  ==============
+Item                            ``slu_lane``    ``slu_gather``  ``slu``
+==============================  ==============  ==============  ==============
+router report                   empty           empty           empty
+setup / hold slack ps           +24.9 / +2.7    +23.6 / +3.4    +7.6 / +3.8
+connected nets                  30,821          28,899          84,755
+of them without wiring          0               0               0
+nets with one connection        26              33              117
+==============================  ==============  ==============  ==============
+
 Bad inputs
 ----------
 
@@ -210,6 +255,11 @@ flat-timing-bad        the ``cts`` stage, which has no SPEF            ``FAIL so
 clock-slew-bad         the lane's clock buffers swapped to BUFx2, and  ``FAIL clock_slew/func/SS``, 11,506 pins
                        then the ``cts`` stage, which has no SPEF       over 50 ps (worst 238.0 ps), then
                                                                        ``FAIL sources: no parasitics``
+check-routed-bad       the lane's summaries with 3 router violations   ``FAIL slu_lane:drc_report``,
+                       and -12.5 ps of setup slack, no router report,  ``FAIL slu_lane:routing``,
+                       and its DEF with the wiring of ``rst_core_n``   ``FAIL slu_lane:slack:setup`` and
+                       removed                                         ``FAIL slu_lane:unrouted`` (1 of 30,821,
+                                                                       ``rst_core_n``)
 =====================  ==============================================  =========================================
 
 Planted by the sign-off
@@ -226,7 +276,9 @@ that it depends on in the copy. The IR sum is planted on sample reports within
 the limits (``tests/cases/ir_sum/``), so that the fault needs no whole run's
 reports, and a patch raises the lane's drop on VDD. The sample reports were
 written when the sum of the real runs was still over. Flat timing loses the
-lane's parasitics.
+lane's parasitics. The routed gate's fault names the three finished DEFs under
+``needs``, because the copy leaves out built files over 1 MB that its run does
+not read, and the clean gate reads the DEF of every level.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +347,10 @@ Flat timing ran on the flow's extraction, since no sign-off run was made from
 the current layouts. The other level's part of the boundary nets is not timed,
 as described above. The late change's room is checked as free area, not as
 routing room.
+
+The routed gate finds a net without any wiring, not an open in a net that is
+partly routed, which is left to the sign-off's LVS. The ``faults`` check was
+not run after the gate read the DEFs and the router reports. Instead, the
+fault's build and command were repeated in a copy of the project that held
+only the summaries, router reports and DEFs. The clean copy passed, and the
+planted one printed ``FAIL slu_lane:routing``.

@@ -117,6 +117,7 @@ name = "check_routed_violations"
 build = "make check-routed-bad -o build/slu_lane/finish/slu_lane.odb && cp build/routed_check/slu_lane/route/reports/summary.txt build/slu_lane/route/reports/summary.txt && cp build/routed_check/slu_lane/finish/reports/summary.txt build/slu_lane/finish/reports/summary.txt"
 command = "make check-routed -o build/slu_lane/finish/slu_lane.odb -o build/slu_gather/finish/slu_gather.odb -o build/slu/finish/slu.odb"
 says = "FAIL slu_lane:routing"
+needs = ["build/slu_lane/finish/slu_lane.def", "build/slu_gather/finish/slu_gather.def", "build/slu/finish/slu.def"]
 
 [[fault]]
 name = "xprop_unreset_half"
