@@ -129,7 +129,8 @@ SIGNOFF_TOP_JOBS ?= 6
 
 # Own checks of both revisions, which read the whole runs and run side by side
 SIGNOFF_CHECKS = check-targets clock-report clock-slew ir-sum flat-timing scan-shift xprop \
-  eco-budget clock-slew-eco ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco xprop-eco
+  eco-budget clock-slew-eco ir-sum-eco flat-timing-eco eco-scan-shift equivalence-eco xprop-eco check-targets-eco \
+  clock-report-eco
 SIGNOFF_CHECK_JOBS ?= 3
 
 # Whole runs write their figures to runs/signoff.csv, to be committed, and a release run compares with them

@@ -8,7 +8,7 @@ ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_HOME)/platforms
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 ECO_VIEWS = $(addprefix $(ECO_LANE)/abstract/,slu_lane.lef slu_lane_slow.lib slu_lane_fast.lib slu_lane_typical.lib)
 
-.PHONY: eco eco-lane eco-budget eco-budget-bad eco-top eco-scan-shift
+.PHONY: eco eco-lane eco-budget eco-budget-bad eco-top eco-scan-shift eco-scan-shift-bad equivalence-eco-bad
 
 eco: eco-lane eco-top eco-budget
 eco-lane: $(ECO_LANE)/finish/slu_lane.gds $(ECO_VIEWS) $(ECO_LANE)/netlist/final.v
@@ -84,7 +84,10 @@ $(ECO_BUILD)/slu/finish/slu.gds: $(ECO_BUILD)/slu/finish/stream.sha256
 eco-budget: build/slu_lane/finish/slu_lane.def $(ECO_LANE)/finish/slu_lane.def scripts/eco_budget.py
 	@python3 scripts/eco_budget.py $(word 1,$^) $(word 2,$^) --budget $(ECO_BUDGET) --list $(ECO_LANE)/finish/budget.txt
 
-# Give the check a budget of 10 cells and then a missing layout, and expect it to fail on both
+# Give the check a budget of 10 cells and then a missing layout, and expect it to fail on both. Then turn 400
+# cells of the changed layout over, and expect the moves to break the budget of 300.
+ECO_BUDGET_BAD = $(ECO_BUILD)/budget_check/slu_lane.def
+
 eco-budget-bad: build/slu_lane/finish/slu_lane.def $(ECO_LANE)/finish/slu_lane.def scripts/eco_budget.py
 	@mkdir -p $(ECO_BUILD)/budget_check
 	@if python3 scripts/eco_budget.py $(word 1,$^) $(word 2,$^) --budget 10 > $(ECO_BUILD)/budget_check/small.log 2>&1; then \
@@ -97,11 +100,54 @@ eco-budget-bad: build/slu_lane/finish/slu_lane.def $(ECO_LANE)/finish/slu_lane.d
 	fi
 	@grep -q '^FAIL eco_budget: cannot read' $(ECO_BUILD)/budget_check/missing.log \
 	  || { echo "eco_budget: the missing layout failed for another reason"; cat $(ECO_BUILD)/budget_check/missing.log; exit 1; }
-	@echo "eco_budget: failed on a budget of 10 cells and on a missing layout, as it must"
+	@awk '/^ *- / && !/FILLER|DECAP|TAPCELL/ && / PLACED \( -?[0-9]+ -?[0-9]+ \) N ;/ && turned < 400 { sub(/ N ;$$/, " FN ;"); turned++ } \
+	  { print }' $(word 2,$^) > $(ECO_BUDGET_BAD)
+	@if python3 scripts/eco_budget.py $(word 1,$^) $(ECO_BUDGET_BAD) --budget $(ECO_BUDGET) > $(ECO_BUILD)/budget_check/turned.log 2>&1; then \
+	  cat $(ECO_BUILD)/budget_check/turned.log; echo "eco_budget: passed 400 turned cells"; exit 1; \
+	fi
+	@grep '^FAIL' $(ECO_BUILD)/budget_check/turned.log
+	@grep -q '^FAIL eco_budget: .* over the budget of $(ECO_BUDGET)$$' $(ECO_BUILD)/budget_check/turned.log \
+	  || { echo "eco_budget: the turned cells failed for another reason"; cat $(ECO_BUILD)/budget_check/turned.log; exit 1; }
+	@echo "eco_budget: failed on a budget of 10 cells, on a missing layout and on 400 turned cells, as it must"
 
-# Shift a pattern through every scan chain of the changed lane, the new flops among them
+# Shift a pattern through every scan chain of the changed lane, the new flops among them. The change's own
+# stage writes the chain list that holds for its layout.
+ECO_SCAN_CHAINS = $(ECO_LANE)/finish/chains.txt
+ECO_BROKEN_CHAIN = 2
+eco_scan_shift = python3 scripts/scan_shift.py slu_lane --netlist $(ECO_LANE)/netlist/final.v --chains $(ECO_SCAN_CHAINS) \
+  --out $(ECO_BUILD)/scan
+
 eco-scan-shift: $(ECO_LANE)/netlist/final.v $(ECO_LANE)/finish/slu_lane.def scripts/scan_shift.py tests/scan/scan_shift_tb.sv
-	@mkdir -p $(ECO_LANE)/scan
-	@cp $(ECO_LANE)/netlist/final.v $(ECO_LANE)/scan/slu_lane.v
-	@cp $(ECO_LANE)/finish/chains.txt $(ECO_LANE)/scan/chains.txt
-	@python3 scripts/scan_shift.py slu_lane --stitched $(ECO_LANE)/scan --out $(ECO_BUILD)/scan
+	@test -s $(ECO_SCAN_CHAINS) || { echo "scan shift: no chain list $(ECO_SCAN_CHAINS)"; exit 1; }
+	@$(eco_scan_shift)
+
+# Open the scan input of a flop in chain 2, which holds new flops, in a copy of the changed lane's netlist, and
+# expect that chain, and only that chain, to fail
+eco-scan-shift-bad: $(ECO_LANE)/netlist/final.v $(ECO_LANE)/finish/slu_lane.def scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	@log=$(ECO_BUILD)/scan/slu_lane/shift_bad.log; \
+	mkdir -p $$(dirname $$log); \
+	if $(eco_scan_shift) --break-chain $(ECO_BROKEN_CHAIN) | tee $$log; then \
+	  echo "scan shift: passed a broken chain of the changed lane"; exit 1; \
+	fi; \
+	if ! awk -v chain=$(ECO_BROKEN_CHAIN) '/^FAIL chain/ { if ($$3 == chain) hit = 1; else other = 1 } END { exit !(hit && !other) }' $$log; then \
+	  echo "scan shift: the broken netlist of the changed lane failed for another reason"; exit 1; \
+	fi; \
+	echo "scan shift: chain $(ECO_BROKEN_CHAIN) of the changed lane failed on the broken netlist, as it must"
+
+# Turn the first AND2 of the changed lane's netlist into an OR2 in a copy, and expect the proof to fail. The proof
+# runs on a copy of the change's synthesis folder, since it takes the hints from beside the netlist's RTL.
+ECO_EQUIVALENCE_BAD = $(ECO_BUILD)/equivalence_bad/slu_lane
+
+equivalence-eco-bad: $(ECO_LANE)/netlist/final.v $(ECO_LANE)/synth/synth.v
+	@rm -rf $(ECO_EQUIVALENCE_BAD)
+	@mkdir -p $(ECO_EQUIVALENCE_BAD)/netlist
+	@cp -r $(ECO_LANE)/synth $(ECO_EQUIVALENCE_BAD)/synth
+	@sed '0,/^\( *\)AND2x2_ASAP7_75t_\([LRS]*\) /s//\1OR2x2_ASAP7_75t_\2 /' $< > $(ECO_EQUIVALENCE_BAD)/netlist/final.v
+	@cmp -s $< $(ECO_EQUIVALENCE_BAD)/netlist/final.v && { echo "equivalence: no AND2 to swap in $<"; exit 1; } || true
+	@if $(MAKE) --no-print-directory equivalence-eco ECO_LANE=$(ECO_EQUIVALENCE_BAD) -o $(ECO_EQUIVALENCE_BAD)/netlist/final.v \
+	    -o $(ECO_EQUIVALENCE_BAD)/synth/synth.v 2>&1 | tee $(ECO_EQUIVALENCE_BAD)/equivalence.log; then \
+	  echo "equivalence: passed the changed lane with an OR2 for an AND2"; exit 1; \
+	fi
+	@grep -q '^equivalence: slu_lane exit 1 ' $(ECO_EQUIVALENCE_BAD)/equivalence.log \
+	  || { echo "equivalence: the swapped gate failed for another reason"; exit 1; }
+	@echo "equivalence: the changed lane failed with an OR2 for an AND2, as it must"

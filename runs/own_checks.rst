@@ -334,6 +334,52 @@ the recipe line that calls the sign-off command also calls make. Its fault
 builds then inherit the dry run and fail. Run ``make signoff`` for real or not
 at all.
 
+Checks of the late change
+-------------------------
+
+The late change replaces the lane alone, so its own checks run on the changed lane's layout in
+``build/eco/slu_lane/finish/`` and, where a check covers the top, on the base top with the changed lane's views.
+``check-targets-eco`` holds the changed lane to the base lane's targets. Its netlist before the tree and repair is
+the base lane's scan swap, so utilization counts those cells at their sizes in the changed layout.
+``clock-report-eco`` reports the changed lane, the gather partition and the base top read with the changed lane's
+abstract and timing views, with the partitions' reports in ``build/checks/eco/``. Both ran on the layouts of the
+final sign-off runs.
+
+==============================  ==================
+Item                            changed ``slu_lane``
+==============================  ==================
+SLVT                            209 of 30,310 (0.69%)
+utilization (target 62)         62.06%
+with the tree and repair        68.11%
+pin edges                       pass
+free M6 tracks in the bands     965 of 2,890
+room a bank (needed 14.6 um2)   35.5 to 37.1
+verdict                         PASS
+==============================  ==================
+
+==============  ======  =========================  ===========  ===============
+Level           Mode    Insertion SS / TT / FF ps  Skew SS ps   Worst clock pin
+                                                                at TT
+==============  ======  =========================  ===========  ===============
+changed lane    func    230.2 / 173.7 / 142.1      25.5         31.7 ps
+changed lane    shift   239.0 / 179.5 / 146.8      19.7         31.7 ps
+slu_gather      func    236.2 / 179.2 / 147.0      29.9         35.4 ps
+slu_gather      shift   244.4 / 184.4 / 151.1      30.3         35.4 ps
+slu             func    483.9 / 366.8 / 300.7      52.0         25.0 ps
+slu             shift   504.0 / 379.8 / 311.1      74.1         25.0 ps
+==============  ======  =========================  ===========  ===============
+
+Over every register of the chip the skew is 52.0 ps in the functional mode and 74.1 ps in scan shift, at SS.
+
+Each own check of the late change has a ``[[fault]]`` in the late change's configurations. The bad inputs are
+made by ``eco-budget-bad`` (400 cells turned over, 696 added or moved against 300), ``clock-slew-eco-bad``,
+``clock-report-eco-bad``, ``check-targets-eco-bad`` (the same weak tree and SLVT swap as the base lane's),
+``eco-scan-shift-bad`` (chain 2 opened), ``equivalence-eco-bad`` (an AND2 turned into an OR2, exit 1 after 18 s)
+and ``flat-timing-eco-bad`` (no parasitics for the changed lane). The IR sum of the late change is planted on the
+sample reports, with the changed lane's drop raised to 1.4% on VDD. Every fault was planted by hand in a copy of
+the project and its build, and each command passed on the clean copy and printed its line on the planted one,
+except that the clean flat timing of the late change was not run in the copy.
+
 What did not run
 ----------------
 

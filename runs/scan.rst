@@ -88,40 +88,92 @@ chain's first flop.
 Shift simulation
 ----------------
 
-``scripts/scan_shift.py`` takes the stitched netlist of a level, and at the top the partitions' stitched netlists
-too, and simulates it in Verilator with ``tests/scan/scan_shift_tb.sv``. The cell models are written from the
-functions in the kit's Liberty files, and the memories are empty boxes. The testbench holds ``scan_en`` high,
-drives ``clk_core`` and ``pclk`` from one 10 ns clock, and shifts a pattern 64 bits longer than the longest chain
-into each chain, from a generator of its own. It then checks every ``scan_out``, chain by chain, against the
-pattern delayed by the chain's length and inverted where that length is odd.
+``make scan-shift`` simulates the routed netlist of each level, ``build/LEVEL/netlist/final.v``, which is written
+from the finished DEF without taps and fill. At the top the partitions' routed netlists are read too. Routing
+renames no flop, so the chain list of the stitch stage (``build/LEVEL/stitch/chains.txt``) still holds for the
+routed layout, and the script proves that before it simulates. ``SCAN_NETLIST`` and ``SCAN_CHAINS`` name other
+folder patterns, with ``{level}`` for the level's name.
 
-==========  ======  ======  =============  ============  =======  ======
-Level       Chains  Cycles  Bits compared  Build s       Run s    Result
-==========  ======  ======  =============  ============  =======  ======
-slu_lane    8       2,708   1,386 a chain  30            1        pass
-slu_gather  8       1,922   993 a chain    25            0        pass
-slu         48      5,624   2,844 a chain  171           8        pass
-==========  ======  ======  =============  ============  =======  ======
+``scripts/scan_shift.py`` first traces every chain in the netlist, back from each ``scan_out`` bit through
+buffers, inverters, scan flops and partition chains to its ``scan_in`` bit. Pin directions and functions come
+from the kit's Liberty files. The traced chains are then compared with the chain list and with the counts of the
+specification's section Clock gating and scan (8 chains in each partition and 48 at the top, 40 of them through
+the partitions). The check fails where:
 
-``scan-shift-bad`` opens the scan input of the middle flop of gather chain 3 in a copy of the netlist. That chain
-failed and the other seven passed::
+* a chain is open, loops, starts at another port or passes a cell that is not a buffer, inverter or scan flop,
+* a chain of the netlist is missing from the list, or the list names a chain that the netlist lacks,
+* the list gives other flops, or another order, than the netlist,
+* the number of chains differs between the list, the netlist and the specification,
+* a scan flop lies on no chain.
 
+Where the list lacks a chain, nothing is simulated. Otherwise the simulation runs with the testbench
+``tests/scan/scan_shift_tb.sv``. The cell models are written from the functions in the Liberty files, and the
+memories are empty boxes. The testbench holds ``scan_en`` high, drives ``clk_core`` and ``pclk`` from one 10 ns
+clock, and shifts a pattern 64 bits longer than the longest chain into each chain, from a generator of its own.
+It then checks every ``scan_out``, chain by chain, against the pattern delayed by the chain's length. A bit is
+expected inverted where the trace counts an odd number of inversions, since every flop gives ``QN`` and repair may
+add inverters. No routed chain holds an inverter, so the parity is that of the length.
+
+==========  ======  ======  ===========  =============  =======  =======  ======
+Level       Chains  Flops   Cycles       Bits compared  Build s  Total s  Result
+==========  ======  ======  ===========  =============  =======  =======  ======
+slu_lane    8       10,575  2,708        1,386 a chain  28       33       pass
+slu_gather  8       7,425   1,922        993 a chain    23       28       pass
+slu         48      19,527  5,624        2,844 a chain  180      195      pass
+==========  ======  ======  ===========  =============  =======  =======  ======
+
+The trace takes 4 s in a partition and 7 s at the top, most of it in reading the Liberty files.
+
+Bad inputs
+----------
+
+``scan-shift-bad`` runs two bad inputs on the gather partition. It first opens the scan input of the middle flop
+of chain 3 in a copy of the routed netlist. The trace and the simulation both fail on that chain, and the other
+seven pass::
+
+    FAIL chain 3 from scan_in[3] to scan_out[3]: an open scan input after 464 elements
+    FAIL scan flops: 464 of slu_gather on no chain, first ['u_addrgen.credits[0]$_DFF_P_', ...]
     FAIL chain 3 length 928: 481 of 993 bits wrong, first at cycle 929
     SCAN SHIFT FAIL: 1 of 8 chains
 
-The whole run (stitching of the three levels, the three shifts and the broken netlist) took 4 min 48 s on four
-threads.
+It then drops chain 5 from a copy of the chain list. The stitched netlists used to be simulated from the list
+alone, so such a chain was skipped without a word. Now the check fails on it, and on the count::
+
+    FAIL chains: 7 in the chain list, 8 in the netlist, 8 in the specification
+    FAIL chain 5 of 928 flops, from scan_in[5] to scan_out[5], is not in the chain list
+
+``eco-scan-shift`` runs the same script on the late change's routed lane, with the chain list that the change's
+own stage writes (``build/eco/slu_lane/finish/chains.txt``). Its chains hold 1,322 to 1,329 flops, 10,591 in all.
+``eco-scan-shift-bad`` opens a scan input in chain 2, which holds new flops.
+
+Run times
+---------
+
+The times are for ``make scan-shift scan-shift-bad`` on four threads, on a machine shared with other runs, so
+they vary by some 10%. The stitched netlists were simulated before, and the routed ones after. The broken chain
+on the stitched netlist was not timed again and is taken from the earlier run, and the stitched whole run adds it
+to the 3 min 57 s of the shift itself.
+
+====================  ===============  ================
+Step                  Stitched         Routed
+====================  ===============  ================
+slu_lane              31 s             33 s
+slu_gather            28 s             28 s
+slu                   176 s            195 s
+broken chain          30 s             32 s
+chain list short                       5 s
+whole run             4 min 27 s       5 min 4 s
+====================  ===============  ================
+
+The routed run includes the writing of the gather partition's and the top's routed netlists, which
+``equivalence-routed`` also needs.
 
 Not checked
 -----------
 
-The shift was simulated without delays and before the clock tree, so hold on the shift paths rests on the later
-stages' repair. Capture, shift timing in the shift mode (10 ns) and test coverage were not run in this record.
-Later runs made the layout and equivalence checks on layouts that hold the chains. The flow's stitch stage carries
-them into every later stage, and the whole
-sign-off runs of ``make signoff`` at commit ``6365277`` passed their equivalence, LVS and DRC checks on the final
-layouts of every level, while ``make ci`` proves the routed netlists equal to the RTL. The scan shift of the same
-``make signoff`` passed every chain at every level, 48 of 48 at the top (run record Sign-off of the final
-layouts). The slack check of those whole runs times the shift mode at SS, TT and FF, and it passed. Where the
-flow's ``stitch`` stage runs the script, its outputs go to ``build/LEVEL/stitch/`` with a copy of the chain list
-under ``build/scan/LEVEL/``.
+The shift was simulated without delays, so hold on the shift paths rests on the sign-off's timing in the shift
+mode, which the whole runs of ``make signoff`` at commit ``6365277`` checked at SS, TT and FF and passed. Capture
+and test coverage were not run. The same whole runs passed their equivalence, LVS and DRC checks on the final
+layouts of every level, which hold the chains, and ``make ci`` proves the routed netlists equal to the RTL. Where
+the flow's ``stitch`` stage runs the script, its outputs go to ``build/LEVEL/stitch/`` with a copy of the chain
+list under ``build/scan/LEVEL/``.

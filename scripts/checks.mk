@@ -9,9 +9,14 @@ IR_REPORTS ?= $(FLOW_BUILD)/signoff/{level}/report.json
 CLOCK_MODES = func shift
 CHECK_PHYSICAL = TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 quiet = grep -v -E '^\[(INFO|WARNING)|^Warning'
+ECO_BUILD ?= $(FLOW_BUILD)/eco
+ECO_SIGNOFF_RUN = $(subst %s,eco_%s,$(SIGNOFF_RUN))
+ECO_IR_REPORTS ?= $(FLOW_BUILD)/signoff/eco_{level}/report.json
+ECO_CHECK_DEF = $(ECO_BUILD)/slu_lane/$(CHECK_STAGE)/slu_lane.def
 
 .PHONY: check-targets check-targets-bad clock-report clock-report-bad clock-slew clock-slew-bad clock-slew-weak clock-slew-eco ir-sum ir-sum-bad flat-timing \
-  flat-timing-bad flat-timing-eco ir-sum-eco
+  flat-timing-bad flat-timing-eco ir-sum-eco check-targets-eco check-targets-eco-bad clock-report-eco clock-report-eco-bad \
+  clock-slew-eco-bad ir-sum-eco-bad flat-timing-eco-bad
 
 # Check the targets on each level's layout
 check_targets = CHECK_LEVEL=$(1) CHECK_STAGE=$(CHECK_STAGE) CHECK_BUILD=$(FLOW_BUILD) $(2) \
@@ -25,23 +30,37 @@ check-targets:
 	done; \
 	exit $$failed
 
+# Hold the changed lane to the base lane's targets. Its netlist before the
+# tree and repair is the base lane's scan swap, so utilization counts those
+# cells at their sizes in the changed layout.
+check-targets-eco:
+	@mkdir -p $(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE)
+	@$(call check_targets,slu_lane,CHECK_DEF=$(ECO_CHECK_DEF)) 2>&1 | $(quiet) | tee $(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE)/check_targets.log
+
 # Turn every lane cell into SLVT and drop the rooms beside the grants, and
-# expect the check to fail on exactly those two items
-check-targets-bad:
-	@mkdir -p $(CHECK_DIR)/bad
-	@layout=$(FLOW_BUILD)/slu_lane/$(CHECK_STAGE)/slu_lane.def; \
+# expect the check to fail on exactly those two items: layout, output folder
+define targets_bad
+	@mkdir -p $(2)
+	@layout=$(1); \
 	test -f $$layout || { echo "check_targets: no $$layout"; exit 1; }; \
 	hard=$$(awk '/^BLOCKAGES/ { inside = 1; next } /^END BLOCKAGES/ { inside = 0 } inside && /^ *- / && !/SOFT/ { count++ } END { print count + 0 }' $$layout); \
 	sed -e '/^ *- [^ ]* \(TAPCELL\|FILLER\)/!s/^\( *- [^ ]* [A-Za-z0-9]*_ASAP7_75t_\)[LR] /\1SL /' \
-	  -e '/PLACEMENT + SOFT/d' -e "s/^BLOCKAGES [0-9]* ;/BLOCKAGES $$hard ;/" $$layout > $(CHECK_DIR)/bad/slu_lane.def
-	@if $(call check_targets,slu_lane,CHECK_DEF=$(CHECK_DIR)/bad/slu_lane.def) > $(CHECK_DIR)/bad/check_targets.log 2>&1; then \
-	  $(quiet) $(CHECK_DIR)/bad/check_targets.log; echo "check_targets: passed a bad layout"; exit 1; \
+	  -e '/PLACEMENT + SOFT/d' -e "s/^BLOCKAGES [0-9]* ;/BLOCKAGES $$hard ;/" $$layout > $(2)/slu_lane.def
+	@if $(call check_targets,slu_lane,CHECK_DEF=$(2)/slu_lane.def) > $(2)/check_targets.log 2>&1; then \
+	  $(quiet) $(2)/check_targets.log; echo "check_targets: passed a bad layout"; exit 1; \
 	fi
-	@grep -E '^FAIL' $(CHECK_DIR)/bad/check_targets.log || true
-	@test "$$(grep -c '^FAIL' $(CHECK_DIR)/bad/check_targets.log)" = 2 \
-	  && grep -q '^FAIL slvt_slu_lane' $(CHECK_DIR)/bad/check_targets.log && grep -q '^FAIL eco_room' $(CHECK_DIR)/bad/check_targets.log \
-	  || { echo "check_targets: the bad layout failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/check_targets.log; exit 1; }
+	@grep -E '^FAIL' $(2)/check_targets.log || true
+	@test "$$(grep -c '^FAIL' $(2)/check_targets.log)" = 2 \
+	  && grep -q '^FAIL slvt_slu_lane' $(2)/check_targets.log && grep -q '^FAIL eco_room' $(2)/check_targets.log \
+	  || { echo "check_targets: the bad layout failed for another reason"; tail -n 5 $(2)/check_targets.log; exit 1; }
 	@echo "check_targets: failed on the bad layout, as it must"
+endef
+
+check-targets-bad:
+	$(call targets_bad,$(FLOW_BUILD)/slu_lane/$(CHECK_STAGE)/slu_lane.def,$(CHECK_DIR)/bad)
+
+check-targets-eco-bad:
+	$(call targets_bad,$(ECO_CHECK_DEF),$(CHECK_DIR)/bad/eco)
 
 # Report the clock tree of each level, then across the levels. The
 # partitions run before the top, which adds their insertion delay to its own.
@@ -59,21 +78,52 @@ $(foreach level,$(LEVELS),$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_rule
 clock-report: $(foreach level,$(LEVELS),$(foreach mode,$(CLOCK_MODES),clock-report-$(level)-$(mode)))
 	@echo "clock_report: every level passed in every mode"
 
+# Report the clock trees of the late change: the changed lane's, the gather
+# partition's, and the base top's with the changed lane's views
+define clock_eco_rule
+.PHONY: clock-report-eco-slu_lane-$(1) clock-report-eco-slu_gather-$(1) clock-report-eco-slu-$(1)
+clock-report-eco-slu_lane-$(1):
+	@mkdir -p $(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE)
+	@$$(call clock_report,slu_lane,$(1),CLOCK_BUILD=$(ECO_BUILD) CLOCK_OUT=$(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE)) 2>&1 \
+	  | $$(quiet) | tee $(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE)/clock_$(1).log
+
+clock-report-eco-slu_gather-$(1):
+	@mkdir -p $(CHECK_DIR)/eco/slu_gather/$(CHECK_STAGE)
+	@$$(call clock_report,slu_gather,$(1),CLOCK_OUT=$(CHECK_DIR)/eco/slu_gather/$(CHECK_STAGE)) 2>&1 \
+	  | $$(quiet) | tee $(CHECK_DIR)/eco/slu_gather/$(CHECK_STAGE)/clock_$(1).log
+
+clock-report-eco-slu-$(1): clock-report-eco-slu_lane-$(1) clock-report-eco-slu_gather-$(1)
+	@mkdir -p $(CHECK_DIR)/eco/slu/$(CHECK_STAGE)
+	@$$(call clock_report,slu,$(1),CLOCK_BUILD=$(ECO_BUILD) CLOCK_DEF=$(FLOW_BUILD)/slu/$(CHECK_STAGE)/slu.def \
+	  CLOCK_SPEF=$(FLOW_BUILD)/slu/$(CHECK_STAGE)/slu.spef CLOCK_REPORTS=$(CHECK_DIR)/eco CLOCK_OUT=$(CHECK_DIR)/eco/slu/$(CHECK_STAGE)) 2>&1 \
+	  | $$(quiet) | tee $(CHECK_DIR)/eco/slu/$(CHECK_STAGE)/clock_$(1).log
+endef
+$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_eco_rule,$(mode))))
+
+clock-report-eco: $(foreach mode,$(CLOCK_MODES),clock-report-eco-slu-$(mode))
+	@echo "clock_report: every level of the late change passed in every mode"
+
 # Put the lane's clock tree on weak buffers, and expect the clock pin slew
-# to fail
-clock-report-bad:
-	@mkdir -p $(CHECK_DIR)/bad/clock
-	@layout=$(FLOW_BUILD)/slu_lane/$(CHECK_STAGE)/slu_lane.def; \
+# to fail: layout, output folder, more settings
+define clock_bad
+	@mkdir -p $(2)
+	@layout=$(1); \
 	test -f $$layout || { echo "clock_report: no $$layout"; exit 1; }; \
-	sed -e 's/^\( *- clkbuf_[^ ]* \)BUF[A-Za-z0-9]*_ASAP7_75t_L /\1BUFx2_ASAP7_75t_L /' $$layout > $(CHECK_DIR)/bad/clock/slu_lane.def
-	@if $(call clock_report,slu_lane,func,CLOCK_DEF=$(CHECK_DIR)/bad/clock/slu_lane.def CLOCK_OUT=$(CHECK_DIR)/bad/clock) \
-	    > $(CHECK_DIR)/bad/clock/clock_report.log 2>&1; then \
-	  $(quiet) $(CHECK_DIR)/bad/clock/clock_report.log; echo "clock_report: passed a bad tree"; exit 1; \
+	sed -e 's/^\( *- clkbuf_[^ ]* \)BUF[A-Za-z0-9]*_ASAP7_75t_L /\1BUFx2_ASAP7_75t_L /' $$layout > $(2)/slu_lane.def
+	@if $(call clock_report,slu_lane,func,CLOCK_DEF=$(2)/slu_lane.def CLOCK_OUT=$(2) $(3)) > $(2)/clock_report.log 2>&1; then \
+	  $(quiet) $(2)/clock_report.log; echo "clock_report: passed a bad tree"; exit 1; \
 	fi
-	@$(quiet) $(CHECK_DIR)/bad/clock/clock_report.log | grep -E -A5 '^Worst slew|^FAIL' || true
-	@grep -q '^FAIL clock_pin_slew' $(CHECK_DIR)/bad/clock/clock_report.log \
-	  || { echo "clock_report: the bad tree failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/clock/clock_report.log; exit 1; }
+	@$(quiet) $(2)/clock_report.log | grep -E -A5 '^Worst slew|^FAIL' || true
+	@grep -q '^FAIL clock_pin_slew' $(2)/clock_report.log \
+	  || { echo "clock_report: the bad tree failed for another reason"; tail -n 5 $(2)/clock_report.log; exit 1; }
 	@echo "clock_report: failed on the bad tree, as it must"
+endef
+
+clock-report-bad:
+	$(call clock_bad,$(FLOW_BUILD)/slu_lane/$(CHECK_STAGE)/slu_lane.def,$(CHECK_DIR)/bad/clock)
+
+clock-report-eco-bad:
+	$(call clock_bad,$(ECO_CHECK_DEF),$(CHECK_DIR)/bad/eco/clock,CLOCK_BUILD=$(ECO_BUILD))
 
 # Hold every pin of each level's clock trees to the flow's clock-path slew
 # limit at every corner and in both modes
@@ -101,11 +151,27 @@ clock-slew-eco:
 	@failed=0; \
 	mkdir -p $(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE); \
 	for mode in $(CLOCK_MODES); do \
-	  $(call clock_slew,slu_lane,$$mode,SLEW_BUILD=$(ECO_BUILD) SLEW_SIGNOFF=$(FLOW_BUILD)/signoff/eco_%s \
+	  $(call clock_slew,slu_lane,$$mode,SLEW_BUILD=$(ECO_BUILD) SLEW_SIGNOFF='$(ECO_SIGNOFF_RUN)' \
 	    SLEW_OUT=$(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE)) 2>&1 | $(quiet) \
 	    | tee $(CHECK_DIR)/eco/slu_lane/$(CHECK_STAGE)/clock_slew_$$mode.log || failed=1; \
 	done; \
 	exit $$failed
+
+# Put the changed lane's clock tree on weak buffers, and expect the slew to
+# fail with the same parasitics as the check
+clock-slew-eco-bad:
+	@mkdir -p $(CHECK_DIR)/bad/eco/slew
+	@layout=$(ECO_CHECK_DEF); \
+	test -f $$layout || { echo "clock_slew: no $$layout"; exit 1; }; \
+	sed -e 's/^\( *- clkbuf_[^ ]* \)BUF[A-Za-z0-9]*_ASAP7_75t_L /\1BUFx2_ASAP7_75t_L /' $$layout > $(CHECK_DIR)/bad/eco/slew/slu_lane.def
+	@if $(call clock_slew,slu_lane,func,SLEW_BUILD=$(ECO_BUILD) SLEW_SIGNOFF='$(ECO_SIGNOFF_RUN)' \
+	    SLEW_DEF=$(CHECK_DIR)/bad/eco/slew/slu_lane.def SLEW_OUT=$(CHECK_DIR)/bad/eco/slew) > $(CHECK_DIR)/bad/eco/slew/weak.log 2>&1; then \
+	  $(quiet) $(CHECK_DIR)/bad/eco/slew/weak.log; echo "clock_slew: passed a weak tree in the changed lane"; exit 1; \
+	fi
+	@grep -E '^(FAIL|PASS) ' $(CHECK_DIR)/bad/eco/slew/weak.log || true
+	@grep -q -E '^FAIL clock_slew/func/SS: worst [0-9.]+ ps at [^ ]+ \([a-z]+\), [0-9]+ pins over' $(CHECK_DIR)/bad/eco/slew/weak.log \
+	  || { echo "clock_slew: the weak tree failed for another reason"; tail -n 5 $(CHECK_DIR)/bad/eco/slew/weak.log; exit 1; }
+	@echo "clock_slew: failed on the changed lane's weak tree, as it must"
 
 # Put the lane's clock tree on weak buffers and expect the slew to fail, then
 # ask for a stage without parasitics and expect the check to say so
@@ -137,9 +203,11 @@ ir-sum:
 
 # Add the top's drop to each partition's in the late change, whose lane and
 # top have runs of their own
+ir_sum_eco = python3 scripts/ir_sum.py --reports '$(1)' --report slu_lane=$(subst {level},slu_lane,$(2)) \
+  --report slu=$(subst {level},slu,$(2))
+
 ir-sum-eco:
-	@python3 scripts/ir_sum.py --reports '$(IR_REPORTS)' --report slu_lane=$(FLOW_BUILD)/signoff/eco_slu_lane/report.json \
-	  --report slu=$(FLOW_BUILD)/signoff/eco_slu/report.json
+	@$(call ir_sum_eco,$(IR_REPORTS),$(ECO_IR_REPORTS))
 
 # Give the lane and the top drops within their own shares whose sum is over
 # the limit, and expect the sum to fail
@@ -157,11 +225,26 @@ ir-sum-bad:
 	  || { echo "ir_sum: the bad drops failed for another reason"; exit 1; }
 	@echo "ir_sum: failed on the lane's VDD, as it must"
 
+# Give the changed lane a drop within its own share whose sum with the top's
+# is over the limit, and expect the sum to fail on the lane alone
+ir-sum-eco-bad:
+	@for level in $(LEVELS); do mkdir -p $(CHECK_DIR)/bad/ir_eco/$$level; done
+	@echo $(call ir_report,slu_lane,1.4,0.8) > $(CHECK_DIR)/bad/ir_eco/slu_lane/report.json
+	@echo $(call ir_report,slu_gather,0.9,0.7) > $(CHECK_DIR)/bad/ir_eco/slu_gather/report.json
+	@echo $(call ir_report,slu,1.4,1.1) > $(CHECK_DIR)/bad/ir_eco/slu/report.json
+	@if $(call ir_sum_eco,$(CHECK_DIR)/bad/ir_eco/{level}/report.json,$(CHECK_DIR)/bad/ir_eco/{level}/report.json) \
+	    | tee $(CHECK_DIR)/bad/ir_eco/ir_sum.log; then \
+	  echo "ir_sum: passed drops of the late change over the limit"; exit 1; \
+	fi
+	@grep -q '^slu_lane *VDD .* FAIL$$' $(CHECK_DIR)/bad/ir_eco/ir_sum.log && test "$$(grep -c 'FAIL$$' $(CHECK_DIR)/bad/ir_eco/ir_sum.log)" = 1 \
+	  || { echo "ir_sum: the bad drops of the late change failed for another reason"; exit 1; }
+	@echo "ir_sum: failed on the changed lane's VDD, as it must"
+
 # Time the levels flat. A level without the sign-off run's parasitics is
 # timed on the flow's extraction, with a netlist written from the same layout.
 define write_netlist
-	@layout=$(FLOW_BUILD)/$(1)/$(CHECK_STAGE)/$(1).def; \
-	netlist=$(CHECK_DIR)/$(1)/$(CHECK_STAGE)/$(1).v; \
+	@layout=$(or $(2),$(FLOW_BUILD))/$(1)/$(CHECK_STAGE)/$(1).def; \
+	netlist=$(or $(2),$(FLOW_BUILD))/checks/$(1)/$(CHECK_STAGE)/$(1).v; \
 	if [ -f $$layout ] && { [ ! -f $$netlist ] || [ $$layout -nt $$netlist ]; }; then \
 	  echo "flat_timing: writing $$netlist"; \
 	  mkdir -p $$(dirname $$netlist); \
@@ -177,10 +260,27 @@ flat-timing:
 	@FLAT_STAGE=$(CHECK_STAGE) FLAT_BUILD=$(FLOW_BUILD) FLAT_SIGNOFF='$(SIGNOFF_RUN)' sta -no_splash -exit scripts/flat_timing.tcl
 
 # Time the late change flat, with its lane from the late change's layout and run
+flat_timing_eco = FLAT_STAGE=$(CHECK_STAGE) FLAT_BUILD=$(FLOW_BUILD) FLAT_SIGNOFF='$(SIGNOFF_RUN)' FLAT_LANE_BUILD=$(1) \
+  FLAT_LANE_SIGNOFF=$(subst %s,slu_lane,$(ECO_SIGNOFF_RUN)) FLAT_OUTPUT=$(2) sta -no_splash -exit scripts/flat_timing.tcl
+
 flat-timing-eco:
-	@FLAT_STAGE=$(CHECK_STAGE) FLAT_BUILD=$(FLOW_BUILD) FLAT_SIGNOFF='$(SIGNOFF_RUN)' FLAT_LANE_BUILD=$(ECO_BUILD) \
-	  FLAT_LANE_SIGNOFF=$(FLOW_BUILD)/signoff/eco_slu_lane FLAT_OUTPUT=$(CHECK_DIR)/flat_eco/$(CHECK_STAGE) \
-	  sta -no_splash -exit scripts/flat_timing.tcl
+	$(call write_netlist,slu_gather)
+	$(call write_netlist,slu)
+	$(call write_netlist,slu_lane,$(ECO_BUILD))
+	@$(call flat_timing_eco,$(ECO_BUILD),$(CHECK_DIR)/flat_eco/$(CHECK_STAGE))
+
+# Time the late change with a copy of the changed lane's layout that has no
+# parasitics, and expect the check to say so
+flat-timing-eco-bad:
+	@mkdir -p $(CHECK_DIR)/bad/flat_eco/slu_lane/$(CHECK_STAGE)
+	@cp $(ECO_CHECK_DEF) $(CHECK_DIR)/bad/flat_eco/slu_lane/$(CHECK_STAGE)/slu_lane.def
+	@rm -f $(CHECK_DIR)/bad/flat_eco/slu_lane/$(CHECK_STAGE)/slu_lane.spef
+	@if $(call flat_timing_eco,$(CHECK_DIR)/bad/flat_eco,$(CHECK_DIR)/bad/flat_eco/timing) | tee $(CHECK_DIR)/bad/flat_eco/flat_timing.log; then \
+	  echo "flat_timing: passed the late change without the lane's parasitics"; exit 1; \
+	fi
+	@grep -q '^FAIL sources: no SPEF for slu_lane' $(CHECK_DIR)/bad/flat_eco/flat_timing.log \
+	  || { echo "flat_timing: the late change failed for another reason"; exit 1; }
+	@echo "flat_timing: failed on the late change without the lane's parasitics, as it must"
 
 # Time a stage that has no parasitics, and expect the check to say so
 flat-timing-bad:

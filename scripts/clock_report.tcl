@@ -6,10 +6,11 @@ set mode $::env(CLOCK_MODE)
 set build [expr {[info exists ::env(CLOCK_BUILD)] ? $::env(CLOCK_BUILD) : "build"}]
 set output [expr {[info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : "$build/checks/$level/$stage"}]
 set layout [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "$build/$level/$stage/$level.def"}]
-set parasitics $build/$level/$stage/$level.spef
+set parasitics [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$build/$level/$stage/$level.spef"}]
+set partition_reports [expr {[info exists ::env(CLOCK_REPORTS)] ? $::env(CLOCK_REPORTS) : "$build/checks"}]
 set slew_limit 60.0
 file mkdir $output
-puts "clock_report: $level at stage $stage, mode $mode"
+puts "clock_report: $level at stage $stage, mode $mode, $layout"
 
 proc stop {message} {
   global level stage mode
@@ -247,7 +248,7 @@ if {$level eq "slu"} {
     set all_latest $latest
     dict for {instance pin_arrivals} $partition_pins {
       set partition [get_property [get_cells $instance] ref_name]
-      set path $build/checks/$partition/$stage/clock_$mode.tsv
+      set path $partition_reports/$partition/$stage/clock_$mode.tsv
       if {![file exists $path]} {
         stop "no clock report $path of $partition, so the levels cannot be added"
       }

@@ -14,11 +14,18 @@ import time
 
 TESTBENCH = "tests/scan/scan_shift_tb.sv"
 PATTERN_MARGIN = 64
+PARTITIONS = ("slu_lane", "slu_gather")
+SPEC_CHAINS = {"slu_lane": 8, "slu_gather": 8, "slu": 48}
+SPEC_THROUGH = {"slu": 40}
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
 
 
 def say(message):
     print(f"scan shift: {message}", flush=True)
+
+
+def plain(name):
+    return name.replace("\\", "").strip()
 
 
 # Read a chain list into {index: chain}
@@ -42,18 +49,6 @@ def read_chains(path):
         if "length" in chain and chain["length"] != len(chain["members"]):
             sys.exit(f"scan shift: {path} gives chain {chain['index']} {chain['length']} flops and lists {len(chain['members'])}")
     return chains
-
-
-# Find the cells and modules of a netlist
-def netlist_contents(path):
-    text = open(path).read()
-    modules = set(re.findall(r"^module\s+(\S+)", text, re.M))
-    cells = set()
-    for match in re.finditer(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
-        if match.group(1) not in KEYWORDS:
-            cells.add(match.group(1))
-    instances = dict((name, cell) for cell, name in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+([A-Za-z_][\w$]*)\s*\(", text, re.M))
-    return modules, cells, instances
 
 
 # Liberty reading
@@ -309,6 +304,19 @@ def library_bus_types(text):
     return types
 
 
+# Give each cell's pins their direction and function
+def cell_pins(name, text, body):
+    _, groups = attributes(text, body)
+    pins = {}
+    flop = False
+    for kind, args, inner in groups:
+        if kind in ("pin", "bus"):
+            pin_attributes, _ = attributes(text, inner)
+            pins[args[0]] = (pin_attributes.get("direction"), pin_attributes.get("function", ""))
+        flop |= kind == "ff"
+    return {"pins": pins, "flop": flop}
+
+
 def write_models(cells, path):
     if "FLOW_HOME" not in os.environ:
         sys.exit("scan shift: set FLOW_HOME to the flow scripts' home, as the make files do")
@@ -316,6 +324,7 @@ def write_models(cells, path):
     files = sorted(glob.glob(f"{library}/asap7sc7p5t_*_*VT_TT_nldm_2*.lib*"))
     files += [f"{library}/{cell}.lib" for cell in sorted(cells) if os.path.exists(f"{library}/{cell}.lib")]
     models = {}
+    pins = {}
     for file_path in files:
         if not cells - set(models):
             break
@@ -323,6 +332,7 @@ def write_models(cells, path):
         bus_types = library_bus_types(text) if "fake" in os.path.basename(file_path) else {}
         for name, body in find_cells(text, cells - set(models)).items():
             models[name] = cell_model(name, text, body, bus_types)
+            pins[name] = cell_pins(name, text, body)
 
     # Physical cells carry no signal pins and have no Liberty view
     physical = cells - set(models)
@@ -332,12 +342,235 @@ def write_models(cells, path):
         file.write("// Cell models derived from the kit's Liberty functions\n\n")
         for name in sorted(models):
             file.write(models[name] + "\n")
-    return len(models), len(models) - len(physical)
+    return len(models), len(models) - len(physical), pins
 
 
 def verilog_name(name):
     name = name.replace("\\", "")
     return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+# Read the modules of a structural netlist: ports with their ranges, and
+# each instance's connections with every bus split into bits
+def read_netlist(path):
+    text = open(path).read()
+    modules = {}
+    for match in re.finditer(r"^module\s+(\S+)\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S):
+        ports = {}
+        for direction, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
+                                                     match.group(3), re.M):
+            for name in names.split(","):
+                ports[plain(name)] = (direction, int(msb) if msb else None, int(lsb) if lsb else None)
+        instances = {}
+        for cell, name, body in re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);\s*$",
+                                           match.group(3), re.M | re.S):
+            if cell in KEYWORDS:
+                continue
+            connections = {}
+            for pin, expression in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", body):
+                if expression.startswith("{"):
+                    connections[pin] = [plain(part) for part in expression[1:-1].split(",")]
+                else:
+                    connections[pin] = plain(expression) or None
+            instances[plain(name)] = (cell, connections)
+        modules[match.group(1)] = {"ports": ports, "instances": instances}
+    if not modules:
+        raise ValueError(f"no module in {path}")
+    return modules
+
+
+# Name the bits of a bus connection, most significant first
+def bus_bits(pin, expression, ports):
+    if not isinstance(expression, list):
+        return [(pin, expression)]
+    _, msb, lsb = ports[pin]
+    step = -1 if msb >= lsb else 1
+    return [(f"{pin}[{msb + step * index}]", net) for index, net in enumerate(expression)]
+
+
+class Tracer:
+    def __init__(self, modules, pins):
+        self.modules = modules
+        self.pins = pins
+        self.traced = {}
+
+    def kind(self, cell):
+        if cell in self.modules:
+            return "partition"
+        info = self.pins.get(cell)
+        if info is None:
+            return "other"
+        inputs = [pin for pin, (direction, _) in info["pins"].items() if direction == "input"]
+        outputs = [pin for pin, (direction, _) in info["pins"].items() if direction == "output"]
+        if info["flop"] and "SI" in inputs:
+            return "flop"
+        if len(inputs) == 1 and len(outputs) == 1:
+            function = re.sub(r"[\s()]", "", info["pins"][outputs[0]][1])
+            if function == inputs[0]:
+                return "buffer"
+            if function in (f"!{inputs[0]}", f"{inputs[0]}'"):
+                return "inverter"
+        return "other"
+
+    def direction(self, cell, pin):
+        if cell in self.modules:
+            return self.modules[cell]["ports"][pin.split("[")[0]][0]
+        return self.pins.get(cell, {"pins": {}})["pins"].get(pin, (None, None))[0]
+
+    # Map each net of a module to its driver, and each instance to its pins' nets
+    def drivers(self, module_name):
+        module = self.modules[module_name]
+        if "drivers" in module:
+            return module["drivers"], module["nets"]
+        drivers = {}
+        nets = {}
+        for port, (direction, msb, lsb) in module["ports"].items():
+            if direction == "input":
+                bits = [port] if msb is None else [f"{port}[{bit}]" for bit in range(min(msb, lsb), max(msb, lsb) + 1)]
+                for bit in bits:
+                    drivers[bit] = ("port", None, bit)
+        for name, (cell, connections) in module["instances"].items():
+            cell_ports = self.modules[cell]["ports"] if cell in self.modules else None
+            pin_nets = {}
+            for pin, expression in connections.items():
+                if isinstance(expression, list) and cell_ports is None:
+                    continue
+                for bit, net in bus_bits(pin, expression, cell_ports):
+                    pin_nets[bit] = net
+                    if net and self.direction(cell, bit) == "output":
+                        drivers[net] = (name, cell, bit)
+            nets[name] = pin_nets
+        module["drivers"], module["nets"] = drivers, nets
+        return drivers, nets
+
+    # Walk one chain back from its scan_out bit to scan_in: flops as
+    # (instance, None), partition chains as (instance, chain)
+    def chain(self, module_name, index):
+        key = (module_name, index)
+        if key in self.traced:
+            return self.traced[key]
+        drivers, nets = self.drivers(module_name)
+        members = []
+        flops = 0
+        inversions = 0
+        net = nets_of_port(self.modules[module_name], f"scan_out[{index}]")
+        seen = set()
+        problem = None
+        while problem is None:
+            if net is None:
+                problem = f"an open scan input after {describe(members)}"
+                break
+            if net in seen:
+                problem = f"a loop at net {net}"
+                break
+            seen.add(net)
+            driver = drivers.get(net)
+            if driver is None:
+                problem = f"net {net} has no driver, after {describe(members)}"
+                break
+            name, cell, pin = driver
+            if name == "port":
+                if pin != f"scan_in[{index}]":
+                    problem = f"it starts at {pin}"
+                break
+            kind = self.kind(cell)
+            if kind in ("buffer", "inverter"):
+                inversions ^= kind == "inverter"
+                inputs = [bit for bit in nets[name] if self.direction(cell, bit) == "input"]
+                net = nets[name][inputs[0]]
+            elif kind == "flop" and pin in ("Q", "QN"):
+                members.append((name, None))
+                flops += 1
+                inversions ^= pin == "QN"
+                net = nets[name].get("SI")
+            elif kind == "partition" and re.fullmatch(r"scan_out\[\d+\]", pin):
+                inner = int(pin[9:-1])
+                inner_chain = self.chain(cell, inner)
+                if inner_chain["problem"]:
+                    problem = f"{name} chain {inner}: {inner_chain['problem']}"
+                    break
+                members.append((name, inner))
+                flops += inner_chain["flops"]
+                inversions ^= inner_chain["inversions"]
+                net = nets[name].get(f"scan_in[{inner}]")
+            else:
+                problem = f"net {net} is driven by {cell} {name} pin {pin}, after {describe(members)}"
+        members.reverse()
+        result = {"members": members, "flops": flops, "inversions": inversions, "problem": problem}
+        self.traced[key] = result
+        return result
+
+
+def nets_of_port(module, bit):
+    return bit if bit.split("[")[0] in module["ports"] else None
+
+
+def describe(members):
+    return f"{len(members)} elements" if members else "no flop"
+
+
+def port_width(module, port):
+    if port not in module["ports"]:
+        return 0
+    _, msb, lsb = module["ports"][port]
+    return 1 if msb is None else abs(msb - lsb) + 1
+
+
+# Compare the chains traced in a level's netlist with its chain list and
+# with the counts of the specification, and report each chain
+def check_chains(level, tracer, chains):
+    module = tracer.modules[level]
+    failures = 0
+
+    def fail(message):
+        nonlocal failures
+        failures += 1
+        print(f"FAIL {message}", flush=True)
+
+    count = port_width(module, "scan_out")
+    if port_width(module, "scan_in") != count:
+        fail(f"chains: {port_width(module, 'scan_in')} scan_in bits and {count} scan_out bits in {level}")
+    if not count == len(chains) == SPEC_CHAINS[level]:
+        fail(f"chains: {len(chains)} in the chain list, {count} in the netlist, {SPEC_CHAINS[level]} in the specification")
+
+    reached = set()
+    through = 0
+    for index in range(count):
+        traced = tracer.chain(level, index)
+        listed = chains.get(index)
+        flops = [name for name, inner in traced["members"] if inner is None]
+        blocks = [(name, inner) for name, inner in traced["members"] if inner is not None]
+        reached.update(flops)
+        through += bool(blocks)
+        if traced["problem"]:
+            fail(f"chain {index} from scan_in[{index}] to scan_out[{index}]: {traced['problem']}")
+        elif listed is None:
+            fail(f"chain {index} of {traced['flops']} flops, from scan_in[{index}] to scan_out[{index}], is not in the chain list")
+        elif "block" in listed:
+            if blocks != [(listed["block"], listed["block_chain"])] or flops:
+                fail(f"chain {index}: the list runs it through {listed['block']} chain {listed['block_chain']}, "
+                     f"the netlist through {blocks} and {len(flops)} flops of {level}")
+        elif [plain(member) for member in listed["members"]] != flops:
+            differ = next((position for position, (a, b) in enumerate(zip(map(plain, listed["members"]), flops)) if a != b),
+                          min(len(flops), len(listed["members"])))
+            fail(f"chain {index}: the list gives {len(listed['members'])} flops, the netlist {len(flops)}, "
+                 f"first different at position {differ}")
+        if not traced["problem"] and listed is not None:
+            listed["inversions"] = traced["inversions"]
+            listed["traced_flops"] = traced["flops"]
+    for index in sorted(set(chains) - set(range(count))):
+        fail(f"chain {index} of the chain list has no scan_out[{index}] in the netlist")
+    if level in SPEC_THROUGH and through != SPEC_THROUGH[level]:
+        fail(f"chains: {through} pass through the partitions, {SPEC_THROUGH[level]} in the specification")
+
+    # Every scan flop must sit on a chain
+    loose = sorted(name for name, (cell, _) in module["instances"].items()
+                   if tracer.kind(cell) == "flop" and name not in reached)
+    if loose:
+        fail(f"scan flops: {len(loose)} of {level} on no chain, first {loose[:3]}")
+    flop_count = sum(tracer.kind(cell) == "flop" for cell, _ in module["instances"].values())
+    say(f"{level}: traced {count} chains, {flop_count} scan flops of {level}, {len(loose)} on no chain, {failures} failures")
+    return failures
 
 
 # Open the scan input of the middle flop of one chain in a copy of the netlist
@@ -357,64 +590,72 @@ def break_chain(netlist, copy, chain):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a stitched netlist.")
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("level")
-    parser.add_argument("--stitched", default="build/scan/{level}", help="folder of a level's stitched netlist and chain list")
+    parser.add_argument("--netlist", default="build/{level}/netlist/final.v", help="netlist of each level")
+    parser.add_argument("--chains", default="build/{level}/stitch/chains.txt", help="chain list of each level")
     parser.add_argument("--out", default="build/scan", help="folder for the simulation of each level")
     parser.add_argument("--break-chain", type=int, help="open one flop's scan input in this chain")
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()
     start = time.time()
 
-    level_dir = options.stitched.format(level=options.level)
     out_dir = os.path.join(options.out, options.level, "shift_broken" if options.break_chain is not None else "shift")
     os.makedirs(out_dir, exist_ok=True)
-    chains = read_chains(os.path.join(level_dir, "chains.txt"))
-    netlist = os.path.join(level_dir, f"{options.level}.v")
-    modules, cells, instances = netlist_contents(netlist)
-
-    # Check that the chain list belongs to this netlist
-    # A writer may escape a plain name that holds a $, so a name is found with or without its backslash.
-    text = open(netlist).read()
-    for chain in chains.values():
-        for member in chain["members"][:1] + chain["members"][-1:]:
-            plain = member.replace("\\", "")
-            if not re.search(r"(?<=\s)\\?" + re.escape(plain) + r"\s*\(", text):
-                sys.exit(f"scan shift: {member} of chain {chain['index']} is not in {netlist}")
-
-    # Take each block's chain lengths and netlist from its own stitched run
-    netlists = [netlist]
-    block_chains = {}
-    for chain in chains.values():
-        if "block" in chain:
-            master = instances[chain["block"]]
-            if master not in block_chains:
-                block_dir = options.stitched.format(level=master)
-                block_chains[master] = read_chains(os.path.join(block_dir, "chains.txt"))
-                block_netlist = os.path.join(block_dir, f"{master}.v")
-                block_modules, block_cells, _ = netlist_contents(block_netlist)
-                modules |= block_modules
-                cells |= block_cells
-                netlists.append(block_netlist)
-            chain["length"] = block_chains[master][chain["block_chain"]]["length"]
-    cells -= modules
-    lengths = [chains[index]["length"] for index in range(len(chains))]
-    say(f"{options.level}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops")
+    for name in ("scan_chains.svh", "run.log"):
+        if os.path.exists(os.path.join(out_dir, name)):
+            os.remove(os.path.join(out_dir, name))
+    chains = read_chains(options.chains.format(level=options.level))
+    netlist = options.netlist.format(level=options.level)
+    say(f"{options.level}: {len(chains)} chains in {options.chains.format(level=options.level)}, netlist {netlist}")
 
     if options.break_chain is not None:
         broken = os.path.join(out_dir, f"{options.level}.v")
         victim = break_chain(netlist, broken, chains[options.break_chain])
-        netlists[0] = broken
+        netlist = broken
         say(f"opened the scan input of {victim} in chain {options.break_chain}")
 
-    # Write the cell models and the chain table
-    models, functional = write_models(cells, os.path.join(out_dir, "cells.sv"))
+    # Take each partition's netlist and chain list at the top
+    netlists = [netlist]
+    modules = read_netlist(netlist)
+    block_chains = {}
+    for name, (cell, _) in modules[options.level]["instances"].items():
+        if cell in PARTITIONS and cell not in block_chains:
+            block_chains[cell] = read_chains(options.chains.format(level=cell))
+            netlists.append(options.netlist.format(level=cell))
+            modules.update(read_netlist(netlists[-1]))
+            say(f"{cell}: {len(block_chains[cell])} chains, netlist {netlists[-1]}")
+    cells = set()
+    for module in modules.values():
+        cells |= {cell for cell, _ in module["instances"].values()}
+    cells -= set(modules)
+
+    # Write the cell models and trace every chain
+    models, functional, pins = write_models(cells, os.path.join(out_dir, "cells.sv"))
     say(f"{models} cell models, {functional} of them from Liberty, in {time.time() - start:.0f} s")
+    tracer = Tracer(modules, pins)
+    failures = 0
+    for block in sorted(block_chains):
+        failures += check_chains(block, tracer, block_chains[block])
+    failures += check_chains(options.level, tracer, chains)
+    if sorted(chains) != list(range(len(chains))) or len(chains) != port_width(modules[options.level], "scan_out"):
+        say("the chain list does not hold every chain of the netlist, so nothing is simulated")
+        say(f"FAIL after {time.time() - start:.0f} s")
+        return 1
+    for chain in chains.values():
+        if "block" in chain:
+            chain["length"] = block_chains[modules[options.level]["instances"][chain["block"]][0]][chain["block_chain"]]["length"]
+    lengths = [chains[index]["length"] for index in range(len(chains))]
+    inverted = [chains[index].get("inversions", lengths[index] % 2) for index in range(len(chains))]
+    say(f"{options.level}: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(inverted)} inverting, "
+        f"checked against the netlist in {time.time() - start:.0f} s")
+
     with open(os.path.join(out_dir, "scan_chains.svh"), "w") as file:
         file.write(f"localparam int CHAIN_COUNT = {len(lengths)};\n")
         file.write(f"localparam int LONGEST_CHAIN = {max(lengths)};\n")
         file.write(f"localparam int PATTERN_LENGTH = {max(lengths) + PATTERN_MARGIN};\n")
         file.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};\n")
+        file.write(f"localparam bit CHAIN_INVERTED [CHAIN_COUNT] = '{{{', '.join(map(str, inverted))}}};\n")
 
     # Build the simulator
     build_start = time.time()
@@ -450,7 +691,9 @@ def main():
     process.wait()
     say(f"{passed} of {len(chains)} chains passed")
     say(f"ran in {time.time() - run_start:.0f} s, {time.time() - start:.0f} s in all")
-    return 0 if process.returncode == 0 and verdict == "PASS" else 1
+    if failures:
+        say(f"FAIL: {failures} differences between the netlist, the chain list and the specification")
+    return 0 if process.returncode == 0 and verdict == "PASS" and failures == 0 else 1
 
 
 if __name__ == "__main__":

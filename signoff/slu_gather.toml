@@ -92,10 +92,10 @@ built = "build/handoff/base/slu_gather/*.lef"
 committed = "views/slu_gather/*.lib"
 built = "build/handoff/base/slu_gather/*.lib"
 
-# Scan shift, given the netlist of its bad-input target with one scan input of chain 3 open
+# Scan shift, given the final netlist of its bad-input target with one scan input of chain 3 open
 [[fault]]
 name = "scan_shift_open_chain"
-build = "make scan-shift-bad -o build/slu_gather/stitch/slu_gather.odb && cp build/scan/slu_gather/shift_broken/slu_gather.v build/slu_gather/stitch/slu_gather.v"
-command = "make scan-shift SCAN_LEVELS=slu_gather -o build/slu_gather/stitch/slu_gather.odb"
+build = "make scan-shift-bad -o build/slu_gather/netlist/final.v -o build/slu_gather/finish/slu_gather.def -o build/slu_gather/stitch/slu_gather.odb && cp build/scan/slu_gather/shift_broken/slu_gather.v build/slu_gather/netlist/final.v"
+command = "make scan-shift SCAN_LEVELS=slu_gather -o build/slu_gather/netlist/final.v -o build/slu_gather/finish/slu_gather.def -o build/slu_gather/stitch/slu_gather.odb"
 says = "FAIL chain 3"
-needs = ["build/slu_gather/stitch/slu_gather.v"]
+needs = ["build/slu_gather/netlist/final.v", "build/slu_gather/finish/slu_gather.def", "build/slu_gather/stitch/chains.txt"]

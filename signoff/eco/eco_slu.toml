@@ -128,3 +128,19 @@ reason = "held from the configuration toggle's change until its acknowledge retu
 scheme = "qualified"
 from = ["u_core_registers.response_data"]
 reason = "held from the acknowledge toggle's change until the next request, and taken in the APB domain only after the synchronized acknowledge has changed"
+
+# The IR sum of the late change on the sample reports within the limits, with the changed lane's drop raised on VDD
+[[fault]]
+name = "ir_sum_eco_over"
+build = "make ir-sum-eco-bad && cp build/checks/bad/ir_eco/slu_lane/report.json tests/cases/ir_sum/slu_lane/report.json"
+command = "make ir-sum-eco IR_REPORTS='tests/cases/ir_sum/{level}/report.json' ECO_IR_REPORTS='tests/cases/ir_sum/{level}/report.json'"
+says = "ir_sum: FAIL"
+
+# Flat timing of the late change without the changed lane's parasitics, from the sign-off run or the flow. The
+# copy holds no sign-off run, so the clean copy is timed on the flow's extraction.
+[[fault]]
+name = "flat_timing_eco_no_parasitics"
+build = "make flat-timing-eco-bad && rm -f build/signoff/eco_slu_lane/parasitics/SS.spef build/signoff/eco_slu_lane/parasitics/FF.spef build/eco/slu_lane/finish/slu_lane.spef"
+command = "make flat-timing-eco"
+says = "FAIL sources: no SPEF for slu_lane"
+needs = ["build/eco/slu_lane/finish/slu_lane.def", "build/slu_gather/finish/slu_gather.def", "build/slu/finish/slu.def", "build/eco/slu_lane/finish/slu_lane.spef", "build/slu_gather/finish/slu_gather.spef", "build/slu/finish/slu.spef"]

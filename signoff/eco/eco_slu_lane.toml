@@ -98,3 +98,55 @@ built = "build/handoff/eco/slu_lane/*.lef"
 [[rebuilt]]
 committed = "views/eco/slu_lane/*.lib"
 built = "build/handoff/eco/slu_lane/*.lib"
+
+# Own checks of the late change. The make options -o keep the layout stages and netlists that the checks depend
+# on from being rebuilt in the copy.
+[[fault]]
+name = "eco_budget_turned_cells"
+build = "make eco-budget-bad -o build/slu_lane/finish/slu_lane.def -o build/eco/slu_lane/finish/slu_lane.def && cp build/eco/budget_check/slu_lane.def build/eco/slu_lane/finish/slu_lane.def"
+command = "make eco-budget -o build/slu_lane/finish/slu_lane.def -o build/eco/slu_lane/finish/slu_lane.def"
+says = "FAIL eco_budget"
+needs = ["build/slu_lane/finish/slu_lane.def", "build/eco/slu_lane/finish/slu_lane.def"]
+
+# The copy holds no sign-off parasitics, so the check is pointed at the flow's own extraction
+[[fault]]
+name = "clock_slew_eco_weak_tree"
+build = "make clock-slew-eco-bad SIGNOFF_RUN=build/checks/no_run/%s && cp build/checks/bad/eco/slew/slu_lane.def build/eco/slu_lane/finish/slu_lane.def"
+command = "make clock-slew-eco SIGNOFF_RUN=build/checks/no_run/%s"
+says = "FAIL clock_slew/func/SS"
+needs = ["build/eco/slu_lane/finish/slu_lane.def", "build/eco/slu_lane/finish/slu_lane.spef"]
+
+[[fault]]
+name = "eco_scan_shift_open_chain"
+build = "make eco-scan-shift-bad -o build/eco/slu_lane/netlist/final.v -o build/eco/slu_lane/finish/slu_lane.def && cp build/eco/scan/slu_lane/shift_broken/slu_lane.v build/eco/slu_lane/netlist/final.v"
+command = "make eco-scan-shift -o build/eco/slu_lane/netlist/final.v -o build/eco/slu_lane/finish/slu_lane.def"
+says = "FAIL chain 2"
+needs = ["build/eco/slu_lane/netlist/final.v", "build/eco/slu_lane/finish/chains.txt", "build/eco/slu_lane/finish/slu_lane.def"]
+
+[[fault]]
+name = "equivalence_eco_swapped_gate"
+build = "make equivalence-eco-bad -o build/eco/slu_lane/netlist/final.v -o build/eco/slu_lane/synth/synth.v && cp build/eco/equivalence_bad/slu_lane/netlist/final.v build/eco/slu_lane/netlist/final.v"
+command = "make equivalence-eco -o build/eco/slu_lane/netlist/final.v -o build/eco/slu_lane/synth/synth.v"
+says = "equivalence: slu_lane exit 1"
+needs = ["build/eco/slu_lane/netlist/final.v", "build/eco/slu_lane/synth/synth.v", "build/eco/slu_lane/synth/stages/adders.v", "build/eco/slu_lane/synth/stages/cells.v", "build/eco/slu_lane/synth/stages/clean.v", "build/eco/slu_lane/synth/stages/filled.v", "build/eco/slu_lane/synth/stages/gathered.v", "build/eco/slu_lane/synth/stages/mapped.v", "build/eco/slu_lane/synth/stages/merged.v", "build/eco/slu_lane/synth/stages/sized.v", "build/eco/slu_lane/synth/stages/sums.v", "build/eco/slu_lane/synth/stages/swept.v", "build/eco/slu_lane/synth/stages/tidied.v"]
+
+[[fault]]
+name = "check_targets_eco_slvt"
+build = "make check-targets-eco-bad && cp build/checks/bad/eco/slu_lane.def build/eco/slu_lane/finish/slu_lane.def"
+command = "make check-targets-eco"
+says = "FAIL slvt_slu_lane"
+needs = ["build/eco/slu_lane/finish/slu_lane.def", "build/slu_lane/scan_swap/slu_lane.def"]
+
+[[fault]]
+name = "clock_report_eco_weak_tree"
+build = "make clock-report-eco-bad && cp build/checks/bad/eco/clock/slu_lane.def build/eco/slu_lane/finish/slu_lane.def"
+command = "make clock-report-eco-slu_lane-func"
+says = "FAIL clock_pin_slew"
+needs = ["build/eco/slu_lane/finish/slu_lane.def", "build/eco/slu_lane/finish/slu_lane.spef"]
+
+[[fault]]
+name = "xprop_eco_unreset_refusal"
+build = "make xprop-eco-bad -o build/eco/slu_lane/netlist/final.v -o build/slu_lane/netlist/final.v -o build/slu/netlist/final.v -o build/slu_gather/netlist/final.v && cp build/xprop/eco/bad/slu_lane.v build/eco/slu_lane/netlist/final.v"
+command = "make xprop-eco-slu_lane-final -o build/eco/slu_lane/netlist/final.v -o build/slu_lane/netlist/final.v -o build/slu/netlist/final.v -o build/slu_gather/netlist/final.v"
+says = "xprop: u_bank0.refusal_q[0] is unknown"
+needs = ["build/eco/slu_lane/netlist/final.v", "build/slu_lane/netlist/final.v", "build/slu/netlist/final.v", "build/slu_gather/netlist/final.v"]

@@ -44,7 +44,8 @@ module scan_shift_tb;
 
   // Shift, with inputs driven and outputs sampled while the clock is low.
   // Before rising edge n a chain of length L shows the bit that went in
-  // before edge n - L, inverted where L is odd, since each flop gives QN.
+  // before edge n - L, inverted where the chain holds an odd number of
+  // inversions (each flop gives QN, and repair may add inverters).
   initial begin
     automatic int failed = 0;
     $display("scan shift: %0d chains, longest %0d flops, pattern of %0d bits, %0d cycles",
@@ -53,7 +54,7 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         automatic int position = cycle - CHAIN_LENGTH[chain];
         if (position >= 0 && position < PATTERN_LENGTH) begin
-          automatic logic expected = pattern[chain][position] ^ CHAIN_LENGTH[chain][0];
+          automatic logic expected = pattern[chain][position] ^ CHAIN_INVERTED[chain];
           compared[chain]++;
           if (scan_out[chain] !== expected) begin
             wrong[chain]++;
