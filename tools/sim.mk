@@ -24,6 +24,9 @@ BENCH_RTL = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/gather/*.sv rtl/
 BENCH_FILES = $(BENCH_RTL) tb/slu_tb_cells.sv tb/slu_tb_pkg.sv tb/slu_tb_axi_memory.sv tb/slu_tb_kernel.sv \
   tb/slu_tb_apb.sv tb/slu_tb.sv
 
+# Scan shift through the routed netlists, in four states from time zero
+SCAN_SIMULATOR = $(POPPY) sim --timescale 1ns/1ps -nospecify --seed 1 --threads $(SCAN_JOBS) --build-threads $(SCAN_JOBS)
+
 .PHONY: bench-sim bench-depth
 
 # Run the bench with every lane at another staging depth (make bench-depth BENCH_DEPTH=4)
