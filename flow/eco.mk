@@ -115,7 +115,7 @@ eco-budget-bad: build/slu_lane/finish/slu_lane.def $(ECO_LANE)/finish/slu_lane.d
 ECO_SCAN_CHAINS = $(ECO_LANE)/finish/chains.txt
 ECO_BROKEN_CHAIN = 2
 eco_scan_shift = python3 scripts/scan_shift.py slu_lane --netlist $(ECO_LANE)/netlist/final.v --chains $(ECO_SCAN_CHAINS) \
-  --out $(ECO_BUILD)/scan
+  --out $(ECO_BUILD)/scan --simulator '$(SCAN_SIMULATOR)'
 
 eco-scan-shift: $(ECO_LANE)/netlist/final.v $(ECO_LANE)/finish/slu_lane.def scripts/scan_shift.py tests/scan/scan_shift_tb.sv
 	@test -s $(ECO_SCAN_CHAINS) || { echo "scan shift: no chain list $(ECO_SCAN_CHAINS)"; exit 1; }

@@ -25,7 +25,7 @@ scan_inputs = $(subst {level},$(1),$(SCAN_NETLIST) $(SCAN_CHAINS))
 $(foreach level,$(SCAN_LEVELS),$(eval SCAN_INPUTS_$(level) = $(call scan_inputs,$(level))))
 SCAN_INPUTS_slu = $(foreach level,$(SCAN_LEVELS),$(call scan_inputs,$(level)))
 scan_shift = $(call cores,$(SCAN_JOBS)) python3 scripts/scan_shift.py $(1) --netlist '$(SCAN_NETLIST)' --out $(SCAN_BUILD) \
-  --jobs $(SCAN_JOBS)
+  --simulator '$(SCAN_SIMULATOR)'
 
 .PHONY: scan-stitch scan-shift scan-shift-bad $(addprefix scan-shift-,$(SCAN_LEVELS))
 

@@ -114,13 +114,18 @@ It then checks every ``scan_out``, chain by chain, against the pattern delayed b
 expected inverted where the trace counts an odd number of inversions, since every flop gives ``QN`` and repair may
 add inverters. No routed chain holds an inverter, so the parity is that of the length.
 
-==========  ======  ======  ===========  =============  =======  =======  ======
-Level       Chains  Flops   Cycles       Bits compared  Build s  Total s  Result
-==========  ======  ======  ===========  =============  =======  =======  ======
-slu_lane    8       10,575  2,708        1,386 a chain  28       33       pass
-slu_gather  8       7,425   1,922        993 a chain    23       28       pass
-slu         48      19,527  5,624        2,844 a chain  180      195      pass
-==========  ======  ======  ===========  =============  =======  =======  ======
+==========  ======  ======  ===========  =============  ===========  =======  ======
+Level       Chains  Flops   Cycles       Bits compared  Simulated s  Total s  Result
+==========  ======  ======  ===========  =============  ===========  =======  ======
+slu_lane    8       10,575  2,708        1,386 a chain  1            4        pass
+slu_gather  8       7,425   1,922        993 a chain    1            5        pass
+slu         48      19,527  5,624        2,844 a chain  8            15       pass
+==========  ======  ======  ===========  =============  ===========  =======  ======
+
+The simulator compiles and runs the testbench in one step, in four states from time zero, so a flop that the
+pattern has not yet reached reads unknown and any unknown that reaches a ``scan_out`` after the chain's length
+fails the compare. The command comes from ``SCAN_SIMULATOR`` in the tools' make include. The first routed runs
+above used an open simulator with a random start state and took 28, 23 and 180 s to build.
 
 The trace takes 4 s in a partition and 7 s at the top, most of it in reading the Liberty files.
 
@@ -150,20 +155,21 @@ Run times
 ---------
 
 The times are for ``make scan-shift scan-shift-bad`` on four threads, on a machine shared with other runs, so
-they vary by some 10%. The stitched netlists were simulated before, and the routed ones after. The broken chain
-on the stitched netlist was not timed again and is taken from the earlier run, and the stitched whole run adds it
-to the 3 min 57 s of the shift itself.
+they vary by some 10%. The stitched netlists were simulated before, and the routed ones after, first in an open
+simulator that builds a binary and then in the team's simulator. The broken chain on the stitched netlist was not
+timed again and is taken from the earlier run, and the stitched whole run adds it to the 3 min 57 s of the shift
+itself.
 
-====================  ===============  ================
-Step                  Stitched         Routed
-====================  ===============  ================
-slu_lane              31 s             33 s
-slu_gather            28 s             28 s
-slu                   176 s            195 s
-broken chain          30 s             32 s
-chain list short                       5 s
-whole run             4 min 27 s       5 min 4 s
-====================  ===============  ================
+====================  ===============  ================  ================
+Step                  Stitched         Routed, built     Routed
+====================  ===============  ================  ================
+slu_lane              31 s             33 s              4 s
+slu_gather            28 s             28 s              5 s
+slu                   176 s            195 s             15 s
+broken chain          30 s             32 s              5 s
+chain list short                       5 s               4 s
+whole run             4 min 27 s       5 min 4 s         36 s
+====================  ===============  ================  ================
 
 The routed run includes the writing of the gather partition's and the top's routed netlists, which
 ``equivalence-routed`` also needs.

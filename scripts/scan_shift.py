@@ -7,7 +7,7 @@ import gzip
 import itertools
 import os
 import re
-import shutil
+import shlex
 import subprocess
 import sys
 import time
@@ -596,9 +596,11 @@ def main():
     parser.add_argument("--chains", default="build/{level}/stitch/chains.txt", help="chain list of each level")
     parser.add_argument("--out", default="build/scan", help="folder for the simulation of each level")
     parser.add_argument("--break-chain", type=int, help="open one flop's scan input in this chain")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs the testbench")
     options = parser.parse_args()
     start = time.time()
+    if not shlex.split(options.simulator):
+        sys.exit("scan shift: no simulator command given")
 
     out_dir = os.path.join(options.out, options.level, "shift_broken" if options.break_chain is not None else "shift")
     os.makedirs(out_dir, exist_ok=True)
@@ -657,27 +659,17 @@ def main():
         file.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{', '.join(map(str, lengths))}}};\n")
         file.write(f"localparam bit CHAIN_INVERTED [CHAIN_COUNT] = '{{{', '.join(map(str, inverted))}}};\n")
 
-    # Build the simulator
-    build_start = time.time()
-    objects = os.path.join(out_dir, "obj")
-    shutil.rmtree(objects, ignore_errors=True)
-    command = ["verilator", "--binary", "--timing", "-j", str(options.jobs), "--top-module", "scan_shift_tb",
-               "--flatten", "--timescale", "1ns/1ps", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
-               f"+define+SCAN_DUT={options.level}", f"-I{out_dir}", "--Mdir", objects, "-o", "scan_shift",
-               os.path.join(out_dir, "cells.sv"), *netlists, TESTBENCH]
-    if any(chain["clock"] == "pclk" for chain in chains.values()):
-        command.insert(1, "+define+SCAN_PCLK")
-    say(f"building the simulator from {len(netlists)} netlists")
-    with open(os.path.join(out_dir, "build.log"), "w") as log:
-        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
-            say(f"the simulator build failed, see {out_dir}/build.log")
-            return 1
-    say(f"built in {time.time() - build_start:.0f} s")
-
-    # Run and pass on its progress
+    # Compile and run in the simulator, passing on its progress
     run_start = time.time()
-    process = subprocess.Popen([os.path.join(objects, "scan_shift"), "+verilator+rand+reset+2", "+verilator+seed+1"],
-                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    command = shlex.split(options.simulator) + [f"+define+SCAN_DUT={options.level}", f"-I{out_dir}",
+                                                os.path.join(out_dir, "cells.sv"), *netlists, TESTBENCH,
+                                                "--top-module", "scan_shift_tb"]
+    if any(chain["clock"] == "pclk" for chain in chains.values()):
+        command.insert(len(shlex.split(options.simulator)), "+define+SCAN_PCLK")
+    say(f"simulating {len(netlists)} netlists")
+    with open(os.path.join(out_dir, "command.txt"), "w") as file:
+        file.write(shlex.join(command) + "\n")
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     verdict = None
     passed = 0
     with open(os.path.join(out_dir, "run.log"), "w") as log:
@@ -690,7 +682,7 @@ def main():
                 verdict = line.split()[2].rstrip(":")
     process.wait()
     say(f"{passed} of {len(chains)} chains passed")
-    say(f"ran in {time.time() - run_start:.0f} s, {time.time() - start:.0f} s in all")
+    say(f"simulator exit {process.returncode}, ran in {time.time() - run_start:.0f} s, {time.time() - start:.0f} s in all")
     if failures:
         say(f"FAIL: {failures} differences between the netlist, the chain list and the specification")
     return 0 if process.returncode == 0 and verdict == "PASS" and failures == 0 else 1
