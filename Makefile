@@ -116,8 +116,9 @@ $(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/place/$(level).d
 $(addprefix early-,$(LEVELS)): early-%:
 	$(call signoff_level,$*,early,--early build/$*/place/$*.def)
 
-# Rebuild every level to GDS, make the late change on the lane and write the hand-off views that the runs compare
-# with the committed ones, then run the whole sign-off of every level, and the own checks of both revisions
+# Rebuild every level to GDS with its routed netlist, make the late change on the lane and write the hand-off views
+# that the runs compare with the committed ones, then run the whole sign-off of every level, and the own checks of
+# both revisions. The faults of the whole runs plant their bad inputs in copies of these files.
 # The partitions of both revisions run side by side, and then the two tops side by side, since each top's check of
 # the levels reads its partitions' runs. A level's miss does not stop the others, but fails the target at the end.
 # Each run's log is build/signoff/NAME.log, and its summary is printed when the group ends.
@@ -165,7 +166,7 @@ signoff-checks:
 	@$(MAKE) --no-print-directory --keep-going -j $(SIGNOFF_CHECK_JOBS) --output-sync=target $(SIGNOFF_CHECKS)
 
 signoff:
-	@$(MAKE) synth finish abstract pictures bump-sources
+	@$(MAKE) synth finish abstract pictures bump-sources netlists
 	@$(MAKE) eco
 	@$(MAKE) handoff
 	@status=0; \
@@ -238,6 +239,10 @@ build/$(1)/netlist/final.v: build/$(1)/netlist/inputs.sha256
 	  openroad -no_splash -exit scripts/write_netlist.tcl > $$(@D)/write.log 2>&1 || { tail -n 20 $$(@D)/write.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call netlist_rule,$(level))))
+
+# Write every level's routed netlist, which the own checks and their faults read
+.PHONY: netlists
+netlists: $(foreach level,$(LEVELS),build/$(level)/netlist/final.v)
 
 # Each level's proof runs in a folder of its own, beside the proof of its synthesized netlist
 equivalence-routed: $(addprefix equivalence-routed-,$(LEVELS))
