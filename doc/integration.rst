@@ -514,11 +514,13 @@ way, because they share pins, outline, supply pins and budgets.
    * - ``make handoff``
      - both revisions
    * - ``make views``
-     - the committed partition views, from the base revision's hand-off
+     - the committed partition views, from the base revision's hand-off, and
+       the changed lane's under ``views/eco/``
    * - ``make signoff``
-     - every level rebuilt and the late change made, the whole sign-off of the
-       three base levels, the changed lane and the ECO top, then the project's
-       own checks of both revisions
+     - every level rebuilt with its routed netlist, the late change made and
+       the hand-off views written, the whole sign-off of the three base
+       levels and of the late change's lane, gather partition and top, then
+       the project's own checks of both revisions
 
 ``ECO_BUILD`` (``build/eco`` by default) and ``ECO_LANE_STAGE`` (``finish``)
 name another folder or stage for the changed lane. The changed lane's GDS,
@@ -551,27 +553,32 @@ written under ``ECO_BUILD``.
      - +3.2 ps
    * - ``slu_lane``, late change
      - ``eco-7``
-     - pass (29 checks)
+     - pass (31 checks)
      - +13.5 ps
      - +0.8 ps
+   * - ``slu_gather``, late change
+     - ``finish-16``
+     - pass (30 checks)
+     - +15.9 ps
+     - +2.7 ps
    * - ``slu``, late change
      - ``finish-23`` with ``eco-7``
-     - pass (30 checks)
+     - pass (31 checks)
      - +3.0 ps
      - +3.2 ps
 
-The runs are those of one ``make signoff`` from a clean checkout of commit
-``6365277``, with its build folder a copy of the filled build cache, which ran
-the three partition runs side by side and then the two tops side by side, on
-the same GDS of the lane and the gather partition. The
+The runs are those of ``make signoff`` at commit ``c5a71c6``, in a clean
+clone whose build folder a ``make signoff`` at ``cffcca2`` had filled from
+empty, which ran the four partition runs side by side and then the two tops
+side by side, on the same GDS of the lane and the gather partition. The
 late change's top meets setup with the base top's own worst path, the AXI ready
 input into the gather partition, because the base top's setup repair reserves
 margin on its paths through the lanes (run record on the top's clock plan,
 section Setup reserved for the late change). The run record Sign-off of the
 final layouts gives every verdict, the own checks and the release runs.
 
-The ECO revision passes the whole sign-off and the release runs at every level,
-and its own checks pass, but it is not signed off in full. Its lane fills at
+The ECO revision passes the whole sign-off at every level, its lane and top the
+release runs too, and its own checks pass, but it is not signed off in full. Its lane fills at
 1.80 words per cycle (0.90 beats per cycle) at ``STAGE_DEPTH`` 31 while kernel
 reads collide in every cycle, against the required 2 (Open items).
 

@@ -135,3 +135,17 @@ release-23,slu,release,0.0030,,0.0032,,0,82199,13633.6,signoff run signoff/slu.t
 handoff-23,slu,handoff,,,,,,,,make handoff from the clean clone at 6365277 (39 files in each revision)
 ci-3,slu,ci,,,,,,,,.ci/run on a fresh clone of dc69a8a with an empty home and build folder on finish-23 (every landing check passes in 15 min 57 s; idle machine)
 ci-4,slu,ci,0.0076,0.000,0.0038,,,82199,13633.6,.ci/run on a fresh clone of 0d7209b with an empty build folder (finish DEFs of all three levels byte for byte those of make signoff's cache at 6365277; every landing check passes in 16 min 22 s)
+ci-5,slu,ci,0.0076,0.000,0.0038,,,82199,13633.6,.ci/run on a fresh clone of cffcca2 with an empty build folder (coverage at every level; four-state check and scan shift on final netlists; every landing check passes in 16 min 27 s)
+overlap-1,slu,bench,,,,,,,,make overlap-rate at caad893 (overlapping strided records: 1.78 to 6.50 record words per cycle at one beat per cycle)
+empty-23a,slu_lane,signoff,0.0285,,0.0020,,0,30131,5884.3,make signoff from an empty build folder at cffcca2 (SIGNOFF OPEN on mutants; 29 checks pass)
+empty-23a,slu_gather,signoff,0.0159,,0.0027,,0,27624,4664.1,make signoff from an empty build folder at cffcca2 (SIGNOFF FAIL on faults: scan_shift_open_chain found no routed netlist in its clean copy)
+empty-23a,slu_lane,signoff,0.0135,,0.0008,,0,30310,5904.9,make signoff from an empty build folder at cffcca2 on eco-7 (SIGNOFF FAIL on faults: xprop_eco_unreset_refusal found no routed netlist in its clean copy)
+empty-23a,slu_gather,signoff,0.0159,,0.0027,,0,27624,4664.1,make signoff from an empty build folder at cffcca2 with the late change's configuration (SIGNOFF PASS; 30 checks pass); the tops were stopped
+empty-23,slu_lane,signoff,0.0285,,0.0020,,0,30131,5884.3,make signoff at c5a71c6 on the layouts rebuilt at cffcca2 (SIGNOFF OPEN on mutants; 29 checks pass)
+empty-23,slu_gather,signoff,0.0159,,0.0027,,0,27624,4664.1,make signoff at c5a71c6 on the layouts rebuilt at cffcca2 (SIGNOFF PASS; 30 checks pass)
+empty-23,slu_lane,signoff,0.0135,,0.0008,,0,30310,5904.9,make signoff at c5a71c6 on the layouts rebuilt at cffcca2 on eco-7 (SIGNOFF PASS; 31 checks pass)
+empty-23,slu_gather,signoff,0.0159,,0.0027,,0,27624,4664.1,make signoff at c5a71c6 on the layouts rebuilt at cffcca2 with the late change's configuration (SIGNOFF PASS; 30 checks pass)
+empty-23,slu,signoff,0.0030,,0.0032,,0,82199,13633.6,make signoff at c5a71c6 on finish-23 (SIGNOFF OPEN on levels alone; 29 checks pass)
+empty-23,slu,signoff,0.0030,,0.0032,,0,82199,13633.6,make signoff at c5a71c6 on finish-23 with eco-7 (SIGNOFF PASS; 31 checks pass)
+checks-24,slu,checks,0.0127,,0.0020,,,,,make signoff at c5a71c6: own checks of both revisions (all pass; flat timing +12.68/+1.97 ps base and +11.65/+0.75 ps late change)
+ci-6,slu,ci,0.0076,0.000,0.0038,,,82199,13633.6,.ci/run on a fresh clone of c5a71c6 with an empty build folder (every landing check passes in 18 min 45 s; make signoff's own checks ran beside it)

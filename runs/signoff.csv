@@ -8,6 +8,7 @@ eco_slu,bench_parity_swap_after_last_beat_8_word,45
 eco_slu,bench_parity_swap_after_last_beat_8_word_reads_on,105
 eco_slu,bench_strided_beats_per_cycle,1
 eco_slu,cell_area_um2,13633.6
+eco_slu,cells_added_or_moved,0
 eco_slu,core_area_um2,120179
 eco_slu,die_area_um2,120940
 eco_slu,excepted_endpoints,216
@@ -15,11 +16,32 @@ eco_slu,exceptions,7
 eco_slu,hold_slack_ns,0.003234
 eco_slu,max_delays_ns,0.7407
 eco_slu,period_ns,0.7407
-eco_slu,power_mw,313.189
+eco_slu,power_mw,313.314
 eco_slu,setup_slack_ns,0.00304
 eco_slu,synth_cells,44324
 eco_slu,timed_endpoints,83684
 eco_slu,wire_length_um,680542
+eco_slu_gather,bench_colliding_fill_beats_per_cycle,1
+eco_slu_gather,bench_colliding_kernel_stall_cycles,215
+eco_slu_gather,bench_gather_requests_per_cycle,1
+eco_slu_gather,bench_kernel_reads_per_cycle,1
+eco_slu_gather,bench_parity_swap_after_last_beat_2_word,43
+eco_slu_gather,bench_parity_swap_after_last_beat_8_word,45
+eco_slu_gather,bench_parity_swap_after_last_beat_8_word_reads_on,105
+eco_slu_gather,bench_strided_beats_per_cycle,1
+eco_slu_gather,cell_area_um2,4664.1
+eco_slu_gather,cells_added_or_moved,0
+eco_slu_gather,core_area_um2,10002
+eco_slu_gather,die_area_um2,10265.2
+eco_slu_gather,excepted_endpoints,0
+eco_slu_gather,exceptions,1
+eco_slu_gather,hold_slack_ns,0.00273
+eco_slu_gather,period_ns,0.7407
+eco_slu_gather,power_mw,89.1307
+eco_slu_gather,setup_slack_ns,0.015892
+eco_slu_gather,synth_cells,18210
+eco_slu_gather,timed_endpoints,32585
+eco_slu_gather,wire_length_um,203188
 eco_slu_lane,bench_colliding_fill_beats_per_cycle,1
 eco_slu_lane,bench_colliding_kernel_stall_cycles,215
 eco_slu_lane,bench_gather_requests_per_cycle,1
@@ -54,7 +76,7 @@ slu,exceptions,7
 slu,hold_slack_ns,0.003234
 slu,max_delays_ns,0.7407
 slu,period_ns,0.7407
-slu,power_mw,309.763
+slu,power_mw,309.887
 slu,setup_slack_ns,0.00304
 slu,synth_cells,44324
 slu,timed_endpoints,83684

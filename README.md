@@ -25,50 +25,50 @@ Release 1.0 holds two revisions of the unit, built from one tree.
   top stay as built, and the ECO top is the base top with the ECO lane's views.
 
 **The base revision is not signed off.** The lane's run stays open on its mutant score, and the top's check of
-its partitions' runs with it. **The ECO revision is not signed off in full.** Its lane, the gather partition and
-its top pass the whole sign-off and the release runs (`signoff run --release`), and its own checks pass, but its
-lane misses the required fill rate when kernel reads collide in every cycle: 1.80 words per cycle (0.90 beats
-per cycle) at `STAGE_DEPTH` 31, against 2 ([design review](doc/design_review.rst), section Review of the late
-change, finding 1). The base revision's own checks pass too. The open items are listed under Open below
-and in [signoff/pending](signoff/pending), where the fill rate stands as `eco_fill_rate`.
+its partitions' runs with it. **The ECO revision is not signed off in full.** Its lane, its gather partition and
+its top pass the whole sign-off, and its own checks pass, but its lane misses the required fill rate when kernel
+reads collide in every cycle: 1.80 words per cycle (0.90 beats per cycle) at `STAGE_DEPTH` 31, against 2
+([design review](doc/design_review.rst), section Review of the late change, finding 1). The base revision's own
+checks pass too. The open items are listed under Open below and in [signoff/pending](signoff/pending), where the
+fill rate stands as `eco_fill_rate`.
 
 ## Status
 
 The final layouts are the lane and the gather partition of run `finish-16`, the top of run `finish-23` and the
-ECO lane of stage `eco-7`. Every figure below is from one `make signoff` from a clean clone of commit `6365277`
-(2 h 25 min), which ran the whole sign-off of all five levels with `--record` and then the project's own checks of
-both revisions, and the release runs from a clean clone of commit `f2f3498`, which adds those runs' records. The
-clone's build folder was a copy of the filled build cache, so `make signoff` redid no layout stage. CI on a fresh
-clone of commit `0d7209b`, from an empty build folder, rebuilt the layouts and wrote finish DEFs of all three
-levels byte for byte equal to those of that cache. The run record
-[Sign-off of the final layouts](runs/signoff_final.rst) gives the verdicts, report lines, own checks, release
-runs and that comparison, the run record [Hold into the partitions](runs/partition_hold.rst) the last change to
-the top, and [runs/signoff.csv](runs/signoff.csv) the recorded figures. Figures at the SRAM macros rest on the
-kit's typical-only models, so their timing and power are estimates.
+ECO lane of stage `eco-7`. Every figure below is from `make signoff` at commit `c5a71c6` (2 h 47 min), which ran
+the whole sign-off of all six levels with `--record` and then the project's own checks of both revisions. It ran
+in a clean clone whose build folder a first `make signoff` at `cffcca2` had filled from empty: that run laid out
+every level again, byte for byte as before, made the late change and wrote the hand-off views, and then stopped on
+two own checks that found no routed netlist in their fault copies, which `c5a71c6` fixes. The release runs are those of
+commit `f2f3498`, on the same layouts, and the late change's gather partition, whose configuration is newer, has
+had no release run. The run record [Sign-off of the final layouts](runs/signoff_final.rst) gives the verdicts,
+report lines, own checks and release runs, the run record [Hold into the partitions](runs/partition_hold.rst) the
+last change to the top, and [runs/signoff.csv](runs/signoff.csv) the recorded figures. Figures at the SRAM macros
+rest on the kit's typical-only models, so their timing and power are estimates.
 
-| Target | Specification | Lane | Gather | Top | ECO lane | ECO top |
-|---|---|---|---|---|---|---|
-| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +28.5 ps | +15.9 ps | +3.0 ps | +13.5 ps | +3.0 ps |
-| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +3.2 ps | +0.8 ps | +3.2 ps |
-| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 24.0 ps | 31.0 ps | 24.0 ps |
-| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 12.4 ps | 14.7 ps | 12.4 ps |
-| Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.44% | 0.73% | 1.40% | 0.50% | 1.40% |
-| Power, workload | - | 49.6 mW | 89.0 mW | 309.8 mW | 50.3 mW | 313.2 mW |
-| Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 100.0% | 100.0% / 100.0% |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 29 / 20 | 28 / 19 |
-| Cells added or moved by the change | at most 300 | - | - | - | 296 | - |
-| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 82,199 (230,347 in all) | 30,310 (x4) | 82,199 (231,063 in all) |
-| Strided fill rate | one 512-bit beat per cycle | 1.00 beats per cycle | 1.00 | 1.00 | 1.00 | 1.00 |
-| Indexed gather request rate | one request per cycle | 1.00 requests per cycle | 1.00 | 1.00 | 1.00 | 1.00 |
-| Kernel read rate | one 256-bit read per lane per cycle | 1.00 reads per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 |
-| Lane read latency | at most 4 cycles | 4 cycles, no figure recorded | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
-| SLVT share | at most 28% of cells | 0.30% | 2.99% | 8.09% (3.40% over all levels) | 0.7% (`eco-7`, `75f78a0`) | not measured |
-| Utilization before the clock tree and repair | lane 62%, gather 64% | 62.12% | 63.46% | - | not measured | - |
-| Channels between partitions | at most 10 um | - | - | 9.822 um, widest of 5 | - | not measured |
-| Layout | - | `finish-16` | `finish-16` | `finish-23` | `eco-7` | `finish-23` with `eco-7` |
-| Whole run (`6365277`) | SIGNOFF PASS | OPEN | PASS | OPEN | PASS | PASS |
-| Release run (`f2f3498`) | SIGNOFF PASS | FAIL | PASS | FAIL | PASS | PASS |
+| Target | Specification | Lane | Gather | Top | ECO gather | ECO lane | ECO top |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +28.5 ps | +15.9 ps | +3.0 ps | +15.9 ps | +13.5 ps | +3.0 ps |
+| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +3.2 ps | +2.7 ps | +0.8 ps | +3.2 ps |
+| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 24.0 ps | 28.9 ps | 31.0 ps | 24.0 ps |
+| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 12.4 ps | 9.9 ps | 14.7 ps | 12.4 ps |
+| Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.44% | 0.73% | 1.40% | 0.73% | 0.50% | 1.40% |
+| Power, workload | - | 49.6 mW | 89.0 mW | 309.9 mW | 89.1 mW | 50.3 mW | 313.3 mW |
+| Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 100.0% | 100.0% / 100.0% | 100.0% / 100.0% |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 26 / 17 | 29 / 20 | 28 / 19 |
+| Cells added or moved by the change | at most 300 | - | - | - | 0 | 296 | - |
+| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 82,199 (230,347 in all) | 27,624 | 30,310 (x4) | 82,199 (231,063 in all) |
+| Strided fill rate | one 512-bit beat per cycle | 1.00 beats per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
+| Indexed gather request rate | one request per cycle | 1.00 requests per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
+| Kernel read rate | one 256-bit read per lane per cycle | 1.00 reads per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
+| Lane read latency | at most 4 cycles | 4 cycles, no figure recorded | 4 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
+| SLVT share | at most 28% of cells | 0.30% | 2.99% | 8.09% (3.40% over all levels) | 2.99% | 0.69% | 8.09%, the base top's cells |
+| Utilization before the clock tree and repair | lane 62%, gather 64% | 62.12% | 63.46% | - | 63.46% | 62.06% | - |
+| Channels between partitions | at most 10 um | - | - | 9.822 um, widest of 5 | - | - | 9.822 um, the base top's floorplan |
+| Layout | - | `finish-16` | `finish-16` | `finish-23` | `finish-16` | `eco-7` | `finish-23` with `eco-7` |
+| Whole run (`c5a71c6`) | SIGNOFF PASS | OPEN | PASS | OPEN | PASS | PASS | PASS |
+| Release run (`f2f3498`) | SIGNOFF PASS | FAIL | PASS | FAIL | not run | PASS | PASS |
 
 The three rates are the bench figures of the whole runs (`bench_strided_beats_per_cycle`,
 `bench_gather_requests_per_cycle` and `bench_kernel_reads_per_cycle` in each `report.json` and in
@@ -77,23 +77,24 @@ The bench's colliding reads are random, and the ECO lane's lower fill rate under
 is listed under Open. The read latency is not recorded as a figure. The testbench fails any kernel response that
 does not come exactly four cycles after its read was accepted, and every bench run passed, on the RTL and in the
 gate-level check on the synthesized and final netlists of each whole run. The SLVT share, utilization and
-channels come from the own target check (`make check-targets`) of the same `make signoff`, which judges the base
-layouts only. The ECO lane's SLVT share is from its stage `eco-7` at commit `75f78a0` (run record
-[Late change on the routed lane](runs/eco.rst)).
+channels come from the own target checks of the same `make signoff` (`make check-targets` on the base layouts,
+`make check-targets-eco` on the changed lane). The late change's gather partition and top keep the base layouts,
+so their figures are the base ones. Its gather partition's power and coverage differ from the base partition's
+because its bench runs the changed lanes.
 
 The project's own checks, run by the same `make signoff` on the whole runs' layouts and parasitics:
 
 | Check | Base revision | ECO revision |
 |---|---|---|
-| Targets (utilization, channels, pin edges, M6 third, SLVT share, grant rooms) | pass at every level | - |
+| Targets (utilization, channels, pin edges, M6 third, SLVT share, grant rooms) | pass at every level, SLVT 3.40% over all levels | pass on the changed lane, SLVT 0.69%, utilization 62.06% |
 | Cell budget of the change (300 added or moved a lane) | - | pass, 292 added, 4 moved, 61 resized in place |
-| Clock report (insertion, skew, clock-pin slew at most 60 ps at TT) | pass at every level | - |
+| Clock report (insertion, skew, clock-pin slew at most 60 ps at TT) | pass at every level and mode, clock pins at most 35.4 ps at TT | pass at every level and mode, changed lane 31.7 ps at TT |
 | Clock-path slew at SS, TT and FF, both modes (50 ps) | pass: lane 46.4 ps, gather 46.6 ps, top 46.0 ps at SS | pass: ECO lane 46.4 ps at SS |
 | Static IR drop summed over a partition and the top (2.5% a rail) | pass, 2.07% worst (gather, VDD) | pass, 2.07% worst (gather, VDD), ECO lane 1.90% |
 | Flat timing across the hierarchy | pass: +12.7 ps setup (func, SS), +1.97 ps hold (func, FF), +6.9 ps hold (shift, FF) | pass: +11.7 ps setup (func, SS), +0.75 ps hold (func, FF) |
-| Scan shift through every chain | pass at every level, 48 of 48 chains at the top | pass, the ECO lane's 8 chains with its new flops |
-| Four-state reset check, RTL and netlist | pass at every level | - |
-| Equivalence of the routed netlist with the RTL | - | the ECO lane proved equivalent to the patched RTL |
+| Scan shift through every chain, on the final netlists | pass at every level, 48 of 48 chains at the top | pass, the ECO lane's 8 chains with its new flops |
+| Four-state reset check, on RTL, synthesized and final netlists | pass at every level | pass, changed lane and top, with the 16 new registers of each lane |
+| Equivalence of the routed netlist with the RTL | proved in CI at every level | the ECO lane proved equivalent to the patched RTL |
 
 ## What is closed and what is open
 
@@ -112,11 +113,14 @@ Closed:
   [Power grid of the top](runs/top_power_grid.rst)).
 - The top's clock is a designed trunk to the partitions ([The top's clock plan](runs/top_clock_plan.rst)), and
   the top's setup repair keeps margin on its paths through the lanes for the late change.
-- The ECO revision passes the whole sign-off and the release runs at every level. The ECO top meets setup with
+- The ECO revision passes the whole sign-off at every level, its lane and top the release runs too, and its own
+  checks (targets, clock report, four-state check, scan shift and the rest) run on its layouts. Its gather
+  partition has a sign-off configuration of its own, which keeps the base partition frozen. The ECO top meets setup with
   +3.0 ps on the base top's own worst path, where it missed by 29.8 ps. The ECO stage keeps the ECO lane's
   `dist_ready` and kernel inputs near the base lane's, within 296 of its 300 cells, and the base top reserves
   setup on the lanes' arcs ([Late change on the routed lane](runs/eco.rst)).
-- The gather partition signs off, with the release bars too.
+- The gather partition signs off, with the release bars too. The committed views of the partitions and of the
+  changed lane equal the rebuilt ones.
 - The late change is specified, reviewed ([design review](doc/design_review.rst), section Review of the late
   change), patched, tested in both shapes at depths 4 and 31, and made by a scripted stage on the base lane. Its
   known limits are measured at depths 4, 5, 16 and 31 ([specification](doc/spec.rst), section Known limits).
@@ -124,13 +128,17 @@ Closed:
 - Flat timing across the hierarchy passes in both revisions, where it missed hold by 0.5 ps on a lane's scan
   input: the top's hold repair now keeps a reserve at each partition's clock pin for the derates that a timing
   view leaves out ([Hold into the partitions](runs/partition_hold.rst)).
-- `make signoff` ran in one piece from a clean clone of `6365277` on the final layouts, on a copy of the filled
-  build cache (see Status), with the lock check judged in every whole run, and every own check passed in it.
-  `make handoff` wrote the views of both revisions (39 files each). The partitions' LEF and Liberty are committed
-  under `views/` and compared with the rebuilt ones by the sign-off. A fresh clone with a filled cache redoes no
-  stage, since streams, netlists and the late change's steps follow their inputs' content.
-- CI took 15 min 57 s on a fresh clone at commit `dc69a8a`, on an otherwise idle machine
-  (run record [CI time](runs/ci_time.rst) describes how its steps share the cores).
+- `make signoff` at `c5a71c6` judged every level of both revisions, with the lock check in every whole run, on
+  layouts that a `make signoff` at `cffcca2` had rebuilt from an empty build folder byte for byte. Every own check
+  passed in it, and each of them has a bad-input case that the sign-off plants as a `[[fault]]`. `make
+  handoff` wrote the views of both revisions (39 files each). The partitions' LEF and Liberty, and the changed
+  lane's, are committed under `views/` and compared with the rebuilt ones by the sign-off. A fresh clone with a
+  filled cache redoes no stage, since streams, netlists and the late change's steps follow their inputs' content.
+- The four-state reset check and the scan shift run on the final routed netlists of both revisions, and the scan
+  shift proves the chain list against the netlist's own chains and the specification's counts before it shifts.
+- CI runs the coverage check at every level and fails on an unrouted net or a missing router report as well. It
+  took 16 min 27 s on a fresh clone at commit `cffcca2` (run record [CI time](runs/ci_time.rst) describes how its
+  steps share the cores).
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 
@@ -146,8 +154,9 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
   ([design review](doc/design_review.rst), section Review of the late change, findings 1 and 2, and
   [specification](doc/spec.rst), section Known limits). In the late change's bench a `dist_ready` that ignores the
   credit count is not caught (finding 3).
-- Overlapping records fill at fewer than eight words a cycle (`overlap_fill_rate`, from the
-  [specification](doc/spec.rst), section Known limits).
+- Overlapping records fill at 1.78 to 6.50 words a cycle, against the 8 words of a beat, although the R port
+  takes a beat in every cycle (`overlap_fill_rate`, `make overlap-rate`, [specification](doc/spec.rst), section
+  Known limits).
 - The unit holds 230,347 placed cells against the planned 265,000 at the largest legal `STAGE_DEPTH` of 31.
 
 ## Building and testing
@@ -157,23 +166,25 @@ The test command, which CI runs on every landing, is
     make ci
 
 It builds the documents, runs the testbench (also at a staging depth of 4, and the late change's bench at depths 4
-and 31) and draws mutants at every level under the sign-off command, synthesizes every level at full size and
-takes it through placement, scan, clock tree and routing to GDS, checks the placed floorplans, runs the early
-sign-off checks on the placed layouts, holds the routed layouts' router violations and slack to
-[signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal to the RTL, and runs the
-four-state reset check, the scan shift simulation and the bad-input cases of the own checks. The steps run side by
-side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are those of a serial
-run. A fresh clone passed in 15 min 57 s at commit `dc69a8a`.
+and 31), measures coverage and draws mutants at every level under the sign-off command, synthesizes every level
+at full size and takes it through placement, scan, clock tree and routing to GDS, checks the placed floorplans,
+runs the early sign-off checks on the placed layouts, holds the routed layouts' router violations, unrouted nets
+and slack to [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal to the RTL,
+and runs the four-state reset check, the scan shift simulation and the bad-input cases of the own checks. The
+steps run side by side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are
+those of a serial run. A fresh clone passed in 16 min 27 s at commit `cffcca2`.
 
-`make signoff` rebuilds every level, writes the top's bump feed points, makes the late change on the lane
-(`make eco`), runs the whole sign-off of both revisions, the three partition runs side by side and then the two
-tops side by side (each top reads its partitions' runs), recording each run's figures in `runs/signoff.csv`, and
-then the project's own checks side by side. `make release` runs every level of both
-revisions with the release bars, each into its own folder under `build/signoff/release/`.
-`make handoff` writes the views of both revisions under `build/handoff/`. `make eco-src` writes `rtl/` and `tb/`
-with every patch in `eco/` applied under `build/eco/src/`, and `make eco-bench-depth` runs the bench on that copy.
-`make eco-review` runs its workload at `STAGE_DEPTH` 4, 5, 16 and 31 for the figures of the late change's known
-limits.
+`make signoff` rebuilds every level with its routed netlist, writes the top's bump feed points, makes the late
+change on the lane (`make eco`) and writes the hand-off views, then runs the whole sign-off of both revisions, the
+four partition runs side by side and then the two tops side by side (each top reads its partitions' runs),
+recording each run's figures in `runs/signoff.csv`, and then the project's own checks of both revisions side by
+side. `make release` runs every level of both revisions with the release bars, each into its own folder under
+`build/signoff/release/`. `make handoff` writes the views of both revisions under `build/handoff/`, and `make
+views` commits the partitions' views under `views/`. `make eco-src` writes `rtl/` and `tb/` with every patch in
+`eco/` applied under `build/eco/src/`, and `make eco-bench-depth` runs the bench on that copy. `make eco-review`
+runs its workload at `STAGE_DEPTH` 4, 5, 16 and 31 for the figures of the late change's known limits, and `make
+overlap-rate` measures the fill rate of overlapping records. `make coverage` runs the sign-off's coverage check at
+every level.
 `make model` runs the protocol model checks.
 
 The project needs these tools on the path: the `signoff` command (the project's sign-off), the synthesis,
