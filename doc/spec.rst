@@ -923,12 +923,23 @@ cycles, so one of the two writes is taken. The credit count never exceeds
 ``STAGE_DEPTH`` and no word is pushed into a full staging FIFO, at every
 ``STAGE_DEPTH`` from 4 to 31.
 
-The same threshold leaves ``dist_ready`` as it is. The ready sum needs the head's
-sure write only when the credit count of the next cycle is at least
-``STAGE_DEPTH - 2``, and the head claims then. Without colliding reads the ECO
-revision therefore fills exactly as the base revision does, at two words per lane
-per cycle at any depth. Colliding reads can delay writes and slow the fill, which
-the workload run reports.
+In the ECO revision the ready sum counts out the write of the claimed head of the
+next cycle, whether or not that write is sure. A claimed head that a retry holds
+back still claims in the cycle after, and no read is granted then, because no
+read is accepted in the cycle of a retry. Its write is therefore only one cycle
+later. With only the sure write counted out, as in the base revision, reads that
+need the head's macro in every cycle held ``dist_ready`` low in a repeating
+pattern, and the lane filled at 1.80 words per cycle at depth 31 (Design review,
+section Review of the late change, finding 1). The word that the sum leaves out
+is still covered. Near full every head claims and waits at most one cycle, so at
+least two writes fall in the four cycles after the sum is taken. One is the write
+that the sum counts out, and the other makes room for the word that it leaves
+out.
+
+Without colliding reads the ECO revision fills exactly as the base revision does,
+at two words per lane per cycle at any depth. With reads that need the head's
+macro in every cycle it still fills at two words per cycle, but the staging must
+drain after the last word, as section Known limits states.
 
 The read latency stays at exactly four cycles, and ``krd_req_ready`` is still low
 only in the grant cycle of a read that lost. The picked claim is no longer a
@@ -1109,29 +1120,24 @@ last beat of a dense stream of 2-word records.
 Kernel reads in the ECO revision
 --------------------------------
 
-The ECO revision adds two limits, both under kernel reads that need the macro of
-a bank's staging head in every cycle. Below the claim threshold each such read
-wins, so the staging fills to within two words of full and stays there while the
-reads go on.
-
-* At some depths a bank locks into a loop in which it writes fewer words than it
-  receives, and ``dist_ready`` then holds the lane below two words per cycle.
-  The AXI port still takes a beat in every cycle, because the lane FIFOs and the
-  reorder buffer absorb the difference, so only the lane ports show the loss.
-* The staging must drain after the last word, so the lanes finish and swap
-  later.
+Under kernel reads that need the macro of a bank's staging head in every cycle,
+each such read wins below the claim threshold, so the staging fills to within two
+words of full and stays there while the reads go on. The lane still fills at two
+words per cycle, but the staging must drain after the last word, so the lanes
+finish and swap later.
 
 The workload run measures both on full halves. In the first pass the kernel of
 every lane reads odd records (shape 0) for 28 cycles from the first beat of
 1,024 dense 3-word records, and then even records until every lane has pulsed
 ``fill_done``. Each lane takes 768 words, and the pass gives its words per cycle
 at the lane port from its first word to its last, and the cycles from the first
-beat to the last ``fill_done``. In the other passes the kernel reads even records
-in every cycle until the last beat of a full half of 2- or 8-word records and
-then asks for the swap, or reads on until the swap. They give the cycles from the
-last beat to the last ``krdN_swap_ready``. ``make eco-review`` runs the workload
-alone at each depth of the table. The base revision, run with the same bench,
-gives the first row at every depth.
+beat to the last ``fill_done``. The run fails when a lane takes fewer than 1.99
+words per cycle. In the other passes the kernel reads even records in every cycle
+until the last beat of a full half of 2- or 8-word records and then asks for the
+swap, or reads on until the swap. They give the cycles from the last beat to the
+last ``krdN_swap_ready``. ``make eco-review`` runs the workload alone at each
+depth of the table. The base revision, run with the same bench, gives the first
+row at every depth.
 
 .. list-table::
    :header-rows: 1
@@ -1162,22 +1168,21 @@ gives the first row at every depth.
      - 24 cycles
      - 25 cycles
    * - 16
-     - 1.7534 to 1.7655
-     - 498 cycles
+     - 1.9948 to 2.0000
+     - 446 cycles
      - 28 cycles
      - 30 cycles
      - 59 cycles
    * - 31
-     - 1.7986 to 1.8113
-     - 542 cycles
+     - 1.9948 to 2.0000
+     - 501 cycles
      - 43 cycles
      - 45 cycles
      - 105 cycles
 
-At ``STAGE_DEPTH`` 16 and 31 a lane takes its 768 words in 424 to 438 cycles,
-where the base revision takes 384 or 385. The AXI port takes the 384 beats in
-384 cycles at every depth. At 4 and 5 the ECO revision fills as the base
-revision does.
+The lowest figure, 1.9948, is lane 2's in both revisions, whose 768 words span one
+cycle more at its port. The AXI port takes the 384 beats in 384 cycles at every
+depth.
 
 Floorplan
 =========

@@ -38,17 +38,20 @@
    logic [1:0]             read_here;
    logic [1:0]             write_here;
    logic [1:0][7:0]        macro_address;
-@@ -195,56 +203,104 @@
+@@ -195,56 +203,106 @@
  
    // Admit a word next cycle only if it fits with the words on their way
    // Beside the credit, the placement register may bring a word, the port register one for this bank, and the port
 -  // one that it took while ready was high. The word that the port took a cycle earlier is not counted, because the
 -  // grant writes a valid head in at least one of any two cycles. Only a write that the claim makes sure is counted out.
 +  // one that it took while ready was high. The word that the port took a cycle earlier is not counted, because
-+  // within two words of full the head claims, and the grant then writes it in at least one of any two cycles. Only
-+  // a write that the claim makes sure is counted out.
++  // within two words of full the head claims, and the grant then writes it in at least one of any two cycles.
++  // Beside this cycle's write, the claimed head's write is counted out. It is taken next cycle, or, when a retry
++  // holds it back, in the cycle after, in which no read is granted. Counting only the write of the next cycle lets
++  // reads that take the head's macro in every cycle hold ready low in a repeating pattern.
    assign ready = ({1'b0, credit_q} + 6'(place_hit) + 6'(port_word) + 6'(port_open))
-                  <= (READY_ROOM + 6'(write) + 6'(next_write));
+-                 <= (READY_ROOM + 6'(write) + 6'(next_write));
++                 <= (READY_ROOM + 6'(write) + 6'(claim_valid));
  
    assign empty = (credit_q == 5'd0);
  
@@ -167,7 +170,7 @@
  
    // Drive the two macros
    assign read_here[0] = read_valid & ~read_macro;
-@@ -287,20 +343,27 @@
+@@ -287,20 +345,27 @@
  
    // Check the staging rules
    retry_meets_write: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)

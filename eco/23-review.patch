@@ -131,7 +131,7 @@ new file mode 100644
 index 0000000..151142b
 --- /dev/null
 +++ b/tb/slu_tb_parity.svh
-@@ -0,0 +1,131 @@
+@@ -0,0 +1,136 @@
 +// Fills against kernel reads of one record parity
 +
 +  import slu_tb_probe_pkg::*;
@@ -215,6 +215,11 @@ index 0000000..151142b
 +      progress($sformatf("lane %0d: %0d words in %0d cycles at its port, %0.4f words per cycle, %0d stall cycles",
 +                         l, lane_words[l], span, rate, kernel_stalled[l]));
 +      $display("FIGURE parity_fill_words_per_cycle_lane%0d %0.4f", l, rate);
++
++      // Hold every lane to two words per cycle
++      // The bound leaves one cycle for a lane whose words span one cycle more at its port, as lane 2's do here.
++      if (rate < 1.99)
++        fail($sformatf("lane %0d filled at %0.4f words per cycle at its port, below two", l, rate));
 +    end
 +    done = last_fill_done();
 +    progress($sformatf("3-word records: last fill_done %0d cycles after the first beat", done - d.first_r_cycle));
