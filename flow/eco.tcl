@@ -398,6 +398,20 @@ set new_lookup [dict create]
 foreach inst $new_cells {
   dict set new_lookup [$inst getName] 1
 }
+
+# Treat the outputs of the base lane's adder cells that keep old loads as boundary nets too
+# The kit has adder cells in one drive only, and the sums of the credit and room counts feed both the old ready
+# logic and the new claims. Their new loads put some 100 ps on an adder output's old paths.
+foreach inst [$block getInsts] {
+  if {[dict exists $new_lookup [$inst getName]] || ![regexp {^(FA|HA)} [master_of $inst]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set boundary_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+}
 set boundary_master [$db findMaster BUFx2_ASAP7_75t_R]
 set boundary_buffers {}
 set boundary_names [dict create]
@@ -576,8 +590,8 @@ foreach inst [$block getInsts] {
 
 # Measure each candidate with the flop on it, nearest first
 set leaf_slew_target 45.0
-estimate_parasitics -placement
-dict for {inst root} $new_flops {
+proc join_leaf {inst root} {
+  global leaves boundary_leaves leaf_slew_target
   if {[regexp {^pin:(.*)/(\w+)$} $root -> gate pin]} {
     set root pin:[db_name $gate]/$pin
   }
@@ -593,6 +607,9 @@ dict for {inst root} $new_flops {
     }
     set nearest ""
     foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
       lassign [[$iterm getInst] getLocation] px py
       set distance [expr {abs($px - $x) + abs($py - $y)}]
       if {$nearest eq "" || $distance < $nearest} {
@@ -630,6 +647,49 @@ dict for {inst root} $new_flops {
   touch $best
   puts [format "eco: %s on clock leaf %s, %s um from its nearest pin, %.1f ps of slew" \
     [$inst getName] [$best getName] [microns $best_distance] $best_slew]
+  return [list $best $best_slew]
+}
+
+estimate_parasitics -placement
+set missed {}
+dict for {inst root} $new_flops {
+  lassign [join_leaf $inst $root] net slew
+  if {$slew > $leaf_slew_target} {
+    lappend missed $inst $root $net
+  }
+}
+
+# Move each flop that no leaf keeps within the target beside the nearest old clock pin of its leaf, and join it again
+# The flop's clock wire is then short, and its data paths take the distance instead.
+if {[llength $missed] > 0} {
+  foreach {inst root net} $missed {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    touch $net
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new_flops [$iterm getInst]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set point [list $px $py]
+      }
+    }
+    $inst setLocation {*}$point
+    puts "eco: [$inst getName] moved [microns $nearest] um to beside a clock pin of [$net getName]"
+  }
+  lock_base LOCKED
+  detailed_placement
+  lock_base PLACED
+  check_placement
+  estimate_parasitics -placement
+  foreach {inst root net} $missed {
+    join_leaf $inst $root
+  }
 }
 
 # Insert each new flop into a scan chain behind the nearest flop of its bank that has a successor,
