@@ -306,22 +306,20 @@ base revision does. The faults below come from the remaining cases.
        figure can hide the loss because the lane FIFO and the reorder buffer
        absorb 40 cycles.
      - serious
-     - None within the rule of the requirements. The loop needs only the claim
-       at two words from full, the retry that always wins, and reads that win
-       below the threshold. A claim that holds until the count falls further
-       would break it, but that changes the rule. Unless the rule changes,
-       Known limits must give the figure for the ECO revision, and the choice
-       of the late change must weigh it.
+     - Fixed in ``dist_ready``, with the rule unchanged. The loop's lost cycle
+       is one in which a retry holds a claimed head back and the room sum,
+       which counted out only a sure write, dropped ``dist_ready``. The head
+       is written in the next cycle, so the sum now counts out the claimed
+       head's write in both cases (run record Fill rate of the late change
+       under colliding reads). The lane fills at 1.9948 to 2.0000 words per
+       cycle at depths 4, 5, 16 and 31, with the same kernel stalls as before.
      - ``+test=workload`` on the ECO revision, in ``make eco-bench-depth`` at
-       ``STAGE_DEPTH`` 4 and 31 and in ``make eco-review``. A full half of
-       3-word records fills while the kernel reads odd records for 28 cycles
-       from the first beat and then even records. At depth 31 the lanes took
-       their 768 words in 424 to 427 cycles (1.80 to 1.81 words per cycle)
-       while the AXI port took a beat in every cycle, and the last
-       ``fill_done`` came 542 cycles after the first beat, against 384 to 385
-       and 399 cycles in the base revision. At depth 4 the ECO revision filled
-       as the base revision does. Known limits gives the figures at each
-       depth.
+       ``STAGE_DEPTH`` 4 and 31 and in ``make eco-review`` at 4, 5, 16 and 31.
+       A full half of 3-word records fills while the kernel reads odd records
+       for 28 cycles from the first beat and then even records, and the run
+       fails when a lane takes fewer than 1.99 words per cycle at its port. It
+       failed on the patch before the fix at depth 31 (1.7986 to 1.8113) and
+       passes after it. Known limits gives the figures at each depth.
    * - 2
      - 8-word records at ``STAGE_DEPTH`` 31 while the kernel reads even records
        in each cycle. The reads hold each bank near 29 words, which must drain
@@ -365,3 +363,57 @@ base revision does. The faults below come from the remaining cases.
        claim's credit term removed as well, the check failed at depth 31 two
        cycles before the staging overflowed, while the assertion on
        ``credit_q`` stayed silent.
+
+Review of the fill-rate fix
+===========================
+
+Two fixes of finding 1 of the late change's review were reviewed in turn. The
+first counted in the claim the word that the lane FIFO may send two cycles before
+the grant cycle, and it was not kept. The second, which is kept, counts the
+claimed head's write out of ``dist_ready``'s room sum and leaves the claim rule
+as it was. Each was run on the patched lane at depths 4 to 31 in the testbench
+and in a lane-only bench, and the second also in a proof of the bank alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - First fix, depth 4. A bank holds one word, ``dist_ready`` is high and
+       no word is on its way. The count reaches ``STAGE_DEPTH - 2`` and the
+       head claims, so a read on its macro loses, where the requirements' rule
+       lets it win. At every depth the head claims three words from full while
+       ``dist_ready`` is high, and the workload's random-read stalls rise from
+       1835 to 3061 at depth 4 and from 1001 to 1835 at 5.
+     - serious
+     - The fix was not kept, because it changes the rule instead of meeting
+       it.
+     - ``+test=kernel`` at depth 4 (``make eco-bench-depth``), whose model
+       expects that read to win.
+   * - 2
+     - Second fix. The kernel test's parity-switch pass shows more stalls, 100
+       to 107 a lane at depth 31 and 107 to 117 at 16, and 2 of 560 lane-only
+       runs at depth 16 show a few more. Keeping ``dist_ready`` high keeps the
+       banks at the claim threshold for longer, so more reads meet a claim.
+     - minor
+     - None within the rule. The workload's stall figure is the same as before
+       at every depth from 4 to 31.
+     - ``+test=workload`` (``colliding_kernel_stall_cycles``) in ``make
+       eco-review``.
+   * - 3
+     - Second fix. The room sum now counts out a write two cycles ahead, beside
+       the word that it already leaves out. If both rested on one write, a
+       bank at its limit would overflow.
+     - none found
+     - The two rest on different writes (Stream load unit specification,
+       section Bank collisions in the late change). A proof of the bank alone
+       holds at depths 4, 5, 7 and 10, and a copy that counts the write twice
+       fails it at depth 4. The proof did not finish at 16 and 31.
+     - The staging assertions and the bench's credit check in every run of
+       ``make eco-bench-depth`` and ``make eco-review``, and 1,680 lane-only
+       runs at depths 4 to 31 with no failure.

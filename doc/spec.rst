@@ -925,16 +925,18 @@ cycles, so one of the two writes is taken. The credit count never exceeds
 
 In the ECO revision the ready sum counts out the write of the claimed head of the
 next cycle, whether or not that write is sure. A claimed head that a retry holds
-back still claims in the cycle after, and no read is granted then, because no
-read is accepted in the cycle of a retry. Its write is therefore only one cycle
-later. With only the sure write counted out, as in the base revision, reads that
+back still claims in the cycle after, since its credit count has not fallen, and
+no retry can follow a retry, so a read on its macro then loses to the claim. Its
+write is therefore only one cycle later. With only the sure write counted out, as in the base revision, reads that
 need the head's macro in every cycle held ``dist_ready`` low in a repeating
 pattern, and the lane filled at 1.80 words per cycle at depth 31 (Design review,
 section Review of the late change, finding 1). The word that the sum leaves out
-is still covered. Near full every head claims and waits at most one cycle, so at
-least two writes fall in the four cycles after the sum is taken. One is the write
-that the sum counts out, and the other makes room for the word that it leaves
-out.
+is still covered. When the sum taken in cycle ``c`` counts out the write of a
+head that a retry holds back, that head is written in ``c+2``. If the left-out
+word arrives in ``c+3`` with the bank at its limit, the credit count of ``c+3`` is
+at least ``STAGE_DEPTH - 1``, so the next head claims in ``c+3`` and, if a retry
+refuses it there, in ``c+4``, where no retry can fall. The two words are paid by
+different writes, and the credit count never exceeds ``STAGE_DEPTH``.
 
 Without colliding reads the ECO revision fills exactly as the base revision does,
 at two words per lane per cycle at any depth. With reads that need the head's

@@ -47,8 +47,8 @@
 +  // one that it took while ready was high. The word that the port took a cycle earlier is not counted, because
 +  // within two words of full the head claims, and the grant then writes it in at least one of any two cycles.
 +  // Beside this cycle's write, the claimed head's write is counted out. It is taken next cycle, or, when a retry
-+  // holds it back, in the cycle after, in which no read is granted. Counting only the write of the next cycle lets
-+  // reads that take the head's macro in every cycle hold ready low in a repeating pattern.
++  // holds it back, in the cycle after, when a read on its macro loses to its claim. Counting only the write of the
++  // next cycle lets reads that take the head's macro in every cycle hold ready low in a repeating pattern.
    assign ready = ({1'b0, credit_q} + 6'(place_hit) + 6'(port_word) + 6'(port_open))
 -                 <= (READY_ROOM + 6'(write) + 6'(next_write));
 +                 <= (READY_ROOM + 6'(write) + 6'(claim_valid));

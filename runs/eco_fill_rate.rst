@@ -1,0 +1,96 @@
+Fill rate of the late change under colliding reads
+==================================================
+
+The late change filled a lane at 1.80 to 1.81 words per cycle at ``STAGE_DEPTH`` 31 while the kernel read the
+macro of a bank's staging head in every cycle, against two (Design review, section Review of the late change,
+finding 1). The loss came from ``dist_ready``, not from the grant. When a retry held a claimed head back, the room
+sum still counted out only a sure write, so it saw the bank one word fuller than it would be and dropped
+``dist_ready`` for a cycle. With 3-word records and reads switched from odd to even records, bank 0 of every lane
+fell into a seven-cycle pattern in which this happened once, and the lane took three words a bank in seven cycles
+instead of six. The same pattern formed at depths 7, 10 and 16.
+
+Attempts
+--------
+
+The first attempt changed the claim. It counted, beside the credit count, the word that the lane FIFO may send
+two cycles before the grant cycle whenever ``dist_ready`` is high, which is the word that ``dist_ready`` itself
+counts before its bank is known. The lane then filled at two words per cycle at every depth. A review of that
+change by a reviewer who had no part in it showed that it changes the requirements' rule instead of meeting it.
+While ``dist_ready`` is high every head claims three words from full, and at depth 4 a head claims with one word
+staged and no word on its way, so the late change behaves as the base revision there. Random-read stalls of the
+workload run rose from 1835 to 3061 at depth 4, 1001 to 1835 at 5 and 499 to 595 at 7. The attempt was not kept.
+Its layout was not closed either. The stage on the routed lane gave -76.0 ps with the sum written as one adder,
+-212.4 ps with the word folded into the threshold and -42.3 ps with the claim taken from ``ready``'s own sum.
+
+The second attempt, which is kept, leaves the claim rule as it was and changes only the room sum. A claimed head
+that a retry holds back is written one cycle later, because it still claims and no retry can follow a retry, so a
+read on its macro then loses to the claim. The sum now counts out the claimed head's write in both cases (``claim_valid`` in place of
+``next_write`` on the right side of the comparison in ``slu_lane_bank.sv``, through the patch in ``eco/``). The
+word that the sum leaves out is still covered by the write of the next head, which claims at the bank's limit and
+waits at most one cycle (Stream load unit specification, section Bank collisions in the late change).
+
+A review of this change by a reviewer who had no part in it found no overflow, lost word or failed assertion in
+1,680 runs of a lane-only bench at depths 4, 5, 7, 10, 16 and 31, with record lengths 1 to 64, both read shapes and
+five read patterns. A proof of the bank alone (SymbiYosys, property-directed reachability), with the lane FIFO
+sending whenever ``dist_ready`` allows, other banks free to hold ``dist_ready`` low and reads following the request
+logic, showed that the credit count never exceeds the depth and no word is pushed into a full FIFO, at depths 4, 5,
+7 and 10. A copy whose sum counts the claimed write twice failed that proof at depth 4 within two seconds. The
+proof did not finish at 16 and 31, and its files are not part of the repository. With the switch point of the
+parity pass swept from 0 to 90 cycles at depths 7, 10, 16 and 31, 38 of 124 runs locked into the pattern before the
+change (1.7297 to 1.8551 words per cycle) and none after it.
+
+The workload's parity pass now fails when a lane takes fewer than 1.99 words per cycle at its port. On the old
+patch it fails::
+
+    BENCH ERROR at 7364.850 ns (core cycle 9952): lane 0 filled at 1.8113 words per cycle at its port, below two
+
+Bench results
+-------------
+
+``make eco-review`` before and after the change. Stalls are the workload's ``colliding_kernel_stall_cycles`` under
+random reads. All eleven runs of ``make eco-bench`` at depth 31 and the 22 of ``make eco-bench-depth`` at depths 4
+and 31 pass after the change.
+
+=====  =======================  =======================  ===================  ====================
+Depth  Words per cycle, before  Words per cycle, after   Last fill_done,      Stalls, before/after
+                                                         before/after
+=====  =======================  =======================  ===================  ====================
+4      1.9948 to 2.0000         1.9948 to 2.0000         399 / 399 cycles     1835 / 1835
+5      1.9948 to 2.0000         1.9948 to 2.0000         403 / 403 cycles     1001 / 1001
+16     1.7534 to 1.7655         1.9948 to 2.0000         498 / 446 cycles     225 / 225
+31     1.7986 to 1.8113         1.9948 to 2.0000         542 / 501 cycles     224 / 224
+=====  =======================  =======================  ===================  ====================
+
+The last ``fill_done`` is counted from the first beat of the parity pass, and the base revision takes 399 cycles.
+The remaining delay is the drain of the staging that the reads fill (finding 2), which the rule leaves.
+
+Layout
+------
+
+The change moves the claimed write into ``dist_ready``'s comparison, whose cone the stage copies from the new
+synthesis. On the routed lane the first stage of the change missed setup by 53.2 ps: the copied cones load
+the outputs of the base lane's adder cells, of which the kit has one drive only, and one such output drove seven
+pins at 244 ps of slew. The stage now puts the new loads of an adder output that keeps old loads behind a buffer
+beside the adder, as it does for the boundary nets (eight buffers). That gave +12.4 ps, but the clock pins of bank
+0's new flops reached 50.9 ps, because no leaf of the bank kept them within 45 ps and they sat 23 to 30 um from
+their leaves. A new flop that no leaf keeps within 45 ps is now moved beside the nearest old clock pin of its leaf
+and joined again.
+
+=========================================  =========  ========  ======================  ==============
+Stage run on the routed base lane          Setup      Hold      Cells added or moved    Clock-pin slew
+=========================================  =========  ========  ======================  ==============
+``eco-7``, before the change               +0.5 ps    +0.7 ps   296                     46.5 ps
+Change, first stage                        -53.2 ps   +2.7 ps   292                     51.4 ps
+Adder outputs buffered                     +12.4 ps   +2.7 ps   298                     50.9 ps
+New flops beside their leaves (``eco-8``)  +11.4 ps   +2.4 ps   295                     46.5 ps
+=========================================  =========  ========  ======================  ==============
+
+Not checked
+-----------
+
+No proof of the room sum at depths 16 and 31 finished, and no proof runs in the repository's own checks. The staging
+assertions and the bench's credit check ran in every simulation at depths 4, 5, 7, 10, 16 and 31 and never fired.
+The kernel test's parity-switch pass shows a few more stalls after the change (100 to 107 a lane at depth 31, 107 to
+117 at 16), while the workload's stall figure is unchanged at every depth. The kernel test fails at depths 5, 10 and 16 on its check that a
+loss of 4-word records comes two cycles after a loss, with this change and without it. The check holds at 4 and
+31, where CI runs the bench, and it is listed as a weakness of the bench.
