@@ -37,7 +37,7 @@ eco_slu_gather,excepted_endpoints,0
 eco_slu_gather,exceptions,1
 eco_slu_gather,hold_slack_ns,0.00273
 eco_slu_gather,period_ns,0.7407
-eco_slu_gather,power_mw,89.1307
+eco_slu_gather,power_mw,89.1298
 eco_slu_gather,setup_slack_ns,0.015892
 eco_slu_gather,synth_cells,18210
 eco_slu_gather,timed_endpoints,32585
@@ -50,19 +50,19 @@ eco_slu_lane,bench_parity_swap_after_last_beat_2_word,43
 eco_slu_lane,bench_parity_swap_after_last_beat_8_word,45
 eco_slu_lane,bench_parity_swap_after_last_beat_8_word_reads_on,105
 eco_slu_lane,bench_strided_beats_per_cycle,1
-eco_slu_lane,cell_area_um2,5904.87
-eco_slu_lane,cells_added_or_moved,296
+eco_slu_lane,cell_area_um2,5908.25
+eco_slu_lane,cells_added_or_moved,295
 eco_slu_lane,core_area_um2,16919
 eco_slu_lane,die_area_um2,17218.1
 eco_slu_lane,excepted_endpoints,0
 eco_slu_lane,exceptions,1
-eco_slu_lane,hold_slack_ns,0.000752
+eco_slu_lane,hold_slack_ns,0.001968
 eco_slu_lane,period_ns,0.7407
-eco_slu_lane,power_mw,50.2936
-eco_slu_lane,setup_slack_ns,0.013526
-eco_slu_lane,synth_cells,19474
+eco_slu_lane,power_mw,50.291
+eco_slu_lane,setup_slack_ns,0.01714
+eco_slu_lane,synth_cells,19468
 eco_slu_lane,timed_endpoints,44356
-eco_slu_lane,wire_length_um,213982
+eco_slu_lane,wire_length_um,213785
 slu,bench_colliding_fill_beats_per_cycle,1
 slu,bench_colliding_kernel_stall_cycles,3068
 slu,bench_gather_requests_per_cycle,1
