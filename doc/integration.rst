@@ -552,35 +552,41 @@ written under ``ECO_BUILD``.
      - +3.0 ps
      - +3.2 ps
    * - ``slu_lane``, late change
-     - ``eco-7``
+     - ``eco-8``
      - pass (31 checks)
-     - +13.5 ps
-     - +0.8 ps
+     - +17.1 ps
+     - +2.0 ps
    * - ``slu_gather``, late change
      - ``finish-16``
      - pass (30 checks)
      - +15.9 ps
      - +2.7 ps
    * - ``slu``, late change
-     - ``finish-23`` with ``eco-7``
-     - pass (31 checks)
-     - +3.0 ps
+     - ``finish-23`` with ``eco-8``
+     - fail, on setup alone, and on power, IR drop and levels, which found no report of the gather partition's run
+     - -4.0 ps
      - +3.2 ps
 
-The runs are those of ``make signoff`` at commit ``c5a71c6``, in a clean
-clone whose build folder a ``make signoff`` at ``cffcca2`` had filled from
+The base revision's runs are those of ``make signoff`` at commit ``c5a71c6``, in a
+clean clone whose build folder a ``make signoff`` at ``cffcca2`` had filled from
 empty, which ran the four partition runs side by side and then the two tops
-side by side, on the same GDS of the lane and the gather partition. The
-late change's top meets setup with the base top's own worst path, the AXI ready
-input into the gather partition, because the base top's setup repair reserves
-margin on its paths through the lanes (run record on the top's clock plan,
-section Setup reserved for the late change). The run record Sign-off of the
-final layouts gives every verdict, the own checks and the release runs.
+side by side, on the same GDS of the lane and the gather partition. The late
+change's runs are whole runs of its lane, gather partition and top at commit
+``98158f6``, after a change to ``dist_ready`` with which its lane fills at two
+words per cycle while kernel reads collide in every cycle (run record Fill rate
+of the late change under colliding reads). The late change's top meets setup
+with the base top's own worst path, the AXI ready input into the gather
+partition, because the base top's setup repair reserves margin on its paths
+through the lanes (run record on the top's clock plan, section Setup reserved
+for the late change). The run record Sign-off of the final layouts gives every
+verdict of the base revision, the own checks and the release runs.
 
-The ECO revision passes the whole sign-off at every level, its lane and top the
-release runs too, and its own checks pass, but it is not signed off in full. Its lane fills at
-1.80 words per cycle (0.90 beats per cycle) at ``STAGE_DEPTH`` 31 while kernel
-reads collide in every cycle, against the required 2 (Open items).
+The ECO revision is not signed off. Its lane and gather partition pass the whole
+sign-off and the release runs, but its top misses setup by 4.0 ps on the kernel
+inputs into the lanes, because the changed lane's kernel input arcs are 4.2 ps
+slower than those of the lane before the change (Open items). No ``make
+signoff`` from a clean checkout has judged it since the change to
+``dist_ready``.
 
 Open items
 ==========
@@ -592,18 +598,20 @@ The items below are open. Those that a check sees are listed in
   survivors lie in the staging logic that only the late change uses. The late
   change's lane catches 29 of 30. The top's check of its partitions' runs
   cannot pass while the lane's run is open.
-* The review of the late change found two faults that have no fix within the
-  rule of the requirements. With 3-word records and the kernel reading one
-  record parity in every cycle, a bank can lock into a loop in which a lane
-  accepts 1.80 words per cycle at ``STAGE_DEPTH`` 31, while the AXI port keeps
-  a beat in every cycle (serious). Colliding reads hold the banks near full, so
-  the last swap comes 43 to 105 cycles after the last beat at depth 31, against
-  21 to 24 in the base revision (moderate). The specification's Known limits
-  gives both figures at depths 4, 5, 16 and 31. The first stands in
-  ``signoff/pending`` as ``eco_fill_rate``. The third finding, an assertion on
-  the credit count that cannot fail at depth 31, is partly covered. A check of
-  the step that would pass the limit runs in the late change's own bench runs,
-  but a ``dist_ready`` that ignores the credit count still passes every run at
+* The late change's top misses setup by 4.0 ps at the slow corner on
+  ``krd0_req_word[0]`` into the first lane (6 endpoints, 13.7 ps in all). The
+  changed lane's setup arc on ``krd_req_word[0]`` is 146.2 ps in its slow view,
+  against 142.0 ps before the change to ``dist_ready``, on which the top had
+  0.1 ps. The top stays as built, so the lane's stage must bring these paths
+  back.
+* The review of the late change found that colliding reads hold the banks near
+  full, so the last swap comes 43 to 105 cycles after the last beat at depth 31,
+  against 21 to 24 in the base revision (moderate), with no fix within the
+  rule of the requirements. The specification's Known limits gives the figures
+  at depths 4, 5, 16 and 31. The third finding, an assertion on the credit
+  count that cannot fail at depth 31, is partly covered. A check of the step
+  that would pass the limit runs in the late change's own bench runs, but a
+  ``dist_ready`` that ignores the credit count still passes every run at
   depths 4 and 31, because the claim at two words from full drains the bank
   before the count matters (Design review, section Review of the late change).
 * Overlapping records fill at fewer than eight words per cycle in both

@@ -94,3 +94,33 @@ The kernel test's parity-switch pass shows a few more stalls after the change (1
 117 at 16), while the workload's stall figure is unchanged at every depth. The kernel test fails at depths 5, 10 and 16 on its check that a
 loss of 4-word records comes two cycles after a loss, with this change and without it. The check holds at 4 and
 31, where CI runs the bench, and it is listed as a weakness of the bench.
+
+Whole runs
+----------
+
+The three levels of the late change went through whole runs with ``--record`` at commit ``98158f6`` on the base
+layouts, and the lane and the gather partition through release runs at the same commit.
+
+==================  =====================================  ============  ========  =====================
+Level               Whole run                              Setup         Hold      Release run
+==================  =====================================  ============  ========  =====================
+ECO lane            PASS, 31 pass                          +17.1 ps      +2.0 ps   PASS, 32 pass
+ECO gather          PASS, 30 pass                          +15.9 ps      +2.7 ps   PASS, 31 pass
+ECO top             FAIL on slack, see below               -4.0 ps       +3.2 ps   not run
+==================  =====================================  ============  ========  =====================
+
+The ECO lane catches 29 of 30 mutants and 20 of 20 in control logic, and the ECO top 28 and 19. The top's run
+failed setup::
+
+    FAIL  slack        35 of 36 items passed, 1351 s
+            fail setup/func/SS: -0.003987 ns (at least 0), krd0_req_word[0] to u_lane0/krd_req_word[0]; 6 of 40670 endpoints miss, by 0.01371 ns in all
+
+The top stays as built and times the lanes by their views. The new lane's setup arcs on its kernel inputs are
+slower than those of ``eco-7``, on whose lane the same top path had 0.1 ps: 146.2 against 142.0 ps on
+``krd_req_word[0]`` and 153.0 against 148.6 ps on ``krd_req_shape`` in the slow view. The kernel inputs reach the
+loss registers through the loss logic, which the change's synthesis maps again, and the stage's port-path sizing
+ends at +11.4 ps in the lane where ``eco-7`` reached more. A scratch stage run with the port-path target raised
+from 40 to 55 ps gained 0.4 ps and was not kept.
+
+The top's first run also read the ECO gather partition's run folder while that run was still going, so its
+power, IR drop and levels checks reported no file ``build/signoff/eco_slu_gather/report.json``.

@@ -149,3 +149,20 @@ empty-23,slu,signoff,0.0030,,0.0032,,0,82199,13633.6,make signoff at c5a71c6 on 
 empty-23,slu,signoff,0.0030,,0.0032,,0,82199,13633.6,make signoff at c5a71c6 on finish-23 with eco-7 (SIGNOFF PASS; 31 checks pass)
 checks-24,slu,checks,0.0127,,0.0020,,,,,make signoff at c5a71c6: own checks of both revisions (all pass; flat timing +12.68/+1.97 ps base and +11.65/+0.75 ps late change)
 ci-6,slu,ci,0.0076,0.000,0.0038,,,82199,13633.6,.ci/run on a fresh clone of c5a71c6 with an empty build folder (every landing check passes in 18 min 45 s; make signoff's own checks ran beside it)
+fill-1,slu_lane,bench,,,,,,,,make eco-review at STAGE_DEPTH 4 5 16 31 with the claim counting the word that the lane FIFO may send (1.9948 to 2.0000 words per cycle at every depth; rule changed and depth 4 stalls as the base revision; not kept)
+eco-8a,slu_lane,eco,-0.0760,-0.0760,0.0027,,0,30323,5907.0,make eco-lane with the claim counting the port's word as one adder (294 cells added; not kept)
+eco-8b,slu_lane,eco,-0.2124,-0.2129,0.0012,,0,,,make eco-lane with the port's word folded into the claim threshold (306 cells added; not kept)
+eco-8c,slu_lane,eco,-0.0423,-0.0829,0.0010,,0,,,make eco-lane with the claim taken from ready's room sum (282 cells added; not kept)
+fill-2,slu_lane,bench,,,,,,,,make eco-review at STAGE_DEPTH 4 5 16 31 with the claimed head's write counted out of dist_ready (1.9948 to 2.0000 words per cycle at every depth; stalls unchanged; kept)
+eco-8d,slu_lane,eco,-0.0532,-0.1350,0.0027,,0,,,make eco-lane with the claimed write counted out of dist_ready (292 cells added; adder outputs at 244 ps slew)
+eco-8e,slu_lane,eco,0.0124,0.000,0.0027,,0,,,make eco-lane as eco-8d with new loads of adder outputs behind buffers (298 cells added; new flops' clock pins 50.9 ps)
+eco-8,slu_lane,eco,0.0114,0.000,0.0024,,0,30337,5908.3,make eco-lane as eco-8e with far new flops moved beside their leaves (294 added and 1 moved; clock pins 46.5 ps)
+release-25,slu_lane,release,0.0285,,0.0020,,0,30131,5884.3,signoff run signoff/slu_lane.toml --release -j 3 on finish-16 at 91e484a (SIGNOFF FAIL on mutants alone; 30 checks pass)
+release-25,slu_gather,release,0.0159,,0.0027,,0,27624,4664.1,signoff run signoff/slu_gather.toml --release -j 3 on finish-16 at 91e484a (SIGNOFF PASS; 31 checks pass)
+release-25,slu,release,0.0030,,0.0032,,0,82199,13633.6,signoff run signoff/slu.toml --release -j 5 on finish-23 at 91e484a (SIGNOFF FAIL on levels alone; 30 checks pass)
+whole-25,slu_lane,signoff,0.0171,,0.0020,,0,30337,5908.3,signoff run signoff/eco/eco_slu_lane.toml -j 3 --record on eco-8 at db8e0f9 (SIGNOFF PASS; 31 checks pass)
+whole-25,slu_gather,signoff,0.0159,,0.0027,,0,27624,4664.1,signoff run signoff/eco/eco_slu_gather.toml -j 3 --record on finish-16 at 98158f6 (SIGNOFF PASS; 30 checks pass)
+whole-25,slu,signoff,-0.0040,-0.0137,0.0032,,0,82199,13633.6,signoff run signoff/eco/eco_slu.toml -j 8 --record on finish-23 with eco-8 at 98158f6 (SIGNOFF FAIL on slack at krd0_req_word[0]; power ir and levels found no gather run report; 27 checks pass)
+release-25,slu_lane,release,0.0171,,0.0020,,0,30337,5908.3,signoff run signoff/eco/eco_slu_lane.toml --release -j 3 on eco-8 at 98158f6 (SIGNOFF PASS; 32 checks pass)
+release-25,slu_gather,release,0.0159,,0.0027,,0,27624,4664.1,signoff run signoff/eco/eco_slu_gather.toml --release -j 3 on finish-16 at 98158f6 (SIGNOFF PASS; 31 checks pass)
+eco-8-p55,slu_lane,eco,0.0117,0.000,0.0019,,0,,,make eco-lane as eco-8 with the port-path target at 55 ps (krd_req_word[0] setup arc 145.8 ps against 146.2 and 142.0 in eco-7; not kept)

@@ -34,16 +34,16 @@ passed in each. The release runs are those of commit ``f2f3498`` on the same lay
 Verdicts
 --------
 
-=============================  ==============  ==========================================  ======================
-Level                          Layout          Whole run (``make signoff`` at ``c5a71c6``)  Release (``f2f3498``)
-=============================  ==============  ==========================================  ======================
-``slu_lane``                   ``finish-16``   OPEN, 29 pass, mutants open                 FAIL, 30 pass
-``slu_gather``                 ``finish-16``   PASS, 30 pass                               PASS, 31 pass
-``slu``                        ``finish-23``   OPEN, 29 pass, levels open                  FAIL, 30 pass
-``slu_lane``, late change      ``eco-7``       PASS, 31 pass                               PASS, 30 pass
-``slu_gather``, late change    ``finish-16``   PASS, 30 pass                               not run
-``slu``, late change           ``finish-23``   PASS, 31 pass                               PASS, 31 pass
-=============================  ==============  ==========================================  ======================
+=============================  ==============  ============================================  ======================
+Level                          Layout          Whole run (``make signoff`` at ``c5a71c6``)   Release (``f2f3498``)
+=============================  ==============  ============================================  ======================
+``slu_lane``                   ``finish-16``   OPEN, 29 pass, mutants open                   FAIL, 30 pass
+``slu_gather``                 ``finish-16``   PASS, 30 pass                                 PASS, 31 pass
+``slu``                        ``finish-23``   OPEN, 29 pass, levels open                    FAIL, 30 pass
+``slu_lane``, late change      ``eco-7``       PASS, 31 pass                                 PASS, 30 pass
+``slu_gather``, late change    ``finish-16``   PASS, 30 pass                                 not run
+``slu``, late change           ``finish-23``   PASS, 31 pass                                 PASS, 31 pass
+=============================  ==============  ============================================  ======================
 
 The verdict lines, as ``make signoff`` printed them::
 
@@ -170,7 +170,8 @@ beats per cycle) at ``STAGE_DEPTH`` 31, against 2 (Design review, section Review
 while the sign-off's bench, whose colliding reads are random, records 1 beat per cycle
 (``bench_colliding_fill_beats_per_cycle``). The miss stands in ``signoff/pending`` as ``eco_fill_rate``, beside
 ``overlap_fill_rate``, the lower fill rate of overlapping records (Stream load unit
-specification, section Known limits).
+specification, section Known limits). A later change to ``dist_ready`` in the late change closed the first miss
+(run record Fill rate of the late change under colliding reads).
 
 The runs of finish-21
 ---------------------

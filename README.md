@@ -25,73 +25,79 @@ Release 1.0 holds two revisions of the unit, built from one tree.
   top stay as built, and the ECO top is the base top with the ECO lane's views.
 
 **The base revision is not signed off.** The lane's run stays open on its mutant score, and the top's check of
-its partitions' runs with it. **The ECO revision is not signed off in full.** Its lane, its gather partition and
-its top pass the whole sign-off, and its own checks pass, but its lane misses the required fill rate when kernel
-reads collide in every cycle: 1.80 words per cycle (0.90 beats per cycle) at `STAGE_DEPTH` 31, against 2
-([design review](doc/design_review.rst), section Review of the late change, finding 1). The base revision's own
-checks pass too. The open items are listed under Open below and in [signoff/pending](signoff/pending), where the
-fill rate stands as `eco_fill_rate`.
+its partitions' runs with it. **The ECO revision is not signed off either.** A change to `dist_ready` in the late
+change lets its lane fill at two words per cycle while kernel reads collide in every cycle, where it filled at
+1.80 (run record [Fill rate of the late change under colliding reads](runs/eco_fill_rate.rst)). Its lane and
+gather partition pass the whole sign-off and the release runs at commit `98158f6`, but its top misses setup by
+4.0 ps on the kernel inputs into the lanes, because the changed lane's kernel input arcs are 4.2 ps slower than
+those of the lane before the change, whose top had 0.1 ps on the same path. The base revision's own checks pass,
+and the ECO revision's pass on its lane. The open items are listed under Open below and in
+[signoff/pending](signoff/pending).
 
 ## Status
 
 The final layouts are the lane and the gather partition of run `finish-16`, the top of run `finish-23` and the
-ECO lane of stage `eco-7`. Every figure below is from `make signoff` at commit `c5a71c6` (2 h 47 min), which ran
-the whole sign-off of all six levels with `--record` and then the project's own checks of both revisions. It ran
-in a clean clone whose build folder a first `make signoff` at `cffcca2` had filled from empty: that run laid out
-every level again, byte for byte as before, made the late change and wrote the hand-off views, and then stopped on
-two own checks that found no routed netlist in their fault copies, which `c5a71c6` fixes. The release runs are those of
-commit `f2f3498`, on the same layouts, and the late change's gather partition, whose configuration is newer, has
-had no release run. The run record [Sign-off of the final layouts](runs/signoff_final.rst) gives the verdicts,
-report lines, own checks and release runs, the run record [Hold into the partitions](runs/partition_hold.rst) the
-last change to the top, and [runs/signoff.csv](runs/signoff.csv) the recorded figures. Figures at the SRAM macros
-rest on the kit's typical-only models, so their timing and power are estimates.
+ECO lane of stage `eco-8`. The base revision's figures below are from `make signoff` at commit `c5a71c6` (2 h 47
+min), which ran the whole sign-off of all six levels with `--record` and then the project's own checks of both
+revisions. It ran in a clean clone whose build folder a first `make signoff` at `cffcca2` had filled from empty:
+that run laid out every level again, byte for byte as before, made the late change and wrote the hand-off views,
+and then stopped on two own checks that found no routed netlist in their fault copies, which `c5a71c6` fixes. The
+ECO revision's figures are from the whole runs of its lane, gather partition and top at commit `98158f6`, after the
+change to `dist_ready` and the stage `eco-8`, and from its own checks on them. The base revision's release runs are
+those of commit `91e484a`, on the same layouts, and the ECO revision's those of `98158f6`. The run records
+[Sign-off of the final layouts](runs/signoff_final.rst) and [Fill rate of the late change under colliding
+reads](runs/eco_fill_rate.rst) give the verdicts, report lines, own checks and release runs, the run record [Hold
+into the partitions](runs/partition_hold.rst) the last change to the top, and [runs/signoff.csv](runs/signoff.csv)
+the recorded figures. Figures at the SRAM macros rest on the kit's typical-only models, so their timing and power
+are estimates.
 
 | Target | Specification | Lane | Gather | Top | ECO gather | ECO lane | ECO top |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +28.5 ps | +15.9 ps | +3.0 ps | +15.9 ps | +13.5 ps | +3.0 ps |
-| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +3.2 ps | +2.7 ps | +0.8 ps | +3.2 ps |
-| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 24.0 ps | 28.9 ps | 31.0 ps | 24.0 ps |
-| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 12.4 ps | 9.9 ps | 14.7 ps | 12.4 ps |
-| Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.44% | 0.73% | 1.40% | 0.73% | 0.50% | 1.40% |
-| Power, workload | - | 49.6 mW | 89.0 mW | 309.9 mW | 89.1 mW | 50.3 mW | 313.3 mW |
+| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +28.5 ps | +15.9 ps | +3.0 ps | +15.9 ps | +17.1 ps | -4.0 ps |
+| Hold at FF | 8 ps uncertainty | +2.0 ps | +2.7 ps | +3.2 ps | +2.7 ps | +2.0 ps | +3.2 ps |
+| Clock-pin slew at TT | at most 60 ps | 29.8 ps | 28.9 ps | 24.0 ps | 28.9 ps | 29.8 ps | 24.0 ps |
+| Port skew | at most 37 ps | 14.3 ps | 9.9 ps | 12.4 ps | 9.9 ps | 15.4 ps | 12.4 ps |
+| Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.44% | 0.73% | 1.40% | 0.73% | 0.50% | not judged (Open) |
+| Power, workload | - | 49.6 mW | 89.0 mW | 309.9 mW | 89.1 mW | 50.3 mW | not judged (Open) |
 | Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 100.0% | 100.0% / 100.0% | 100.0% / 100.0% |
+| Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 99.5% | 100.0% / 100.0% | 100.0% / 99.8% |
 | Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 26 / 17 | 29 / 20 | 28 / 19 |
-| Cells added or moved by the change | at most 300 | - | - | - | 0 | 296 | - |
-| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 82,199 (230,347 in all) | 27,624 | 30,310 (x4) | 82,199 (231,063 in all) |
+| Cells added or moved by the change | at most 300 | - | - | - | 0 | 295 | - |
+| Placed cells | about 265,000 in all | 30,131 (x4) | 27,624 | 82,199 (230,347 in all) | 27,624 | 30,337 (x4) | 82,199 (231,171 in all) |
 | Strided fill rate | one 512-bit beat per cycle | 1.00 beats per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
 | Indexed gather request rate | one request per cycle | 1.00 requests per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
 | Kernel read rate | one 256-bit read per lane per cycle | 1.00 reads per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
 | Lane read latency | at most 4 cycles | 4 cycles, no figure recorded | 4 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
 | SLVT share | at most 28% of cells | 0.30% | 2.99% | 8.09% (3.40% over all levels) | 2.99% | 0.69% | 8.09%, the base top's cells |
-| Utilization before the clock tree and repair | lane 62%, gather 64% | 62.12% | 63.46% | - | 63.46% | 62.06% | - |
+| Utilization before the clock tree and repair | lane 62%, gather 64% | 62.12% | 63.46% | - | 63.46% | 62.08% | - |
 | Channels between partitions | at most 10 um | - | - | 9.822 um, widest of 5 | - | - | 9.822 um, the base top's floorplan |
-| Layout | - | `finish-16` | `finish-16` | `finish-23` | `finish-16` | `eco-7` | `finish-23` with `eco-7` |
-| Whole run (`c5a71c6`) | SIGNOFF PASS | OPEN | PASS | OPEN | PASS | PASS | PASS |
-| Release run (`f2f3498`) | SIGNOFF PASS | FAIL | PASS | FAIL | not run | PASS | PASS |
+| Layout | - | `finish-16` | `finish-16` | `finish-23` | `finish-16` | `eco-8` | `finish-23` with `eco-8` |
+| Whole run (base `c5a71c6`, ECO `98158f6`) | SIGNOFF PASS | OPEN | PASS | OPEN | PASS | PASS | FAIL, setup |
+| Release run (base `91e484a`, ECO `98158f6`) | SIGNOFF PASS | FAIL | PASS | FAIL | PASS | PASS | not run |
 
 The three rates are the bench figures of the whole runs (`bench_strided_beats_per_cycle`,
 `bench_gather_requests_per_cycle` and `bench_kernel_reads_per_cycle` in each `report.json` and in
 [runs/signoff.csv](runs/signoff.csv)). Every level runs the unit's testbench, so each level gives the unit's rates.
-The bench's colliding reads are random, and the ECO lane's lower fill rate under reads that collide in every cycle
-is listed under Open. The read latency is not recorded as a figure. The testbench fails any kernel response that
+The bench's colliding reads are random. Under reads that collide in every cycle the late change's workload run
+fails when a lane takes fewer than 1.99 words per cycle, and its lanes take 1.9948 to 2.0000. The read latency is not recorded as a figure. The testbench fails any kernel response that
 does not come exactly four cycles after its read was accepted, and every bench run passed, on the RTL and in the
 gate-level check on the synthesized and final netlists of each whole run. The SLVT share, utilization and
-channels come from the own target checks of the same `make signoff` (`make check-targets` on the base layouts,
-`make check-targets-eco` on the changed lane). The late change's gather partition and top keep the base layouts,
+channels come from the own target checks (`make check-targets` on the base layouts in the same `make signoff`,
+`make check-targets-eco` on the changed lane after its whole run). The late change's gather partition and top keep the base layouts,
 so their figures are the base ones. Its gather partition's power and coverage differ from the base partition's
 because its bench runs the changed lanes.
 
-The project's own checks, run by the same `make signoff` on the whole runs' layouts and parasitics:
+The project's own checks, on the whole runs' layouts and parasitics (base revision in the same `make signoff`, ECO
+revision after its whole runs at `98158f6`):
 
 | Check | Base revision | ECO revision |
 |---|---|---|
-| Targets (utilization, channels, pin edges, M6 third, SLVT share, grant rooms) | pass at every level, SLVT 3.40% over all levels | pass on the changed lane, SLVT 0.69%, utilization 62.06% |
-| Cell budget of the change (300 added or moved a lane) | - | pass, 292 added, 4 moved, 61 resized in place |
-| Clock report (insertion, skew, clock-pin slew at most 60 ps at TT) | pass at every level and mode, clock pins at most 35.4 ps at TT | pass at every level and mode, changed lane 31.7 ps at TT |
+| Targets (utilization, channels, pin edges, M6 third, SLVT share, grant rooms) | pass at every level, SLVT 3.40% over all levels | pass on the changed lane, SLVT 0.69%, utilization 62.08% |
+| Cell budget of the change (300 added or moved a lane) | - | pass, 294 added, 1 moved, 62 resized in place |
+| Clock report (insertion, skew, clock-pin slew at most 60 ps at TT) | pass at every level and mode, clock pins at most 35.4 ps at TT | pass at every level and mode, changed lane 30.4 ps at TT |
 | Clock-path slew at SS, TT and FF, both modes (50 ps) | pass: lane 46.4 ps, gather 46.6 ps, top 46.0 ps at SS | pass: ECO lane 46.4 ps at SS |
-| Static IR drop summed over a partition and the top (2.5% a rail) | pass, 2.07% worst (gather, VDD) | pass, 2.07% worst (gather, VDD), ECO lane 1.90% |
-| Flat timing across the hierarchy | pass: +12.7 ps setup (func, SS), +1.97 ps hold (func, FF), +6.9 ps hold (shift, FF) | pass: +11.7 ps setup (func, SS), +0.75 ps hold (func, FF) |
+| Static IR drop summed over a partition and the top (2.5% a rail) | pass, 2.07% worst (gather, VDD) | not judged, the ECO top's run has no IR figure (Open); ECO lane 0.50% |
+| Flat timing across the hierarchy | pass: +12.7 ps setup (func, SS), +1.97 ps hold (func, FF), +6.9 ps hold (shift, FF) | not judged on the changed lane (Open) |
 | Scan shift through every chain, on the final netlists | pass at every level, 48 of 48 chains at the top | pass, the ECO lane's 8 chains with its new flops |
 | Four-state reset check, on RTL, synthesized and final netlists | pass at every level | pass, changed lane and top, with the 16 new registers of each lane |
 | Equivalence of the routed netlist with the RTL | proved in CI at every level | the ECO lane proved equivalent to the patched RTL |
@@ -113,12 +119,19 @@ Closed:
   [Power grid of the top](runs/top_power_grid.rst)).
 - The top's clock is a designed trunk to the partitions ([The top's clock plan](runs/top_clock_plan.rst)), and
   the top's setup repair keeps margin on its paths through the lanes for the late change.
-- The ECO revision passes the whole sign-off at every level, its lane and top the release runs too, and its own
-  checks (targets, clock report, four-state check, scan shift and the rest) run on its layouts. Its gather
-  partition has a sign-off configuration of its own, which keeps the base partition frozen. The ECO top meets setup with
-  +3.0 ps on the base top's own worst path, where it missed by 29.8 ps. The ECO stage keeps the ECO lane's
-  `dist_ready` and kernel inputs near the base lane's, within 296 of its 300 cells, and the base top reserves
-  setup on the lanes' arcs ([Late change on the routed lane](runs/eco.rst)).
+- The late change fills at two words per cycle while kernel reads collide in every cycle, at every depth measured
+  (4, 5, 16 and 31), where it filled at 1.80 at depth 31. `dist_ready` now counts the claimed head's write out of
+  its room sum, and the claim rule is unchanged. A review of the change found no overflow in 1,680 lane-only runs,
+  and a proof of the bank alone holds at depths 4, 5, 7 and 10. A claim that counted the word on its way was
+  tried first and not kept, because it changed the rule ([Fill rate of the late change under colliding
+  reads](runs/eco_fill_rate.rst), and [design review](doc/design_review.rst), section Review of the fill-rate fix).
+- The ECO lane and the ECO gather partition pass the whole sign-off and the release runs at `98158f6`, and the
+  ECO lane's own checks (targets, cell budget, clock report, clock-path slew, four-state check, scan shift and
+  equivalence) pass on its layout. The gather partition has a sign-off configuration of its own, which keeps the
+  base partition frozen. The ECO stage keeps within 295 of its 300 cells, puts the new loads of the base lane's
+  adder outputs behind buffers and moves new flops that no clock leaf keeps within 45 ps beside their leaf
+  ([Fill rate of the late change under colliding reads](runs/eco_fill_rate.rst), and
+  [Late change on the routed lane](runs/eco.rst)).
 - The gather partition signs off, with the release bars too. The committed views of the partitions and of the
   changed lane equal the rebuilt ones.
 - The late change is specified, reviewed ([design review](doc/design_review.rst), section Review of the late
@@ -147,13 +160,22 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
   A monitor over every run, resets in mid-fill and a larger proof patience each left the score as it was
   ([Coverage and mutants](runs/verification.rst)). The ECO lane, which uses the staging, catches 29 of 30.
 - The top's check of its partitions' runs (levels) cannot pass while the lane's run is OPEN.
-- The ECO revision's fill rate (`eco_fill_rate`). The review of the late change found a kernel read pattern that
-  locks a bank at 3-word records into a loop. The ECO lane then fills at 1.80 words per cycle (0.90 beats per
-  cycle) at depth 31 while kernel reads collide in every cycle, against 2. The review also found a longer drain of
-  the staging while reads go on. Neither has a fix within the requirements' rule
-  ([design review](doc/design_review.rst), section Review of the late change, findings 1 and 2, and
-  [specification](doc/spec.rst), section Known limits). In the late change's bench a `dist_ready` that ignores the
-  credit count is not caught (finding 3).
+- The ECO top misses setup by 4.0 ps at SS on `krd0_req_word[0]` into `u_lane0/krd_req_word[0]`, with 6
+  endpoints and 13.7 ps in all (whole run at `98158f6`). The changed lane's kernel input arcs are slower than
+  those of stage `eco-7`, on whose lane the top had 0.1 ps on the same path: 146.2 against 142.0 ps of setup on
+  `krd_req_word[0]` in the slow view, and 153.0 against 148.6 ps on `krd_req_shape`. The kernel inputs reach
+  `loss_q` and `read_valid_q` through the copied loss logic, which the stage maps again. Raising the stage's
+  target for the port paths from 40 to 55 ps gained 0.4 ps (scratch stage run, not kept). The ECO top's first
+  run read the ECO gather partition's run folder while that run was still going, so its power, IR drop and
+  levels checks found no report, and the own checks of its IR sum and flat timing were not run on it.
+- The late change's drain. Colliding reads hold the banks near full, so the last swap comes 43 to 105 cycles after
+  the last beat at depth 31, against 21 to 24 in the base revision, and no fix lies within the requirements' rule
+  ([design review](doc/design_review.rst), section Review of the late change, finding 2, and
+  [specification](doc/spec.rst), section Known limits). In the late change's bench a `dist_ready` that ignores
+  the credit count is not caught (finding 3).
+- A weakness of the late change's bench: the kernel test's check that a loss of 4-word records follows a loss
+  two cycles later fails at depths 5, 10 and 16, with and without the change to `dist_ready`. The bench runs at 4
+  and 31, where it holds.
 - Overlapping records fill at 1.78 to 6.50 words a cycle, against the 8 words of a beat, although the R port
   takes a beat in every cycle (`overlap_fill_rate`, `make overlap-rate`, [specification](doc/spec.rst), section
   Known limits).
