@@ -13,7 +13,7 @@ interface.
 
 The figures in this guide are from the final layouts. The lane and the gather
 partition are those of run ``finish-16``, the top that of run ``finish-23``, and
-the lane of the late change that of stage ``eco-7``. Each figure names the run,
+the lane of the late change that of stage ``eco-8``. Each figure names the run,
 or the sign-off run on that layout, that it was read from.
 
 Views
@@ -53,7 +53,7 @@ To confirm that a revision's views are of the signed-off layouts, compare the
 DEF and GDS checksums in ``SHA256SUMS`` with the inputs that each level's
 sign-off run records in its ``report.json``. The whole runs of the lane and the
 gather partition recorded the DEF and GDS of ``finish-16``, the whole run of
-the late change's lane the DEF and GDS of ``eco-7``, and the whole runs of the
+the late change's lane the DEF and GDS of ``eco-8``, and the whole runs of the
 two tops the DEF of ``finish-23`` and their merged GDS.
 
 The constraints in ``constraints/`` select their mode from the environment and
@@ -87,7 +87,7 @@ each level list them (``flow/LEVEL.cfg.tcl``). The table gives the pins with
 their span along the edge, measured from the level's south-west corner. The
 top's pins are from the DEF of run ``finish-23`` and the partitions' from their
 abstracts of run ``finish-16``. The late change keeps the lane's outline and
-pins, and the abstract of ``eco-7`` has the same pins as that of ``finish-16``.
+pins, and the abstract of ``eco-8`` has the same pins as that of ``finish-16``.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ pins, and the abstract of ``eco-7`` has the same pins as that of ``finish-16``.
 The chip can route no wire across ``slu``. A lane keeps a third of its M6
 tracks free for the top's distribution bus, and its abstract leaves those five
 bands open. Each band is 12.352 um tall, and they start at y = 12.272, 49.264,
-86.256, 123.248 and 160.240 um (run ``finish-16``, and the same in ``eco-7``).
+86.256, 123.248 and 160.240 um (run ``finish-16``, and the same in ``eco-8``).
 
 Clocks
 ======
@@ -224,7 +224,7 @@ any input of the clock network at SS.
      - 147.0 ps (138.6 to 156.9)
      - 43.5 ps
    * - ``slu_lane``, late change
-     - ``eco-7``
+     - ``eco-8``
      - 230.1 ps (222.9 to 247.3)
      - 142.1 ps (135.2 to 151.4)
      - 46.5 ps
@@ -331,7 +331,7 @@ The supplies are ``VDD`` and ``VSS`` at 0.7 V. The top's supply pins are its
 M9 straps, 64 of each rail, 2.0 um wide and 6.426 um apart within a rail (DEF
 of ``finish-23``). A partition's supply pins are its M6 straps outside the
 reserved bands, 26 ``VDD`` and 25 ``VSS`` shapes in a lane and 10 of each in the
-gather partition (abstracts of ``finish-16``, and the same in ``eco-7``). The
+gather partition (abstracts of ``finish-16``, and the same in ``eco-8``). The
 top joins them from M7, with four straps of each rail astride each partition's
 centre line.
 
@@ -371,7 +371,7 @@ partition and 1.5% at the top, because the drops of the two levels add.
      - 0.54%
      - 1.0%
    * - ``slu_lane``, late change
-     - whole run on ``eco-7``
+     - whole run on ``eco-8``
      - 50.3 mW
      - 0.46%
      - 0.50%
@@ -383,7 +383,8 @@ partition and 1.5% at the top, because the drops of the two levels add.
      - 1.40%
      - 1.5%
    * - ``slu``, late change
-     - whole run on ``finish-23`` with ``eco-7``
+     - whole run on ``finish-23`` with ``eco-7``, before the change to
+       ``dist_ready`` (the run on ``eco-8`` has no IR figure)
      - 313 mW, the unit
      - 1.34%
      - 1.40%
@@ -418,7 +419,7 @@ Scan
 
 All flops are scan flops. The top has 48 chains, and each chain stays in one
 level and one clock. The lengths below are from the stitch stage of runs
-``finish-16`` and ``finish-23``, and from the chain list of ``eco-7`` for the
+``finish-16`` and ``finish-23``, and from the chain list of ``eco-8`` for the
 late change, which adds its 16 new flops to the first three chains of every
 lane.
 
@@ -435,25 +436,25 @@ lane.
      - ``u_lane0`` (its chains 0 to 7)
      - ``clk_core``
      - 1,321 (chain 0), 1,322
-     - 1,324 (chain 0), 1,329 (chain 1), 1,328 (chain 2),
+     - 1,325 (chain 0), 1,327 (chain 1), 1,329 (chain 2),
        1,322
    * - 8 to 15
      - ``u_lane1``
      - ``clk_core``
      - 1,321 (chain 8), 1,322
-     - 1,324 (chain 8), 1,329 (chain 9), 1,328 (chain 10),
+     - 1,325 (chain 8), 1,327 (chain 9), 1,329 (chain 10),
        1,322
    * - 16 to 23
      - ``u_lane2``
      - ``clk_core``
      - 1,321 (chain 16), 1,322
-     - 1,324 (chain 16), 1,329 (chain 17), 1,328 (chain 18),
+     - 1,325 (chain 16), 1,327 (chain 17), 1,329 (chain 18),
        1,322
    * - 24 to 31
      - ``u_lane3``
      - ``clk_core``
      - 1,321 (chain 24), 1,322
-     - 1,324 (chain 24), 1,329 (chain 25), 1,328 (chain 26),
+     - 1,325 (chain 24), 1,327 (chain 25), 1,329 (chain 26),
        1,322
    * - 32 to 39
      - ``u_gather`` (its chains 0 to 7)
@@ -486,10 +487,10 @@ which all four lanes take. ``make eco`` applies the patches in ``eco/`` to a
 copy of the sources in ``build/eco/src``, synthesizes the patched lane and
 edits the difference into the finished lane of ``finish-16``. The edited lane
 is written to ``build/eco/slu_lane/finish/``. Its outline, pins and clock tree
-are those of the base lane, and in ``eco-7`` the edit added 292 cells and moved
-4 base cells that it made larger, 296 against a budget of 300. The stage also
-gives 80 cells on the failing setup paths the kit's SLVT flavour in place, which
-keeps their footprint, pins and wires, and 61 base cells are resized in place.
+are those of the base lane, and in ``eco-8`` the edit added 294 cells and moved
+1 base cell, 295 against a budget of 300. The stage also gives 70 cells on the
+failing setup paths the kit's SLVT flavour in place, which keeps their
+footprint, pins and wires, and 62 base cells are resized in place.
 The gather partition and the top keep their base layouts. The ECO revision's top
 is the top of ``finish-23`` with the changed lane's views. Its GDS is merged again with the changed lane's
 (``build/eco/slu/finish/slu.gds``), and its timing views and SDC are written
@@ -571,14 +572,14 @@ The base revision's runs are those of ``make signoff`` at commit ``c5a71c6``, in
 clean clone whose build folder a ``make signoff`` at ``cffcca2`` had filled from
 empty, which ran the four partition runs side by side and then the two tops
 side by side, on the same GDS of the lane and the gather partition. The late
-change's runs are whole runs of its lane, gather partition and top at commit
-``98158f6``, after a change to ``dist_ready`` with which its lane fills at two
+change's runs are whole runs of its lane, gather partition and top on the design
+of commit ``db8e0f9``, after a change to ``dist_ready`` with which its lane fills at two
 words per cycle while kernel reads collide in every cycle (run record Fill rate
-of the late change under colliding reads). The late change's top meets setup
-with the base top's own worst path, the AXI ready input into the gather
-partition, because the base top's setup repair reserves margin on its paths
-through the lanes (run record on the top's clock plan, section Setup reserved
-for the late change). The run record Sign-off of the final layouts gives every
+of the late change under colliding reads). The base top's setup repair reserves margin on its paths
+through the lanes for the late change (run record on the top's clock plan,
+section Setup reserved for the late change). On the kernel inputs that margin
+was 0.1 ps with the lane before the change to ``dist_ready``, and the changed
+lane's slower kernel input arcs take it below zero. The run record Sign-off of the final layouts gives every
 verdict of the base revision, the own checks and the release runs.
 
 The ECO revision is not signed off. Its lane and gather partition pass the whole

@@ -98,8 +98,10 @@ loss of 4-word records comes two cycles after a loss, with this change and witho
 Whole runs
 ----------
 
-The three levels of the late change went through whole runs with ``--record`` at commit ``98158f6`` on the base
-layouts, and the lane and the gather partition through release runs at the same commit.
+The three levels of the late change went through whole runs with ``--record`` on the design of commit ``db8e0f9``
+(the lane at ``db8e0f9``, the gather partition and the top at ``209d018``, which changes only documents and a
+comment in the patch) on the base layouts, and the lane and the gather partition through release runs at
+``98158f6``.
 
 ==================  =====================================  ============  ========  =====================
 Level               Whole run                              Setup         Hold      Release run

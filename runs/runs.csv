@@ -161,8 +161,8 @@ release-25,slu_lane,release,0.0285,,0.0020,,0,30131,5884.3,signoff run signoff/s
 release-25,slu_gather,release,0.0159,,0.0027,,0,27624,4664.1,signoff run signoff/slu_gather.toml --release -j 3 on finish-16 at 91e484a (SIGNOFF PASS; 31 checks pass)
 release-25,slu,release,0.0030,,0.0032,,0,82199,13633.6,signoff run signoff/slu.toml --release -j 5 on finish-23 at 91e484a (SIGNOFF FAIL on levels alone; 30 checks pass)
 whole-25,slu_lane,signoff,0.0171,,0.0020,,0,30337,5908.3,signoff run signoff/eco/eco_slu_lane.toml -j 3 --record on eco-8 at db8e0f9 (SIGNOFF PASS; 31 checks pass)
-whole-25,slu_gather,signoff,0.0159,,0.0027,,0,27624,4664.1,signoff run signoff/eco/eco_slu_gather.toml -j 3 --record on finish-16 at 98158f6 (SIGNOFF PASS; 30 checks pass)
-whole-25,slu,signoff,-0.0040,-0.0137,0.0032,,0,82199,13633.6,signoff run signoff/eco/eco_slu.toml -j 8 --record on finish-23 with eco-8 at 98158f6 (SIGNOFF FAIL on slack at krd0_req_word[0]; power ir and levels found no gather run report; 27 checks pass)
+whole-25,slu_gather,signoff,0.0159,,0.0027,,0,27624,4664.1,signoff run signoff/eco/eco_slu_gather.toml -j 3 --record on finish-16 at 209d018 (SIGNOFF PASS; 30 checks pass)
+whole-25,slu,signoff,-0.0040,-0.0137,0.0032,,0,82199,13633.6,signoff run signoff/eco/eco_slu.toml -j 8 --record on finish-23 with eco-8 at 209d018 (SIGNOFF FAIL on slack at krd0_req_word[0]; power ir and levels found no gather run report; 27 checks pass)
 release-25,slu_lane,release,0.0171,,0.0020,,0,30337,5908.3,signoff run signoff/eco/eco_slu_lane.toml --release -j 3 on eco-8 at 98158f6 (SIGNOFF PASS; 32 checks pass)
 release-25,slu_gather,release,0.0159,,0.0027,,0,27624,4664.1,signoff run signoff/eco/eco_slu_gather.toml --release -j 3 on finish-16 at 98158f6 (SIGNOFF PASS; 31 checks pass)
 eco-8-p55,slu_lane,eco,0.0117,0.000,0.0019,,0,,,make eco-lane as eco-8 with the port-path target at 55 ps (krd_req_word[0] setup arc 145.8 ps against 146.2 and 142.0 in eco-7; not kept)

@@ -28,7 +28,7 @@ Release 1.0 holds two revisions of the unit, built from one tree.
 its partitions' runs with it. **The ECO revision is not signed off either.** A change to `dist_ready` in the late
 change lets its lane fill at two words per cycle while kernel reads collide in every cycle, where it filled at
 1.80 (run record [Fill rate of the late change under colliding reads](runs/eco_fill_rate.rst)). Its lane and
-gather partition pass the whole sign-off and the release runs at commit `98158f6`, but its top misses setup by
+gather partition pass the whole sign-off and the release runs (design of `db8e0f9`), but its top misses setup by
 4.0 ps on the kernel inputs into the lanes, because the changed lane's kernel input arcs are 4.2 ps slower than
 those of the lane before the change, whose top had 0.1 ps on the same path. The base revision's own checks pass,
 and the ECO revision's pass on its lane. The open items are listed under Open below and in
@@ -42,9 +42,10 @@ min), which ran the whole sign-off of all six levels with `--record` and then th
 revisions. It ran in a clean clone whose build folder a first `make signoff` at `cffcca2` had filled from empty:
 that run laid out every level again, byte for byte as before, made the late change and wrote the hand-off views,
 and then stopped on two own checks that found no routed netlist in their fault copies, which `c5a71c6` fixes. The
-ECO revision's figures are from the whole runs of its lane, gather partition and top at commit `98158f6`, after the
+ECO revision's figures are from the whole runs of its lane, gather partition and top on the design of `db8e0f9`, after the
 change to `dist_ready` and the stage `eco-8`, and from its own checks on them. The base revision's release runs are
-those of commit `91e484a`, on the same layouts, and the ECO revision's those of `98158f6`. The run records
+those of commit `91e484a`, on the same layouts, and the ECO revision's those of `98158f6`. From `db8e0f9` to the commit of this README only documents, records and a
+comment in the patch changed. The run records
 [Sign-off of the final layouts](runs/signoff_final.rst) and [Fill rate of the late change under colliding
 reads](runs/eco_fill_rate.rst) give the verdicts, report lines, own checks and release runs, the run record [Hold
 into the partitions](runs/partition_hold.rst) the last change to the top, and [runs/signoff.csv](runs/signoff.csv)
@@ -72,7 +73,7 @@ are estimates.
 | Utilization before the clock tree and repair | lane 62%, gather 64% | 62.12% | 63.46% | - | 63.46% | 62.08% | - |
 | Channels between partitions | at most 10 um | - | - | 9.822 um, widest of 5 | - | - | 9.822 um, the base top's floorplan |
 | Layout | - | `finish-16` | `finish-16` | `finish-23` | `finish-16` | `eco-8` | `finish-23` with `eco-8` |
-| Whole run (base `c5a71c6`, ECO `98158f6`) | SIGNOFF PASS | OPEN | PASS | OPEN | PASS | PASS | FAIL, setup |
+| Whole run (base `c5a71c6`, ECO `db8e0f9`) | SIGNOFF PASS | OPEN | PASS | OPEN | PASS | PASS | FAIL, setup |
 | Release run (base `91e484a`, ECO `98158f6`) | SIGNOFF PASS | FAIL | PASS | FAIL | PASS | PASS | not run |
 
 The three rates are the bench figures of the whole runs (`bench_strided_beats_per_cycle`,
@@ -88,7 +89,7 @@ so their figures are the base ones. Its gather partition's power and coverage di
 because its bench runs the changed lanes.
 
 The project's own checks, on the whole runs' layouts and parasitics (base revision in the same `make signoff`, ECO
-revision after its whole runs at `98158f6`):
+revision after its whole runs on the design of `db8e0f9`):
 
 | Check | Base revision | ECO revision |
 |---|---|---|
@@ -161,7 +162,7 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
   ([Coverage and mutants](runs/verification.rst)). The ECO lane, which uses the staging, catches 29 of 30.
 - The top's check of its partitions' runs (levels) cannot pass while the lane's run is OPEN.
 - The ECO top misses setup by 4.0 ps at SS on `krd0_req_word[0]` into `u_lane0/krd_req_word[0]`, with 6
-  endpoints and 13.7 ps in all (whole run at `98158f6`). The changed lane's kernel input arcs are slower than
+  endpoints and 13.7 ps in all (whole run on the design of `db8e0f9`). The changed lane's kernel input arcs are slower than
   those of stage `eco-7`, on whose lane the top had 0.1 ps on the same path: 146.2 against 142.0 ps of setup on
   `krd_req_word[0]` in the slow view, and 153.0 against 148.6 ps on `krd_req_shape`. The kernel inputs reach
   `loss_q` and `read_valid_q` through the copied loss logic, which the stage maps again. Raising the stage's
