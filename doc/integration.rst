@@ -383,9 +383,8 @@ partition and 1.5% at the top, because the drops of the two levels add.
      - 1.40%
      - 1.5%
    * - ``slu``, late change
-     - whole run on ``finish-23`` with ``eco-7``, before the change to
-       ``dist_ready`` (the run on ``eco-8`` has no IR figure)
-     - 313 mW, the unit
+     - whole run on ``finish-23`` with ``eco-8``
+     - 313.3 mW, the unit
      - 1.34%
      - 1.40%
      - 1.5%

@@ -122,7 +122,20 @@ slower than those of ``eco-7``, on whose lane the same top path had 0.1 ps: 146.
 ``krd_req_word[0]`` and 153.0 against 148.6 ps on ``krd_req_shape`` in the slow view. The kernel inputs reach the
 loss registers through the loss logic, which the change's synthesis maps again, and the stage's port-path sizing
 ends at +11.4 ps in the lane where ``eco-7`` reached more. A scratch stage run with the port-path target raised
-from 40 to 55 ps gained 0.4 ps and was not kept.
+from 40 to 55 ps gained 0.4 ps and was not kept. In the lane's own report the kernel input's worst path in
+``eco-8`` leaves the base logic at 734.3 ps and crosses three copied cells (XNOR2, OR4 and AO21, 180 ps) to
+``read_valid_q``, where in ``eco-7`` it crossed four smaller ones (XOR2, OR3, an inverter and AND3, 148 ps) to
+``loss_q``. The copied loss logic is mapped again for area with the rest of the patch, so its form follows the
+change's synthesis. A scratch run that mapped the whole patch for a period of 120 ps gave 294 gates against 257
+copied, so the stage kept the copy and added 323 cells, over the budget. The next step is to map the cones of the
+loss registers alone for their paths.
 
 The top's first run also read the ECO gather partition's run folder while that run was still going, so its
-power, IR drop and levels checks reported no file ``build/signoff/eco_slu_gather/report.json``.
+power, IR drop and levels checks reported no file ``build/signoff/eco_slu_gather/report.json``. A second whole
+run at ``29edfef``, on the same design, passed them and failed on setup alone (SIGNOFF FAIL on slack alone, 30 checks pass, by the same -4.0 ps). Its power is 313.3 mW and its
+worst IR drop 1.40%.
+
+The project's flat timing check, which times the three levels as one netlist with the sign-off runs' parasitics,
+passes on the same design: +8.4 ps setup in func at SS, +1.97 ps hold in func at FF and +6.0 ps hold in shift at
+FF. The miss of 4.0 ps is therefore one of the lane's timing view, which the top's sign-off must use, and not of
+the silicon paths as extracted. The project's IR sum gives pass, 2.07% worst (gather, VDD), ECO lane 1.90%.

@@ -166,3 +166,6 @@ whole-25,slu,signoff,-0.0040,-0.0137,0.0032,,0,82199,13633.6,signoff run signoff
 release-25,slu_lane,release,0.0171,,0.0020,,0,30337,5908.3,signoff run signoff/eco/eco_slu_lane.toml --release -j 3 on eco-8 at 98158f6 (SIGNOFF PASS; 32 checks pass)
 release-25,slu_gather,release,0.0159,,0.0027,,0,27624,4664.1,signoff run signoff/eco/eco_slu_gather.toml --release -j 3 on finish-16 at 98158f6 (SIGNOFF PASS; 31 checks pass)
 eco-8-p55,slu_lane,eco,0.0117,0.000,0.0019,,0,,,make eco-lane as eco-8 with the port-path target at 55 ps (krd_req_word[0] setup arc 145.8 ps against 146.2 and 142.0 in eco-7; not kept)
+eco-8-period,slu_lane,eco,0.0085,0.000,0.0027,,0,,,make eco-lane as eco-8 with the patch logic mapped for a period of 120 ps (294 gates against 257 copied; copy kept; 323 cells added; not kept)
+whole-25b,slu,signoff,-0.0040,-0.0137,0.0032,,0,82199,13633.6,signoff run signoff/eco/eco_slu.toml -j 8 --record on finish-23 with eco-8 at 29edfef after the ECO lane and gather runs (SIGNOFF FAIL on slack alone at krd0_req_word[0]; 30 checks pass; power 313.3 mW; IR 1.40%)
+checks-25,slu,checks,0.0084,,0.0020,,,,,own checks of the late change on eco-8 (budget 295; clock-path slew 46.4 ps; IR sum 2.07%; flat timing +8.36/+1.97 ps with sign-off parasitics; scan shift; four-state; equivalence; all pass)

@@ -16,6 +16,7 @@ eco_slu,exceptions,7
 eco_slu,hold_slack_ns,0.003234
 eco_slu,max_delays_ns,0.7407
 eco_slu,period_ns,0.7407
+eco_slu,power_mw,313.334
 eco_slu,setup_slack_ns,-0.003987
 eco_slu,synth_cells,44324
 eco_slu,timed_endpoints,83684
