@@ -169,3 +169,5 @@ eco-8-p55,slu_lane,eco,0.0117,0.000,0.0019,,0,,,make eco-lane as eco-8 with the 
 eco-8-period,slu_lane,eco,0.0085,0.000,0.0027,,0,,,make eco-lane as eco-8 with the patch logic mapped for a period of 120 ps (294 gates against 257 copied; copy kept; 323 cells added; not kept)
 whole-25b,slu,signoff,-0.0040,-0.0137,0.0032,,0,82199,13633.6,signoff run signoff/eco/eco_slu.toml -j 8 --record on finish-23 with eco-8 at 29edfef after the ECO lane and gather runs (SIGNOFF FAIL on slack alone at krd0_req_word[0]; 30 checks pass; power 313.3 mW; IR 1.40%)
 checks-25,slu,checks,0.0084,,0.0020,,,,,own checks of the late change on eco-8 (budget 295; clock-path slew 46.4 ps; IR sum 2.07%; flat timing +8.36/+1.97 ps with sign-off parasitics; scan shift; four-state; equivalence; all pass)
+ci-7,slu,ci,,,,,,,,.ci/run on a fresh clone of 29edfef with an empty build folder (every landing check passes in 23 min 40 s; the ECO top's whole run ran beside it)
+ci-8,slu,ci,,,,,,,,.ci/run on a fresh clone of 56c68fa with an empty build folder (every landing check passes in 19 min 7 s)

@@ -31,8 +31,8 @@ change lets its lane fill at two words per cycle while kernel reads collide in e
 gather partition pass the whole sign-off and the release runs (design of `db8e0f9`), but its top misses setup by
 4.0 ps on the kernel inputs into the lanes, because the changed lane's kernel input arcs are 4.2 ps slower than
 those of the lane before the change, whose top had 0.1 ps on the same path. Timed flat across the hierarchy, the
-same ECO design meets setup by 8.4 ps. The project's own checks pass in both revisions. The open items are listed under Open below and in
-[signoff/pending](signoff/pending).
+same ECO design meets setup by 8.4 ps. The project's own checks pass in both revisions. The open items are listed
+under Open below and in [signoff/pending](signoff/pending).
 
 ## Status
 
@@ -42,10 +42,10 @@ min), which ran the whole sign-off of all six levels with `--record` and then th
 revisions. It ran in a clean clone whose build folder a first `make signoff` at `cffcca2` had filled from empty:
 that run laid out every level again, byte for byte as before, made the late change and wrote the hand-off views,
 and then stopped on two own checks that found no routed netlist in their fault copies, which `c5a71c6` fixes. The
-ECO revision's figures are from the whole runs of its lane, gather partition and top on the design of `db8e0f9`, after the
-change to `dist_ready` and the stage `eco-8`, and from its own checks on them. The base revision's release runs are
-those of commit `91e484a`, on the same layouts, and the ECO revision's those of `98158f6`. From `db8e0f9` to the commit of this README only documents, records and a
-comment in the patch changed. The run records
+ECO revision's figures are from the whole runs of its lane, gather partition and top on the design of `db8e0f9`,
+after the change to `dist_ready` and the stage `eco-8`, and from its own checks on them. The base revision's
+release runs are those of commit `91e484a`, on the same layouts, and the ECO revision's those of `98158f6`. From
+`db8e0f9` to the commit of this README only documents, records and a comment in the patch changed. The run records
 [Sign-off of the final layouts](runs/signoff_final.rst) and [Fill rate of the late change under colliding
 reads](runs/eco_fill_rate.rst) give the verdicts, report lines, own checks and release runs, the run record [Hold
 into the partitions](runs/partition_hold.rst) the last change to the top, and [runs/signoff.csv](runs/signoff.csv)
@@ -128,8 +128,8 @@ Closed:
   reads](runs/eco_fill_rate.rst), and [design review](doc/design_review.rst), section Review of the fill-rate fix).
 - The ECO lane and the ECO gather partition pass the whole sign-off and the release runs at `98158f6`, and the
   late change's own checks (targets, cell budget, clock report, clock-path slew, four-state check, scan shift,
-  equivalence, IR sum and flat timing) pass on its layouts. The gather partition has a sign-off configuration of its own, which keeps the
-  base partition frozen. The ECO stage keeps within 295 of its 300 cells, puts the new loads of the base lane's
+  equivalence, IR sum and flat timing) pass on its layouts. The gather partition has a sign-off configuration of
+  its own, which keeps the base partition frozen. The ECO stage keeps within 295 of its 300 cells, puts the new loads of the base lane's
   adder outputs behind buffers and moves new flops that no clock leaf keeps within 45 ps beside their leaf
   ([Fill rate of the late change under colliding reads](runs/eco_fill_rate.rst), and
   [Late change on the routed lane](runs/eco.rst)).
@@ -151,7 +151,7 @@ Closed:
 - The four-state reset check and the scan shift run on the final routed netlists of both revisions, and the scan
   shift proves the chain list against the netlist's own chains and the specification's counts before it shifts.
 - CI runs the coverage check at every level and fails on an unrouted net or a missing router report as well. It
-  took 16 min 27 s on a fresh clone at commit `cffcca2` (run record [CI time](runs/ci_time.rst) describes how its
+  took 19 min 7 s on a fresh clone at commit `56c68fa` (run record [CI time](runs/ci_time.rst) describes how its
   steps share the cores).
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
@@ -162,15 +162,15 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
   ([Coverage and mutants](runs/verification.rst)). The ECO lane, which uses the staging, catches 29 of 30.
 - The top's check of its partitions' runs (levels) cannot pass while the lane's run is OPEN.
 - The ECO top misses setup by 4.0 ps at SS on `krd0_req_word[0]` into `u_lane0/krd_req_word[0]`, with 6
-  endpoints and 13.7 ps in all (whole run on the design of `db8e0f9`). The changed lane's kernel input arcs are slower than
-  those of stage `eco-7`, on whose lane the top had 0.1 ps on the same path: 146.2 against 142.0 ps of setup on
+  endpoints and 13.7 ps in all (whole run on the design of `db8e0f9`). The changed lane's kernel input arcs are
+  slower than those of stage `eco-7`, on whose lane the top had 0.1 ps on the same path: 146.2 against 142.0 ps of setup on
   `krd_req_word[0]` in the slow view, and 153.0 against 148.6 ps on `krd_req_shape`. The kernel inputs reach
   `loss_q` and `read_valid_q` through the copied loss logic, which the stage maps again. Raising the stage's
   target for the port paths from 40 to 55 ps gained 0.4 ps (scratch stage run, not kept). Timed flat across the
   hierarchy with the sign-off parasitics, the same design meets setup by 8.4 ps, so the miss lies in the lane's
   timing view, which the top must use. The ECO top's first run read the ECO gather partition's run folder while
   that run was still going, so its power, IR drop and levels checks found no report. A second whole run at
-  `29edfef`, on the same design, passed them and failed on setup alone (SIGNOFF FAIL on slack alone, 30 checks pass, by the same -4.0 ps).
+  `29edfef`, on the same design, passed them and failed on setup alone by the same 4.0 ps (30 checks pass).
 - The late change's drain. Colliding reads hold the banks near full, so the last swap comes 43 to 105 cycles after
   the last beat at depth 31, against 21 to 24 in the base revision, and no fix lies within the requirements' rule
   ([design review](doc/design_review.rst), section Review of the late change, finding 2, and
