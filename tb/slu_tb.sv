@@ -1592,8 +1592,34 @@ module slu_tb;
     descriptor d;
     descriptor after;
     bit [31:0] data;
+    int reads_before;
     memory_setting(12, 12, 0, 100, 100);
     load(strided(random_line(), 40'd64, 8, 64, fill_half()), 0);
+
+    // Core reset while a read waits for ARREADY
+    progress("core reset while ARVALID waits for ARREADY");
+    memory_setting(12, 12, 0, 0, 100);
+    reads_before = model.ar_count;
+    d = strided(random_line(), 40'd64, 8, 16, fill_half());
+    send(d);
+    for (int waited = 0; m_axi_arvalid !== 1'b1; waited++) begin
+      if (waited > 200)
+        abort_run("no read request 200 cycles after the descriptor");
+      @(negedge clk_core);
+    end
+    cycles(10);
+
+    // Drop the reset between edges with the request still on AR
+    off_edge();
+    if (m_axi_arvalid !== 1'b1 || m_axi_arready !== 1'b0 || model.ar_count != reads_before)
+      abort_run("no read waits for ARREADY when the core reset falls");
+    rst_core_n = 0;
+    #40.0;
+    rst_core_n = 1;
+    memory_setting(12, 12, 0, 100, 100);
+    wait_live();
+    load(strided(random_line(), 40'd64, 8, 16, fill_half()), 1);
+    check_registers();
 
     // Core reset alone with reads outstanding
     progress("core reset alone with reads outstanding");

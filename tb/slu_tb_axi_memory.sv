@@ -70,9 +70,14 @@ module slu_tb_axi_memory (
   endfunction
 
   always @(posedge clk) begin
+
+    // Check ARVALID at every edge of a core reset, because rst_core_n is also ARESETn
+    if (resetn === 1'b0 && arvalid !== 1'b0)
+      fail($sformatf("m_axi_arvalid is %b at edge %0d of a core reset", arvalid, core_low_run + 1));
+
     if (core_quiet(resetn)) begin
-      if (arvalid !== 1'b0)
-        fail("m_axi_arvalid is high in reset");
+      if (resetn !== 1'b0 && arvalid !== 1'b0)
+        fail("m_axi_arvalid is high just after reset");
       if (rready !== 1'b0)
         fail("m_axi_rready is high in reset");
     end
