@@ -230,6 +230,14 @@ module slu (
   assign m_axi_arsize = 3'b110;
   assign m_axi_arburst = 2'b01;
 
+  // Hold ARVALID low whenever ARESETn is low
+  // rst_core_n is also the AXI port's ARESETn, and AXI4 wants ARVALID low during reset. The gather partition sees
+  // the reset three edges later, through the synchronizer and its own reset register, so the pin itself gates the
+  // port. ARVALID rises only after an edge with ARESETn high, since the gather partition's out-of-reset flag rises
+  // a cycle after its reset register.
+  logic gather_arvalid;
+  assign m_axi_arvalid = gather_arvalid & rst_core_n;
+
   // Gather partition
   slu_gather u_gather (
     .clk_core        (clk_core),
@@ -237,7 +245,7 @@ module slu (
     .scan_en         (scan_en),
     .scan_in         (scan_in[39:32]),
     .scan_out        (scan_out[39:32]),
-    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arvalid   (gather_arvalid),
     .m_axi_arready   (m_axi_arready),
     .m_axi_arid      (m_axi_arid),
     .m_axi_araddr    ({m_axi_araddr[39:6], gather_line_offset}),
