@@ -23,9 +23,17 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Hold scan_en low in functional mode and high in shift. It only opens the clock gates and holds the macro
-# enables low, so no functional path passes through it.
-set_case_analysis [dict get {func 0 shift 1} $sdc_mode] [get_ports scan_en]
+# Scan enable
+# Functional mode holds scan_en low. It selects the scan inputs, opens the clock gates and holds the macro enables
+# low, so no functional path passes through it. In scan shift it is a tester pin like every other, timed from 0 to
+# 4 ns below, so the scan flops' SE pins, the clock gates' test enables and the macro enable gates have setup and
+# hold against it. The layout stages and the timing views set SDC_SCAN_EN_FREE, which leaves scan_en free in func
+# too: repair then sees its tree, and a view carries its arcs. Its earliest arrival is then 0 ps after the clock,
+# as in scan shift, so that hold is repaired to the same bound.
+set scan_enable_free [expr {$sdc_mode eq "shift" || [info exists ::env(SDC_SCAN_EN_FREE)]}]
+if {!$scan_enable_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drive and load the pins
 # Set SDC_WITHOUT_DRIVERS when you write timing views, so that the driver's delay stays out of every arc.
@@ -74,10 +82,32 @@ if {$sdc_mode eq "func"} {
   # that every endpoint stays timed without an exception.
   budget_ports $core_arrival $core_scan_pins 200
   budget_ports $apb_arrival $apb_scan_pins 200
+
+  # Scan enable, where the layout leaves it free
+  # Its paths get the 6 ns that scan shift leaves them, the 10 ns cycle less the tester's 4 ns, in place of the
+  # functional cycle, so that functional repair works on their hold alone.
+  if {$scan_enable_free} {
+    set_input_delay {*}$core_arrival 0 [get_ports scan_en]
+    set_input_delay {*}$apb_arrival 0 -add_delay [get_ports scan_en]
+    set_max_delay -ignore_clock_latency 6000 -from [get_ports scan_en]
+  }
 } else {
   # Tester pins
   budget_ports $core_arrival [concat {desc_* m_axi_* krd* scan_en} $core_scan_pins] 4000
   budget_ports $apb_arrival [concat {apb_*} $apb_scan_pins] 4000
+  set_input_delay {*}$apb_arrival -max 4000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb_arrival -min 0 -add_delay [get_ports scan_en]
+}
+
+# Scan enable into both domains
+# scan_en reaches the flops and clock gates of both clocks, so it arrives from each clock and is timed inside each
+# domain, setup and hold. Its arrival from one clock also starts paths to the other clock's flops, which the
+# one-cycle crossing bound below would fail by the tester's 4 ns. The tester moves scan_en once a shift cycle
+# against both clocks alike, so these paths are bounded by the 10 ns shift cycle instead, with the crossings' hold
+# exception.
+if {$scan_enable_free} {
+  set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_core] -through [get_nets scan_en] -to [get_clocks pclk]
+  set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -through [get_nets scan_en] -to [get_clocks clk_core]
 }
 
 # Asynchronous resets

@@ -21,9 +21,17 @@ set_timing_derate -late 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64}]
 
-# Hold scan_en low in functional mode and high in shift. It only opens the clock gates and holds the macro
-# enables low, so no functional path passes through it.
-set_case_analysis [dict get {func 0 shift 1} $sdc_mode] [get_ports scan_en]
+# Scan enable
+# Functional mode holds scan_en low. It selects the scan inputs, opens the clock gates and holds the macro enables
+# low, so no functional path passes through it. In scan shift it is a tester pin like every other, timed from 0 to
+# 4 ns below, so the scan flops' SE pins, the clock gates' test enables and the macro enable gates have setup and
+# hold against it. The layout stages and the timing views set SDC_SCAN_EN_FREE, which leaves scan_en free in func
+# too: repair then sees its tree, and a view carries its arcs. Its earliest arrival is then 0 ps after the clock,
+# as in scan shift, so that hold is repaired to the same bound.
+set scan_enable_free [expr {$sdc_mode eq "shift" || [info exists ::env(SDC_SCAN_EN_FREE)]}]
+if {!$scan_enable_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drive and load the pins
 # Set SDC_WITHOUT_DRIVERS when you write timing views, so that the driver's delay stays out of every arc.
@@ -57,6 +65,14 @@ if {$sdc_mode eq "func"} {
   # registers, about 170 ps. With 200 ps outside, 519 ps stay inside, so a register that is placed away from
   # its pin still closes. Flat timing of the top checks the sum.
   budget_ports $core_arrival {dist_* fill_* rst_core_n scan_in* scan_out*} 200
+
+  # Scan enable, where the layout leaves it free
+  # Its paths get the 6 ns that scan shift leaves them, the 10 ns cycle less the tester's 4 ns, in place of the
+  # functional cycle, so that functional repair works on their hold alone.
+  if {$scan_enable_free} {
+    set_input_delay {*}$core_arrival 0 [get_ports scan_en]
+    set_max_delay -ignore_clock_latency 6000 -from [get_ports scan_en]
+  }
 } else {
   # Tester pins
   budget_ports $core_arrival {dist_* fill_* krd_* rst_core_n scan_*} 4000

@@ -20,9 +20,10 @@ close $filtered
 set ::env(FLOW_SDC) $output/view_$corners.sdc
 
 # Time the routed partition with its clock tree, so that the view carries
-# the tree's insertion delay for the top's tree to balance
+# the tree's insertion delay for the top's tree to balance, and with scan_en
+# free, so that it carries the scan enable's arcs for the top's scan shift
 set ::clock_tree_built 1
-read_constraints
+read_constraints free
 set_propagated_clock [all_clocks]
 read_routed_parasitics $output/${level}_$corners.spef
 

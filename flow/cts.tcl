@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 read_db $::env(FLOW_INPUT)
-read_constraints
+read_constraints free
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(FLOW_OUTPUT)/reports
 file mkdir $reports
@@ -497,7 +497,7 @@ detailed_placement
 # Read the constraints again with the tree built, so that port delays count
 # from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_constraints
+read_constraints free
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -scenes slow > $reports/skew_before_repair.rpt

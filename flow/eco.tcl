@@ -11,7 +11,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 set ::clock_tree_built 1
-read_constraints
+read_constraints free
 set_propagated_clock [all_clocks]
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers

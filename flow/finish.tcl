@@ -14,7 +14,7 @@ write_stage
 
 # Time the final layout at both corners
 set ::clock_tree_built 1
-read_constraints
+read_constraints free
 set_propagated_clock [all_clocks]
 read_routed_parasitics $::env(FLOW_OUTPUT)/$level.spef
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/setup.rpt

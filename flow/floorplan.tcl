@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 read_design
-read_constraints
+read_constraints free
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 read_db $::env(FLOW_INPUT)
-read_constraints
+read_constraints free
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(FLOW_OUTPUT)/reports
 file mkdir $reports

@@ -63,8 +63,18 @@ proc read_design {} {
 }
 
 # Read constraints and wire values
-proc read_constraints {} {
+# The layout stages and the timing views read them with scan_en free (free), so that repair sees the scan
+# enable's tree and a view carries its arcs. The own checks and the written sign-off constraints read each mode
+# as sign-off does (mode).
+proc read_constraints {{scan_enable mode}} {
   global platform
+  if {$scan_enable eq "free"} {
+    set ::env(SDC_SCAN_EN_FREE) 1
+  } elseif {$scan_enable eq "mode"} {
+    unset -nocomplain ::env(SDC_SCAN_EN_FREE)
+  } else {
+    error "read_constraints: scan_enable is free or mode, not $scan_enable"
+  }
   read_sdc $::env(FLOW_SDC)
   set_timing_derate -late 1.05
   set_timing_derate -early 0.95

@@ -3,7 +3,7 @@
 source flow/platform.tcl
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_constraints
+read_constraints free
 set_propagated_clock [all_clocks]
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,16 +20,9 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/global_route_setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/global_route_hold.rpt
 
-# Repair slew, load and fanout on the global routes' wires, with scan_en
-# released. Both modes hold scan_en by case analysis, and the router's timer
-# gives a held net no slew of its own, so a repair under the hold never sees
-# the scan enable's tree, which sign-off checks all the same.
+# Repair slew, load and fanout on the global routes' wires
 global_route -start_incremental
-set scan_enable [get_ports scan_en]
-set scan_enable_value [sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]]
-unset_case_analysis $scan_enable
 repair_design -slew_margin $slew_margin
-set_case_analysis $scan_enable_value $scan_enable
 
 # Repair setup at the slow corner and hold at both, keeping a hold margin
 # for the detailed routes

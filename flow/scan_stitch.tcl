@@ -2,7 +2,7 @@
 
 source flow/platform.tcl
 read_db $::env(FLOW_INPUT)
-read_constraints
+read_constraints free
 
 set block [ord::get_db_block]
 set start [clock seconds]
