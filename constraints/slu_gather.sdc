@@ -60,6 +60,11 @@ if {$sdc_mode eq "func"} {
   # top's 400 ps plus 40 ps.
   budget_ports $core_arrival m_axi_* 440
 
+  # m_axi_arvalid also passes the top's reset gate and the wire to it, which took the top's path from the
+  # partition's pin to the port to 127 ps at SS (run finish-24). The partition's own path from its two
+  # registers through one gate to the pin, 170 ps there, gets 140 ps, so that the top keeps its margin.
+  set_output_delay {*}$core_arrival -max 580 [get_ports m_axi_arvalid]
+
   # Command, beat, reset and scan data
   # These pins meet a register within a few microns on both sides. Outside lies the neighbour's clock-to-output
   # (95 ps at SS), a port buffer (40 ps), a short wire to the top's logic and up to 30 ps of skew between the

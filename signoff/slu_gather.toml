@@ -34,6 +34,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# ARVALID: the top's 400 ps plus its reset gate, port buffer and wire
+[[timing.port]]
+name = ["m_axi_arvalid"]
+modes = ["func"]
+output_ns = [0.0, 0.58]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 # AXI read port: the top's 400 ps plus its port buffer and wire
 [[timing.port]]
 name = ["m_axi_*"]
