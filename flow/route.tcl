@@ -46,6 +46,12 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer $bottom_layer 
   -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $reports/antennas.rpt
 
+# Repair the last misses on the routed wires, where the level asks for it
+if {[info exists routed_repair_rounds]} {
+  source $::env(FLOW_ROUTE_REPAIR)
+  check_antennas -report_file $reports/antennas.rpt
+}
+
 # Count the router's markers
 set router_violations 0
 if {[file exists $reports/drc.rpt]} {

@@ -119,3 +119,11 @@ set partition_hold_reserve {u_lane* 15 u_gather 16}
 # layers above for the detailed router's detours
 set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}
 set route_iterations 64
+
+# Repair the routed wires in up to four rounds. Hold repair on the global
+# routes' estimates put up to four buffers on AXI outputs whose routed hold
+# then read 71 ps, and they took those outputs 27 ps past setup (finish-25).
+# Sign-off's extraction read the top's setup 4.6 ps below the flow's in
+# finish-23, so the repair aims at 8 ps.
+set routed_repair_rounds 4
+set routed_setup_margin 8

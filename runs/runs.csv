@@ -171,3 +171,10 @@ whole-25b,slu,signoff,-0.0040,-0.0137,0.0032,,0,82199,13633.6,signoff run signof
 checks-25,slu,checks,0.0084,,0.0020,,,,,own checks of the late change on eco-8 (budget 295; clock-path slew 46.4 ps; IR sum 2.07%; flat timing +8.36/+1.97 ps with sign-off parasitics; scan shift; four-state; equivalence; all pass)
 ci-7,slu,ci,,,,,,,,.ci/run on a fresh clone of 29edfef with an empty build folder (every landing check passes in 23 min 40 s; the ECO top's whole run ran beside it)
 ci-8,slu,ci,,,,,,,,.ci/run on a fresh clone of 56c68fa with an empty build folder (every landing check passes in 19 min 7 s)
+finish-24,slu_lane,finish,0.0356,0.000,0.0015,,0,30232,5886.7,make finish-slu_lane (scan_en timed in scan shift; layout stages read it free from 0 ps with no setup bound; sign-off slack and electrical pass; scan_en hold at FF in shift +27.1 ps over 10719 endpoints)
+finish-24,slu_gather,finish,0.0222,0.000,0.0037,,0,27541,4659.2,make finish-slu_gather (as the lane; sign-off slack and electrical pass; scan_en hold at FF in shift +22.7 ps over 7576 endpoints)
+finish-24,slu,finish,-0.1285,-0.7976,0.0058,,0,88269,14066.4,make finish-slu (reset gate on m_axi_arvalid: -16.6 ps from the gather pin to the port through 127 ps of top path; scan_en into the lanes -128.5 ps at the functional cycle)
+finish-24b,slu,finish,-0.1374,-0.9676,-5.2639,,,86459,13955.7,make finish (scan_en given a latest arrival of -5259.3 ps; the timer took it as the earliest too; not kept)
+finish-25,slu_lane,finish,0.0376,0.000,0.0031,,0,29366,5862.0,make finish-slu_lane (scan_en paths bounded by 6 ns in the layout stages)
+finish-25,slu_gather,finish,0.0084,0.000,0.0032,,0,27092,4617.7,make finish-slu_gather (as the lane; m_axi_arvalid output budget 580 ps: 108 ps from its register's clock to the pin)
+finish-25,slu,finish,-0.0269,-0.5666,0.0059,,0,86815,14068.3,make finish-slu (38 AXI address outputs miss setup behind up to four hold buffers from the global-route repair whose routed hold reads +71 ps)
