@@ -242,15 +242,21 @@ Resets
 
 ``rst_core_n`` and ``presetn`` are asynchronous and active low. Each passes a
 two-flop synchronizer in its own clock domain and another in the other domain,
-so you may assert and release them at any time. Each must last at least 40 ns
-and at least four cycles of every running clock, and at least 50 ns while
-``clk_core`` runs at 10 ns in scan shift. The specification, section Resets,
-derives these lengths. ``rst_core_n`` is also the AXI port's ARESETn, so the
-fabric must drop its outstanding reads when you assert it.
+so you may assert and release them at any time while both clocks run. Each
+must last at least 40 ns and at least four cycles of each clock, and at least
+50 ns while ``clk_core`` runs at 10 ns in scan shift. The specification, section Resets,
+derives these lengths. A reset while the other clock is stopped is not
+supported, unless that clock's own reset is held low until the clock has run
+four cycles. ``rst_core_n`` is also the AXI port's ARESETn, so the fabric must
+drop its outstanding reads when you assert it, and ``m_axi_arvalid`` is low
+whenever it is low.
 
 The top's SDC bounds the path from each reset pin to its synchronizers to one
 functional core cycle (740.7 ps), with no hold requirement, and the paths
-between ``pclk`` and ``clk_core`` to the same bound. The partitions' own
+between ``pclk`` and ``clk_core`` to the same bound. The path from
+``rst_core_n`` through one gate to ``m_axi_arvalid`` has no exception but the
+hold one. It is timed in one core cycle like a path of the AXI port, from the
+pin's arrival with the clock to the 400 ps output budget of ``m_axi_arvalid``. The partitions' own
 ``rst_core_n`` pins are driven by the top's synchronized core reset and are
 timed like any registered partition pin.
 
@@ -318,11 +324,17 @@ wire, so the partitions budget them 40 ps more than the top does.
    * - ``slu_gather`` ``m_axi_*``
      - 440 ps
      - 5 ps on the R channel inputs
+   * - ``slu_gather`` ``m_axi_arvalid``
+     - 580 ps, for the top's reset gate
+     - none
    * - ``slu_gather`` ``cmd_*``, ``beat_*``, ``rst_core_n``, scan data
      - 200 ps
      - none
 
-Every partition pin takes 4 ns in scan shift.
+Every partition pin takes 4 ns in scan shift. ``scan_en`` is held at 0 in
+functional mode and takes 4 ns in scan shift, at the top against both clocks.
+Each partition's timing view has setup and hold arcs on ``scan_en``, so the top
+times the scan enable into its partitions in scan shift.
 
 Power
 =====

@@ -332,6 +332,9 @@ counted from the clock at the port. Minimum delays are 0.
      - 4 ns
      - 4 ns
 
+In scan shift every port, ``scan_en`` included, takes 4 ns against a 10 ns
+clock, ``scan_en`` against both clocks.
+
 Handshakes
 ==========
 
@@ -344,7 +347,13 @@ registers, so they never depend on the same port's inputs in the same cycle.
 The ready and valid outputs (``desc_ready``, ``m_axi_arvalid``,
 ``m_axi_rready``, ``krdN_req_ready``, ``krdN_rsp_valid``, ``krdN_swap_ready``
 and ``apb_pready``) are low while their clock domain is in reset and in the first
-cycle after. No port accepts a transfer while the logic behind it is in reset.
+cycle after. ``m_axi_arvalid`` is low whenever ``rst_core_n`` is low, as AXI
+requires of ARVALID. The other core outputs (``desc_ready``, ``m_axi_rready``
+and the ``krdN_*`` outputs) fall within four ``clk_core`` cycles after
+``rst_core_n`` falls, and a descriptor or kernel read that they take in those
+cycles is dropped by the reset. ``apb_pready`` falls within three ``pclk``
+cycles after ``presetn`` falls. No port accepts a transfer while the logic
+behind it is in reset.
 
 Descriptor
 ==========
@@ -352,8 +361,9 @@ Descriptor
 The unit accepts a descriptor whenever ``desc_ready`` is high. It holds at most
 one descriptor that has not started, and ``desc_ready`` is low while it holds one.
 A held descriptor starts once no stream is active and its half differs from the
-kernel half of all four lanes. A descriptor completes when all its records have
-been written into the lanes.
+kernel half of all four lanes. Each descriptor is held for at least the two
+cycles of its checks, one that fails them too. A descriptor completes when all
+its records have been written into the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +433,10 @@ Each read is one 64-byte beat of an aligned line. The unit sends at most one
 read per cycle and has at most 128 reads outstanding or not yet consumed. For a
 strided stream whose records do not overlap (``stride >= 8 * length``) and whose
 stride steps forward, it reads each line that holds a word of the stream exactly
-once, in address order. A stride of 2\ :sup:`40` minus ``d`` bytes places each
-record ``d`` bytes below the one before. Such a stream reads each record's lines
+once, in address order. Across 2\ :sup:`40` the reads keep the order of the
+stream's words, so the line below 2\ :sup:`40` comes first. A stride of
+2\ :sup:`40` minus ``d`` bytes places each record ``d`` bytes below the one
+before. Such a stream reads each record's lines
 separately, in record order, so a line that two records use is read twice.
 Overlapping records read each of their segments separately, so a line can be
 read several times. A gather first reads ``ceil(count / 16)`` index lines from
@@ -664,8 +676,8 @@ The three counts are 16 bits wide and wrap. Access follows these rules.
 * A ``CONFIG`` write takes effect at the clock edge that ends the setup phase.
 * The core registers (0x008 to 0x018) hold ``apb_pready`` low until the core has
   answered. With both clocks at their functional periods an access takes three
-  wait states, or four when a synchronizer resolves late. Your testbench should
-  still accept any number. A read returns the value at the time the request
+  wait states, or four when a synchronizer resolves late. Other clock ratios give
+  other counts. A read returns the value at the time the request
   reached the core.
 * A write changes only the bytes whose ``apb_pstrb`` bit is set. ``apb_pprot`` is
   ignored.
@@ -707,9 +719,10 @@ Resets
    * - both
      - Both of the above.
 
-Each reset must last at least 40 ns, and at least four cycles of every running
-clock. When ``clk_core`` runs at 10 ns (scan shift) a reset must last at least
-50 ns. The specification, section Resets, derives these lengths. After a reset
+Each reset must last at least 40 ns and at least four cycles of each clock. A
+reset while the other clock is stopped is not supported, unless that clock's own
+reset is held low until the clock has run four cycles. When ``clk_core`` runs at
+10 ns (scan shift) a reset must last at least 50 ns. The specification, section Resets, derives these lengths. After a reset
 ends, each ready output rises a few cycles later, once the reset has passed its
 synchronizers and the out-of-reset flag. A transfer that you offer from the first
 cycle after the reset waits for ready and then completes normally. After a core
@@ -732,7 +745,8 @@ Requests that meet
      - Swaps are granted first, and no stream starts in a cycle with a grant. The
        descriptor starts one cycle later and sees the halves as they are after
        the swap, so a descriptor for the half that the lane just left may start
-       then. The stream can start before ``krdN_half`` shows the new half.
+       then. It can start two cycles before that lane's ``krdN_swap_ready``,
+       and ``desc_ready`` then rises one cycle before ``krdN_swap_ready``.
    * - A kernel read accepted before a swap, and a new stream into the half it
        read
      - The read returns the old data. Its last macro access comes at most two
@@ -748,6 +762,8 @@ Requests that meet
      - The access completes with ``apb_pslverr`` high and ``apb_prdata`` 0, and
        a write has no effect. An access that completed before the ``pclk`` side
        saw the reset stands, so within the synchronizer delay the order is free.
+   * - A write to a core register, and ``presetn`` during its access phase
+     - The write may or may not take effect.
    * - Two reads on one AXI ID
      - They belong to slots ``k`` and ``k+64``. The beats with that ID fill
        them in the order in which the reads were sent.

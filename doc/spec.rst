@@ -1014,6 +1014,11 @@ registers it once at its edge. Both sides of each crossing clear when either
 reset is active, each side using its local synchronized copies of both resets.
 Each ready and valid output is gated by a registered out-of-reset flag of its
 domain, so it is low during the reset and in the first cycle after it.
+``rst_core_n`` is also the AXI port's ARESETn, and AXI wants ARVALID low during
+reset, so the pin itself also gates ``m_axi_arvalid`` at the top, ahead of the
+synchronizer that reaches the gather partition three edges later. ARVALID still
+rises only after an edge with ARESETn high, because the gather partition's
+out-of-reset flag rises a cycle after its reset register.
 
 .. list-table::
    :header-rows: 1
@@ -1040,8 +1045,10 @@ domain, so it is low during the reset and in the first cycle after it.
      - Both of the above.
 
 Both resets have the same minimum length: 40 ns, and at least four cycles of
-every running clock. The length must let both sides of each crossing clear
-before either side leaves reset. Take ``rst_core_n`` alone, which the ``pclk``
+each clock. A reset while the other clock is stopped is not supported, unless
+that clock's own reset is held low until the clock has run four cycles. The
+length must let both sides of each crossing clear before either side leaves
+reset. Take ``rst_core_n`` alone, which the ``pclk``
 side sees late. The ``pclk`` synchronizer can miss the first edge and then needs
 two stages, so the ``pclk`` side clears its toggles at most three ``pclk``
 cycles after the reset falls. The cleared toggle then needs up to four
@@ -1347,7 +1354,8 @@ Clocks and timing budgets
      - 10 ns
      - the top only
 
-The modes are ``func`` (``scan_en`` 0) and ``shift`` (``scan_en`` 1). Setup is
+The modes are ``func``, which holds ``scan_en`` at 0, and ``shift``, in which
+``scan_en`` is a tester input timed from 0 to 4 ns like every other pin. Setup is
 signed off at SS (0.63 V, 100 C) and hold at SS and FF. Uncertainty is 22 ps for
 setup and 8 ps for hold in both modes, and on-chip variation is covered by a 5%
 derate (1.05 late, 0.95 early). The top's clock tree balances the five
@@ -1359,7 +1367,10 @@ register, including its setup time, that the path may take before the late
 derate. Port delays count from the clock at the port. The kernel and AXI pins
 pass through the top with one port buffer and about 20 um of wire, which takes
 40 ps at SS (37 ps for a ``BUFx4`` into 4 fF, and 2 ps of wire), so the
-partitions see the top's port delay plus 40 ps.
+partitions see the top's port delay plus 40 ps. ``m_axi_arvalid`` also passes
+the top's reset gate (section Resets) and the wire to it, which took 127 ps from
+the partition's pin to the port in the first layout with the gate, so the gather
+partition gives its own path, two registers and one gate, 140 ps less.
 
 .. list-table::
    :header-rows: 1
@@ -1383,6 +1394,9 @@ partitions see the top's port delay plus 40 ps.
    * - AXI port inside the gather partition
      - (740.7 - 440 - 22) / 1.05
      - 265.4 ps
+   * - ``m_axi_arvalid`` inside the gather partition
+     - (740.7 - 580 - 22) / 1.05
+     - 132.1 ps
    * - APB port
      - (10,000 - 4,000 - 22) / 1.05
      - 5,693 ps
@@ -1636,6 +1650,13 @@ stitched by location after placement. ``scan_en`` is used in the RTL only to hol
 the macro enables low and as the clock gates' test enable. At 100 MHz the
 longest chain shifts in about 26 us.
 
+In scan shift ``scan_en`` arrives from the tester 0 to 4 ns after the clock, so
+each scan flop's SE pin, each clock gate's test enable and each macro enable gate
+has setup and hold against it, in both clock domains at the top. The layout
+stages time ``scan_en`` in functional mode too, arriving with the clock, so that
+hold repair reaches its buffer tree, and each partition's timing view carries
+setup and hold arcs on its ``scan_en`` pin, which the top times in scan shift.
+
 Protocol model checks
 =====================
 
@@ -1738,11 +1759,14 @@ routed and streamed to GDS from it, and run through the whole sign-off. A later
 RTL change must name its reason in the commit: a report, a review finding or a
 failing test.
 
-One change followed the freeze, in commit ``43a1cab``. It answers the failing
-requirement that the rates hold at any ``STAGE_DEPTH`` from 4 to 31, and changes
-only how each bank lets ``dist_ready`` rise (section Lane fill and word
+Two changes followed the freeze. The first, in commit ``43a1cab``, answers the
+failing requirement that the rates hold at any ``STAGE_DEPTH`` from 4 to 31, and
+changes only how each bank lets ``dist_ready`` rise (section Lane fill and word
 placement). It adds no register and no port of the lane, and its outline stays
-as frozen.
+as frozen. The second, in commit ``bb46087``, answers a report that
+``m_axi_arvalid`` stayed high for up to four edges after ``rst_core_n`` fell. It
+gates the port with the pin at the top (section Resets), adds one gate there and
+changes no partition.
 
 The outlines below are frozen with it. The core lies 0.54 um inside the die on
 every side. Utilization counts the macros and the scan-swapped cells before the
