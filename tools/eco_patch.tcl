@@ -18,9 +18,11 @@ set_dont_use {
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_thread_count 4
 
-# Build for area, since every cell counts against the change's budget. The module has no clock, and the
-# layout's repair sizes its cells for the paths through it.
+# Build for area, since every cell counts against the change's budget. The module has no clock, so a period
+# of 550 ps puts its inputs and outputs at 110 ps and leaves 330 ps inside. Without it the room sum into
+# ready_q came out twelve gates deep and 77.7 ps past setup on the lane of finish-25, whose patch inputs
+# arrive up to 574 ps into the cycle.
 read_rtl -top eco_patch $source
-synthesize -goal area -effort high
+synthesize -goal area -effort high -period 550
 write_netlist $netlist
 report_cell_usage
