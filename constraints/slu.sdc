@@ -97,17 +97,14 @@ if {$sdc_mode eq "func"} {
   budget_ports $apb_arrival [concat {apb_*} $apb_scan_pins] 4000
   set_input_delay {*}$apb_arrival -max 4000 -add_delay [get_ports scan_en]
   set_input_delay {*}$apb_arrival -min 0 -add_delay [get_ports scan_en]
-}
 
-# Scan enable into both domains
-# scan_en reaches the flops and clock gates of both clocks, so it arrives from each clock and is timed inside each
-# domain, setup and hold. Its arrival from one clock also starts paths to the other clock's flops, which the
-# one-cycle crossing bound below would fail by the tester's 4 ns. The tester moves scan_en once a shift cycle
-# against both clocks alike, so these paths are bounded by the 10 ns shift cycle instead, with the crossings' hold
-# exception.
-if {$scan_enable_free} {
-  set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_core] -through [get_nets scan_en] -to [get_clocks pclk]
-  set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -through [get_nets scan_en] -to [get_clocks clk_core]
+  # Scan enable into both domains
+  # scan_en reaches the flops and clock gates of both clocks, so it arrives from each clock and is timed inside
+  # each domain, setup and hold. Its arrival from one clock also starts paths to the other clock's flops, which
+  # the one-cycle crossing bound below would fail by the tester's 4 ns. The tester moves scan_en once a shift
+  # cycle against both clocks alike, so every path from it is bounded by the 10 ns shift cycle, with the
+  # tester's 4 ns counted in, and hold stays as the clocks and the crossings' hold exception give it.
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
 }
 
 # Asynchronous resets
