@@ -130,22 +130,22 @@ Measured results
 ================
 
 The figures are from the ``finish`` stage's summary of the final layouts, on extracted wires, in the functional
-mode (the lane and the gather partition from run ``finish-16``, the top from ``finish-23``).
+mode (the lane and the gather partition from run ``finish-25``, the top from ``finish-26``).
 
 ==========  ============  ================  ============  =============  =========  =========
 Level       Insertion SS  Earliest-latest   Insertion FF  Clock slew SS  Setup WNS  Hold WNS
 ==========  ============  ================  ============  =============  =========  =========
-slu_lane    230.1 ps      223.0-247.4 ps    142.1 ps      46.5 ps        +24.9 ps   +2.7 ps
-slu_gather  236.1 ps      227.9-252.7 ps    147.0 ps      43.5 ps        +23.6 ps   +3.4 ps
-slu         483.8 ps      470.3-522.3 ps    300.7 ps      39.3 ps        +7.6 ps    +3.8 ps
+slu_lane    234.8 ps      224.8-244.9 ps    146.8 ps      41.0 ps        +37.6 ps   +3.1 ps
+slu_gather  233.5 ps      215.8-252.9 ps    143.7 ps      50.6 ps        +8.4 ps    +3.2 ps
+slu         526.1 ps      510.1-565.9 ps    329.1 ps      38.2 ps        +4.8 ps    +3.1 ps
 ==========  ============  ================  ============  =============  =========  =========
 
 The whole sign-off runs measure the clock-pin slew at TT and the port registers' spread around their mean at
-SS (the limit is 37 ps). On the final layouts they read 29.8 ps and 14.3 ps on the lane, 28.9 ps and 9.9 ps on
-the gather partition and 24.0 ps and 12.4 ps on the top (``make signoff`` at ``6365277``, run record Sign-off of
-the final layouts). The project's clock-path slew check, on the same runs' parasitics, reads at most 46.4 ps on
-the lane, 46.6 ps on the gather partition and 46.0 ps on the top at SS. The partitions' latest registers are
-the few that share a leaf with an SRAM's buffer.
+SS (the limit is 37 ps). On ``finish-25`` they read 26.8 ps and 9.9 ps on the lane and 31.0 ps and 17.6 ps on
+the gather partition. On ``finish-23`` they read 24.0 ps and 12.4 ps on the top (``make signoff`` at
+``6365277``, run record Sign-off of the final layouts). The project's clock-path slew check, on the parasitics of
+that ``make signoff``, reads at most 46.4 ps on the lane, 46.6 ps on the gather partition and 46.0 ps on the top
+at SS. The partitions' latest registers are the few that share a leaf with an SRAM's buffer.
 
 The top's insertion delay is about twice a partition's, because its flops must wait for the trunk and the
 partitions' trees. Its 5% derate costs the paths that cross a partition's edge about 23 ps, which the partitions'

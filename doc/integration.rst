@@ -12,8 +12,8 @@ look inside the block. What the ports do is specified in the Stream load unit
 interface.
 
 The figures in this guide are from the final layouts. The lane and the gather
-partition are those of run ``finish-16``, the top that of run ``finish-23``, and
-the lane of the late change that of stage ``eco-8``. Each figure names the run,
+partition are those of run ``finish-25``, the top that of run ``finish-26``, and
+the lane of the late change that of stage ``eco-9``. Each figure names the run,
 or the sign-off run on that layout, that it was read from.
 
 Views
@@ -52,9 +52,9 @@ which lists every file with its checksum.
 To confirm that a revision's views are of the signed-off layouts, compare the
 DEF and GDS checksums in ``SHA256SUMS`` with the inputs that each level's
 sign-off run records in its ``report.json``. The whole runs of the lane and the
-gather partition recorded the DEF and GDS of ``finish-16``, the whole run of
-the late change's lane the DEF and GDS of ``eco-8``, and the whole runs of the
-two tops the DEF of ``finish-23`` and their merged GDS.
+gather partition recorded the DEF and GDS of ``finish-25``, and the whole run of
+the late change's lane the DEF and GDS of ``eco-9``. The whole runs of the
+two tops recorded the DEF of ``finish-23`` and their merged GDS.
 
 The constraints in ``constraints/`` select their mode from the environment and
 count each port budget from a register that they find in the layout. The
@@ -74,7 +74,7 @@ You time those paths with the top's SDC.
 The abstracts and timing views of the two partitions are also committed under
 ``views/``. ``make views`` refreshes them from the base revision's hand-off, and
 the sign-off of each partition compares them with the ones just built
-(``[[rebuilt]]`` in its configuration). Both whole runs on ``finish-16`` found
+(``[[rebuilt]]`` in its configuration). Both whole runs on ``finish-25`` found
 them equal. A partition whose layout changes therefore fails sign-off until you
 run ``make views`` and commit the result.
 
@@ -85,9 +85,9 @@ The floorplan stage places every pin. West and east pins lie on the horizontal
 layers and north and south pins on the vertical ones, as the flow's settings of
 each level list them (``flow/LEVEL.cfg.tcl``). The table gives the pins with
 their span along the edge, measured from the level's south-west corner. The
-top's pins are from the DEF of run ``finish-23`` and the partitions' from their
-abstracts of run ``finish-16``. The late change keeps the lane's outline and
-pins, and the abstract of ``eco-8`` has the same pins as that of ``finish-16``.
+top's pins are from the DEF of run ``finish-26`` and the partitions' from their
+abstracts of run ``finish-25``. The late change keeps the lane's outline and
+pins, and the abstract of ``eco-9`` has the same pins as that of ``finish-25``.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +159,7 @@ pins, and the abstract of ``eco-8`` has the same pins as that of ``finish-16``.
 The chip can route no wire across ``slu``. A lane keeps a third of its M6
 tracks free for the top's distribution bus, and its abstract leaves those five
 bands open. Each band is 12.352 um tall, and they start at y = 12.272, 49.264,
-86.256, 123.248 and 160.240 um (run ``finish-16``, and the same in ``eco-8``).
+86.256, 123.248 and 160.240 um (run ``finish-25``, and the same in ``eco-9``).
 
 Clocks
 ======
@@ -209,33 +209,34 @@ any input of the clock network at SS.
      - FF
      - Slew, SS
    * - ``slu`` own flops
-     - ``finish-23``
-     - 483.8 ps (470.3 to 522.3)
-     - 300.7 ps (290.8 to 323.5)
-     - 39.3 ps
+     - ``finish-26``
+     - 526.1 ps (510.1 to 565.9)
+     - 329.1 ps (318.3 to 350.9)
+     - 38.2 ps
    * - ``slu_lane``
-     - ``finish-16``
-     - 230.1 ps (223.0 to 247.4)
-     - 142.1 ps (135.2 to 151.5)
-     - 46.5 ps
+     - ``finish-25``
+     - 234.8 ps (224.8 to 244.9)
+     - 146.8 ps (140.0 to 153.6)
+     - 41.0 ps
    * - ``slu_gather``
-     - ``finish-16``
-     - 236.1 ps (227.9 to 252.7)
-     - 147.0 ps (138.6 to 156.9)
-     - 43.5 ps
+     - ``finish-25``
+     - 233.5 ps (215.8 to 252.9)
+     - 143.7 ps (128.3 to 155.2)
+     - 50.6 ps
    * - ``slu_lane``, late change
-     - ``eco-8``
-     - 230.1 ps (222.9 to 247.3)
-     - 142.1 ps (135.2 to 151.4)
-     - 46.5 ps
+     - ``eco-9``
+     - 234.9 ps (224.8 to 248.7)
+     - 146.8 ps (140.0 to 153.5)
+     - 43.0 ps
 
 The partitions' latest registers are the few that share a leaf buffer with an
 SRAM's clock buffer. Every clock pin must see at most 60 ps of slew at TT. The
-whole sign-off runs read at most 29.8 ps on the lane, 28.9 ps on the gather
-partition, 31.0 ps on the late change's lane and 24.0 ps on the top's own
-flops. The flow holds every pin of a clock tree, buffers and gates included, to
-50 ps at SS in both modes, and ``make clock-slew`` and ``make clock-slew-eco``
-check it on the whole runs' parasitics.
+whole sign-off runs read at most 26.8 ps on the lane, 31.0 ps on the gather
+partition and 29.6 ps on the late change's lane. The whole run on
+``finish-23`` read at most 24.0 ps on the top's own flops. The flow holds every
+pin of a clock tree, buffers and gates included, to 50 ps at SS in both modes,
+and ``make clock-slew`` and ``make clock-slew-eco`` check it on the whole runs'
+parasitics.
 
 Resets
 ======
@@ -341,9 +342,9 @@ Power
 
 The supplies are ``VDD`` and ``VSS`` at 0.7 V. The top's supply pins are its
 M9 straps, 64 of each rail, 2.0 um wide and 6.426 um apart within a rail (DEF
-of ``finish-23``). A partition's supply pins are its M6 straps outside the
+of ``finish-26``). A partition's supply pins are its M6 straps outside the
 reserved bands, 26 ``VDD`` and 25 ``VSS`` shapes in a lane and 10 of each in the
-gather partition (abstracts of ``finish-16``, and the same in ``eco-8``). The
+gather partition (abstracts of ``finish-25``, and the same in ``eco-9``). The
 top joins them from M7, with four straps of each rail astride each partition's
 centre line.
 
@@ -355,7 +356,7 @@ gives 82 ``VDD`` and 83 ``VSS`` bumps. Each pad is joined to the two M9 straps o
 its rail under it. The specification, section Bumps, derives the plan. The
 sign-off takes the feed points from ``signoff/slu_power.toml``, which ``make
 bump-sources`` writes from the top's routed straps (820 ``VDD`` and 830 ``VSS``
-points for ``finish-23``).
+points for ``finish-26``).
 
 The static drop may reach 2.5% on each rail, divided as 1.0% inside each
 partition and 1.5% at the top, because the drops of the two levels add.
@@ -371,22 +372,22 @@ partition and 1.5% at the top, because the drops of the two levels add.
      - Drop on VSS
      - Limit
    * - ``slu_lane``
-     - whole run on ``finish-16``
-     - 49.6 mW
-     - 0.44%
-     - 0.44%
+     - whole run on ``finish-25``
+     - 49.7 mW
+     - 0.50%
+     - 0.48%
      - 1.0%
    * - ``slu_gather``
-     - whole run on ``finish-16``
-     - 89.0 mW
-     - 0.73%
-     - 0.54%
+     - whole run on ``finish-25``
+     - 88.6 mW
+     - 0.50%
+     - 0.49%
      - 1.0%
    * - ``slu_lane``, late change
-     - whole run on ``eco-8``
-     - 50.3 mW
-     - 0.46%
-     - 0.50%
+     - whole run on ``eco-9``
+     - 50.4 mW
+     - 0.51%
+     - 0.49%
      - 1.0%
    * - ``slu``
      - whole run on ``finish-23``
@@ -430,7 +431,7 @@ Scan
 
 All flops are scan flops. The top has 48 chains, and each chain stays in one
 level and one clock. The lengths below are from the stitch stage of runs
-``finish-16`` and ``finish-23``, and from the chain list of ``eco-8`` for the
+``finish-25`` and ``finish-26``, and from the chain list of ``eco-9`` for the
 late change, which adds its 16 new flops to the first three chains of every
 lane.
 
@@ -447,26 +448,22 @@ lane.
      - ``u_lane0`` (its chains 0 to 7)
      - ``clk_core``
      - 1,321 (chain 0), 1,322
-     - 1,325 (chain 0), 1,327 (chain 1), 1,329 (chain 2),
-       1,322
+     - 1,327 (chain 1), 1,332 (chain 2), 1,322
    * - 8 to 15
      - ``u_lane1``
      - ``clk_core``
      - 1,321 (chain 8), 1,322
-     - 1,325 (chain 8), 1,327 (chain 9), 1,329 (chain 10),
-       1,322
+     - 1,327 (chain 9), 1,332 (chain 10), 1,322
    * - 16 to 23
      - ``u_lane2``
      - ``clk_core``
      - 1,321 (chain 16), 1,322
-     - 1,325 (chain 16), 1,327 (chain 17), 1,329 (chain 18),
-       1,322
+     - 1,327 (chain 17), 1,332 (chain 18), 1,322
    * - 24 to 31
      - ``u_lane3``
      - ``clk_core``
      - 1,321 (chain 24), 1,322
-     - 1,325 (chain 24), 1,327 (chain 25), 1,329 (chain 26),
-       1,322
+     - 1,327 (chain 25), 1,332 (chain 26), 1,322
    * - 32 to 39
      - ``u_gather`` (its chains 0 to 7)
      - ``clk_core``
@@ -496,14 +493,14 @@ The design has two revisions. The ECO revision adds the late change to the lane
 (Stream load unit specification, section Bank collisions in the late change),
 which all four lanes take. ``make eco`` applies the patches in ``eco/`` to a
 copy of the sources in ``build/eco/src``, synthesizes the patched lane and
-edits the difference into the finished lane of ``finish-16``. The edited lane
+edits the difference into the finished lane of ``finish-25``. The edited lane
 is written to ``build/eco/slu_lane/finish/``. Its outline, pins and clock tree
-are those of the base lane, and in ``eco-8`` the edit added 294 cells and moved
-1 base cell, 295 against a budget of 300. The stage also gives 70 cells on the
+are those of the base lane, and in ``eco-9`` the edit added 294 cells and moved
+4 base cells, 298 against a budget of 300. The stage also gives 24 cells on the
 failing setup paths the kit's SLVT flavour in place, which keeps their
-footprint, pins and wires, and 62 base cells are resized in place.
+footprint, pins and wires, and 26 base cells are resized in place.
 The gather partition and the top keep their base layouts. The ECO revision's top
-is the top of ``finish-23`` with the changed lane's views. Its GDS is merged again with the changed lane's
+is the top of ``finish-26`` with the changed lane's views. Its GDS is merged again with the changed lane's
 (``build/eco/slu/finish/slu.gds``), and its timing views and SDC are written
 with the changed lane's timing views. You integrate both revisions in the same
 way, because they share pins, outline, supply pins and budgets.
@@ -549,42 +546,43 @@ written under ``ECO_BUILD``.
      - Setup, SS
      - Hold, FF
    * - ``slu_lane``
-     - ``finish-16``
+     - ``finish-25``
      - open, on the mutant score alone (29 checks pass)
-     - +28.5 ps
-     - +2.0 ps
+     - +35.8 ps
+     - +2.9 ps
    * - ``slu_gather``
-     - ``finish-16``
+     - ``finish-25``
      - pass (30 checks)
-     - +15.9 ps
-     - +2.7 ps
+     - +27.9 ps
+     - +3.6 ps
    * - ``slu``
      - ``finish-23``
      - open, on the check of the partitions' runs alone (29 checks pass)
      - +3.0 ps
      - +3.2 ps
    * - ``slu_lane``, late change
-     - ``eco-8``
+     - ``eco-9``
      - pass (31 checks)
-     - +17.1 ps
-     - +2.0 ps
+     - +9.3 ps
+     - +1.9 ps
    * - ``slu_gather``, late change
-     - ``finish-16``
+     - ``finish-25``
      - pass (30 checks)
-     - +15.9 ps
-     - +2.7 ps
+     - +27.9 ps
+     - +3.6 ps
    * - ``slu``, late change
      - ``finish-23`` with ``eco-8``
      - fail, on setup alone, and on power, IR drop and levels, which found no report of the gather partition's run
      - -4.0 ps
      - +3.2 ps
 
-The base revision's runs are those of ``make signoff`` at commit ``c5a71c6``, in a
-clean clone whose build folder a ``make signoff`` at ``cffcca2`` had filled from
-empty, which ran the four partition runs side by side and then the two tops
-side by side, on the same GDS of the lane and the gather partition. The late
-change's runs are whole runs of its lane, gather partition and top on the design
-of commit ``db8e0f9``, after a change to ``dist_ready`` with which its lane fills at two
+The rows of the partitions in both revisions are whole runs on ``finish-25``
+and ``eco-9``. The base top's run is that of ``make signoff`` at commit
+``c5a71c6``, in a clean clone whose build folder a ``make signoff`` at
+``cffcca2`` had filled from empty, which ran the four partition runs side by
+side and then the two tops side by side, on the same GDS of the lane and the
+gather partition. The late change's top run is a whole run on the design of
+commit ``db8e0f9``, after a change to ``dist_ready`` with which its lane fills at two
 words per cycle while kernel reads collide in every cycle (run record Fill rate
 of the late change under colliding reads). The base top's setup repair reserves margin on its paths
 through the lanes for the late change (run record on the top's clock plan,

@@ -1682,12 +1682,14 @@ the top's own logic. Every flop becomes a scan flop in the placement's scan swap
 The power grid was built at first placement but not analysed, so the first IR
 drop figures come from the whole sign-off runs.
 
-The last rows give the final layouts (lane and gather partition of run
-``finish-16``, top of run ``finish-23``, lane at ``STAGE_DEPTH`` 31), from the
-whole sign-off runs of ``make signoff`` at commit ``6365277`` and its own target
-check (run record Sign-off of the final layouts). Their utilization counts the
-macros and the scan-swapped cells before the clock tree and repair, with the
-routed standard cells in parentheses. Section RTL freeze gives the outlines.
+The last rows give the final layouts, with the lane at ``STAGE_DEPTH`` 31. The
+lane and the gather partition are those of run ``finish-25``, from their whole
+sign-off runs and their DEF. The top's column is of run ``finish-23``, from the
+whole sign-off run of ``make signoff`` at commit ``6365277`` (run record
+Sign-off of the final layouts). Utilization counts the macros and the
+scan-swapped cells before the clock tree and repair, as the own target check
+does, with the routed standard cells in parentheses. Section RTL freeze gives
+the outlines.
 
 .. list-table::
    :header-rows: 1
@@ -1730,24 +1732,24 @@ routed standard cells in parentheses. Section RTL freeze gives the outlines.
      - 7,425
      - 19,527
    * - placed cells, final layout
-     - 30,131
-     - 27,624
+     - 29,366
+     - 27,092
      - 82,199
    * - standard-cell area, final layout
-     - 5,884 um\ :sup:`2`
-     - 4,664 um\ :sup:`2`
+     - 5,862 um\ :sup:`2`
+     - 4,618 um\ :sup:`2`
      - 13,634 um\ :sup:`2`
    * - utilization, final layout
-     - 62.12% (67.98%)
-     - 63.46% (72.71%)
+     - 62.20% (67.85%)
+     - 63.85% (72.25%)
      - no target
    * - worst setup slack at SS, sign-off
-     - +28.5 ps
-     - +15.9 ps
+     - +35.8 ps
+     - +27.9 ps
      - +3.0 ps
    * - static IR drop, worst rail, sign-off
-     - 0.44%
-     - 0.73%
+     - 0.50%
+     - 0.50%
      - 1.40%
 
 RTL freeze
