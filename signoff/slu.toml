@@ -86,15 +86,15 @@ reason = "every read is one aligned 64-byte beat: the address's low six bits are
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset_apb_sync.first_stage", "u_core_reset_sync.first_stage"]
-modes = ["func"]
-reason = "the core reset is asynchronous and enters each clock domain through its own two-stage synchronizer"
+modes = ["func", "shift"]
+reason = "the core reset is asynchronous and enters each clock domain through its own two-stage synchronizer, which scan shift leaves in place since scan_en is free there"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_core_sync.first_stage", "u_apb_reset_sync.first_stage"]
-modes = ["func"]
-reason = "the APB reset is asynchronous and enters each clock domain through its own two-stage synchronizer"
+modes = ["func", "shift"]
+reason = "the APB reset is asynchronous and enters each clock domain through its own two-stage synchronizer, which scan shift leaves in place since scan_en is free there"
 
 [[crossing]]
 scheme = "synchroniser"
