@@ -109,16 +109,18 @@ if {$sdc_mode eq "func"} {
 
 # Asynchronous resets
 # rst_core_n and presetn feed the two-flop synchronizers of both domains, and rst_core_n also gates m_axi_arvalid.
-# Each gets an arrival in its own domain, so that the timer starts paths there.
-set_input_delay {*}$core_arrival 0 [get_ports rst_core_n]
-set_input_delay {*}$apb_arrival 0 [get_ports presetn]
-# Bound the raw resets into the synchronizers to one functional core cycle, so that both domains see a reset edge
-# within a cycle of each other.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports {rst_core_n presetn}] -to [all_registers -data_pins]
+# Each gets an arrival at its own clock's edge, so that the timer starts paths there and the bounds below count
+# from the pin.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
+# Bound the raw resets to one functional core cycle, so that both domains see a reset edge within a cycle of each
+# other.
+set_max_delay -ignore_clock_latency 740.7 -from [get_ports {rst_core_n presetn}]
 # rst_core_n is also the AXI port's ARESETn, under which ARVALID must be low, so the pin holds m_axi_arvalid low
-# through one gate, ahead of the synchronizer. That path has no exception: it is timed as a path of the AXI port in
-# one core cycle, from the pin's arrival with the clock to m_axi_arvalid's 400 ps output budget, so that ARVALID
-# is low at the first edge after a reset that arrives with the clock.
+# through one gate, ahead of the synchronizer. Bound that path from pin to pin like the AXI port's own paths, to
+# one core cycle less m_axi_arvalid's 400 ps output budget, so that ARVALID is low at the first edge after a reset
+# that arrives with the clock.
+set_max_delay -ignore_clock_latency 740.7 -from [get_ports rst_core_n] -to [get_ports m_axi_arvalid]
 # A reset may fall at any time, so no path from the raw resets has a hold requirement: a synchronizer's first stage
 # may sample it late, and m_axi_arvalid falls with rst_core_n whenever it comes.
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
