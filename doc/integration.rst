@@ -234,9 +234,10 @@ SRAM's clock buffer. Every clock pin must see at most 60 ps of slew at TT. The
 whole sign-off runs read at most 26.8 ps on the lane, 31.0 ps on the gather
 partition and 29.6 ps on the late change's lane. The whole run on
 ``finish-23`` read at most 24.0 ps on the top's own flops. The flow holds every
-pin of a clock tree, buffers and gates included, to 50 ps at SS in both modes,
-and ``make clock-slew`` and ``make clock-slew-eco`` check it on the whole runs'
-parasitics.
+pin of a clock tree, buffers and gates included, to 50 ps at SS in both modes
+on its own extraction, and ``make clock-slew`` and ``make clock-slew-eco`` check
+it on the whole runs' parasitics. On the gather partition of ``finish-25`` that
+check reads 51.4 ps at SS on two pins of one net, and fails (Open items).
 
 Resets
 ======
@@ -252,13 +253,12 @@ four cycles. ``rst_core_n`` is also the AXI port's ARESETn, so the fabric must
 drop its outstanding reads when you assert it, and ``m_axi_arvalid`` is low
 whenever it is low.
 
-The top's SDC bounds the path from each reset pin to its synchronizers to one
-functional core cycle (740.7 ps), with no hold requirement, and the paths
-between ``pclk`` and ``clk_core`` to the same bound. The path from
-``rst_core_n`` through one gate to ``m_axi_arvalid`` has no exception but the
-hold one. It is timed in one core cycle like a path of the AXI port, from the
-pin's arrival with the clock to the 400 ps output budget of ``m_axi_arvalid``. The partitions' own
-``rst_core_n`` pins are driven by the top's synchronized core reset and are
+The top's SDC bounds every path from the reset pins to one functional core
+cycle (740.7 ps) from the pin, with no hold requirement, and the paths between
+``pclk`` and ``clk_core`` to the same bound. The path from ``rst_core_n``
+through one gate to ``m_axi_arvalid`` is bounded like a path of the AXI port, to
+one core cycle less the port's 400 ps output budget (340.7 ps from pin to pin).
+The partitions' own ``rst_core_n`` pins are driven by the top's synchronized core reset and are
 timed like any registered partition pin.
 
 Port budgets
