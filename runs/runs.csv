@@ -178,3 +178,11 @@ finish-24b,slu,finish,-0.1374,-0.9676,-5.2639,,,86459,13955.7,make finish (scan_
 finish-25,slu_lane,finish,0.0376,0.000,0.0031,,0,29366,5862.0,make finish-slu_lane (scan_en paths bounded by 6 ns in the layout stages)
 finish-25,slu_gather,finish,0.0084,0.000,0.0032,,0,27092,4617.7,make finish-slu_gather (as the lane; m_axi_arvalid output budget 580 ps: 108 ps from its register's clock to the pin)
 finish-25,slu,finish,-0.0269,-0.5666,0.0059,,0,86815,14068.3,make finish-slu (38 AXI address outputs miss setup behind up to four hold buffers from the global-route repair whose routed hold reads +71 ps)
+route-25r,slu,route,0.0001,0.000,0.0059,,,88637,14207.7,scratch route stage on finish-25's clock tree with three rounds of repair on the routed wires aimed at 0 ps (-26.9 ps to +0.05 ps; not kept)
+finish-26,slu,finish,0.0048,0.000,0.0031,,0,90654,14347.9,make finish-slu (every scan_en path in scan shift bounded from the port; routed repair aimed at 8 ps: -13.1 ps to +4.8 ps in one kept round; sign-off slack +3.2 ps setup on m_axi_arready into u_gather)
+eco-9a,slu_lane,eco,-0.0777,-0.1083,0.0008,,0,29570,5885.6,make eco-lane on finish-25 with the patch mapped for area alone (ready_q's room sum twelve gates deep; 292 added; not kept)
+eco-9b,slu_lane,eco,0.0161,0.000,0.0006,,0,29577,5886.1,scratch stage with the patch mapped for a 450 ps period (250 gates; 299 added and 6 moved against the budget of 300; not kept)
+eco-9,slu_lane,eco,0.0078,0.000,0.0018,,0,29572,5885.8,make eco-lane on finish-25 with the patch mapped for a 550 ps period (245 gates; 294 added and 4 moved)
+finish-27,slu,finish,0.0083,0.000,0.0039,,0,89767,14269.3,make finish-slu (reset gate's path bounded from pin to pin like an asynchronous input's; routed repair -7.8 ps to +8.3 ps in two kept rounds)
+ci-9,slu,ci,,,,,,,,.ci/run on a fresh clone of 209fe7f with four cores (make ci CI_CORES=4): early-slu failed on sdc and constrained for the reset gate's path; bench-slu and coverage-slu were stopped by hand with the tops' whole runs
+ci-10,slu,ci,,,,,,,,.ci/run on a fresh clone of 924e6f5 with an empty build folder (every landing check passes in 30 min 20 s; the tops' sign-off runs ran beside it)

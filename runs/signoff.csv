@@ -29,19 +29,19 @@ eco_slu_gather,bench_parity_swap_after_last_beat_2_word,43
 eco_slu_gather,bench_parity_swap_after_last_beat_8_word,45
 eco_slu_gather,bench_parity_swap_after_last_beat_8_word_reads_on,105
 eco_slu_gather,bench_strided_beats_per_cycle,1
-eco_slu_gather,cell_area_um2,4664.1
+eco_slu_gather,cell_area_um2,4617.7
 eco_slu_gather,cells_added_or_moved,0
 eco_slu_gather,core_area_um2,10002
 eco_slu_gather,die_area_um2,10265.2
 eco_slu_gather,excepted_endpoints,0
 eco_slu_gather,exceptions,1
-eco_slu_gather,hold_slack_ns,0.00273
+eco_slu_gather,hold_slack_ns,0.003604
 eco_slu_gather,period_ns,0.7407
-eco_slu_gather,power_mw,89.1298
-eco_slu_gather,setup_slack_ns,0.015892
-eco_slu_gather,synth_cells,18210
-eco_slu_gather,timed_endpoints,32585
-eco_slu_gather,wire_length_um,203188
+eco_slu_gather,power_mw,88.694
+eco_slu_gather,setup_slack_ns,0.027862
+eco_slu_gather,synth_cells,18026
+eco_slu_gather,timed_endpoints,40161
+eco_slu_gather,wire_length_um,203953
 eco_slu_lane,bench_colliding_fill_beats_per_cycle,1
 eco_slu_lane,bench_colliding_kernel_stall_cycles,215
 eco_slu_lane,bench_gather_requests_per_cycle,1
@@ -50,19 +50,19 @@ eco_slu_lane,bench_parity_swap_after_last_beat_2_word,43
 eco_slu_lane,bench_parity_swap_after_last_beat_8_word,45
 eco_slu_lane,bench_parity_swap_after_last_beat_8_word_reads_on,105
 eco_slu_lane,bench_strided_beats_per_cycle,1
-eco_slu_lane,cell_area_um2,5908.25
-eco_slu_lane,cells_added_or_moved,295
+eco_slu_lane,cell_area_um2,5885.8
+eco_slu_lane,cells_added_or_moved,298
 eco_slu_lane,core_area_um2,16919
 eco_slu_lane,die_area_um2,17218.1
 eco_slu_lane,excepted_endpoints,0
 eco_slu_lane,exceptions,1
-eco_slu_lane,hold_slack_ns,0.001968
+eco_slu_lane,hold_slack_ns,0.001936
 eco_slu_lane,period_ns,0.7407
-eco_slu_lane,power_mw,50.291
-eco_slu_lane,setup_slack_ns,0.01714
+eco_slu_lane,power_mw,50.4074
+eco_slu_lane,setup_slack_ns,0.009268
 eco_slu_lane,synth_cells,19468
-eco_slu_lane,timed_endpoints,44356
-eco_slu_lane,wire_length_um,213785
+eco_slu_lane,timed_endpoints,55091
+eco_slu_lane,wire_length_um,218776
 slu,bench_colliding_fill_beats_per_cycle,1
 slu,bench_colliding_kernel_stall_cycles,3068
 slu,bench_gather_requests_per_cycle,1
@@ -86,32 +86,32 @@ slu_gather,bench_colliding_kernel_stall_cycles,3068
 slu_gather,bench_gather_requests_per_cycle,1
 slu_gather,bench_kernel_reads_per_cycle,1
 slu_gather,bench_strided_beats_per_cycle,1
-slu_gather,cell_area_um2,4664.1
+slu_gather,cell_area_um2,4617.7
 slu_gather,core_area_um2,10002
 slu_gather,die_area_um2,10265.2
 slu_gather,excepted_endpoints,0
 slu_gather,exceptions,1
-slu_gather,hold_slack_ns,0.00273
+slu_gather,hold_slack_ns,0.003604
 slu_gather,period_ns,0.7407
-slu_gather,power_mw,89.0061
-slu_gather,setup_slack_ns,0.015892
-slu_gather,synth_cells,18210
-slu_gather,timed_endpoints,32585
-slu_gather,wire_length_um,203188
+slu_gather,power_mw,88.5753
+slu_gather,setup_slack_ns,0.027862
+slu_gather,synth_cells,18026
+slu_gather,timed_endpoints,40161
+slu_gather,wire_length_um,203953
 slu_lane,bench_colliding_fill_beats_per_cycle,1
 slu_lane,bench_colliding_kernel_stall_cycles,3068
 slu_lane,bench_gather_requests_per_cycle,1
 slu_lane,bench_kernel_reads_per_cycle,1
 slu_lane,bench_strided_beats_per_cycle,1
-slu_lane,cell_area_um2,5884.33
+slu_lane,cell_area_um2,5861.96
 slu_lane,core_area_um2,16919
 slu_lane,die_area_um2,17218.1
 slu_lane,excepted_endpoints,0
 slu_lane,exceptions,1
-slu_lane,hold_slack_ns,0.001974
+slu_lane,hold_slack_ns,0.002853
 slu_lane,period_ns,0.7407
-slu_lane,power_mw,49.5704
-slu_lane,setup_slack_ns,0.028478
+slu_lane,power_mw,49.6771
+slu_lane,setup_slack_ns,0.03582
 slu_lane,synth_cells,19454
-slu_lane,timed_endpoints,44292
-slu_lane,wire_length_um,209630
+slu_lane,timed_endpoints,55011
+slu_lane,wire_length_um,214649
