@@ -118,9 +118,9 @@ set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency 740.7 -from [get_ports {rst_core_n presetn}]
 # rst_core_n is also the AXI port's ARESETn, under which ARVALID must be low, so the pin holds m_axi_arvalid low
 # through one gate, ahead of the synchronizer. Bound that path from pin to pin like the AXI port's own paths, to
-# one core cycle less m_axi_arvalid's 400 ps output budget, so that ARVALID is low at the first edge after a reset
-# that arrives with the clock.
-set_max_delay -ignore_clock_latency 740.7 -from [get_ports rst_core_n] -to [get_ports m_axi_arvalid]
+# one core cycle of the mode less m_axi_arvalid's output budget, so that ARVALID is low at the first edge after a
+# reset that arrives with the clock.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n] -to [get_ports m_axi_arvalid]
 # A reset may fall at any time, so no path from the raw resets has a hold requirement: a synchronizer's first stage
 # may sample it late, and m_axi_arvalid falls with rst_core_n whenever it comes.
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
