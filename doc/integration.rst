@@ -53,8 +53,8 @@ To confirm that a revision's views are of the signed-off layouts, compare the
 DEF and GDS checksums in ``SHA256SUMS`` with the inputs that each level's
 sign-off run records in its ``report.json``. The whole runs of the lane and the
 gather partition recorded the DEF and GDS of ``finish-25``, and the whole run of
-the late change's lane the DEF and GDS of ``eco-9``. The whole runs of the
-two tops recorded the DEF of ``finish-23`` and their merged GDS.
+the late change's lane the DEF and GDS of ``eco-9``. The runs of the two tops
+on ``finish-27`` recorded its DEF and their merged GDS.
 
 The constraints in ``constraints/`` select their mode from the environment and
 count each port budget from a register that they find in the layout. The
@@ -302,9 +302,10 @@ Clocks and timing budgets, derives the share inside.
      - 200 ps
      - 4 ns
 
-The chip must keep ``m_axi_arready`` within its budget. That input passes the
-top into the gather partition with the least setup slack of the block, +3.0 ps
-at SS in the whole run on ``finish-23``.
+The chip must keep ``m_axi_arready`` and the R channel inputs within their
+budgets. They pass the top into the gather partition with the least setup slack
+of the block, +4.0 ps on ``m_axi_rvalid`` and +13.1 ps on ``m_axi_arready`` at
+SS in the sign-off run on ``finish-27``.
 
 The kernel and AXI pins pass the top through one port buffer and about 20 um of
 wire, so the partitions budget them 40 ps more than the top does.
@@ -402,7 +403,8 @@ partition and 1.5% at the top, because the drops of the two levels add.
      - 1.40%
      - 1.5%
 
-The top's figures are from the IR check of its whole run on ``finish-23``, which
+The IR check has not run on the top of ``finish-27``, which keeps the grid and
+bump plan of ``finish-23``. The top's figures are from the IR check of its whole run on ``finish-23``, which
 passed with 9.4 mV on ``VDD`` and 9.8 mV on ``VSS``. It counts every partition at
 the power of its own run. The grid run ``slu.ir3`` on layout ``top-grid-2``, with
 the same grid and bump plan, had read 1.34% and 1.41%. ``make ir-sum`` and
@@ -556,10 +558,10 @@ written under ``ECO_BUILD``.
      - +27.9 ps
      - +3.6 ps
    * - ``slu``
-     - ``finish-23``
-     - open, on the check of the partitions' runs alone (29 checks pass)
-     - +3.0 ps
-     - +3.2 ps
+     - ``finish-27``
+     - fail in scan shift on the reset gate's bound alone, since fixed and not run again (run of 17 checks)
+     - +4.0 ps
+     - +3.9 ps
    * - ``slu_lane``, late change
      - ``eco-9``
      - pass (31 checks)
@@ -571,32 +573,29 @@ written under ``ECO_BUILD``.
      - +27.9 ps
      - +3.6 ps
    * - ``slu``, late change
-     - ``finish-23`` with ``eco-8``
-     - fail, on setup alone, and on power, IR drop and levels, which found no report of the gather partition's run
-     - -4.0 ps
-     - +3.2 ps
+     - ``finish-27`` with ``eco-9``
+     - fail, on setup and on the same bound (run of 17 checks)
+     - -6.7 ps
+     - +3.9 ps
 
 The rows of the partitions in both revisions are whole runs on ``finish-25``
-and ``eco-9``. The base top's run is that of ``make signoff`` at commit
-``c5a71c6``, in a clean clone whose build folder a ``make signoff`` at
-``cffcca2`` had filled from empty, which ran the four partition runs side by
-side and then the two tops side by side, on the same GDS of the lane and the
-gather partition. The late change's top run is a whole run on the design of
-commit ``db8e0f9``, after a change to ``dist_ready`` with which its lane fills at two
-words per cycle while kernel reads collide in every cycle (run record Fill rate
-of the late change under colliding reads). The base top's setup repair reserves margin on its paths
-through the lanes for the late change (run record on the top's clock plan,
-section Setup reserved for the late change). On the kernel inputs that margin
-was 0.1 ps with the lane before the change to ``dist_ready``, and the changed
-lane's slower kernel input arcs take it below zero. The run record Sign-off of the final layouts gives every
-verdict of the base revision, the own checks and the release runs.
+and ``eco-9``, side by side on the design of commit ``209fe7f``. The rows of the
+tops are runs of 17 checks on ``finish-27`` at commit ``924e6f5``: lock, design,
+structure, placement, grid, routing, sdc, constrained, exceptions, crossings,
+slack, electrical, clocks, corners, parasitics, levels and goals. Their whole
+runs on ``finish-26`` were stopped once the reset gate's path needed a bound of
+its own, after LVS, bench, coverage and equivalence had passed in both.
+Mutants, IR drop, DRC and the faults have not run on the tops of these layouts.
+The run record ARVALID in reset and the scan enable in scan shift gives the
+verdicts and report lines. The base top's setup repair reserves margin on its
+paths through the lanes for the late change (run record on the top's clock
+plan, section Setup reserved for the late change), but the changed lane's
+kernel input arcs are about 30 ps longer than the base lane's, more than that
+reserve covers.
 
 The ECO revision is not signed off. Its lane and gather partition pass the whole
-sign-off and the release runs, but its top misses setup by 4.0 ps on the kernel
-inputs into the lanes, because the changed lane's kernel input arcs are 4.2 ps
-slower than those of the lane before the change (Open items). No ``make
-signoff`` from a clean checkout has judged it since the change to
-``dist_ready``.
+sign-off, but its top misses setup by 6.7 ps on the kernel inputs
+into the lanes (Open items). No release run has been made on these layouts.
 
 Open items
 ==========
@@ -608,12 +607,16 @@ The items below are open. Those that a check sees are listed in
   survivors lie in the staging logic that only the late change uses. The late
   change's lane catches 29 of 30. The top's check of its partitions' runs
   cannot pass while the lane's run is open.
-* The late change's top misses setup by 4.0 ps at the slow corner on
-  ``krd0_req_word[0]`` into the first lane (6 endpoints, 13.7 ps in all). The
-  changed lane's setup arc on ``krd_req_word[0]`` is 146.2 ps in its slow view,
-  against 142.0 ps before the change to ``dist_ready``, on which the top had
-  0.1 ps. The top stays as built, so the lane's stage must bring these paths
-  back.
+* The late change's top misses setup by 6.7 ps at the slow corner on
+  ``krd0_req_shape`` into the first lane (11 endpoints, 32.2 ps in all). The changed lane's setup arcs on its kernel
+  inputs are about 30 ps longer than the base lane's (``krd_req_shape`` 135.6
+  against 105.2 ps, the largest entries of the slow views). The top stays as
+  built, so the lane's stage must bring these paths back.
+* The gather partition's clock-path slew reads 51.4 ps at SS on two pins of
+  ``finish-25``, against the project's own 50 ps. Sign-off's clock check, 60 ps
+  at TT, passes with 31.0 ps.
+* No release run, and no run of the tops' mutants, IR drop, DRC or faults, has
+  been made on these layouts.
 * The review of the late change found that colliding reads hold the banks near
   full, so the last swap comes 43 to 105 cycles after the last beat at depth 31,
   against 21 to 24 in the base revision (moderate), with no fix within the

@@ -1684,9 +1684,9 @@ drop figures come from the whole sign-off runs.
 
 The last rows give the final layouts, with the lane at ``STAGE_DEPTH`` 31. The
 lane and the gather partition are those of run ``finish-25``, from their whole
-sign-off runs and their DEF. The top's column is of run ``finish-23``, from the
-whole sign-off run of ``make signoff`` at commit ``6365277`` (run record
-Sign-off of the final layouts). Utilization counts the macros and the
+sign-off runs and their DEF. The top's column is of run ``finish-27``, from its
+sign-off run of 17 checks (run record ARVALID in reset and the scan enable in
+scan shift), which leaves out the IR drop. Utilization counts the macros and the
 scan-swapped cells before the clock tree and repair, as the own target check
 does, with the routed standard cells in parentheses. Section RTL freeze gives
 the outlines.
@@ -1734,11 +1734,11 @@ the outlines.
    * - placed cells, final layout
      - 29,366
      - 27,092
-     - 82,199
+     - 89,767
    * - standard-cell area, final layout
      - 5,862 um\ :sup:`2`
      - 4,618 um\ :sup:`2`
-     - 13,634 um\ :sup:`2`
+     - 14,269 um\ :sup:`2`
    * - utilization, final layout
      - 62.20% (67.85%)
      - 63.85% (72.25%)
@@ -1746,11 +1746,11 @@ the outlines.
    * - worst setup slack at SS, sign-off
      - +35.8 ps
      - +27.9 ps
-     - +3.0 ps
+     - +4.0 ps
    * - static IR drop, worst rail, sign-off
      - 0.50%
      - 0.50%
-     - 1.40%
+     - not run on ``finish-27``
 
 RTL freeze
 ==========
