@@ -140,7 +140,7 @@ shift, where the raw resets now reach the synchronizers' D pins::
     fail unlisted/shift: 4 crossings with no [[crossing]] entry: presetn (asynchronous) to u_apb_reset_core_sync.first_stage (clk_core), ...
 
 Commit ``9aa2422`` lists the reset crossings in both modes. The runs after it were
-stopped after 21 (base) and 20 (late change) checks, once the reset gate's path
+stopped after 21 checks each, once the reset gate's path
 needed its bound. On ``finish-26`` the base top passed slack (+3.2 ps setup at
 SS, +2.8 ps hold at FF), crossings, electrical, power, LVS, bench, coverage and
 equivalence, and the late change's top failed slack alone::

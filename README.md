@@ -29,8 +29,10 @@ its partitions' runs with it. **The ECO revision is not signed off either.** Its
 the whole sign-off, but its top misses setup by 6.7 ps on the kernel inputs into the lanes, whose setup arcs
 are about 30 ps longer in the changed lane than in the base lane. **The tops of the final layout have no whole
 run yet**: their runs on it cover the timing, constraint and layout checks, some of the rest passed on the layout
-before it, and the tops' mutants, IR drop, DRC and faults ran on neither. **The gather partition's own clock-path slew check fails** at SS on two pins by 1.4 ps. The open items
-are listed under Open below and in [signoff/pending](signoff/pending).
+before it, and the tops' mutants, IR drop, DRC and faults ran on neither. Their slack check failed in scan shift
+on the reset gate's bound, which is fixed and not run again. **The gather partition's own clock-path slew check
+fails** at SS on two pins by 1.4 ps. The open items are listed under Open below and in
+[signoff/pending](signoff/pending).
 
 ## Status
 
@@ -41,7 +43,7 @@ the top of run `finish-27` and the ECO lane of stage `eco-9`. The partitions' fi
 sign-off runs with `--record`, four side by side on the design of `209fe7f`. The tops' figures are from runs of
 17 checks (lock, design, structure, placement, grid, routing, sdc, constrained, exceptions, crossings, slack,
 electrical, clocks, corners, parasitics, levels and goals) on `finish-27` at `924e6f5`. The tops' whole runs on
-`finish-26` at `9aa2422` were stopped after 21 and 20 checks, when the early checks in CI found that the reset
+`finish-26` at `9aa2422` were stopped after 21 checks each, when the early checks in CI found that the reset
 gate's path needed a bound of its own, which `a78d32c` gives and `finish-27` is laid out with. On `finish-26`
 both passed LVS, bench, coverage, equivalence and the RTL check, the base top power and the ECO top gate-level
 simulation, and mutants, IR drop, DRC and the faults ran on neither layout. The own checks are those of `make
