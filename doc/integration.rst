@@ -559,7 +559,7 @@ written under ``ECO_BUILD``.
      - +3.6 ps
    * - ``slu``
      - ``finish-27``
-     - fail in scan shift on the reset gate's bound alone, since fixed and not run again (run of 17 checks)
+     - fail in scan shift on the reset gate's bound alone, since fixed and not run again (partial run)
      - +4.0 ps
      - +3.9 ps
    * - ``slu_lane``, late change
@@ -574,15 +574,16 @@ written under ``ECO_BUILD``.
      - +3.6 ps
    * - ``slu``, late change
      - ``finish-27`` with ``eco-9``
-     - fail, on setup and on the same bound (run of 17 checks)
+     - fail, on setup and on the same bound (partial run)
      - -6.7 ps
      - +3.9 ps
 
 The rows of the partitions in both revisions are whole runs on ``finish-25``
 and ``eco-9``, side by side on the design of commit ``209fe7f``. The rows of the
-tops are runs of 17 checks on ``finish-27`` at commit ``924e6f5``: lock, design,
-structure, placement, grid, routing, sdc, constrained, exceptions, crossings,
-slack, electrical, clocks, corners, parasitics, levels and goals. Their whole
+tops are from runs on ``finish-27`` at commit ``924e6f5`` of the lock, design,
+structure, placement, grid, crossings, slack, electrical, corners and parasitics
+checks. The sdc, constrained and exceptions checks passed on the final
+constraints in the early check of the top in CI. Their whole
 runs on ``finish-26`` were stopped once the reset gate's path needed a bound of
 its own, after LVS, bench, coverage and equivalence had passed in both.
 Mutants, IR drop, DRC and the faults have not run on the tops of these layouts.

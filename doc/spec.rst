@@ -1685,7 +1685,7 @@ drop figures come from the whole sign-off runs.
 The last rows give the final layouts, with the lane at ``STAGE_DEPTH`` 31. The
 lane and the gather partition are those of run ``finish-25``, from their whole
 sign-off runs and their DEF. The top's column is of run ``finish-27``, from its
-sign-off run of 17 checks (run record ARVALID in reset and the scan enable in
+partial sign-off run (run record ARVALID in reset and the scan enable in
 scan shift), which leaves out the IR drop. Utilization counts the macros and the
 scan-swapped cells before the clock tree and repair, as the own target check
 does, with the routed standard cells in parentheses. Section RTL freeze gives

@@ -147,10 +147,12 @@ equivalence, and the late change's top failed slack alone::
 
     fail setup/func/SS: -0.01103 ns (at least 0), krd3_req_shape to u_lane3/krd_req_shape; 12 of 40670 endpoints miss, by 0.0752 ns in all
 
-The tops were then judged on ``finish-27`` by runs of 17 checks (lock, design,
-structure, placement, grid, routing, sdc, constrained, exceptions, crossings,
-slack, electrical, clocks, corners, parasitics, levels and goals) at
-``924e6f5``. Functional timing passes on the base top, +4.0 ps of setup at SS
+The tops were then judged on ``finish-27`` at ``924e6f5`` by runs of 17
+checks, of which ten had ended when this record was written (lock, design,
+structure, placement, grid, crossings, slack, electrical, corners and
+parasitics; routing, sdc, constrained, exceptions, clocks, levels and goals had
+not). The sdc, constrained and exceptions checks passed on the final
+constraints in CI's early check of the top at ``c0edd01``. Functional timing passes on the base top, +4.0 ps of setup at SS
 (``m_axi_rvalid`` into ``u_gather``) and +3.9 ps of hold at FF, and the late
 change's top misses setup::
 

@@ -40,9 +40,11 @@ Every level was laid out again for two faults: `m_axi_arvalid` stayed high for u
 `rst_core_n` fell, and `scan_en` was timed in no mode (run record [ARVALID in reset and the scan enable in scan
 shift](runs/reset_scan_enable.rst)). The final layouts are the lane and the gather partition of run `finish-25`,
 the top of run `finish-27` and the ECO lane of stage `eco-9`. The partitions' figures below are from their whole
-sign-off runs with `--record`, four side by side on the design of `209fe7f`. The tops' figures are from runs of
-17 checks (lock, design, structure, placement, grid, routing, sdc, constrained, exceptions, crossings, slack,
-electrical, clocks, corners, parasitics, levels and goals) on `finish-27` at `924e6f5`. The tops' whole runs on
+sign-off runs with `--record`, four side by side on the design of `209fe7f`. The tops' figures are from runs on
+`finish-27` at `924e6f5` that had passed or judged ten checks (lock, design, structure, placement, grid, crossings,
+slack, electrical, corners and parasitics) when this README was written; their routing, sdc, constrained,
+exceptions, clocks, levels and goals checks had not ended, and sdc, constrained and exceptions passed on the final
+constraints in CI's early check of the top at `c0edd01`. The tops' whole runs on
 `finish-26` at `9aa2422` were stopped after 21 checks each, when the early checks in CI found that the reset
 gate's path needed a bound of its own, which `a78d32c` gives and `finish-27` is laid out with. On `finish-26`
 both passed LVS, bench, coverage, equivalence and the RTL check, the base top power and the ECO top gate-level
@@ -74,7 +76,7 @@ typical-only models, so their timing and power are estimates.
 | Utilization before the clock tree and repair | lane 62%, gather 64% | 62.20% | 63.85% | - | 63.85% | 62.15% | - |
 | Channels between partitions | at most 10 um | - | - | 9.822 um, widest of 5 | - | - | 9.822 um, widest of 5, the base top's floorplan |
 | Layout | - | `finish-25` | `finish-25` | `finish-27` | `finish-25` | `eco-9` | `finish-27` with `eco-9` |
-| Whole run (partitions `209fe7f`; tops 17 checks at `924e6f5`) | SIGNOFF PASS | OPEN | PASS | FAIL, on the reset gate's bound in scan shift alone, fixed in `5953862` and not run again | PASS | PASS | FAIL, on setup, and on the same bound in scan shift |
+| Whole run (partitions `209fe7f`; tops ten checks at `924e6f5`) | SIGNOFF PASS | OPEN | PASS | FAIL, on the reset gate's bound in scan shift alone, fixed in `5953862` and not run again | PASS | PASS | FAIL, on setup, and on the same bound in scan shift |
 | Release run | SIGNOFF PASS | not run | not run | not run | not run | not run | not run |
 
 The three rates are the bench figures of the partitions' whole runs and of the base top's bench in CI
