@@ -186,3 +186,4 @@ eco-9,slu_lane,eco,0.0078,0.000,0.0018,,0,29572,5885.8,make eco-lane on finish-2
 finish-27,slu,finish,0.0083,0.000,0.0039,,0,89767,14269.3,make finish-slu (reset gate's path bounded from pin to pin like an asynchronous input's; routed repair -7.8 ps to +8.3 ps in two kept rounds)
 ci-9,slu,ci,,,,,,,,.ci/run on a fresh clone of 209fe7f with four cores (make ci CI_CORES=4): early-slu failed on sdc and constrained for the reset gate's path; bench-slu and coverage-slu were stopped by hand with the tops' whole runs
 ci-10,slu,ci,,,,,,,,.ci/run on a fresh clone of 924e6f5 with an empty build folder (every landing check passes in 30 min 20 s; the tops' sign-off runs ran beside it)
+ci-11,slu,ci,,,,,,,,.ci/run on a fresh clone of c0edd01 with an empty build folder (every landing check passes in 31 min 54 s; the tops' sign-off runs ran beside it)

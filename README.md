@@ -141,7 +141,7 @@ Closed:
 - The four-state reset check and the scan shift run on the final routed netlists of both revisions, and the scan
   shift proves the chain list against the netlist's own chains and the specification's counts before it shifts.
 - CI runs the coverage check at every level and fails on an unrouted net or a missing router report as well.
-  A fresh clone passed `.ci/run` in 30 min 20 s at commit `924e6f5`, with the tops' sign-off runs beside it
+  A fresh clone passed `.ci/run` in 31 min 54 s at commit `c0edd01`, with the tops' sign-off runs beside it
   (run record [CI time](runs/ci_time.rst) describes how its steps share the cores).
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
@@ -198,7 +198,7 @@ runs the early sign-off checks on the placed layouts, holds the routed layouts' 
 and slack to [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal to the RTL,
 and runs the four-state reset check, the scan shift simulation and the bad-input cases of the own checks. The
 steps run side by side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are
-those of a serial run. A fresh clone passed in 30 min 20 s at commit `924e6f5`, with the tops' sign-off runs
+those of a serial run. A fresh clone passed in 31 min 54 s at commit `c0edd01`, with the tops' sign-off runs
 beside it.
 
 `make signoff` rebuilds every level with its routed netlist, writes the top's bump feed points, makes the late
