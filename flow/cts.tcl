@@ -9,10 +9,9 @@ file mkdir $reports
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Aim the tree at the clock-pin slew limit at the slow corner, or under it
-# where the level sets a target of its own for the builder
-set_max_transition -clock_path [expr {[info exists clock_tree_slew] ? $clock_tree_slew : $clock_slew_limit}] \
-  [all_clocks]
+# Aim the tree at the level's target at the slow corner, under the clock-pin
+# slew limit
+clock_slew_target
 
 # Take the SRAM clock pins off the clock net. The builder would put them on a
 # tree of their own, clocked well before the registers that talk to them, and

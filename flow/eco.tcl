@@ -13,7 +13,7 @@ set dbu [[$db getTech] getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_constraints free
 set_propagated_clock [all_clocks]
-set_max_transition -clock_path $clock_slew_limit [all_clocks]
+clock_slew_target
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share

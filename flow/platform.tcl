@@ -86,6 +86,17 @@ proc read_constraints {{scan_enable mode}} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 }
 
+# Hold every clock path to the level's target for the tree, which lies under
+# the sign-off limit by the margin that the level gives it, wherever a stage
+# builds or repairs a clock net
+proc clock_slew_target {} {
+  global clock_slew_limit clock_tree_slew
+  if {![info exists clock_tree_slew] || $clock_tree_slew > $clock_slew_limit} {
+    error "the level sets no clock tree slew target under its limit of $clock_slew_limit ps"
+  }
+  set_max_transition -clock_path $clock_tree_slew [all_clocks]
+}
+
 # Slow the arcs of the level's reserved cells down for setup repair, where
 # the level names them, and restore the common derate after it
 proc reserve_setup {state} {

@@ -5,7 +5,7 @@ read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
 read_constraints free
 set_propagated_clock [all_clocks]
-set_max_transition -clock_path $clock_slew_limit [all_clocks]
+clock_slew_target
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(FLOW_OUTPUT)/reports
 file mkdir $reports

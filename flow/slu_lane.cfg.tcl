@@ -45,6 +45,11 @@ set clock_layers M4-M6
 # Clock tree and repair
 set sram_masters [list $macro_master]
 set clock_slew_limit 50
+# Aim the builder and the repairs of clock nets 5 ps under the limit. The
+# gather partition's tree, built to the limit itself, read 50.6 ps on the
+# flow's extraction and 51.4 ps on sign-off's at SS, at an SRAM branch
+# buffer's input that joined a net after the builder had sized it (finish-25).
+set clock_tree_slew 45
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set sram_branch_buffer BUFx24_ASAP7_75t_L
