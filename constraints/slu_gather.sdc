@@ -60,10 +60,12 @@ if {$sdc_mode eq "func"} {
   # top's 400 ps plus 40 ps.
   budget_ports $core_arrival m_axi_* 440
 
-  # m_axi_arvalid also passes the top's reset gate and the wire to it, which took the top's path from the
-  # partition's pin to the port to 127 ps at SS (run finish-24). The partition's own path from its two
-  # registers through one gate to the pin, 170 ps there, gets 140 ps, so that the top keeps its margin.
-  set_output_delay {*}$core_arrival -max 580 [get_ports m_axi_arvalid]
+  # m_axi_arvalid also passes the top's reset gate and the wire to it, 68 ps at SS from the partition's pin to
+  # the port in sign-off's timing of the top's run finish-27, where that path kept 134 ps of setup. The partition's
+  # own path from its register through one gate to the pin takes 109 ps from the register's clock, and that
+  # register can sit 50 ps after the registers' mean clock arrival (run finish-28a), so it gets 160 ps of the cycle
+  # and the top 160 ps.
+  set_output_delay {*}$core_arrival -max 560 [get_ports m_axi_arvalid]
 
   # Command, beat, reset and scan data
   # These pins meet a register within a few microns on both sides. Outside lies the neighbour's clock-to-output

@@ -327,7 +327,7 @@ wire, so the partitions budget them 40 ps more than the top does.
      - 440 ps
      - 5 ps on the R channel inputs
    * - ``slu_gather`` ``m_axi_arvalid``
-     - 580 ps, for the top's reset gate
+     - 560 ps, for the top's reset gate
      - none
    * - ``slu_gather`` ``cmd_*``, ``beat_*``, ``rst_core_n``, scan data
      - 200 ps

@@ -53,7 +53,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 [[timing.port]]
 name = ["m_axi_arvalid"]
 modes = ["func"]
-output_ns = [0.0, 0.58]
+output_ns = [0.0, 0.56]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
