@@ -82,30 +82,39 @@ set trunk_rule {-spacing *2}
 # repeaters that carry the port to the top node drive one branch each.
 set trunk_reach 55.0
 
-# Aim the builder 8 ps under the limit. Its estimate read a gated branch's
-# 160 um of wire at 44 ps, which came out at 54 ps on the routed wires.
+# Aim the builder and the repairs of clock nets 8 ps under the limit. The
+# builder's estimate read a gated branch's 160 um of wire at 44 ps, which
+# came out at 54 ps on the routed wires.
 set clock_tree_slew 42
 
 # Buffer a leaf net's load that lies more than 45 um from its leaf buffer
 set clock_spur_reach 45.0
 set clock_spur_buffer BUFx4_ASAP7_75t_L
 
-# Clock the gather partition a little after the top's registers. The AXI
-# ready input reaches it through the top's port buffer alone, and the top's
-# deeper tree costs that path about 10 ps more late derate than the
-# partition's own budget counts. Since its SRAM clock pins moved onto
+# Clock the partitions a little after the top's registers. The AXI ready
+# input reaches the gather partition through the top's port buffer alone,
+# and the top's deeper tree costs that path about 10 ps more late derate
+# than the partition's own budget counts. Since its SRAM clock pins moved onto
 # branches, the partition's view reports its latest clock path about 20 ps
 # earlier, and 7 ps left that input 2.2 ps short. With hold repaired into
 # the partitions as well, 13 ps left it 0.1 ps short at sign-off, while the
 # gather partition's outputs to the AXI ports kept 11 ps or more: 16 ps.
-set balance_lateness {slu_lane 0 slu_gather 16}
+# The kernel inputs reach the lanes from their ports through one port buffer,
+# which repair cannot shorten, and the late change's lane takes up to 37 ps
+# more setup on them (krd_req_record[2], 118.5 against 155.5 ps in the slow
+# views of finish-25 and eco-9): its top missed by 6.7 ps on three inputs of
+# each lane, the next kept 14.7 ps, and the lanes' outputs kept 52 ps or more
+# of setup and their inputs 24.8 ps or more of hold at FF: 12 ps.
+set balance_lateness {slu_lane 12 slu_gather 16}
 
 # Repair the top's paths through the lanes with setup to spare. The late
-# change's lane gives dist_ready 46 ps later and takes 40 ps more setup on
-# the kernel inputs, and its top is this one with the new lane's views.
+# change's lane gives dist_ready 46 ps later, and its setup checks on the
+# kernel inputs are up to 1.31 times the base lane's (krd_req_record[2] in
+# the slow views of finish-25 and eco-9). Its top is this one with the new
+# lane's views.
 set reserve_cells u_lane*
 set reserve_delay_derate 1.10
-set reserve_check_derate 1.25
+set reserve_check_derate 1.35
 
 # Repair hold into the partitions with 10% of each one's latest insertion
 # delay at FF on top of the common uncertainty (finish-16: lane 151.5 ps,
