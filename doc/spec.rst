@@ -1395,8 +1395,8 @@ partition gives its own path, two registers and one gate, 140 ps less.
      - (740.7 - 440 - 22) / 1.05
      - 265.4 ps
    * - ``m_axi_arvalid`` inside the gather partition
-     - (740.7 - 580 - 22) / 1.05
-     - 132.1 ps
+     - (740.7 - 560 - 22) / 1.05
+     - 151.1 ps
    * - APB port
      - (10,000 - 4,000 - 22) / 1.05
      - 5,693 ps
@@ -1432,8 +1432,9 @@ grant beside the macros.
 
 Inputs carry a minimum delay of 0, so the first register behind an input needs an
 early data path at least as long as its clock insertion delay plus 8 ps, and hold
-repair adds the buffers. The reset inputs feed only synchronizers and are bounded
-to one functional core cycle. Each APB and core crossing passes a two-flop
+repair adds the buffers. The reset inputs feed the synchronizers, bounded to one
+functional core cycle, and ``rst_core_n`` also gates ``m_axi_arvalid``, bounded
+like a path of the AXI port. Each APB and core crossing passes a two-flop
 synchronizer with its data held, and each crossing path is bounded to one core
 cycle, so the held data settles before the toggle is seen.
 
