@@ -98,14 +98,19 @@ set clock_spur_buffer BUFx4_ASAP7_75t_L
 # branches, the partition's view reports its latest clock path about 20 ps
 # earlier, and 7 ps left that input 2.2 ps short. With hold repaired into
 # the partitions as well, 13 ps left it 0.1 ps short at sign-off, while the
-# gather partition's outputs to the AXI ports kept 11 ps or more: 16 ps.
+# gather partition's outputs to the AXI ports kept 11 ps or more: 16 ps. The
+# partition's tree aimed under the slew limit comes out 8.5 ps later on
+# average, but its clock gate behind ARREADY no later, and 16 ps left that
+# input 1.7 ps short in the flow (finish-28a), while the AXI outputs beside it
+# kept 2.5 ps or more behind hold buffers of 37 ps at FF that their hold, 63.5
+# ps there, does not need, which the routed repair takes out: 24 ps.
 # The kernel inputs reach the lanes from their ports through one port buffer,
 # which repair cannot shorten, and the late change's lane takes up to 37 ps
 # more setup on them (krd_req_record[2], 118.5 against 155.5 ps in the slow
 # views of finish-25 and eco-9): its top missed by 6.7 ps on three inputs of
 # each lane, the next kept 14.7 ps, and the lanes' outputs kept 52 ps or more
 # of setup and their inputs 24.8 ps or more of hold at FF: 12 ps.
-set balance_lateness {slu_lane 12 slu_gather 16}
+set balance_lateness {slu_lane 12 slu_gather 24}
 
 # Repair the top's paths through the lanes with setup to spare. The late
 # change's lane gives dist_ready 46 ps later, and its setup checks on the
