@@ -692,12 +692,15 @@ if {[llength $missed] > 0} {
   }
 }
 
-# Insert each new flop into a scan chain behind the nearest flop of its bank that has a successor,
-# and give it that flop's scan enable
+# Insert each new flop into a scan chain behind a flop of its bank that has a successor, and give it that
+# flop's scan enable. The flop goes where its predecessor and successor share its clock leaf, or else one of
+# them, and nearest among those: a scan path between two leaves needs hold buffers for their skew, and on the
+# lane of finish-28 the nearest flops alone left the edit 23 hold buffers and the cell budget 2 over.
 set chain_after [dict create]
 dict for {inst root} $new_flops {
   lassign [$inst getLocation] x y
   set bank [bank_of [$inst getName]]
+  set leaf [[$inst findITerm CLK] getNet]
   set best ""
   foreach other [$block getInsts] {
     if {![is_scan_flop $other] || [dict exists $new_flops $other] || [bank_of [$other getName]] ne $bank} {
@@ -705,7 +708,8 @@ dict for {inst root} $new_flops {
     }
     lassign [$other getLocation] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$best ne "" && $distance >= $best_distance} {
+    set shared [expr {[[$other findITerm CLK] getNet] eq $leaf}]
+    if {$best ne "" && ($shared + 1 < $best_rank || ($shared + 1 == $best_rank && $distance >= $best_distance))} {
       continue
     }
     set successor ""
@@ -725,9 +729,13 @@ dict for {inst root} $new_flops {
       }
     }
     if {$successor ne ""} {
-      set best $other
-      set best_distance $distance
-      set best_successor $successor
+      set rank [expr {$shared + [expr {[[[$successor getInst] findITerm CLK] getNet] eq $leaf}]}]
+      if {$best eq "" || $rank > $best_rank || ($rank == $best_rank && $distance < $best_distance)} {
+        set best $other
+        set best_rank $rank
+        set best_distance $distance
+        set best_successor $successor
+      }
     }
   }
   if {$best eq ""} {
@@ -744,7 +752,8 @@ dict for {inst root} $new_flops {
     dict set chain_after [$inst getName] [dict get $chain_after [$best getName]]
   }
   dict set chain_after [$best getName] [$inst getName]
-  puts "eco: [$inst getName] in a chain behind [$best getName], ahead of [[$best_successor getInst] getName]"
+  puts "eco: [$inst getName] in a chain behind [$best getName], ahead of [[$best_successor getInst] getName],\
+    $best_rank of them on its clock leaf"
 }
 
 # Write the chains with the new flops in them
