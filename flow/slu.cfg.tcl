@@ -103,7 +103,8 @@ set clock_spur_buffer BUFx4_ASAP7_75t_L
 # average, but its clock gate behind ARREADY no later, and 16 ps left that
 # input 1.7 ps short in the flow (finish-28a), while the AXI outputs beside it
 # kept 2.5 ps or more behind hold buffers of 37 ps at FF that their hold, 63.5
-# ps there, does not need, which the routed repair takes out: 24 ps.
+# ps there, did not need. At 24 ps they kept 11.0 ps and ARREADY 7.2 ps in the
+# flow (finish-28): 24 ps.
 # The kernel inputs reach the lanes from their ports through one port buffer,
 # which repair cannot shorten, and the late change's lane takes up to 37 ps
 # more setup on them (krd_req_record[2], 118.5 against 155.5 ps in the slow
