@@ -63,10 +63,10 @@ puts [format "cells %.1f um2 (%d flops as scan flops), macros %.1f um2" $cell_ar
 switch $level {
   slu_lane {
 
-    # Size the 2:1 core from the target utilization
-    set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
-    set core_width [snap [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
-    set core_height [snap [expr {$core_width * $aspect_ratio}] $row_height]
+    # Keep the core frozen at RTL freeze, which the target utilization sized
+    lassign $frozen_core core_width core_height
+    puts [format "core %.3f x %.3f um, %.2f%% utilization" $core_width $core_height \
+      [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
     # Check that both macro columns and their channel fit
     set macros [macros_of $macro_master]
@@ -83,10 +83,10 @@ switch $level {
 
   slu_gather {
 
-    # Size the core from the target utilization at the width of lanes 2 and 3
-    set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
-    set core_width [snap $gather_width $site_width]
-    set core_height [snap [expr {$core_area / $core_width}] $row_height]
+    # Keep the core frozen at RTL freeze, which the target utilization sized at the width of lanes 2 and 3
+    lassign $frozen_core core_width core_height
+    puts [format "core %.3f x %.3f um, %.2f%% utilization" $core_width $core_height \
+      [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
     set reorder_macros [macros_of $reorder_master]
     set index_macros [macros_of $index_master]

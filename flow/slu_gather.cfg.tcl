@@ -9,9 +9,12 @@ proc macro_libraries {corner} {
 set reorder_master fakeregfile_128x64
 set index_master fakeram7_128x64
 
-# Outline, within the span of lanes 2 and 3 and their channel
+# Outline, within the span of lanes 2 and 3 and their channel, frozen at RTL
+# freeze from 64% utilization. Sized again from the netlist synthesized for
+# the 560 ps ARVALID budget it came one row taller (finish-28b), over the
+# specification's frozen area.
 set utilization 64.0
-set gather_width 190.0
+set frozen_core {189.972 52.650}
 set core_margin 0.54
 
 # Macro row and halos

@@ -8,9 +8,10 @@ proc macro_libraries {corner} {
 }
 set macro_master fakeram_256x64
 
-# Outline
+# Outline, a 2:1 core frozen at RTL freeze from 62% utilization
 set utilization 62.0
 set aspect_ratio 2.0
+set frozen_core {92.016 183.870}
 set core_margin 0.54
 
 # Macro columns and halos
