@@ -124,6 +124,15 @@ switch $level {
     set row_width [expr {max($lane_row_width, $logic_width + $lane_channel + $gather_width)}]
     set core_width [snap [expr {$row_width + 2 * $side_strip}] $site_width]
     set core_height [snap [expr {$port_strip + $lane_height + $upper_channel + $upper_height + $side_strip}] $row_height]
+
+    # Keep the core frozen at RTL freeze where the partitions still fit it
+    lassign $frozen_core frozen_width frozen_height
+    if {$frozen_width < $core_width || $frozen_height < $port_strip + $lane_height + $upper_channel + $gather_height + $side_strip} {
+      error [format "frozen core %.3f x %.3f um cannot hold the partitions" $frozen_width $frozen_height]
+    }
+    puts [format "core %.3f x %.3f um, %.3f x %.3f um from the logic's area" $frozen_width $frozen_height $core_width $core_height]
+    set core_width $frozen_width
+    set core_height $frozen_height
   }
 }
 

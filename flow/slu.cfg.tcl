@@ -8,7 +8,10 @@ proc macro_libraries {corner} {
   return [list $blocks/slu_lane/abstract/slu_lane_$corner.lib $blocks/slu_gather/abstract/slu_gather_$corner.lib]
 }
 
-# Outline: lanes in a row, gather and top logic above them
+# Outline: lanes in a row, gather and top logic above them, frozen at RTL
+# freeze. Sized from the logic's area at 60% it came one row taller in
+# finish-28c.
+set frozen_core {410.994 292.410}
 set lane_channel 10.0
 set upper_channel 10.0
 set port_strip 6.48
@@ -103,8 +106,8 @@ set clock_spur_buffer BUFx4_ASAP7_75t_L
 # average, but its clock gate behind ARREADY no later, and 16 ps left that
 # input 1.7 ps short in the flow (finish-28a), while the AXI outputs beside it
 # kept 2.5 ps or more behind hold buffers of 37 ps at FF that their hold, 63.5
-# ps there, did not need. At 24 ps they kept 11.0 ps and ARREADY 7.2 ps in the
-# flow (finish-28): 24 ps.
+# ps there, did not need: 24 ps. ARREADY then keeps 4.1 ps at sign-off and
+# 8.0 ps of hold at FF in the flow (finish-28).
 # The kernel inputs reach the lanes from their ports through one port buffer,
 # which repair cannot shorten, and the late change's lane takes up to 37 ps
 # more setup on them (krd_req_record[2], 118.5 against 155.5 ps in the slow
