@@ -33,9 +33,12 @@ slu         68 flops on ``pclk``             none                    its own
 A partition's tree must come within 15 ps of its target, or the ``cts`` stage stops. The top's tree counts on
 these targets, so you change a target in ``flow/platform.tcl`` for both levels at once.
 
-Every clock pin must see a slew of at most 60 ps at TT. The tree is built for a limit of 50 ps at SS
-(``set_max_transition -clock_path`` in the flow, not in the constraints), which keeps every clock pin under 60 ps
-at SS as well.
+Every clock pin must see a slew of at most 60 ps at TT, and the project holds every pin of a tree, buffers and
+gates included, to 50 ps at SS. The flow builds and repairs each tree for a target under that limit
+(``clock_tree_slew`` in each level's settings, applied by ``set_max_transition -clock_path`` in the flow and not in
+the constraints): 45 ps in the partitions and 42 ps at the top. A tree built to 50 ps itself read 50.6 ps on the
+flow's extraction and 51.4 ps on sign-off's at an SRAM branch buffer of the gather partition, whose input joins
+a net after the builder has sized it (run ``finish-25``).
 
 Building a partition's tree
 ===========================
@@ -104,15 +107,22 @@ beside the pin where none went in, is then sized (``BUFx3`` to ``BUFx24`` in LVT
 to the strength that brings the partition nearest its plan. Those sizes span about two thirds of a step. The LVT
 sizes alone stepped 3 to 7 ps at the gather partition's pin, and the RVT ones fall between them.
 
-The lanes are planned at no lateness. The gather partition is planned 16 ps after the top's flops, because its
-AXI ready input comes from the top's port through the port buffer alone. That path has little room between its
+The lanes are planned 12 ps after the top's flops, and the gather partition 24 ps after them. The lanes'
+kernel inputs come from the top's ports through one port buffer, which repair cannot shorten, and the late
+change's lane takes up to 1.31 times the base lane's setup on them. At no lateness the late change's top missed
+setup by 6.7 ps on three kernel inputs of each lane (run ``finish-27``), while the lanes' outputs kept 52 ps or
+more. The gather partition's AXI ready input likewise comes from the top's port through the port buffer alone. That path has little room between its
 setup and hold limits at the top, and the top's deeper tree adds about 10 ps of late derate that the partition's
 own budget does not count. The gather partition's path to its pin holds delay cells where the flops' path holds
 wire, so on the extracted wires it comes out about 8 ps later than planned. The plan was 7 ps until the
 partition's SRAM clock pins moved onto branches of their own, after which its view reports its latest clock path
 about 20 ps earlier and 7 ps left ``m_axi_arready`` 2.2 ps short in run ``finish-17``. Once hold was repaired
 into the partitions with a reserve (below), 13 ps left it 0.1 ps short at sign-off in run ``finish-22``, while the
-partition's outputs to the AXI address ports kept 11 ps or more, so run ``finish-23`` plans 16 ps.
+partition's outputs to the AXI address ports kept 11 ps or more, so run ``finish-23`` planned 16 ps. With the
+partition's tree built under the slew limit its registers came 8.5 ps later on average, but the clock gate behind
+``m_axi_arready`` no later, and 16 ps left that input 1.7 ps short in the flow (run ``finish-28a``). Those
+outputs kept 2.5 ps there behind hold buffers that their hold, 63.5 ps at FF, did not need. Run ``finish-28``
+plans 24 ps, and the flow then reads 7.2 ps on ``m_axi_arready`` and 11.0 ps or more on the AXI address outputs.
 
 The top's hold margin is 3 ps, against 5 ps in the partitions. A margin of 10 ps padded the paths between the
 kernel and AXI ports and the partitions with hold buffers that those paths could not afford for setup, and a
@@ -129,15 +139,15 @@ flat timing.
 Measured results
 ================
 
-The figures are from the ``finish`` stage's summary of the final layouts, on extracted wires, in the functional
-mode (the lane and the gather partition from run ``finish-25``, the top from ``finish-26``).
+The figures are from the ``finish`` stage's summary of the final layouts of run ``finish-28``, on extracted
+wires, in the functional mode.
 
 ==========  ============  ================  ============  =============  =========  =========
 Level       Insertion SS  Earliest-latest   Insertion FF  Clock slew SS  Setup WNS  Hold WNS
 ==========  ============  ================  ============  =============  =========  =========
-slu_lane    234.8 ps      224.8-244.9 ps    146.8 ps      41.0 ps        +37.6 ps   +3.1 ps
-slu_gather  233.5 ps      215.8-252.9 ps    143.7 ps      50.6 ps        +8.4 ps    +3.2 ps
-slu         526.1 ps      510.1-565.9 ps    329.1 ps      38.2 ps        +4.8 ps    +3.1 ps
+slu_lane    229.7 ps      219.3-242.6 ps    142.3 ps      41.4 ps        +41.8 ps   +3.4 ps
+slu_gather  242.0 ps      223.3-260.1 ps    147.6 ps      40.1 ps        +19.2 ps   +2.1 ps
+slu         495.2 ps      482.5-532.3 ps    309.2 ps      36.2 ps        +7.2 ps    +7.2 ps
 ==========  ============  ================  ============  =============  =========  =========
 
 The whole sign-off runs measure the clock-pin slew at TT and the port registers' spread around their mean at

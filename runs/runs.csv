@@ -187,3 +187,13 @@ finish-27,slu,finish,0.0083,0.000,0.0039,,0,89767,14269.3,make finish-slu (reset
 ci-9,slu,ci,,,,,,,,.ci/run on a fresh clone of 209fe7f with four cores (make ci CI_CORES=4): early-slu failed on sdc and constrained for the reset gate's path; bench-slu and coverage-slu were stopped by hand with the tops' whole runs
 ci-10,slu,ci,,,,,,,,.ci/run on a fresh clone of 924e6f5 with an empty build folder (every landing check passes in 30 min 20 s; the tops' sign-off runs ran beside it)
 ci-11,slu,ci,,,,,,,,.ci/run on a fresh clone of c0edd01 with an empty build folder (every landing check passes in 31 min 54 s; the tops' sign-off runs ran beside it)
+finish-28a,slu_gather,finish,-0.0106,-0.0106,0.0027,,0,27775,4698.7,make finish-slu_gather (clock tree and clock-net repairs aimed at 45 ps; m_axi_arvalid 10.6 ps short at its 580 ps budget; not kept)
+finish-28a,slu,finish,-0.0017,-0.0017,0.0080,,0,88795,14219.7,make finish-slu on the lane of finish-28 and the gather partition of finish-28b (lanes 12 ps late; m_axi_arready into u_gather 1.7 ps short with the gather partition 16 ps late; not kept)
+finish-28,slu_lane,finish,0.0418,0.000,0.0034,,0,29508,5855.6,make finish-slu_lane (clock tree and clock-net repairs aimed at 45 ps under the 50 ps limit)
+finish-28b,slu_gather,finish,0.0192,0.000,0.0021,,0,28597,4755.3,make finish-slu_gather (as the lane; m_axi_arvalid output budget 560 ps; the floorplan sized the core one row taller from the new netlist, 191.052 x 54.000 um over the frozen area; not kept)
+finish-28b,slu,finish,0.0072,0.000,0.0072,,0,88739,14222.7,make finish-slu on the gather partition of finish-28b (lanes 12 ps and the gather partition 24 ps after the top's registers; lanes' setup reserve 1.35; routed repair +7.3 ps in one kept round; not kept)
+finish-28,slu_gather,finish,0.0198,0.000,0.0034,,0,28795,4768.2,make finish-slu_gather (as finish-28b on its frozen core of 189.972 x 52.650 um; 64.38% utilization)
+finish-28c,slu,finish,0.0133,0.000,0.0042,,0,87902,14193.8,make finish-slu on the gather partition of finish-28 (the floorplan sized the top's core one row taller from its logic's area; not kept)
+finish-28,slu,finish,0.0034,0.000,0.0044,,0,88173,14190.5,make finish-slu on its frozen core of 410.994 x 292.410 um (m_axi_arready into u_gather at +3.4 ps behind a port buffer that hold repair slowed)
+eco-10a,slu_lane,eco,0.0187,0.000,0.0030,,0,29724,5879.6,make eco-lane on finish-28 (297 added and 5 moved against the budget of 300; 23 hold buffers; not kept)
+eco-10,slu_lane,eco,0.0245,0.000,0.0029,,0,29714,5878.8,make eco-lane on finish-28 with each new flop chained beside flops of its clock leaf (287 added and 5 moved)
