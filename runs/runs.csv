@@ -197,3 +197,4 @@ finish-28c,slu,finish,0.0133,0.000,0.0042,,0,87902,14193.8,make finish-slu on th
 finish-28,slu,finish,0.0034,0.000,0.0044,,0,88173,14190.5,make finish-slu on its frozen core of 410.994 x 292.410 um (m_axi_arready into u_gather at +3.4 ps behind a port buffer that hold repair slowed)
 eco-10a,slu_lane,eco,0.0187,0.000,0.0030,,0,29724,5879.6,make eco-lane on finish-28 (297 added and 5 moved against the budget of 300; 23 hold buffers; not kept)
 eco-10,slu_lane,eco,0.0245,0.000,0.0029,,0,29714,5878.8,make eco-lane on finish-28 with each new flop chained beside flops of its clock leaf (287 added and 5 moved)
+ci-12,slu,ci,,,,,,,,.ci/run on a fresh clone of 15788fa with an empty build folder (every landing check passes in 21 min 30 s; the own checks ran beside it)
