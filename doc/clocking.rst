@@ -36,9 +36,9 @@ these targets, so you change a target in ``flow/platform.tcl`` for both levels a
 Every clock pin must see a slew of at most 60 ps at TT, and the project holds every pin of a tree, buffers and
 gates included, to 50 ps at SS. The flow builds and repairs each tree for a target under that limit
 (``clock_tree_slew`` in each level's settings, applied by ``set_max_transition -clock_path`` in the flow and not in
-the constraints): 45 ps in the partitions and 42 ps at the top. A tree built to 50 ps itself read 50.6 ps on the
-flow's extraction and 51.4 ps on sign-off's at an SRAM branch buffer of the gather partition, whose input joins
-a net after the builder has sized it (run ``finish-25``).
+the constraints): 45 ps in the partitions and 42 ps at the top. The margin covers the SRAM branch buffers, whose
+inputs join nets after the builder has sized them, and sign-off's extraction, which reads clock slews a few
+percent above the flow's.
 
 Building a partition's tree
 ===========================
@@ -109,9 +109,9 @@ sizes alone stepped 3 to 7 ps at the gather partition's pin, and the RVT ones fa
 
 The lanes are planned 12 ps after the top's flops, and the gather partition 24 ps after them. The lanes'
 kernel inputs come from the top's ports through one port buffer, which repair cannot shorten, and the late
-change's lane takes up to 1.31 times the base lane's setup on them. At no lateness the late change's top missed
-setup by 6.7 ps on three kernel inputs of each lane (run ``finish-27``), while the lanes' outputs kept 52 ps or
-more. The gather partition's AXI ready input likewise comes from the top's port through the port buffer alone. That path has little room between its
+change's lane takes up to 1.31 times the base lane's setup on them, while the lanes' outputs have setup to
+spare. The gather partition's AXI ready input likewise comes from the top's port through the port buffer alone.
+That path has little room between its
 setup and hold limits at the top, and the top's deeper tree adds about 10 ps of late derate that the partition's
 own budget does not count. The gather partition's path to its pin holds delay cells where the flops' path holds
 wire, so on the extracted wires it comes out about 8 ps later than planned. The plan was 7 ps until the
@@ -122,7 +122,8 @@ partition's outputs to the AXI address ports kept 11 ps or more, so run ``finish
 partition's tree built under the slew limit its registers came 8.5 ps later on average, but the clock gate behind
 ``m_axi_arready`` no later, and 16 ps left that input 1.7 ps short in the flow (run ``finish-28a``). Those
 outputs kept 2.5 ps there behind hold buffers that their hold, 63.5 ps at FF, did not need. Run ``finish-28``
-plans 24 ps, and the flow then reads 7.2 ps on ``m_axi_arready`` and 11.0 ps or more on the AXI address outputs.
+plans 24 ps. Its flow reads 3.4 ps of setup on ``m_axi_arready`` and 13.1 ps or more on the AXI address
+outputs, and hold repair has slowed the port buffer of ``m_axi_arready``, whose hold at FF keeps 8.0 ps.
 
 The top's hold margin is 3 ps, against 5 ps in the partitions. A margin of 10 ps padded the paths between the
 kernel and AXI ports and the partitions with hold buffers that those paths could not afford for setup, and a
@@ -146,16 +147,14 @@ wires, in the functional mode.
 Level       Insertion SS  Earliest-latest   Insertion FF  Clock slew SS  Setup WNS  Hold WNS
 ==========  ============  ================  ============  =============  =========  =========
 slu_lane    229.7 ps      219.3-242.6 ps    142.3 ps      41.4 ps        +41.8 ps   +3.4 ps
-slu_gather  242.0 ps      223.3-260.1 ps    147.6 ps      40.1 ps        +19.2 ps   +2.1 ps
-slu         495.2 ps      482.5-532.3 ps    309.2 ps      36.2 ps        +7.2 ps    +7.2 ps
+slu_gather  260.5 ps      248.9-272.0 ps    160.5 ps      40.7 ps        +19.8 ps   +3.4 ps
+slu         496.0 ps      482.0-549.1 ps    310.8 ps      34.6 ps        +3.4 ps    +4.4 ps
 ==========  ============  ================  ============  =============  =========  =========
 
-The whole sign-off runs measure the clock-pin slew at TT and the port registers' spread around their mean at
-SS (the limit is 37 ps). On ``finish-25`` they read 26.8 ps and 9.9 ps on the lane and 31.0 ps and 17.6 ps on
-the gather partition. On ``finish-23`` they read 24.0 ps and 12.4 ps on the top (``make signoff`` at
-``6365277``, run record Sign-off of the final layouts). The project's clock-path slew check, on the parasitics of
-that ``make signoff``, reads at most 46.4 ps on the lane, 46.6 ps on the gather partition and 46.0 ps on the top
-at SS. The partitions' latest registers are the few that share a leaf with an SRAM's buffer.
+The whole sign-off runs on ``finish-28`` measure the clock-pin slew at TT and the port registers' spread
+around their mean at SS (the limit is 37 ps): 25.9 ps and 12.9 ps on the lane, 25.0 ps and 11.7 ps on the gather
+partition and 25.6 ps and 24.0 ps on the top. The project's clock-path slew check, on the parasitics of those
+runs, reads at most 42.2 ps on the lane, 48.0 ps on the gather partition and 48.9 ps on the top at SS. The partitions' latest registers are the few that share a leaf with an SRAM's buffer.
 
 The top's insertion delay is about twice a partition's, because its flops must wait for the trunk and the
 partitions' trees. Its 5% derate costs the paths that cross a partition's edge about 23 ps, which the partitions'

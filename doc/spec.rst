@@ -1684,10 +1684,9 @@ The power grid was built at first placement but not analysed, so the first IR
 drop figures come from the whole sign-off runs.
 
 The last rows give the final layouts, with the lane at ``STAGE_DEPTH`` 31. The
-lane and the gather partition are those of run ``finish-25``, from their whole
-sign-off runs and their DEF. The top's column is of run ``finish-27``, from its
-partial sign-off run (run record ARVALID in reset and the scan enable in
-scan shift), which leaves out the IR drop. Utilization counts the macros and the
+three levels are those of run ``finish-28``, from their whole sign-off runs and
+their DEF (run record Clock slew margin, frozen outlines and the late change's
+kernel inputs). Utilization counts the macros and the
 scan-swapped cells before the clock tree and repair, as the own target check
 does, with the routed standard cells in parentheses. Section RTL freeze gives
 the outlines.
@@ -1733,25 +1732,25 @@ the outlines.
      - 7,425
      - 19,527
    * - placed cells, final layout
-     - 29,366
-     - 27,092
-     - 89,767
+     - 29,508
+     - 28,795
+     - 88,173
    * - standard-cell area, final layout
-     - 5,862 um\ :sup:`2`
-     - 4,618 um\ :sup:`2`
-     - 14,269 um\ :sup:`2`
+     - 5,856 um\ :sup:`2`
+     - 4,768 um\ :sup:`2`
+     - 14,191 um\ :sup:`2`
    * - utilization, final layout
-     - 62.20% (67.85%)
-     - 63.85% (72.25%)
+     - 62.20% (67.81%)
+     - 64.07% (73.75%)
      - no target
    * - worst setup slack at SS, sign-off
-     - +35.8 ps
-     - +27.9 ps
-     - +4.0 ps
+     - +55.4 ps
+     - +18.8 ps
+     - +4.1 ps
    * - static IR drop, worst rail, sign-off
-     - 0.50%
-     - 0.50%
-     - not run on ``finish-27``
+     - 0.47%
+     - 0.54%
+     - 1.40%
 
 RTL freeze
 ==========
