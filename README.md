@@ -122,8 +122,8 @@ Closed:
   alone holds at depths 4, 5, 7 and 10 ([Fill rate of the late change under colliding
   reads](runs/eco_fill_rate.rst), and [design review](doc/design_review.rst), section Review of the fill-rate fix).
 - The ECO stage keeps within 292 of its 300 cells on the new base lane. It maps its patch logic for a 550 ps period
-  as well as for area, and chains each new flop beside flops of its own clock leaf, so that the scan paths need
-  no hold buffers for skew between leaves.
+  as well as for area, and chains each new flop beside flops of its own clock leaf, which took 10 hold buffers
+  off the change (297 added before, 287 after).
 - The committed views of the partitions and of the changed lane equal the rebuilt ones, and a rebuild of the lane
   and of the changed lane from the committed files gave the same DEF, byte for byte.
 - The late change is specified, reviewed ([design review](doc/design_review.rst), section Review of the late
