@@ -44,26 +44,26 @@ Figures at the SRAM macros rest on the kit's typical-only models, so their timin
 
 | Target | Specification | Lane | Gather | Top | ECO gather | ECO lane | ECO top |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +55.4 ps | +18.8 ps | +4.1 ps | +18.8 ps | +37.0 ps | ECO+4.1 ps |
-| Hold at FF | 8 ps uncertainty | +0.1 ps | +3.0 ps | +4.0 ps | +3.0 ps | +2.7 ps | ECO+4.0 ps |
-| Clock-pin slew at TT | at most 60 ps | 25.9 ps | 25.0 ps | 25.6 ps | 25.0 ps | 28.8 ps | ECO25.6 ps |
-| Port skew | at most 37 ps | 12.9 ps | 11.7 ps | 24.0 ps | 11.7 ps | 13.1 ps | ECO24.0 ps |
-| Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.47% | 0.54% | 1.40% | 0.54% | 0.47% | ECO1.40% |
-| Power, workload | - | 49.6 mW | 88.9 mW | 310.3 mW, the unit | 89.1 mW | 50.3 mW | ECO310.3 mW, the unit |
-| Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | ECO0 and 0 |
-| Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 99.5% | 100.0% / 100.0% | ECO99.8% / 99.8% |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 26 / 17 | 29 / 20 | ECO28 / 14 |
-| Cells added or moved by the change | at most 300 | - | - | - | 0 | 292 | - |
+| Setup at SS, func | clk_core 740.7 ps, 22 ps uncertainty, 5% OCV | +55.4 ps | +18.8 ps | +4.1 ps | +18.8 ps | +37.0 ps | +4.1 ps |
+| Hold at FF | 8 ps uncertainty | +0.1 ps | +3.0 ps | +4.0 ps | +3.0 ps | +2.7 ps | +4.0 ps |
+| Clock-pin slew at TT | at most 60 ps | 25.9 ps | 25.0 ps | 25.6 ps | 25.0 ps | 28.8 ps | 25.6 ps |
+| Port skew | at most 37 ps | 12.9 ps | 11.7 ps | 24.0 ps | 11.7 ps | 13.1 ps | 24.0 ps |
+| Static IR drop, worst rail | 1.0% partition, 1.5% top | 0.47% | 0.54% | 1.40% | 0.54% | 0.47% | 1.40% |
+| Power, workload | - | 49.6 mW | 88.9 mW | 310.3 mW, the unit | 89.1 mW | 50.3 mW | 313.8 mW, the unit |
+| Router and DRC violations | none beyond a stock block's | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Line and branch coverage | 90% | 99.0% / 100.0% | 100.0% / 99.5% | 99.8% / 99.8% | 100.0% / 99.5% | 100.0% / 100.0% | 100.0% / 99.8% |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 18 / 18 | 26 / 17 | 28 / 14 | 26 / 17 | 29 / 20 | 28 / 19 |
+| Cells added or moved by the change | at most 300 | - | - | - | 0 | 292 | 0 |
 | Placed cells | about 265,000 in all | 29,508 (x4) | 28,795 | 88,173 (235,000 in all) | 28,795 | 29,714 (x4) | 88,173 (235,824 in all) |
-| Strided fill rate | one 512-bit beat per cycle | 1.00 beats per cycle | 1.00 | 1.00 | 1.00 | 1.00 | ECO1.00 |
-| Indexed gather request rate | one request per cycle | 1.00 requests per cycle | 1.00 | 1.00 | 1.00 | 1.00 | ECO1.00 |
-| Kernel read rate | one 256-bit read per lane per cycle | 1.00 reads per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 | ECO1.00 |
+| Strided fill rate | one 512-bit beat per cycle | 1.00 beats per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
+| Indexed gather request rate | one request per cycle | 1.00 requests per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
+| Kernel read rate | one 256-bit read per lane per cycle | 1.00 reads per lane per cycle | 1.00 | 1.00 | 1.00 | 1.00 | 1.00 |
 | Lane read latency | at most 4 cycles | 4 cycles, no figure recorded | 4 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles |
 | SLVT share | at most 28% of cells | 0.43% | 4.13% | 8.32% (3.84% over all levels) | 4.13% | 0.76% | 8.32%, the base top's cells |
 | Utilization before the clock tree and repair | lane 62%, gather 64% | 62.20% | 64.07% | - | 64.07% | 62.16% | - |
 | Channels between partitions | at most 10 um | - | - | 9.822 um, widest of 5 | - | - | 9.822 um, the base top's floorplan |
 | Layout | - | `finish-28` | `finish-28` | `finish-28` | `finish-28` | `eco-10` | `finish-28` with `eco-10` |
-| Whole run | SIGNOFF PASS | OPEN | PASS | OPEN, on levels alone | PASS | PASS | ECOOPEN, on levels alone |
+| Whole run | SIGNOFF PASS | OPEN | PASS | OPEN, on levels alone | PASS | PASS | PASS |
 | Release run | SIGNOFF PASS | not run | not run | not run | not run | not run | not run |
 
 The three rates are the bench figures of the whole runs (`bench_strided_beats_per_cycle`,
@@ -75,9 +75,10 @@ change, unchanged since `db8e0f9`). The read latency is not recorded as a figure
 response that does not come exactly four cycles after its read was accepted, and every bench run passed, on the
 RTL and in the gate-level check on the synthesized and final netlists of each whole run. The SLVT share,
 utilization and channels come from the own target checks (`make check-targets` and `make check-targets-eco`).
-The late change's gather partition and top keep the base layouts, so their layout figures are the base ones. Its
-gather partition's power and bench figures differ from the base partition's because its bench runs the changed
-lanes.
+The late change's gather partition and top keep the base layouts, so their layout figures are the base ones.
+Every other figure in their columns is from their own whole runs (`eco_slu_gather` and `eco_slu`), whose benches
+run the changed lanes, so their power and bench figures, and the top's coverage and mutant scores, differ from the
+base levels'.
 
 The project's own checks, on the whole runs' layouts and parasitics:
 
