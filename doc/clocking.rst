@@ -107,23 +107,15 @@ beside the pin where none went in, is then sized (``BUFx3`` to ``BUFx24`` in LVT
 to the strength that brings the partition nearest its plan. Those sizes span about two thirds of a step. The LVT
 sizes alone stepped 3 to 7 ps at the gather partition's pin, and the RVT ones fall between them.
 
-The lanes are planned 12 ps after the top's flops, and the gather partition 24 ps after them. The lanes'
-kernel inputs come from the top's ports through one port buffer, which repair cannot shorten, and the late
-change's lane takes up to 1.31 times the base lane's setup on them, while the lanes' outputs have setup to
-spare. The gather partition's AXI ready input likewise comes from the top's port through the port buffer alone.
-That path has little room between its
-setup and hold limits at the top, and the top's deeper tree adds about 10 ps of late derate that the partition's
-own budget does not count. The gather partition's path to its pin holds delay cells where the flops' path holds
-wire, so on the extracted wires it comes out about 8 ps later than planned. The plan was 7 ps until the
-partition's SRAM clock pins moved onto branches of their own, after which its view reports its latest clock path
-about 20 ps earlier and 7 ps left ``m_axi_arready`` 2.2 ps short in run ``finish-17``. Once hold was repaired
-into the partitions with a reserve (below), 13 ps left it 0.1 ps short at sign-off in run ``finish-22``, while the
-partition's outputs to the AXI address ports kept 11 ps or more, so run ``finish-23`` planned 16 ps. With the
-partition's tree built under the slew limit its registers came 8.5 ps later on average, but the clock gate behind
-``m_axi_arready`` no later, and 16 ps left that input 1.7 ps short in the flow (run ``finish-28a``). Those
-outputs kept 2.5 ps there behind hold buffers that their hold, 63.5 ps at FF, did not need. Run ``finish-28``
-plans 24 ps. Its flow reads 3.4 ps of setup on ``m_axi_arready`` and 13.1 ps or more on the AXI address
-outputs, and hold repair has slowed the port buffer of ``m_axi_arready``, whose hold at FF keeps 8.0 ps.
+The lanes are planned 12 ps after the top's flops. Their kernel inputs come from the top's ports through one
+port buffer, which repair cannot shorten, and the late change's lane takes up to 1.29 times the base lane's
+setup on them in the views of run ``finish-28``, while the lanes' outputs have setup to spare.
+
+The gather partition is planned 24 ps after the top's flops. Its AXI ready input ``m_axi_arready`` also comes
+from the top's port through the port buffer alone, and the top's deeper tree adds about 10 ps of late derate that
+the partition's own budget does not count; 24 ps gives that input setup while the partition's outputs to the AXI
+address ports, which the lateness launches later, keep setup of their own (in run ``finish-28`` the top's flow
+reads 3.4 ps on ``m_axi_arready`` and 13.1 ps or more on those outputs).
 
 The top's hold margin is 3 ps, against 5 ps in the partitions. A margin of 10 ps padded the paths between the
 kernel and AXI ports and the partitions with hold buffers that those paths could not afford for setup, and a
