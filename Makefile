@@ -95,6 +95,33 @@ $(addprefix bench-,$(LEVELS)): bench-%:
 overlap-rate:
 	@$(MAKE) --no-print-directory bench-sim BENCH_DIR=build/bench/overlap BENCH_RUNS=test=overlap
 
+# Fail the lane-port checks on two bad inputs, in the strided run at STAGE_DEPTH 4: a lane whose input_empty
+# leaves out the placement register's word 0 (it then reports fill_idle and fill_done 3 cycles after a lone last
+# word), and a bench without the checks' file
+LANE_PORTS_BAD_DIR = build/bench/lane_ports_bad
+LANE_PORTS_BAD_RTL = $(LANE_PORTS_BAD_DIR)/slu_lane_distribution.sv
+.PHONY: bench-lane-ports-bad
+bench-lane-ports-bad:
+	@mkdir -p $(LANE_PORTS_BAD_DIR)
+	@sed 's/~input_valid_q\[0\] & ~place_valid_q\[0\] & ~place_valid_q\[1\];/~input_valid_q[0] \& ~place_valid_q[1] \& ~place_valid_q[1];/' \
+	  rtl/lane/slu_lane_distribution.sv > $(LANE_PORTS_BAD_RTL)
+	@if cmp -s rtl/lane/slu_lane_distribution.sv $(LANE_PORTS_BAD_RTL); then \
+	  echo "bench-lane-ports-bad: the line of input_empty was not found, so no bad lane was made"; exit 1; fi
+	@if $(MAKE) --no-print-directory bench-depth BENCH_DEPTH=4 BENCH_RUNS=test=strided BENCH_DIR=$(LANE_PORTS_BAD_DIR)/early \
+	  BENCH_FILES="$(subst rtl/lane/slu_lane_distribution.sv,$(LANE_PORTS_BAD_RTL),$(BENCH_FILES))" \
+	  > $(LANE_PORTS_BAD_DIR)/early.log 2>&1; then \
+	  echo "bench-lane-ports-bad: the bench passed on a lane that reports fill_idle early"; exit 1; fi
+	@grep -q 'fill_idle 3 cycles after a word on dist_\*, at least 6 expected' $(LANE_PORTS_BAD_DIR)/early.log || \
+	  { echo "bench-lane-ports-bad: the early fill_idle failed the run without the lane-port message"; \
+	    tail -n 20 $(LANE_PORTS_BAD_DIR)/early.log; exit 1; }
+	@if $(MAKE) --no-print-directory bench-depth BENCH_DEPTH=4 BENCH_RUNS=test=strided BENCH_DIR=$(LANE_PORTS_BAD_DIR)/unbound \
+	  BENCH_FILES="$(filter-out tb/slu_tb_lane_ports.sv,$(BENCH_FILES))" > $(LANE_PORTS_BAD_DIR)/unbound.log 2>&1; then \
+	  echo "bench-lane-ports-bad: the bench passed without the lane-port checks"; exit 1; fi
+	@grep -q 'lane-port checks bound in 0 of 4 lanes' $(LANE_PORTS_BAD_DIR)/unbound.log || \
+	  { echo "bench-lane-ports-bad: the bench without the lane-port checks failed for another reason"; \
+	    tail -n 20 $(LANE_PORTS_BAD_DIR)/unbound.log; exit 1; }
+	@echo "bench-lane-ports-bad: both bad inputs failed as expected (early fill_idle, checks not bound)"
+
 # Measure the bench's line and branch coverage at every level
 # Coverage runs beside the bench and not in the same sign-off run, because the run simulates every test twice, once
 # with coverage, and the top's bench would then be the longest step of make ci.
@@ -265,6 +292,6 @@ ci:
 	echo "ci: $$verdict $$(( seconds / 60 )) min $$(( seconds % 60 )) s"; \
 	exit $$status
 
-ci-checks: mutants-slu synth place early finish abstract docs bench coverage bench-depth eco-bench-depth mutants check-floorplan \
+ci-checks: mutants-slu synth place early finish abstract docs bench coverage bench-depth bench-lane-ports-bad eco-bench-depth mutants check-floorplan \
   check-floorplan-bad check-routed check-routed-bad equivalence equivalence-routed xprop xprop-bad xprop-final-bad scan-shift scan-shift-bad \
   clock-slew-bad

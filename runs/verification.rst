@@ -343,6 +343,42 @@ and 17.2 s on the mutated top. ``bench_colliding_kernel_stall_cycles`` stays at 
 unchanged. Each new comparison was seen to fail once: on mutants 1, 25 and 32, and on a copy of the bench whose
 memory held back R beats, where lanes 0 and 3 of the 32-word fill started 14 cycles apart instead of 12.
 
+Lane-port checks
+----------------
+
+A fault of the lane's ``input_empty`` that leaves out the placement register's word 0 (``place_valid_q[1]``
+twice, ``rtl/lane/slu_lane_distribution.sv`` line 167) passed every test of ``make ci``. After a lone word 0 on
+``dist_*``, with the banks empty, the lane then reports ``fill_idle``, and ``fill_done`` when the word is the
+stream's last, 3 cycles after the word instead of 6. ``tb/slu_tb_lane_ports.sv`` is the missing test. It binds a
+checker into every ``slu_lane`` that fails the run when ``fill_done`` or ``fill_idle`` is high within 5 cycles of
+a word on ``dist_*``. The bound comes from the specification, sections Lane ports and Lane fill and word
+placement: a word on the port in cycle ``p`` is in the port register, the placement register, its bank's input
+register and the staging head in cycles ``p+1`` to ``p+4``, so the fill pipeline is not empty in any of them, and
+both outputs are registered.
+
+The sign-off bench may not reach inside the unit, so the checker is not one of its files. The project's own bench
+runs compile it after the bench (``make bench-depth``, ``make eco-bench``, ``make eco-bench-depth``, ``make
+eco-review`` and ``make overlap-rate``), on the RTL only, and fail a run whose log does not show the checker bound
+in all four lanes. CI runs it at ``STAGE_DEPTH`` 4 on the base revision and at 4 and 31 on the late change.
+
+These runs were made at commit ``f1d57dc``:
+
+* On the RTL the bound holds with no cycle to spare. All eleven runs pass at depths 4 and 31, and a copy of the
+  checker that asks for 7 cycles failed every one of the eleven runs at depth 4, on ``fill_done`` and on
+  ``fill_idle`` 6 cycles after a word.
+* With the fault, 9 of the 11 runs fail at depth 4 and at depth 31 (all but ``test=apb`` and ``test=swap``), and
+  every message is the checker's. The strided run at depth 4 fails first at core cycle 207, and the gather run
+  shows ``fill_done`` 3 cycles after a word.
+* ``make bench-lane-ports-bad``, in CI, makes the faulty lane in a copy and needs the strided run at depth 4 to
+  fail with the checker's message, and a bench without the checker to fail because it is bound in 0 of 4 lanes.
+
+At the unit's ports the fault only moves events earlier. In the strided run at depth 4 the first swap came at core
+cycle 443 instead of 446 and the descriptors after it were taken 2 to 3 cycles early, while every kernel response
+still matched the model. The specification fixes the timing of ``fill_done`` and ``fill_idle`` at the lane's
+ports, and gives no exact cycle count from the AXI port to a stream's end or to a swap, so no output of the unit
+shows the fault as a miss. Without the checker the bench passes all eleven runs with the fault at depths 4 and 31
+in the own bench runs. The sign-off bench, which sees only the unit's outputs, was not run on it.
+
 Gate-level runs
 ---------------
 
@@ -356,6 +392,9 @@ patch in ``eco/``.
 Open items
 ----------
 
+* The lane-port checks run only in the project's own bench runs on the RTL. The sign-off bench, its mutant draws
+  and its gate-level runs do not use them, so a fault that moves only ``fill_done`` or ``fill_idle`` earlier, like
+  the one of ``input_empty`` above, survives those.
 * The lane's mutant check fails at 18 of 30 in the full draw, because no legal input reaches its survivors.
 * In the late change's bench, a copy whose ``dist_ready`` ignores the credit count passes every run at
   ``STAGE_DEPTH`` 4 and 31, because the claim at two words from full drains the bank before the count matters.

@@ -133,10 +133,14 @@ Closed:
   Kernel stall cycles under colliding reads: 3068 in the base revision, 215 in the ECO revision (workload run).
 - The four-state reset check and the scan shift run on the final routed netlists of both revisions, and the scan
   shift proves the chain list against the netlist's own chains and the specification's counts before it shifts.
+- `fill_done` and `fill_idle` are checked at every lane's ports in the project's own bench runs: each comes 6
+  cycles or more after the last word on `dist_*`, as the specification's cycle table gives. CI runs the checks at
+  depth 4 on the base revision and at 4 and 31 on the late change, and `make bench-lane-ports-bad` sees them
+  fail on a lane whose `input_empty` leaves out a placed word ([Coverage and mutants](runs/verification.rst),
+  section Lane-port checks).
 - CI runs the coverage check at every level and fails on an unrouted net or a missing router report as well.
-  A fresh clone passed `.ci/run` in 21 min 30 s at commit `15788fa`, whose later commits change only documents,
-  run records and the pending list (run record [CI time](runs/ci_time.rst) describes how its steps share the
-  cores).
+  A fresh clone passed `.ci/run` in 21 min 30 s at commit `15788fa` (run record [CI time](runs/ci_time.rst)
+  describes how its steps share the cores), before the lane-port checks.
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 
@@ -154,6 +158,10 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 - A weakness of the late change's bench: the kernel test's check that a loss of 4-word records follows a loss
   two cycles later fails at depths 5, 10 and 16, with and without the change to `dist_ready`. The bench runs at 4
   and 31, where it holds.
+- A weakness of the lane-port checks: they run only in the project's own bench runs on the RTL, because the
+  sign-off bench may not reach inside the unit. At the unit's ports a lane that reports `fill_done` or
+  `fill_idle` early only moves swaps and descriptors up to 3 cycles earlier, which the specification allows, so
+  the sign-off bench, its mutant draws and its gate-level runs do not see such a fault.
 - A weakness of the reset test: it resets the core at one point of the clock cycle only, half a cycle after an
   edge and away from `pclk` edges, and tries ARVALID held only on a strided stream's first line.
 - The thinnest margins: the lane's hold reads +0.1 ps at FF in its whole run (+3.4 ps in the flow), and
@@ -170,15 +178,15 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It builds the documents, runs the testbench (also at a staging depth of 4, and the late change's bench at depths 4
-and 31), measures coverage and draws mutants at every level under the sign-off command, synthesizes every level
+It builds the documents, runs the testbench (also at a staging depth of 4 with the lane-port checks, and the late
+change's bench at depths 4 and 31), measures coverage and draws mutants at every level under the sign-off command, synthesizes every level
 at full size and takes it through placement, scan, clock tree and routing to GDS, checks the placed floorplans,
 runs the early sign-off checks on the placed layouts, holds the routed layouts' router violations, unrouted nets
 and slack to [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal to the RTL,
-and runs the four-state reset check, the scan shift simulation and the bad-input cases of the own checks. The
-steps run side by side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread count, so the results are
-those of a serial run. A fresh clone passed in 21 min 30 s at commit `15788fa`, with the project's own checks
-beside it.
+and runs the four-state reset check, the scan shift simulation and the bad-input cases of the own checks and of
+the lane-port checks. The steps run side by side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread
+count, so the results are those of a serial run. A fresh clone passed in 21 min 30 s at commit `15788fa`, before
+the lane-port checks.
 
 `make signoff` rebuilds every level with its routed netlist, writes the top's bump feed points, makes the late
 change on the lane (`make eco`) and writes the hand-off views, then runs the whole sign-off of both revisions, the
@@ -205,7 +213,7 @@ to a cache folder.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file: `lane/`, `gather/`, `top/`, and `common/` for the wrappers |
 | `sim/` | behavioural models of the three macro types, with the LEF pin names |
-| `tb/` | the self-checking top-level testbench and its reference model |
+| `tb/` | the self-checking top-level testbench and its reference model, and the lane-port checks of the own bench runs |
 | `tests/` | the project's own test inputs (`cases/`), and the four-state (`xprop/`) and scan shift (`scan/`) testbenches |
 | `model/` | the Murphi models of the AXI messages and the reorder buffer pipeline |
 | `constraints/` | timing constraints of every level, by mode |
