@@ -140,7 +140,8 @@ Closed:
   section Lane-port checks).
 - CI runs the coverage check at every level and fails on an unrouted net or a missing router report as well.
   A fresh clone passed `.ci/run` in 21 min 30 s at commit `15788fa` (run record [CI time](runs/ci_time.rst)
-  describes how its steps share the cores), before the lane-port checks.
+  describes how its steps share the cores), and in 18 min 52 s at commit `680981e`, which adds the lane-port
+  checks and whose later commits change only documents.
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 
@@ -185,8 +186,8 @@ runs the early sign-off checks on the placed layouts, holds the routed layouts' 
 and slack to [signoff/pending](signoff/pending), proves the synthesized and the routed netlists equal to the RTL,
 and runs the four-state reset check, the scan shift simulation and the bad-input cases of the own checks and of
 the lane-port checks. The steps run side by side on 15 cores (`CI_CORES`), and every tool keeps its fixed thread
-count, so the results are those of a serial run. A fresh clone passed in 21 min 30 s at commit `15788fa`, before
-the lane-port checks.
+count, so the results are those of a serial run. A fresh clone passed in 18 min 52 s at commit `680981e`, and in
+21 min 30 s at commit `15788fa`, before the lane-port checks.
 
 `make signoff` rebuilds every level with its routed netlist, writes the top's bump feed points, makes the late
 change on the lane (`make eco`) and writes the hand-off views, then runs the whole sign-off of both revisions, the
